@@ -1,0 +1,283 @@
+SLRX sidelink receiver specification
+====================================
+
+SLRX is the PC5 receive path of the V2X modem for one 10 MHz carrier and two
+receive antennas. It takes frequency-domain samples from the OFDM FFT, finds
+and decodes the PSCCH, and turns the PSSCH that each passing SCI points to into
+6-bit LLRs for the turbo decoder. The block is one flat ASAP7 macro, `slrx`,
+clocked at 1.0625 GHz, with eight 256x256 buffer banks and one 256x64 survivor
+memory. The port and register level behaviour is in :doc:`interface`, the
+floorplan and clock structure in :doc:`floorplan`, and the reference model in
+``model/``. Every output of the block is bit-exact against that model.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Subframe and resources
+----------------------
+
+A subframe has 14 symbols of 600 subcarriers with normal cyclic prefix.
+Symbols 2, 5, 8 and 11 carry DMRS, symbol 13 is the transmission gap, and the
+other nine (0, 1, 3, 4, 6, 7, 9, 10, 12) carry data. The FFT sends symbols 0 to
+12 and nothing for symbol 13. Symbol 0 is sent while the receiver AGC settles,
+so its amplitude differs from the rest of the subframe.
+
+The carrier has 50 PRBs of 12 subcarriers. The resource pool is described by
+three shadowed registers (see :doc:`interface`): the first PRB of subchannel 0,
+the subchannel size in PRBs and the number of subchannels (at most 10). We
+support the adjacent PSCCH and PSSCH placement of transmission modes 3 and 4.
+
+* Candidate ``c`` (0 to 9) is the PSCCH on the first two PRBs of subchannel
+  ``c``. Each candidate has an enable bit.
+* The PSSCH of an SCI found on candidate ``c`` starts at the third PRB of
+  subchannel ``c`` and covers the rest of ``L`` subchannels, where ``L`` comes
+  from the SCI's frequency resource field. Its PRB count is the largest
+  ``2^a 3^b 5^c`` that does not exceed ``5L - 2`` for 5-PRB subchannels (in
+  general ``size * L - 2``), as TS 36.213 clause 14.1.1.4C asks of the
+  transmitter.
+* The standard's rate matching for PSCCH and PSSCH counts ten SC-FDMA symbols
+  (TS 36.212 clauses 5.4.2 and 5.4.3.1, TS 36.211 clause 9.3.5), that is the
+  nine data symbols and the gap symbol 13, whose bits are punctured. A 48-PRB
+  64QAM PSSCH therefore carries 576 x 10 x 6 = 34,560 LLRs, and the block sends
+  zero LLRs for the gap column. The PSCCH carries 24 x 10 x 2 = 480 coded bits.
+
+Formats and arithmetic
+----------------------
+
+* A sample is complex with 16-bit two's complement I and Q (Q1.15). In a
+  32-bit field I is in bits 15 to 0 and Q in bits 31 to 16.
+* Twiddles, reference sequences and sine values are 16-bit Q1.15, with +1
+  written as 32767.
+* Every narrowing of a value rounds half up and then saturates. For a right
+  shift by ``s`` to ``w`` bits this is ``sat_w((x + 2^(s-1)) >> s)`` with an
+  arithmetic shift, and ``sat_w`` clips to the ``w``-bit two's complement range
+  (or the unsigned range for unsigned values). A shift by zero only saturates.
+* Products are kept at full width until the narrowing, and sums are wide
+  enough never to wrap.
+
+The model implements these rules once, in ``model/slrx_model/fixed.py``, and
+every unit of the model uses them.
+
+Buffer words and bank map
+-------------------------
+
+A buffer word is 256 bits and holds 8 samples, sample ``s`` in bits
+``32s + 31`` to ``32s``. Words have an 11-bit global address ``W`` from 0 to
+2047. Bank ``W mod 8`` holds word ``W`` at row ``W div 8``.
+
+.. list-table:: Buffer map
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 0 to 1949
+     - received subframe: symbol ``k`` (0 to 12), antenna ``a``, word ``j``
+       (0 to 74) of subcarriers ``8j`` to ``8j + 7`` at ``W = (2k + a) 75 + j``
+   * - 1950, 1951
+     - unused
+   * - 1952 to 2023
+     - working plane of 576 samples, used by the PSSCH IDFT
+   * - 1952 to 1996
+     - PSCCH rate-recovery sums, 10 candidates of 144 soft bits, before any PSSCH
+   * - 2000 to 2023
+     - PSCCH combining output and 24-point IDFT, before any PSSCH
+
+* The two antennas of one word are 75 words apart, so they always sit in
+  different banks. Consecutive words sit in consecutive banks, so every unit
+  that streams through consecutive words spreads its accesses over all eight.
+* The PSCCH sums and the PSCCH scratch words share the working plane. The
+  sequencer decodes every passing SCI before the first PSSCH uses the working
+  plane, so no word is used for two things at once.
+* Estimates of a passing PSCCH candidate, and of a PSSCH, are written over
+  their own DMRS samples, both antennas. For a PSSCH, combining writes its
+  output over the antenna-0 words of the same symbol and the IDFT writes its
+  result back to them.
+* The banks have no write mask. A unit that owns only part of a word (an
+  allocation that starts or ends inside a word) reads the word, merges its own
+  samples and writes the whole word back. The cases are PSCCH estimates of odd
+  candidates with 5-PRB subchannels, and the first and last word of any PSSCH
+  that does not start on a multiple of 8 subcarriers.
+
+Crossbar
+--------
+
+The crossbar joins the unit ports to the eight banks. Each bank has a channel
+beside its pins with an address and write-assembly register, a read register
+and its own clock gate. A second register stage sits at the units.
+
+.. list-table:: Crossbar ports (lower number wins a bank)
+   :header-rows: 1
+
+   * - port
+     - user
+     - access
+   * - 0
+     - ingress
+     - write
+   * - 1
+     - channel estimation
+     - read and write
+   * - 2, 3
+     - combining
+     - read and write
+   * - 4, 5
+     - inverse DFT
+     - read and write
+   * - 6
+     - demapper
+     - read
+   * - 7
+     - SCI decoder
+     - read and write
+
+A port drives ``req``, ``we``, an 11-bit ``addr`` and 256-bit ``wdata`` from
+registers and holds them until the crossbar answers ``gnt`` in the same cycle.
+Each bank grants at most one port a cycle, the lowest-numbered one that asks
+for it. Ingress asks for at most one bank a cycle and is never refused. Read
+data comes back on the port's ``rdata`` with ``rvalid`` exactly five cycles
+after the grant cycle, in grant order. Every bank access happens a fixed number
+of cycles after its grant, so accesses to one word take effect in grant order:
+a read granted after a write to the same word returns the written data. A bank
+clock runs only in the cycles that its channel has an access to make.
+
+Units and their jobs
+--------------------
+
+The sequencer starts every unit with a one-cycle ``start`` and the job's
+parameters, held until the unit's ``busy`` falls. ``busy`` rises in the cycle
+after ``start`` and falls once the unit has received all its read data and all
+its writes have been granted. Each processing unit sits behind its own clock
+gate, open from ``start`` until ``busy`` falls and whenever the core reset is
+asserted, so the synchronous reset reaches it. ``abort`` returns a unit to idle
+in one cycle.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingress
+     - ``slrx_ingress``
+     - sink of the FFT stream, symbol and subcarrier count, packing into words,
+       symbol 0 and 1 power per antenna, never gated
+   * - symbol-0 gain
+     - ``slrx_agc_scale``
+     - ``sqrt(P1/P0)`` per antenna after symbol 1
+   * - DMRS generator
+     - ``slrx_dmrs_gen``
+     - reference sequence of a PSCCH or PSSCH DMRS symbol, ``LANES`` samples a
+       cycle
+   * - channel estimation
+     - ``slrx_chest``
+     - PSCCH correlation for the cyclic-shift test, LS estimates of a passing
+       candidate and of a PSSCH over their DMRS
+   * - OS-CFAR
+     - ``slrx_cfar``
+     - delay profile of a candidate, order-statistic test, best cyclic shift
+   * - combining
+     - ``slrx_mrc``
+     - two-antenna MRC of one symbol with interpolated estimates, ``LANES``
+       REs a cycle, and the sum of channel gains
+   * - inverse DFT
+     - ``slrx_idft``
+     - mixed radix 2, 3, 4 and 5, 24 to 576 points, ``2 LANES`` samples a cycle
+       in every stage
+   * - demapper
+     - ``slrx_demap``
+     - max-log LLRs, descrambling, deinterleaving, symbol-0 weight, LLR stream
+   * - SCI decoder
+     - ``slrx_viterbi``
+     - PSCCH LLRs into the rate-recovery sums, tail-biting Viterbi, CRC-16, SCI
+       stream
+   * - sequencer
+     - ``slrx_seq``
+     - subframe schedule, job starts, clock-gate enables, shadow registers,
+       status and counters
+   * - crossbar
+     - ``slrx_xbar``
+     - bank channels, arbitration, bank clock gates
+   * - registers
+     - ``slrx_regs``
+     - AXI4-Lite slave on ``cfg_clk``
+
+Each unit's section below gives its arithmetic. The owner of a unit keeps its
+section and the matching function of the model in step.
+
+.. include:: units/ingress.rst
+.. include:: units/dmrs.rst
+.. include:: units/chest.rst
+.. include:: units/mrc.rst
+.. include:: units/idft.rst
+.. include:: units/demap.rst
+.. include:: units/viterbi.rst
+
+Subframe schedule
+-----------------
+
+The sequencer follows the ingress symbol count. A symbol is complete when the
+ingress has been granted its last word.
+
+#. After symbol 1, the symbol-0 gains are computed.
+#. After symbol 5, every enabled candidate gets its cyclic-shift test and its
+   OS-CFAR test on DMRS symbols 2 and 5. A candidate that passes gets its
+   estimates for symbols 2 and 5 written, and its symbols 0, 1, 3 and 4 are
+   combined, transformed and added into its sums.
+#. After symbol 8 and after symbol 11, each passing candidate gets the
+   estimates of the new DMRS symbol, then its symbols 6 and 7, or 9 and 10.
+#. After symbol 12, symbol 12 of each passing candidate is processed, then the
+   SCI of each passing candidate is decoded in candidate order. A passing CRC
+   sends the SCI beat.
+#. Then, for each SCI that passed, in candidate order, the PSSCH is processed.
+   The DMRS generator and channel estimation write the estimates of the four
+   DMRS symbols. Combining runs on data symbol 0, then on each next data
+   symbol while the IDFT transforms the one before. The demapper then streams
+   the PSSCH's LLRs.
+
+Estimates of data symbols are interpolated linearly between the DMRS symbols
+on either side. Symbols 0 and 1 take the estimate of symbol 2, and symbol 12
+the estimate of symbol 11.
+
+The minimum symbol spacing is 1,200 core cycles from the first beat of one
+symbol to the first beat of the next. At that spacing the PSCCH work of
+symbols 5, 8 and 11 completes before the next DMRS symbol needs the units. At
+the FFT's real rate (about 76,000 core cycles a symbol) the block is idle for
+most of every subframe.
+
+Subframe bound
+--------------
+
+The bound counts core cycles from the last beat of symbol 12 to the last
+output beat of that subframe, with ``m_axis_llr_tready`` held high. The
+workload is the adjacent-mode subframe: 10 subchannels of 5 PRBs, all 10
+candidates enabled, the UE in subchannel 0 passing with a 48-PRB 64QAM PSSCH
+on PRBs 2 to 49, and candidates 1 to 9 inside that PSSCH failing CFAR.
+
+The model's schedule (``python3 -m slrx_model.schedule``) prints the budget
+for ``LANES`` = 1, 2 and 3 and for the heaviest decode case, ten UEs each with
+a 2-PRB PSCCH and a 3-PRB PSSCH. The bench's workload run prints the measured
+count as ``FIGURE subframe_cycles``, which must not exceed 17,000.
+
+Abort, resets and limitations
+-----------------------------
+
+* A subframe start (``s_axis_fft_tuser``) that arrives while the previous
+  subframe is still in process aborts it. Every unit returns to idle, an open
+  LLR packet is closed by one more beat with ``tlast`` and the abort flag of
+  ``tuser`` set and zero data, the ``ABORT`` status bit and its interrupt are
+  set, and the new subframe is processed normally.
+* A core reset alone (``core_rst_n``) clears every core-domain register,
+  including the shadow registers, the counters and a subframe in process. The
+  FFT, LLR and SCI ports accept and present nothing until the reset has been
+  released and synchronized. The register file keeps its contents, and the
+  next subframe start after a commit loads the shadows again.
+* A configuration reset alone (``cfg_rst_n``) returns every register to its
+  reset value and holds the AXI4-Lite channels idle. The core keeps its shadow
+  registers and goes on with the subframe in process.
+* Each reset must be held for at least 16 cycles of its own clock, so that
+  every unit clock gate opens and every register behind it sees the reset.
+* A CFAR false alarm inside another UE's PSSCH writes PSCCH estimates over two
+  PRBs of that PSSCH's DMRS before its SCI is decoded. The PSSCH's estimates
+  on those PRBs are then made from them, which degrades its LLRs. The bench's
+  false-alarm run shows the effect, bit-exact against the model.
