@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a concrete
+failing case, and the plan was changed to carry the fix. The last column names
+the test or run that covers the finding. A run named ``test=NAME`` is a run of
+the top-level bench (see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Adjacent mode with one UE in subchannel 0 and a 48-PRB PSSCH on PRBs 2
+       to 49. Candidates 1 to 9 lie inside that PSSCH, and writing their
+       estimates and their combined and transformed symbols in place destroyed
+       1,728 DMRS and 1,944 data samples of it. A two-UE pool failed the same
+       way.
+     - high
+     - The cyclic-shift and CFAR tests read raw samples and write nothing.
+       Only a candidate that passes writes estimates over its own DMRS. PSCCH
+       combining and the 24-point IDFT run out of place, and the LLRs go into
+       per-candidate sums. PSSCH samples are overwritten only after the SCI
+       has passed. A CFAR false alarm inside a PSSCH is a listed limitation.
+     - ``test=workload``, ``test=two_ue`` and ``test=false_alarm``, bit-exact
+       against the model
+   * - 2
+     - Unit clock gates closed during reset, so the flops behind them never
+       saw their synchronous reset. Stream valids stayed unknown after the
+       release, and a core reset in mid-traffic left closed units in their
+       old state.
+     - high
+     - Every unit gate is open while the synchronized core reset is asserted.
+       The specification states a minimum reset length of 16 cycles.
+     - the four-state reset check, ``test=core_reset``, and gate-level
+       simulation from all ones in sign-off
+   * - 3
+     - With ``m_axis_llr_tready`` held low past the next subframe's first
+       symbol, the FFT (which is never stalled) overwrote words that the
+       demapper still had to read, and the rest of the packet carried the new
+       subframe's samples without any flag.
+     - medium
+     - A new subframe aborts the old one. Its open LLR packet is closed with
+       ``tlast`` and the abort flag of ``tuser``, the status bit and its
+       interrupt are set, and the new subframe is processed.
+     - ``test=overrun``
+   * - 4
+     - The host writes one candidate register and then another a few cycles
+       later, and a subframe starting between them runs with half of the new
+       configuration.
+     - medium
+     - Configuration is shadowed. The shadows load at the first subframe
+       start after a commit, and a pending bit shows a load still to come.
+     - ``test=commit``
+   * - 5
+     - The locked cell ceiling of 104,000 could be read as permission for a
+       design twice the planned 52,000 cells.
+     - not adopted
+     - The 52,000 is an estimate and the ceiling allows for synthesis
+       settings. ``LANES`` is chosen at the first synthesis to come nearest
+       52,000 cells, and placed cells are reported against it.
+     - first synthesis record in ``runs/``
+   * - 6
+     - The kit's simulation models of both memories OR each write into the
+       old word. A second subframe then reads the OR of two subframes, and
+       every in-place step and survivor write fails the same way.
+     - medium
+     - Both macros have the project's own overwrite model in ``sim/``, named
+       as the macro model for sign-off and used in every simulation.
+     - ``test=overwrite``, which writes zeros over ones in every bank and in
+       the survivor memory
+   * - 7
+     - The plan's LLR count left out the gap symbol, which V2X rate matching
+       counts, so a 48-PRB 64QAM PSSCH is 4,320 beats and not 3,888.
+     - medium
+     - The specification settles the count from the standard (ten columns,
+       the gap punctured and sent as zero LLRs), and the budget counts 4,320
+       beats.
+     - ``test=workload`` (LLR count against the model and ``FIGURE
+       subframe_cycles``)
+   * - 8
+     - The IDFT budget left out stage drains, the first combining step that
+       nothing overlaps, and the rate at ``LANES`` = 3. With one radix-4
+       butterfly a cycle there, three radix-4 stages added 1,296 cycles.
+     - medium
+     - The budget includes drains and the first combining step, and the IDFT
+       sustains ``2 LANES`` samples a cycle in every stage.
+     - the model's schedule at ``LANES`` = 1, 2 and 3, and ``test=workload``
+   * - 9
+     - The standard-cell estimate of 7,500 um2 was low, and hold into the
+       banks was not planned. About 4,000 hold buffers would be needed on
+       2,128 bank inputs.
+     - medium
+     - The area was derived again (about 319 x 228 um), the floorplan sizes
+       follow the outline by script, and each bank is clocked slightly ahead
+       of its channel registers.
+     - first synthesis and floorplan run in ``runs/``, hold-buffer count at
+       the bank inputs in the clock tree run
+   * - 10
+     - Idle power relied on gating each bank per access, which the plan did
+       not state. With bank branches open for a whole symbol, 4,096 channel
+       flops toggle every cycle and idle power is about 34% of full load.
+     - medium
+     - Each bank's gate enable is the arbiter's grant to that bank in that
+       cycle.
+     - idle-ratio script on the final netlist's idle and full-load windows
