@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD := build
+
+include tools/sim.mk
+-include flow/flow.mk
+
+RTL_FILES := $(shell cat rtl/files.f)
+SIM_MODELS := sim/fakeram7_256x256.v sim/fakeram_256x64.v sim/ICGx2_ASAP7_75t_L.v
+
+.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants ci signoff
+
+# CI ENTRY
+test: ci
+
+ci:
+	$(PYTHON) scripts/ci_run.py
+
+# MODEL
+model-test:
+	cd model && $(PYTHON) -m pytest -q tests
+
+# FOUR-STATE RESET CHECK
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	$(SIMULATE) $(SIMULATE_FLAGS) $(RTL_FILES) $(SIM_MODELS) tests/xcheck/slrx_reset_xcheck_tb.sv --top slrx_reset_xcheck_tb | tee $(BUILD)/xcheck/xcheck.log
+	grep -q "XCHECK PASS" $(BUILD)/xcheck/xcheck.log
+
+xcheck-bad:
+	mkdir -p $(BUILD)/xcheck
+	! $(SIMULATE) $(SIMULATE_FLAGS) $(RTL_FILES) $(SIM_MODELS) tests/xcheck/slrx_reset_xcheck_tb.sv --top slrx_reset_xcheck_tb +skip_reset > $(BUILD)/xcheck/xcheck_bad.log 2>&1
+	grep -q "XCHECK FAIL" $(BUILD)/xcheck/xcheck_bad.log
+
+# SIGN-OFF
+bench:
+	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+mutants:
+	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-mutants
+
+signoff:
+	$(SIGNOFF) run signoff/slrx.toml
