@@ -1,0 +1,3 @@
+SIMULATE = poppy sim
+SIMULATE_FLAGS = --seed 1
+SIGNOFF = signoff
