@@ -18,15 +18,17 @@ class Channel:
     delay_spread: float = 8.0        # exponential power profile, in samples at 15.36 MHz
     max_delay: int = 40              # within the 72-sample cyclic prefix
     doppler_hz: float = 100.0
+    k_factor_db: float = 15.0        # line of sight over scattered power, on the first tap
     symbol0_gain: tuple = (0.7, 1.3) # AGC still settling during symbol 0, per antenna
     level_dbfs: float = -18.0        # rms of the received resource elements against full scale
     seed: int = 1
 
 
 def frequency_response(channel, random):
-    """Per antenna and symbol, the response of a few Rayleigh taps with Doppler."""
+    """Per antenna and symbol, a Rician first tap and a few Rayleigh taps, all with Doppler."""
     subcarrier = np.arange(SUBCARRIERS) - SUBCARRIERS // 2
     times = np.arange(SYMBOLS) * SYMBOL_SECONDS
+    k_factor = 10 ** (channel.k_factor_db / 10)
     response = np.zeros((2, SYMBOLS, SUBCARRIERS), dtype=complex)
     for antenna in range(2):
         delays = np.sort(random.integers(0, channel.max_delay + 1, channel.taps))
@@ -40,6 +42,14 @@ def frequency_response(channel, random):
             rotation = np.exp(2j * np.pi * dopplers[tap] * times)
             phase = np.exp(-2j * np.pi * subcarrier * delays[tap] / FFT_SIZE)
             response[antenna] += gains[tap] * np.outer(rotation, phase)
+        response[antenna] *= np.sqrt(1 / (k_factor + 1))
+
+        # line of sight
+        angle = random.uniform(0, 2 * np.pi)
+        doppler = channel.doppler_hz * np.cos(random.uniform(0, 2 * np.pi))
+        line_of_sight = np.sqrt(k_factor / (k_factor + 1)) * np.exp(1j * angle) \
+            * np.exp(2j * np.pi * doppler * times)
+        response[antenna] += line_of_sight[:, np.newaxis]
     return response
 
 
@@ -57,12 +67,20 @@ def receive(grid, channel, occupied=None):
     return received, response
 
 
-def quantize(received, channel, reference_power=1.0):
-    """Scale to the FFT's 16-bit I and Q, rounding and saturating; returns int arrays."""
-    scale = FULL_SCALE * 10 ** (channel.level_dbfs / 20) / np.sqrt(reference_power)
-    values = received * scale
-    real = np.clip(np.floor(values.real + 0.5), -32768, 32767).astype(np.int64)
-    imag = np.clip(np.floor(values.imag + 0.5), -32768, 32767).astype(np.int64)
+def quantize(received, channel):
+    """Scale each antenna as its AGC would, then round and saturate to the FFT's 16-bit I and Q.
+
+    The AGC settles on symbols 1 to 12, so symbol 0 keeps its own gain error.
+    """
+    real = np.zeros(received.shape, dtype=np.int64)
+    imag = np.zeros(received.shape, dtype=np.int64)
+    for antenna in range(received.shape[0]):
+        settled = received[antenna, 1:]
+        rms = np.sqrt(np.mean(np.abs(settled) ** 2))
+        scale = FULL_SCALE * 10 ** (channel.level_dbfs / 20) / max(rms, 1e-12)
+        values = received[antenna] * scale
+        real[antenna] = np.clip(np.floor(values.real + 0.5), -32768, 32767)
+        imag[antenna] = np.clip(np.floor(values.imag + 0.5), -32768, 32767)
     return real, imag
 
 
