@@ -1,0 +1,2 @@
+rtl/slrx_pkg.sv
+rtl/slrx_sincos.sv
