@@ -1,0 +1,246 @@
+// Crossbar between the unit ports and the eight buffer banks.
+module slrx_xbar
+  import slrx_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic [NUM_PORTS-1:0]             port_req,
+  input  logic [NUM_PORTS-1:0]             port_we,
+  input  logic [NUM_PORTS-1:0][ADDR_W-1:0] port_addr,
+  input  logic [NUM_PORTS-1:0][WORD_W-1:0] port_wdata,
+  output logic [NUM_PORTS-1:0]             port_gnt,
+  output logic [NUM_PORTS-1:0]             port_rvalid,
+  output logic [NUM_PORTS-1:0][WORD_W-1:0] port_rdata
+);
+
+  // Ingress only writes and the demapper only reads. Every other port does both.
+  localparam logic [NUM_PORTS-1:0] WRITERS = ~(NUM_PORTS'(1) << PORT_DEMAP);
+  localparam logic [NUM_PORTS-1:0] READERS = ~(NUM_PORTS'(1) << PORT_INGRESS);
+
+  // Ingress is port 0, so the readers are the ports above it. The read
+  // selects travel four stages, from the grant edge to the edge before the
+  // unit-side read register.
+  localparam int FIRST_READER = PORT_INGRESS + 1;
+  localparam int SELECT_STAGES = XBAR_READ_LATENCY - 1;
+
+  logic [NUM_PORTS-1:0]             port_write;
+  logic [NUM_PORTS-1:0]             blocked;
+  logic [NUM_PORTS-1:0]             win [NUM_BANKS];
+
+  logic [NUM_PORTS-1:0]             request_clk;
+  logic [7:0]                       request_row [NUM_PORTS];
+  logic                             request_write [NUM_PORTS];
+  logic [WORD_W-1:0]                request_data [NUM_PORTS];
+
+  logic [NUM_PORTS-1:0]             write_select [NUM_BANKS];
+  logic [NUM_PORTS-1:FIRST_READER]  read_select [SELECT_STAGES][NUM_BANKS];
+
+  logic [NUM_BANKS-1:0]             bank_access;
+  logic [NUM_BANKS-1:0]             bank_capture;
+  logic                             channel_write [NUM_BANKS];
+  logic [7:0]                       channel_row [NUM_BANKS];
+  logic [WORD_W-1:0]                channel_data [NUM_BANKS];
+  logic [WORD_W-1:0]                bank_read_data [NUM_BANKS];
+
+  logic [NUM_PORTS-1:0]             return_hit;
+  logic [WORD_W-1:0]                return_data [NUM_PORTS];
+
+  // ARBITRATION
+  // A port loses only to a lower-numbered port that asks for the same bank,
+  // so the grant is a 3-bit compare and an OR over the ports below it.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      blocked[p] = 1'b0;
+      for (int q = 0; q < p; q++) begin
+        if (port_req[q] && bank_of(port_addr[q]) == bank_of(port_addr[p])) begin
+          blocked[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign port_gnt = port_req & ~blocked;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!WRITERS[p]) begin
+        port_write[p] = 1'b0;
+      end else if (!READERS[p]) begin
+        port_write[p] = 1'b1;
+      end else begin
+        port_write[p] = port_we[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        win[b][p] = port_gnt[p] && bank_of(port_addr[p]) == 3'(b);
+      end
+    end
+  end
+
+  // UNIT-SIDE REQUEST STAGE
+  // Each port's granted request is held here for one cycle, since the unit
+  // moves on to its next request right after the grant.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_request
+    slrx_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (port_gnt[p] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk[p])
+    );
+
+    always_ff @(posedge request_clk[p]) begin
+      if (!rst_n) begin
+        request_row[p] <= '0;
+      end else begin
+        request_row[p] <= row_of(port_addr[p]);
+      end
+    end
+
+    if (WRITERS[p] && READERS[p]) begin : g_direction
+      always_ff @(posedge request_clk[p]) begin
+        if (!rst_n) begin
+          request_write[p] <= 1'b0;
+        end else begin
+          request_write[p] <= port_we[p];
+        end
+      end
+    end else begin : g_fixed_direction
+      assign request_write[p] = WRITERS[p];
+    end
+
+    if (WRITERS[p]) begin : g_data
+      always_ff @(posedge request_clk[p]) begin
+        if (!rst_n) begin
+          request_data[p] <= '0;
+        end else begin
+          request_data[p] <= port_wdata[p];
+        end
+      end
+    end else begin : g_no_data
+      assign request_data[p] = '0;
+    end
+  end
+
+  // SELECT PIPELINE
+  // One-hot port selects per bank: the write select steers the request stage
+  // into the channel, the read select steers the read register back to the
+  // unit side. A stage loads only while it or its input is busy.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_select[b] <= '0;
+      end else if (|win[b] || |write_select[b]) begin
+        write_select[b] <= win[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select[0][b] <= '0;
+      end else if (|win[b] || |read_select[0][b]) begin
+        read_select[0][b] <= win[b][NUM_PORTS-1:FIRST_READER] & ~port_write[NUM_PORTS-1:FIRST_READER];
+      end
+    end
+
+    for (genvar s = 1; s < SELECT_STAGES; s++) begin : g_stage
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          read_select[s][b] <= '0;
+        end else if (|read_select[s-1][b] || |read_select[s][b]) begin
+          read_select[s][b] <= read_select[s-1][b];
+        end
+      end
+    end
+
+    assign bank_access[b] = |write_select[b];
+    assign bank_capture[b] = |read_select[SELECT_STAGES-2][b];
+  end
+
+  // CHANNEL REQUEST MULTIPLEXER
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      channel_write[b] = 1'b0;
+      channel_row[b] = '0;
+      channel_data[b] = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        channel_write[b] = channel_write[b] | (write_select[b][p] & request_write[p]);
+        channel_row[b] = channel_row[b] | (request_row[p] & {8{write_select[b][p]}});
+        channel_data[b] = channel_data[b] | (request_data[p] & {WORD_W{write_select[b][p]}});
+      end
+    end
+  end
+
+  // BANK CHANNELS
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_channel
+    slrx_xbar_channel u_channel (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .access       (bank_access[b]),
+      .read_capture (bank_capture[b]),
+      .write        (channel_write[b]),
+      .row          (channel_row[b]),
+      .write_data   (channel_data[b]),
+      .read_data    (bank_read_data[b])
+    );
+  end
+
+  // READ RETURN MULTIPLEXER
+  // An AND-OR of the eight read registers under registered one-hot selects.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_hit[p] = 1'b0;
+      return_data[p] = '0;
+    end
+    for (int p = FIRST_READER; p < NUM_PORTS; p++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        return_hit[p] = return_hit[p] | read_select[SELECT_STAGES-1][b][p];
+        return_data[p] = return_data[p] | (bank_read_data[b] & {WORD_W{read_select[SELECT_STAGES-1][b][p]}});
+      end
+    end
+  end
+
+  // UNIT-SIDE READ STAGE
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_return
+    if (READERS[p]) begin : g_reader
+      logic              read_clk;
+      logic              read_valid;
+      logic [WORD_W-1:0] read_data;
+
+      slrx_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (return_hit[p] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+      );
+
+      always_ff @(posedge read_clk) begin
+        if (!rst_n) begin
+          read_data <= '0;
+        end else begin
+          read_data <= return_data[p];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          read_valid <= 1'b0;
+        end else begin
+          read_valid <= return_hit[p];
+        end
+      end
+
+      assign port_rvalid[p] = read_valid;
+      assign port_rdata[p] = read_data;
+    end else begin : g_writer
+      assign port_rvalid[p] = 1'b0;
+      assign port_rdata[p] = '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,87 @@
+// One buffer bank with the address, write-assembly and read registers beside its pins.
+module slrx_xbar_channel
+  import slrx_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              access,        // granted last cycle, assembled at this edge
+  input  logic              read_capture,  // bank read data is taken at this edge
+  input  logic              write,
+  input  logic [7:0]        row,
+  input  logic [WORD_W-1:0] write_data,
+  output logic [WORD_W-1:0] read_data
+);
+
+  logic              channel_enable;
+  logic              channel_clk;
+  logic              bank_access;
+  logic              bank_clk;
+  logic              bank_write;
+  logic [7:0]        bank_row;
+  logic [WORD_W-1:0] bank_write_data;
+  logic [WORD_W-1:0] bank_read_data;
+
+  // CHANNEL CLOCK
+  // Both register groups load at every edge of this clock. The write-assembly
+  // register only matters in the cycle after an access edge and the read
+  // register only in the cycle after a capture edge, so no load enables.
+  assign channel_enable = access | read_capture | ~rst_n;
+
+  slrx_clock_gate u_channel_gate (
+    .clk         (clk),
+    .enable      (channel_enable),
+    .test_enable (scan_en),
+    .gated_clk   (channel_clk)
+  );
+
+  // WRITE ASSEMBLY
+  always_ff @(posedge channel_clk) begin
+    if (!rst_n) begin
+      bank_write <= 1'b0;
+      bank_row <= '0;
+      bank_write_data <= '0;
+    end else begin
+      bank_write <= write;
+      bank_row <= row;
+      bank_write_data <= write_data;
+    end
+  end
+
+  // BANK CLOCK
+  // The bank has a gated net of its own, so that the clock tree can run it
+  // ahead of the channel registers and meet hold at the macro pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_access <= 1'b0;
+    end else begin
+      bank_access <= access;
+    end
+  end
+
+  slrx_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_access),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  slrx_sram_256x256 u_bank (
+    .clk          (bank_clk),
+    .chip_enable  (bank_access),
+    .write_enable (bank_write),
+    .address      (bank_row),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data)
+  );
+
+  // READ REGISTER
+  always_ff @(posedge channel_clk) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= bank_read_data;
+    end
+  end
+
+endmodule
