@@ -1,3 +1,4 @@
 rtl/slrx_pkg.sv
+rtl/slrx_sincos.sv
 rtl/slrx_xbar_channel.sv
 rtl/slrx_xbar.sv
