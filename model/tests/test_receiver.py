@@ -33,7 +33,7 @@ def round_trip():
            tx.Ue(subchannel=2, length=3, mcs=15, cyclic_shift=2, time_gap=5, seed=2),
            tx.Ue(subchannel=5, length=5, mcs=26, cyclic_shift=3, reservation=2, seed=3)]
     fading = channel.Channel(snr_db=45, taps=2, max_delay=2, k_factor_db=25, seed=4)
-    return receive(ues, 6, fading)
+    return receive(ues, 6, fading, candidates=0x025)
 
 
 def test_every_sci_decodes(round_trip):
