@@ -2,6 +2,8 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from . import demap as demapper
+from . import mrc
 from .fixed import narrow, saturate
 from .gold import gold_sequence
 
@@ -40,10 +42,6 @@ ADDRESS_SCI_OK = 0x048
 ADDRESS_SCI_FAILED = 0x04C
 ADDRESS_ABORTS = 0x050
 ADDRESS_FRAMING_ERRORS = 0x054
-
-TUSER_FIRST = 0x01
-TUSER_ABORT = 0x02
-
 
 def data_word(symbol, antenna, word):
     return (2 * symbol + antenna) * WORDS_PER_SYMBOL + word
@@ -213,7 +211,7 @@ def run_subframe(memory, real, imag, registers, subframe_number):
                                      result.best_shift[candidate])
         for candidate in result.passes:
             for column in columns:
-                combine(memory, True, DATA_SYMBOLS[column],
+                mrc.run(memory, True, DATA_SYMBOLS[column],
                               candidate_subcarrier(registers, candidate), PSCCH_LENGTH,
                               registers.mrc_shift, result.gains)
                 inverse_dft(memory, PSCCH_LENGTH, PSCCH_SAMPLES, PSCCH_SAMPLES, PSCCH_WORK_BASE)
@@ -237,19 +235,22 @@ def run_subframe(memory, real, imag, registers, subframe_number):
         gain_sums = []
         for step in range(len(DATA_SYMBOLS) + 1):
             if step < len(DATA_SYMBOLS):
-                gain_sums.append(combine(memory, False, DATA_SYMBOLS[step], first, length,
+                gain_sums.append(mrc.run(memory, False, DATA_SYMBOLS[step], first, length,
                                          registers.mrc_shift, result.gains))
             if step > 0:
                 address = symbol_sample(DATA_SYMBOLS[step - 1], first)
                 inverse_dft(memory, length, address, address, WP_BASE)
-        beats = demap(memory, first, length, modulation, n_id, subframe_number, candidate,
-                            registers.llr_shift, registers.symbol0_weight, gain_sums)
+        values = demapper.llrs(memory, first, length, modulation, n_id, subframe_number,
+                               registers.llr_shift, registers.symbol0_weight, gain_sums)
+        beats = [(data, int(last), user)
+                 for data, last, user in demapper.beats(values, candidate, modulation)]
         result.packets.append(LlrPacket(candidate=candidate, beats=beats))
     return result
 
 
 def abort_beat(candidate, modulation):
-    return (0, 1, TUSER_ABORT | (candidate << 2) | (modulation << 6))
+    data, last, user = demapper.abort_beat(candidate, modulation)
+    return data, int(last), user
 
 
 # BUFFER ACCESS
@@ -343,33 +344,6 @@ def pssch_estimate(memory, first, length, n_id, subframe_number):
                           round_complex(read_samples(memory, address, length) * reference, 15))
 
 
-def _estimate(memory, symbol, antenna, first, length):
-    def at(dmrs):
-        return read_samples(memory, data_word(dmrs, antenna, 0) * 8 + first, length)
-    if symbol < 2:
-        return at(2)
-    if symbol > 11:
-        return at(11)
-    low = max(s for s in DMRS_SYMBOLS if s < symbol)
-    weight = symbol - low
-    return ((3 - weight) * at(low) + weight * at(low + 3)) / 3
-
-
-def combine(memory, pscch, symbol, first, length, mrc_shift, gains):
-    total = np.zeros(length, dtype=complex)
-    gain_sum = 0
-    for antenna in range(2):
-        estimate = _estimate(memory, symbol, antenna, first, length)
-        received = read_samples(memory, data_word(symbol, antenna, 0) * 8 + first, length)
-        if symbol == 0:
-            received = received * gains[antenna] / 16384
-        total += np.conj(estimate) * received
-        gain_sum += int(np.sum(np.abs(estimate) ** 2)) >> mrc_shift
-    destination = PSCCH_SAMPLES if pscch else data_word(symbol, 0, 0) * 8 + first
-    write_samples(memory, destination, round_complex(total, mrc_shift))
-    return gain_sum
-
-
 def _idft_shift(length):
     return int(np.ceil(np.log2(length) / 2))
 
@@ -448,31 +422,3 @@ def decode(memory, candidate):
     return crc16(payload) == received_crc, sci, received_crc
 
 
-def demap(memory, first, length, modulation, n_id, subframe_number, candidate, llr_shift,
-          symbol0_weight, gain_sums):
-    from .tx import modulate
-    order = 2 * (modulation + 1)
-    points = np.array([modulate([(v >> (order - 1 - b)) & 1 for b in range(order)], order)[0]
-                       for v in range(1 << order)])
-    labels = np.array([[(v >> (order - 1 - b)) & 1 for b in range(order)] for v in range(1 << order)])
-    scrambling = gold_sequence(n_id * 2 ** 14 + subframe_number * 2 ** 9 + 510, length * 10 * order)
-    llrs = np.zeros((length, 10, order), dtype=np.int64)
-    for column, symbol in enumerate(DATA_SYMBOLS):
-        amplitude = gain_sums[column] / length * np.sqrt(length) / 2 ** _idft_shift(length)
-        samples = read_samples(memory, data_word(symbol, 0, 0) * 8 + first, length) / max(amplitude, 1e-9)
-        distance = np.abs(samples[:, None] - points[None, :]) ** 2
-        for bit in range(order):
-            metric = (distance[:, labels[:, bit] == 1].min(axis=1)
-                      - distance[:, labels[:, bit] == 0].min(axis=1))
-            values = np.clip(np.floor(metric * 2 ** (10 - llr_shift) + 0.5), -31, 31).astype(np.int64)
-            signs = 1 - 2 * scrambling[(column * length + np.arange(length)) * order + bit].astype(np.int64)
-            llrs[:, column, bit] = values * signs
-    flat = llrs.reshape(-1)
-    beats = []
-    user = (candidate << 2) | (modulation << 6)
-    for n in range(0, len(flat), 8):
-        data = 0
-        for j in range(8):
-            data |= (int(flat[n + j]) & 0x3F) << (6 * j)
-        beats.append((data, int(n + 8 == len(flat)), user | (TUSER_FIRST if n == 0 else 0)))
-    return beats
