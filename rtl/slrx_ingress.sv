@@ -1,0 +1,349 @@
+// Sink of the FFT stream: symbol count, packing into buffer words and the symbol 0 and 1 powers.
+module slrx_ingress
+  import slrx_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [63:0]       s_axis_tdata,
+  input  logic              s_axis_tvalid,
+  output logic              s_axis_tready,
+  input  logic              s_axis_tlast,
+  input  logic              s_axis_tuser,
+
+  output logic              mem_req,
+  output logic              mem_we,
+  output logic [ADDR_W-1:0] mem_addr,
+  output logic [WORD_W-1:0] mem_wdata,
+  input  logic              mem_gnt,       // always granted
+
+  output logic              subframe_start,
+  output logic              symbol_done,
+  output logic [3:0]        symbol_index,
+  output logic              framing_error,
+  output logic              power_valid,
+  output logic [47:0]       power0_ant0,
+  output logic [47:0]       power0_ant1,
+  output logic [47:0]       power1_ant0,
+  output logic [47:0]       power1_ant1
+);
+
+  localparam int LAST_SUBCARRIER = SUBCARRIERS - 1;
+  localparam int SYMBOL_STRIDE = 2 * WORDS_PER_SYMBOL;
+  localparam int DONE_DELAY = 3;                      // close to the edge after the antenna-1 grant
+
+  // INPUT REGISTER
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic        beat_last;
+  logic        beat_user;
+
+  // POSITION
+  logic              active;                          // a subframe start has been seen
+  logic [3:0]        symbol;                          // 13 for every symbol beyond the last
+  logic [9:0]        subcarrier;                      // 601 for every beat beyond the 601st
+  logic [ADDR_W-1:0] symbol_base;
+
+  logic              beat_taken;
+  logic [3:0]        beat_symbol;
+  logic [9:0]        beat_subcarrier;
+  logic [ADDR_W-1:0] beat_base;
+  logic              beat_in_subframe;
+  logic              beat_stored;
+  logic              group_complete;
+  logic              symbol_close;
+  logic              early_last;
+  logic              overrun;
+  logic              extra_symbol;
+
+  // PACKING
+  logic [SAMPLE_W-1:0] pack_ant0 [SAMPLES_PER_WORD-1];
+  logic [SAMPLE_W-1:0] pack_ant1 [SAMPLES_PER_WORD];
+  logic                second_word;
+
+  // POWER
+  // Component c of a beat is I0, Q0, I1, Q1 for c = 0 to 3.
+  logic               partial_add0;
+  logic               partial_add1;
+  logic               partial_clear;
+  logic [14:0]        partial_high [4];              // high byte squared
+  logic signed [16:0] partial_cross [4];             // high byte times low byte
+  logic [15:0]        partial_low [4];               // low byte squared
+  logic               square_add0;
+  logic               square_add1;
+  logic               square_clear;
+  logic [30:0]        square [4];
+  logic [31:0]        energy_ant0;
+  logic [31:0]        energy_ant1;
+
+  // SYMBOL DONE
+  logic [DONE_DELAY-2:0] close_delay;
+  logic [3:0]            close_symbol [DONE_DELAY-1];
+
+  // The port is ready whenever the core is out of reset, so the first beat
+  // after the release is taken.
+  assign s_axis_tready = rst_n;
+
+  assign mem_we = mem_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+      beat_user <= 1'b0;
+      subframe_start <= 1'b0;
+    end else begin
+      beat_valid <= s_axis_tvalid;
+      beat_last <= s_axis_tlast;
+      beat_user <= s_axis_tuser;
+      subframe_start <= s_axis_tvalid && s_axis_tuser;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_data <= '0;
+    end else if (s_axis_tvalid) begin
+      beat_data <= s_axis_tdata;
+    end
+  end
+
+  // BEAT POSITION
+  // A subframe start puts its beat at subcarrier 0 of symbol 0, whatever
+  // came before.
+  assign beat_taken = beat_valid && (active || beat_user);
+  assign beat_symbol = beat_user ? 4'd0 : symbol;
+  assign beat_subcarrier = beat_user ? 10'd0 : subcarrier;
+  assign beat_base = beat_user ? '0 : symbol_base;
+  assign beat_in_subframe = beat_symbol < 4'(NUM_SYMBOLS);
+
+  assign beat_stored = beat_taken && beat_in_subframe && beat_subcarrier < 10'(SUBCARRIERS);
+  assign group_complete = beat_stored && beat_subcarrier[2:0] == 3'd7;
+  assign symbol_close = beat_taken && beat_in_subframe && beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      symbol <= '0;
+      subcarrier <= '0;
+      symbol_base <= '0;
+    end else if (beat_taken) begin
+      active <= 1'b1;
+      if (beat_last) begin
+        subcarrier <= '0;
+        if (beat_in_subframe) begin
+          symbol <= beat_symbol + 4'd1;
+          symbol_base <= beat_base + ADDR_W'(SYMBOL_STRIDE);
+        end else begin
+          symbol <= beat_symbol;
+          symbol_base <= beat_base;
+        end
+      end else begin
+        symbol <= beat_symbol;
+        symbol_base <= beat_base;
+        if (beat_subcarrier == 10'(SUBCARRIERS + 1)) begin
+          subcarrier <= beat_subcarrier;
+        end else begin
+          subcarrier <= beat_subcarrier + 10'd1;
+        end
+      end
+    end
+  end
+
+  // FRAMING ERRORS
+  // One error for a tlast before subcarrier 599, one for the first beat past
+  // 600 in a symbol, and one for the first beat of every symbol past 13.
+  assign early_last = beat_in_subframe && beat_last && beat_subcarrier < 10'(LAST_SUBCARRIER);
+  assign overrun = beat_in_subframe && beat_subcarrier == 10'(SUBCARRIERS);
+  assign extra_symbol = !beat_in_subframe && beat_subcarrier == 10'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framing_error <= 1'b0;
+    end else begin
+      framing_error <= beat_taken && (early_last || overrun || extra_symbol);
+    end
+  end
+
+  // PACKING
+  // Slot 7 of antenna 0 goes straight into the write register, so antenna 0
+  // keeps seven slots. Antenna 1 keeps all eight, because its word is written
+  // one cycle later, while the next beat already fills slot 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SAMPLES_PER_WORD - 1; slot++) begin
+        pack_ant0[slot] <= '0;
+      end
+    end else if (beat_stored) begin
+      for (int slot = 0; slot < SAMPLES_PER_WORD - 1; slot++) begin
+        if (beat_subcarrier[2:0] == 3'(slot)) begin
+          pack_ant0[slot] <= beat_data[31:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SAMPLES_PER_WORD; slot++) begin
+        pack_ant1[slot] <= '0;
+      end
+    end else if (beat_stored) begin
+      for (int slot = 0; slot < SAMPLES_PER_WORD; slot++) begin
+        if (beat_subcarrier[2:0] == 3'(slot)) begin
+          pack_ant1[slot] <= beat_data[63:32];
+        end
+      end
+    end
+  end
+
+  // WORD WRITES
+  // A group writes antenna 0 in the next cycle and antenna 1 in the one after.
+  // Groups are at least eight beats apart, so the two never overlap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_req <= 1'b0;
+      second_word <= 1'b0;
+    end else begin
+      mem_req <= group_complete || second_word;
+      second_word <= group_complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else if (group_complete) begin
+      mem_addr <= beat_base + ADDR_W'(beat_subcarrier[9:3]);
+    end else if (second_word) begin
+      mem_addr <= mem_addr + ADDR_W'(WORDS_PER_SYMBOL);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_wdata <= '0;
+    end else if (group_complete) begin
+      mem_wdata[WORD_W-1 -: SAMPLE_W] <= beat_data[31:0];
+      for (int slot = 0; slot < SAMPLES_PER_WORD - 1; slot++) begin
+        mem_wdata[SAMPLE_W*slot +: SAMPLE_W] <= pack_ant0[slot];
+      end
+    end else if (second_word) begin
+      for (int slot = 0; slot < SAMPLES_PER_WORD; slot++) begin
+        mem_wdata[SAMPLE_W*slot +: SAMPLE_W] <= pack_ant1[slot];
+      end
+    end
+  end
+
+  // SYMBOL DONE
+  // Every close is reported at the same distance, after the grant of the
+  // antenna-1 word that a closing group would write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_delay <= '0;
+      symbol_done <= 1'b0;
+      power_valid <= 1'b0;
+    end else begin
+      close_delay <= {close_delay[DONE_DELAY-3:0], symbol_close};
+      symbol_done <= close_delay[DONE_DELAY-2];
+      power_valid <= close_delay[DONE_DELAY-2] && close_symbol[DONE_DELAY-2] == 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < DONE_DELAY - 1; stage++) begin
+        close_symbol[stage] <= '0;
+      end
+      symbol_index <= '0;
+    end else begin
+      if (symbol_close) begin
+        close_symbol[0] <= beat_symbol;
+      end
+      for (int stage = 1; stage < DONE_DELAY - 1; stage++) begin
+        if (close_delay[stage-1]) begin
+          close_symbol[stage] <= close_symbol[stage-1];
+        end
+      end
+      if (close_delay[DONE_DELAY-2]) begin
+        symbol_index <= close_symbol[DONE_DELAY-2];
+      end
+    end
+  end
+
+  // SQUARES
+  // Each 16-bit square is split over two stages: three 8-bit products of the
+  // high signed byte and the low unsigned byte, then their weighted sum.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_add0 <= 1'b0;
+      partial_add1 <= 1'b0;
+      partial_clear <= 1'b0;
+      square_add0 <= 1'b0;
+      square_add1 <= 1'b0;
+      square_clear <= 1'b0;
+    end else begin
+      partial_add0 <= beat_stored && beat_symbol == 4'd0;
+      partial_add1 <= beat_stored && beat_symbol == 4'd1;
+      partial_clear <= beat_taken && beat_user;
+      square_add0 <= partial_add0;
+      square_add1 <= partial_add1;
+      square_clear <= partial_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        partial_high[c] <= '0;
+        partial_cross[c] <= '0;
+        partial_low[c] <= '0;
+      end
+    end else if (beat_stored && beat_symbol < 4'd2) begin
+      for (int c = 0; c < 4; c++) begin
+        partial_high[c] <= 15'($signed(beat_data[16*c+8 +: 8]) * $signed(beat_data[16*c+8 +: 8]));
+        partial_cross[c] <= $signed(beat_data[16*c+8 +: 8]) * $signed({1'b0, beat_data[16*c +: 8]});
+        partial_low[c] <= beat_data[16*c +: 8] * beat_data[16*c +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        square[c] <= '0;
+      end
+    end else if (partial_add0 || partial_add1) begin
+      for (int c = 0; c < 4; c++) begin
+        square[c] <= 31'({partial_high[c], 16'd0} + {{5{partial_cross[c][16]}}, partial_cross[c], 9'd0} + {15'd0, partial_low[c]});
+      end
+    end
+  end
+
+  // POWER SUMS
+  // A subframe start clears both sums in the cycle that its own beat adds in.
+  // The last beat of symbol 1 adds in at the edge that raises power_valid.
+  assign energy_ant0 = 32'(square[0]) + 32'(square[1]);
+  assign energy_ant1 = 32'(square[2]) + 32'(square[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      power0_ant0 <= '0;
+      power0_ant1 <= '0;
+    end else if (square_clear || square_add0) begin
+      power0_ant0 <= (square_clear ? 48'd0 : power0_ant0) + (square_add0 ? 48'(energy_ant0) : 48'd0);
+      power0_ant1 <= (square_clear ? 48'd0 : power0_ant1) + (square_add0 ? 48'(energy_ant1) : 48'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      power1_ant0 <= '0;
+      power1_ant1 <= '0;
+    end else if (square_clear || square_add1) begin
+      power1_ant0 <= (square_clear ? 48'd0 : power1_ant0) + (square_add1 ? 48'(energy_ant0) : 48'd0);
+      power1_ant1 <= (square_clear ? 48'd0 : power1_ant1) + (square_add1 ? 48'(energy_ant1) : 48'd0);
+    end
+  end
+
+endmodule
