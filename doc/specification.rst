@@ -212,6 +212,7 @@ section and the matching function of the model in step.
 .. include:: units/idft.rst
 .. include:: units/demap.rst
 .. include:: units/viterbi.rst
+.. include:: units/xbar.rst
 
 Subframe schedule
 -----------------

@@ -4,15 +4,136 @@ Ingress and symbol-0 gain
 Beat ``n`` of a symbol carries subcarrier ``n`` of both antennas: antenna 0 in
 ``tdata[31:0]`` and antenna 1 in ``tdata[63:32]``, each in the sample format
 above. ``tuser`` marks the first beat of a subframe and ``tlast`` the last beat
-(subcarrier 599) of every symbol. The ingress packs eight subcarriers of each
-antenna into one word and writes both words of a group as soon as the group is
-complete. ``tready`` is high whenever the core is out of reset.
+(subcarrier 599) of every symbol. ``slrx_ingress`` packs eight subcarriers of
+each antenna into one word and writes both words of a group as soon as the
+group is complete. Subcarrier ``n`` of symbol ``k`` goes to slot ``n mod 8`` of
+word ``(2k + a) 75 + n div 8`` for antenna ``a``. The ingress is never clock
+gated, and ``tready`` is the synchronized core reset itself, so the first beat
+after the release is taken.
 
-The ingress sums ``I^2 + Q^2`` of every subcarrier of symbols 0 and 1 per
-antenna, ``P0`` and ``P1``. After symbol 1 the symbol-0 gain of antenna ``a``
-is ``g = sqrt(P1 / P0)`` in unsigned Q2.14, rounded half up and saturated to
-16 bits, and 1.0 when ``P0`` is zero. Combining multiplies every symbol-0
-sample by ``g`` as it reads it.
+The ingress also sums ``I^2 + Q^2`` of symbols 0 and 1 per antenna, ``P0`` and
+``P1``. After symbol 1, ``slrx_agc_scale`` turns them into the symbol-0 gain of
+each antenna, and combining multiplies every symbol-0 sample by it as it reads
+it.
 
-Interface of ``slrx_ingress`` and ``slrx_agc_scale``: to be completed by the
-owner of these units (ports, framing errors, exact rounding of the gain).
+.. list-table:: Ports of ``slrx_ingress``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and synchronized core reset
+   * - ``s_axis_tdata``, ``_tvalid``, ``_tlast``, ``_tuser``
+     - in
+     - 64, 1, 1, 1
+     - FFT stream
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - equal to ``rst_n``
+   * - ``mem_req``, ``mem_we``, ``mem_addr``, ``mem_wdata``
+     - out
+     - 1, 1, 11, 256
+     - crossbar port 0, ``mem_we`` equal to ``mem_req``
+   * - ``mem_gnt``
+     - in
+     - 1
+     - not used, port 0 is always granted
+   * - ``subframe_start``
+     - out
+     - 1
+     - pulse, a ``tuser`` beat was taken
+   * - ``symbol_done``, ``symbol_index``
+     - out
+     - 1, 4
+     - pulse and the symbol it closes (0 to 12), index held
+   * - ``framing_error``
+     - out
+     - 1
+     - pulse, one framing error
+   * - ``power_valid``
+     - out
+     - 1
+     - pulse with ``symbol_done`` of symbol 1
+   * - ``power0_ant0``, ``power0_ant1``, ``power1_ant0``, ``power1_ant1``
+     - out
+     - 48 each
+     - ``P0`` and ``P1`` of each antenna, held
+
+Timing
+~~~~~~
+
+Every output comes from a register. For a beat taken at the end of cycle
+``A``, the outputs that it causes come in these cycles.
+
+.. list-table:: Output cycles of a beat taken in cycle ``A``
+   :header-rows: 1
+
+   * - cycle
+     - output
+   * - ``A+1``
+     - ``subframe_start`` of a ``tuser`` beat
+   * - ``A+2``
+     - ``framing_error``, and the antenna-0 write of a group that the beat
+       completes
+   * - ``A+3``
+     - the antenna-1 write of that group
+   * - ``A+4``
+     - ``symbol_done`` of a ``tlast`` beat, ``power_valid``, final powers
+
+The sequencer sees a subframe start in cycle ``A+1``, one cycle after its beat
+was taken.
+
+Ingress asks for one bank a cycle at most, and at most two cycles in a row.
+A ``symbol_done`` is reported four cycles after the closing beat in every case,
+so it always follows the grant of the symbol's last word.
+
+Framing
+~~~~~~~
+
+The ingress counts beats within a symbol and symbols within a subframe. A
+``tuser`` beat is subcarrier 0 of symbol 0 whatever came before, and beats
+before the first ``tuser`` after a reset are dropped. A ``tlast`` closes the
+symbol, and the next beat is subcarrier 0 of the next symbol.
+
+.. list-table:: Framing errors (one ``framing_error`` pulse each)
+   :header-rows: 1
+
+   * - case
+     - error
+     - beats stored
+   * - ``tlast`` before subcarrier 599
+     - at the ``tlast`` beat
+     - the complete groups before it. A group still open is dropped, and the
+       words not written keep their old contents.
+   * - more than 600 beats in a symbol
+     - at beat 601 (subcarrier 600)
+     - the first 600. Later beats are dropped until ``tlast``.
+   * - a symbol after symbol 12
+     - at its first beat
+     - none
+
+A ``tlast`` at subcarrier 599 or later closes the symbol normally, and only
+symbols 0 to 12 report ``symbol_done``. A symbol that a new ``tuser`` cuts
+short reports nothing. The sequencer counts every pulse in
+``FRAMING_ERRORS``. Two errors can come in consecutive cycles (two early
+``tlast`` beats in a row).
+
+Powers
+~~~~~~
+
+``P0`` and ``P1`` of antenna ``a`` sum ``I^2 + Q^2`` over the stored beats of
+symbol 0 and symbol 1 (subcarriers below 600). A ``tuser`` beat clears all
+four sums, which then hold from ``power_valid`` to the next ``tuser``. The
+largest sum is ``600 x 2^31``, so 42 bits would do. Each 16-bit square is
+formed over two register stages, as three 8-bit products of the signed high
+byte and the unsigned low byte and then their weighted sum.
+
+The model is ``model/slrx_model/ingress.py``. Its ``Ingress`` class takes beats
+one at a time and lists the word writes, the ``symbol_done`` indices, the
+beats that raise framing errors and the powers at each ``power_valid``. The
+unit testbench checks the RTL against it event for event.

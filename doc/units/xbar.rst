@@ -1,0 +1,131 @@
+Crossbar
+--------
+
+``slrx_xbar`` joins the eight unit ports to the eight banks. It holds the
+arbiter, a request stage and a read stage for every port at the unit side, and
+eight bank channels (``slrx_xbar_channel``), each with its bank, its address
+and write-assembly register, its read register and two clock gates.
+
+.. list-table:: Ports of ``slrx_xbar``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and synchronized core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test pin of every clock gate
+   * - ``port_req``, ``port_we``
+     - in
+     - 8
+     - one bit a port, from registers of the unit
+   * - ``port_addr``
+     - in
+     - 8 x 11
+     - global word address
+   * - ``port_wdata``
+     - in
+     - 8 x 256
+     - write word
+   * - ``port_gnt``
+     - out
+     - 8
+     - grant, combinational in the request cycle
+   * - ``port_rvalid``
+     - out
+     - 8
+     - read data valid, five cycles after the grant cycle
+   * - ``port_rdata``
+     - out
+     - 8 x 256
+     - read word, held until the next read of the port returns
+
+Port 0 (ingress) always writes and port 6 (demapper) always reads, whatever
+their ``we`` says. Port 0 returns no read data and port 6 has no write data
+register.
+
+Arbitration
+~~~~~~~~~~~
+
+A port is granted in the cycle of its request unless a lower-numbered port
+asks for the same bank (``addr[2:0]``) in that cycle. The grant is a 3-bit
+compare and an OR over the lower ports, about six gate levels from the
+registered requests. Ingress is port 0, so it is never refused. The crossbar
+keeps no state between requests, so a refused port simply asks again.
+
+Pipeline
+~~~~~~~~
+
+Every access takes the same path, so accesses to one bank take effect in the
+order of their grants. A read granted after a write of the same word returns
+the written data. The cycle of the grant is ``G``.
+
+.. list-table:: Access pipeline
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - what
+   * - ``G``
+     - centre
+     - grant. The request stage of the port takes row, direction and data, and
+       the bank's one-hot port selects are registered.
+   * - ``G+1``
+     - centre to channel
+     - AND-OR of the request stages under the write select, into the
+       channel's address and write-assembly register
+   * - ``G+2``
+     - channel
+     - the register drives the bank pins, the bank clock edge ends the cycle
+   * - ``G+3``
+     - channel
+     - the bank output is taken into the read register
+   * - ``G+4``
+     - channel to centre
+     - AND-OR of the eight read registers under registered one-hot read
+       selects, into the port's read stage
+   * - ``G+5``
+     - centre
+     - ``rvalid`` and ``rdata`` at the port
+
+Each long wire, centre to corner and back, has a cycle of its own with only
+an AND-OR beside it. The read selects (seven reader ports by eight banks)
+travel four register stages beside the access, so no select is decoded after
+a register.
+
+Clock gates
+~~~~~~~~~~~
+
+Each bank channel has two gates, both with ``scan_en`` on the test pin.
+
+* The channel gate clocks the write-assembly and read registers. Its enable
+  is the bank's write select (a grant one cycle earlier), the bank's read
+  select two stages later, or the reset. Both register groups load at every
+  edge of this clock, because each is read only in the cycle after its own
+  load.
+* The bank gate clocks the macro alone. Its enable is a register of the
+  grant two cycles earlier, which also drives the chip enable. The bank clock
+  is its own net so that the clock tree can run it ahead of the channel
+  registers and meet hold at the macro pins.
+
+The request and read stages of every port sit behind gates opened by the
+port's grant and by its returning read. An idle bank is not clocked, and a
+write from ingress clocks one request stage, one channel and one bank for one
+cycle each.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The crossbar alone, synthesized at the slow corner with the LVT cells, has
+32,989 cells, 8,125 of them registers and 71 clock gates, and 5,199 um2 of
+standard cells beside 22,015 um2 of banks. The registers are 1,862 bits of
+request stage, 2,120 of address and write assembly, 2,048 of read registers,
+1,799 of unit-side read stages and 296 of selects and bank control. Synthesis meets the
+941 ps clock by its layout estimate. With 150 ps of input delay and 300 ps of
+output delay, the latest path is the grant of port 7, 566 ps from the clock.
