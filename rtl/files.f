@@ -9,3 +9,5 @@ rtl/slrx_viterbi_acs.sv
 rtl/slrx_viterbi_traceback.sv
 rtl/slrx_viterbi.sv
 rtl/slrx_ingress.sv
+rtl/slrx_mrc_lane.sv
+rtl/slrx_mrc.sv
