@@ -213,6 +213,7 @@ section and the matching function of the model in step.
 .. include:: units/demap.rst
 .. include:: units/viterbi.rst
 .. include:: units/xbar.rst
+.. include:: units/regs.rst
 
 Subframe schedule
 -----------------

@@ -11,3 +11,4 @@ rtl/slrx_viterbi.sv
 rtl/slrx_ingress.sv
 rtl/slrx_mrc_lane.sv
 rtl/slrx_mrc.sv
+rtl/slrx_regs.sv
