@@ -12,3 +12,9 @@ rtl/slrx_ingress.sv
 rtl/slrx_mrc_lane.sv
 rtl/slrx_mrc.sv
 rtl/slrx_regs.sv
+rtl/slrx_clock_gate.sv
+rtl/slrx_reset_sync.sv
+rtl/slrx_sram_256x256.sv
+rtl/slrx_sram_256x64.sv
+rtl/slrx_seq.sv
+rtl/slrx.sv
