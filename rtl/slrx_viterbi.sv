@@ -118,7 +118,9 @@ module slrx_viterbi
   logic [4:0] add_step;
   logic       sums_shift;
   logic       sums_load_middle;
+  logic       sums_take;
   logic       sums_merge;
+  logic       shift_due;
   logic       sums_rotate;
   logic       llr_load;
   logic       llr_select;
@@ -127,7 +129,8 @@ module slrx_viterbi
   logic [3:0]  llr_scrambling;
 
   always_comb begin
-    sums_shift = 1'b0;
+    sums_shift = shift_due;
+    sums_take = 1'b0;
     sums_merge = 1'b0;
     sums_load_middle = 1'b0;
     llr_load = 1'b0;
@@ -138,10 +141,19 @@ module slrx_viterbi
     end
     if (phase == ADD && add_step == 5'(ADD_STEPS - 1)) begin
       sums_shift = 1'b1;
+      sums_take = 1'b1;
     end
     if (phase == STORE && mem_gnt) begin
-      sums_shift = access_index < 3'd3;
+      sums_take = access_index < 3'd3;
       sums_merge = access_index == 3'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      shift_due <= 1'b0;
+    end else begin
+      shift_due <= phase == STORE && mem_gnt && access_index < 3'd3;
     end
   end
 
@@ -348,30 +360,34 @@ module slrx_viterbi
   logic        soft_valid;
   logic        soft_keep;
   logic [23:0] soft_bits;
+  logic [23:0] soft_magnitude;
 
   slrx_viterbi_sums u_sums (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .cancel       (abort),
-    .odd          (candidate[0]),
-    .clear        (accumulate_job && first),
-    .shift        (sums_shift),
-    .load_middle  (sums_load_middle),
-    .merge        (sums_merge),
-    .word_in      (mem_rdata),
-    .wdata        (mem_wdata),
-    .rotate       (sums_rotate),
-    .add          (llr_valid),
-    .column       (column),
-    .llr          (llr),
-    .scrambling   (llr_scrambling),
-    .soft_select  (position_valid),
-    .soft_zero    (position_zero),
-    .soft_keep_in (position_keep),
-    .position     (position),
-    .soft_valid   (soft_valid),
-    .soft_keep    (soft_keep),
-    .soft_bits    (soft_bits)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cancel         (abort),
+    .odd            (candidate[0]),
+    .clear          (accumulate_job && first),
+    .shift          (sums_shift),
+    .load_middle    (sums_load_middle),
+    .take           (sums_take),
+    .take_second    (shift_due),
+    .merge          (sums_merge),
+    .word_in        (mem_rdata),
+    .wdata          (mem_wdata),
+    .rotate         (sums_rotate),
+    .add            (llr_valid),
+    .column         (column),
+    .llr            (llr),
+    .scrambling     (llr_scrambling),
+    .soft_select    (position_valid),
+    .soft_zero      (position_zero),
+    .soft_keep_in   (position_keep),
+    .position       (position),
+    .soft_valid     (soft_valid),
+    .soft_keep      (soft_keep),
+    .soft_bits      (soft_bits),
+    .soft_magnitude (soft_magnitude)
   );
 
   // ADD COMPARE SELECT
@@ -386,6 +402,7 @@ module slrx_viterbi
     .soft_valid     (soft_valid),
     .soft_keep      (soft_keep),
     .soft_bits      (soft_bits),
+    .soft_magnitude (soft_magnitude),
     .write_next     (write_next),
     .decisions      (decisions)
   );

@@ -9,6 +9,7 @@ module slrx_viterbi_acs
   input  logic        soft_valid,
   input  logic        soft_keep,            // the step's decisions go to the survivor memory
   input  logic [23:0] soft_bits,
+  input  logic [23:0] soft_magnitude,
   output logic        write_next,           // decisions of a kept step arrive next cycle
   output logic [63:0] decisions             // 1: state s came from its odd predecessor
 );
@@ -39,8 +40,8 @@ module slrx_viterbi_acs
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      magnitude_positive[i] = soft_bits[8*i + 7] ? 8'd0 : soft_bits[8*i +: 8];
-      magnitude_negative[i] = soft_bits[8*i + 7] ? 8'd0 - soft_bits[8*i +: 8] : 8'd0;
+      magnitude_positive[i] = soft_bits[8*i + 7] ? 8'd0 : soft_magnitude[8*i +: 8];
+      magnitude_negative[i] = soft_bits[8*i + 7] ? soft_magnitude[8*i +: 8] : 8'd0;
     end
     for (int label = 0; label < 8; label++) begin
       metric_next[label] = '0;

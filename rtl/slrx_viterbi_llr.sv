@@ -56,12 +56,16 @@ module slrx_viterbi_llr
     end
   end
 
-  // PAIR SELECT
-  logic [63:0] pair_samples;
-  logic [3:0]  pair_scrambling;
-  logic        pair_valid;
-  logic [63:0] pair_next;
-  logic [3:0]  scrambling_next;
+  // PAIR SELECT AND SHIFT
+  // (x + 2^(s-1)) >> s equals ((2x >> s) + 1) >> 1, which also holds for
+  // s = 0. The shift is taken with the pair select, the rounding and the
+  // saturation in the next cycle.
+  logic [3:0][16:0] shifted;
+  logic [3:0][16:0] shifted_next;
+  logic [3:0]       pair_scrambling;
+  logic             pair_valid;
+  logic [63:0]      pair_next;
+  logic [3:0]       scrambling_next;
 
   always_comb begin
     pair_next = '0;
@@ -69,6 +73,9 @@ module slrx_viterbi_llr
       if (pair == 4'(n)) begin
         pair_next = samples[64*n +: 64];
       end
+    end
+    for (int m = 0; m < 4; m++) begin
+      shifted_next[m] = 17'(signed'({pair_next[16*m +: 16], 1'b0}) >>> shift);
     end
   end
 
@@ -93,24 +100,18 @@ module slrx_viterbi_llr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_samples <= '0;
+      shifted <= '0;
       pair_scrambling <= '0;
     end else if (select) begin
-      pair_samples <= pair_next;
+      shifted <= shifted_next;
       pair_scrambling <= scrambling_next;
     end
   end
 
-  // NARROWING TO 8 BITS
-  // (x + 2^(s-1)) >> s equals ((2x >> s) + 1) >> 1, which also holds for
-  // s = 0, so one shifter serves every shift value.
-  function automatic logic [7:0] narrow(input logic [15:0] value, input logic [3:0] amount);
-    logic signed [16:0] doubled;
-    logic signed [16:0] shifted;
+  // ROUNDING AND SATURATION
+  function automatic logic [7:0] round_saturate(input logic [16:0] value);
     logic signed [16:0] rounded;
-    doubled = {value, 1'b0};
-    shifted = doubled >>> amount;
-    rounded = (shifted + 17'sd1) >>> 1;
+    rounded = (signed'(value) + 17'sd1) >>> 1;
     if (rounded > 17'sd127) begin
       return 8'h7F;
     end else if (rounded < -17'sd128) begin
@@ -123,7 +124,7 @@ module slrx_viterbi_llr
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      llr_next[8*m +: 8] = narrow(pair_samples[16*m +: 16], shift);
+      llr_next[8*m +: 8] = round_saturate(shifted[m]);
     end
   end
 

@@ -9,9 +9,11 @@ module slrx_viterbi_sums
   input  logic              clear,          // first column: the candidate's sums load as zero
 
   // WORD TRANSFERS
-  input  logic              shift,          // word in at the top, lowest word out to wdata
+  input  logic              shift,          // word in at the top, the lowest word drops out
   input  logic              load_middle,
-  input  logic              merge,          // middle word out to wdata
+  input  logic              take,           // lowest word to wdata
+  input  logic              take_second,    // second word instead, while a shift is due
+  input  logic              merge,          // middle word to wdata
   input  logic [WORD_W-1:0] word_in,
   output logic [WORD_W-1:0] wdata,
 
@@ -29,7 +31,8 @@ module slrx_viterbi_sums
   input  logic [5:0]        position,
   output logic              soft_valid,
   output logic              soft_keep,
-  output logic [23:0]       soft_bits       // soft bit of stream i in bits 8i + 7 to 8i
+  output logic [23:0]       soft_bits,      // soft bit of stream i in bits 8i + 7 to 8i
+  output logic [23:0]       soft_magnitude  // its magnitude, 0 to 128
 );
 
   localparam int SUM_BITS = 1152;           // 144 sums, sum p in bits 8p + 7 to 8p
@@ -114,11 +117,13 @@ module slrx_viterbi_sums
   end
 
   // WRITE DATA
+  // A grant takes the next word at once and the shift follows a cycle later,
+  // so the grant only enables wdata and never the whole sum register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wdata <= '0;
-    end else if (shift) begin
-      wdata <= sums[WORD_W-1:0];
+    end else if (take) begin
+      wdata <= take_second ? sums[2*WORD_W-1:WORD_W] : sums[WORD_W-1:0];
     end else if (merge) begin
       wdata <= odd ? {sums[SUM_BITS-1:SHIFT_BITS], neighbour} : {neighbour, sums[SUM_BITS-1:SHIFT_BITS]};
     end
@@ -151,8 +156,13 @@ module slrx_viterbi_sums
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       soft_bits <= '0;
+      soft_magnitude <= '0;
     end else if (soft_select) begin
       soft_bits <= soft_zero ? '0 : soft_next;
+      for (int i = 0; i < 3; i++) begin
+        soft_magnitude[8*i +: 8] <= soft_zero ? 8'd0
+          : soft_next[8*i + 7] ? 8'd0 - soft_next[8*i +: 8] : soft_next[8*i +: 8];
+      end
     end
   end
 

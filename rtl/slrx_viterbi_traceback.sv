@@ -8,7 +8,7 @@ module slrx_viterbi_traceback
   input  logic        clear,                // decode start: rows count from 0
   input  logic        write_next,           // decisions of a kept step arrive next cycle
   input  logic [63:0] decisions,
-  output logic        complete,             // pulse: bits hold the decoded block
+  output logic        complete,             // pulse: bits and crc_ok hold the decoded block
   output logic [47:0] bits,                 // first decoded bit in bit 47
   output logic        crc_ok
 );
@@ -85,17 +85,20 @@ module slrx_viterbi_traceback
   // holds that step's input bit in bit 5.
   logic       data_valid;
   logic       data_last;
+  logic       traced;
   logic [5:0] state;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
       data_valid <= 1'b0;
       data_last <= 1'b0;
+      traced <= 1'b0;
       complete <= 1'b0;
     end else begin
       data_valid <= access_read;
       data_last <= access_last;
-      complete <= data_valid && data_last;
+      traced <= data_valid && data_last;
+      complete <= traced;
     end
   end
 
@@ -110,6 +113,8 @@ module slrx_viterbi_traceback
   end
 
   // CRC CHECK
+  // The check has a cycle of its own after the traceback, since the parity
+  // network and the compare fill most of a cycle.
   function automatic logic [15:0] crc16(input logic [31:0] payload);
     logic [15:0] remainder;
     logic        feedback;
@@ -121,6 +126,12 @@ module slrx_viterbi_traceback
     return remainder;
   endfunction
 
-  assign crc_ok = crc16(bits[47:16]) == bits[15:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_ok <= 1'b0;
+    end else if (traced) begin
+      crc_ok <= crc16(bits[47:16]) == bits[15:0];
+    end
+  end
 
 endmodule
