@@ -18,3 +18,8 @@ rtl/slrx_sram_256x256.sv
 rtl/slrx_sram_256x64.sv
 rtl/slrx_seq.sv
 rtl/slrx.sv
+rtl/slrx_demap_scale.sv
+rtl/slrx_demap_scramble.sv
+rtl/slrx_demap_levels.sv
+rtl/slrx_demap_llr.sv
+rtl/slrx_demap.sv
