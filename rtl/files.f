@@ -23,3 +23,4 @@ rtl/slrx_demap_scramble.sv
 rtl/slrx_demap_levels.sv
 rtl/slrx_demap_llr.sv
 rtl/slrx_demap.sv
+rtl/slrx_agc_scale.sv

@@ -137,3 +137,72 @@ The model is ``model/slrx_model/ingress.py``. Its ``Ingress`` class takes beats
 one at a time and lists the word writes, the ``symbol_done`` indices, the
 beats that raise framing errors and the powers at each ``power_valid``. The
 unit testbench checks the RTL against it event for event.
+
+Symbol-0 gain
+~~~~~~~~~~~~~
+
+The gain of antenna ``a`` is ``g = sqrt(P1 / P0)`` in unsigned Q2.14, rounded
+half up and saturated to 16 bits, and 16384 (1.0) when ``P0`` is zero. We
+compute it on integers alone.
+
+#. ``g = 16384`` if ``P0 = 0``.
+#. ``g = 65535`` if ``P1 >= 16 P0``, since the quotient below would reach
+   ``2^34``.
+#. Otherwise ``q = floor(P1 2^30 / P0)``, which is below ``2^34``, and
+   ``s = floor(sqrt(q))``, an integer square root of 17 bits.
+#. ``g = min((s + 1) div 2, 65535)``.
+
+Because ``floor(sqrt(floor(x))) = floor(sqrt(x))`` for any real ``x >= 0``,
+``s`` is ``floor(2^15 sqrt(P1 / P0))`` exactly, and ``(s + 1) div 2`` is the
+exact rounding half up of ``2^14 sqrt(P1 / P0)``. A tie occurs when ``P1 / P0``
+is the square of an odd multiple of ``2^-15``, and it rounds up. The model
+function is ``symbol0_gain(p0, p1)`` in ``model/slrx_model/ingress.py``.
+
+.. list-table:: Ports of ``slrx_agc_scale`` beside the common ones
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``power0_ant0``, ``power0_ant1``, ``power1_ant0``, ``power1_ant1``
+     - in
+     - 48 each
+     - the ingress sums, stable while the unit is busy
+   * - ``gain_ant0``, ``gain_ant1``
+     - out
+     - 16 each
+     - gains in Q2.14, reset to 16384, held until the end of the next job
+
+``slrx_agc_scale`` works on one antenna after the other with one datapath. A
+restoring divider takes one quotient bit a cycle for 34 cycles, with the
+remainder below ``P0`` in a 49-bit register, and the square root takes one
+root bit a cycle for 17 cycles on the same registers. With a load and a
+rounding cycle for each antenna, ``busy`` falls 107 cycles after ``start``
+(5 cycles when both antennas hit a special case). Both gains change
+together in the last cycle, so an abort leaves the last complete pair.
+
+The unit reads the powers from the ingress throughout the job, and the
+ingress holds them until the next subframe start, which aborts every unit. The
+testbench compares both gains with the model over edge cases (zero powers,
+the saturation bound, exact ties and their neighbours, full-scale sums) and
+random powers, and aborts every fourth job at a random cycle.
+
+.. list-table:: Each unit synthesized alone at the slow corner, LVT cells
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - area (um2)
+     - 941 ps by the layout estimate
+   * - ``slrx_ingress``
+     - 5,434
+     - 1,374
+     - 827
+     - met, 6 ps to spare
+   * - ``slrx_agc_scale``
+     - 944
+     - 175
+     - 136
+     - met, 0 ps to spare
