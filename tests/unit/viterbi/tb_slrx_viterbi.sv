@@ -211,8 +211,8 @@ module tb_slrx_viterbi;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    if ($value$plusargs("grant=%d", grant_percent)) begin
-    end
+    void'($value$plusargs("grant=%d", grant_percent));
+    void'($value$plusargs("tready=%d", tready_percent));
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
