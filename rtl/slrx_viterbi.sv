@@ -115,16 +115,16 @@ module slrx_viterbi
   end
 
   // SUB-UNIT CONTROLS
-  logic [4:0] add_step;
-  logic       sums_shift;
-  logic       sums_load_middle;
-  logic       sums_take;
-  logic       sums_merge;
-  logic       shift_due;
-  logic       sums_rotate;
-  logic       llr_load;
-  logic       llr_select;
-  logic       llr_valid;
+  logic [4:0]  add_step;
+  logic        sums_shift;
+  logic        sums_load_middle;
+  logic        sums_take;
+  logic        sums_merge;
+  logic        shift_due;
+  logic        sums_rotate;
+  logic        llr_load;
+  logic        llr_select;
+  logic        llr_valid;
   logic [31:0] llr;
   logic [3:0]  llr_scrambling;
 
