@@ -20,7 +20,7 @@ module slrx_agc_scale
   // Q2.14 gain half up.
   localparam int QUOTIENT_W = 34;
   localparam int ROOT_W = QUOTIENT_W / 2;
-  localparam int REMAINDER_W = 49;
+  localparam int REMAINDER_W = 48;
   localparam int SQUARE_W = ROOT_W + 4;           // square root remainder with its two new bits
   localparam logic [15:0] GAIN_ONE = 16'd16384;
   localparam logic [15:0] GAIN_MAX = 16'hFFFF;
@@ -49,8 +49,8 @@ module slrx_agc_scale
   logic [48:0]            overflow_difference;
   logic                   power0_zero;
   logic                   saturated;
-  logic [REMAINDER_W:0]   divide_difference;
-  logic [REMAINDER_W-1:0] divide_shifted;
+  logic [REMAINDER_W+1:0] divide_difference;
+  logic [REMAINDER_W:0]   divide_shifted;
   logic [SQUARE_W-1:0]    root_shifted;
   logic [SQUARE_W:0]      root_difference;
   logic [ROOT_W:0]        root_rounded;
@@ -66,7 +66,7 @@ module slrx_agc_scale
 
   // DIVIDER STEP
   // The remainder stays below P0, so one subtraction a cycle decides a bit.
-  assign divide_shifted = {remainder[REMAINDER_W-2:0], quotient[QUOTIENT_W-1]};
+  assign divide_shifted = {remainder, quotient[QUOTIENT_W-1]};
   assign divide_difference = {1'b0, divide_shifted} - {2'd0, power0};
 
   // SQUARE ROOT STEP
@@ -146,18 +146,18 @@ module slrx_agc_scale
     end else begin
       case (state)
         LOAD: begin
-          remainder <= {5'd0, power1[47:4]};
+          remainder <= {4'd0, power1[47:4]};
           quotient <= {power1[3:0], 30'd0};
           root <= '0;
           special <= power0_zero || saturated;
           special_gain <= power0_zero ? GAIN_ONE : GAIN_MAX;
         end
         DIVIDE: begin
-          quotient <= {quotient[QUOTIENT_W-2:0], !divide_difference[REMAINDER_W]};
+          quotient <= {quotient[QUOTIENT_W-2:0], !divide_difference[REMAINDER_W+1]};
           if (count == 6'd0) begin
             remainder <= '0;
-          end else if (divide_difference[REMAINDER_W]) begin
-            remainder <= divide_shifted;
+          end else if (divide_difference[REMAINDER_W+1]) begin
+            remainder <= divide_shifted[REMAINDER_W-1:0];
           end else begin
             remainder <= divide_difference[REMAINDER_W-1:0];
           end

@@ -31,6 +31,7 @@ module slrx_ingress
   localparam int LAST_SUBCARRIER = SUBCARRIERS - 1;
   localparam int SYMBOL_STRIDE = 2 * WORDS_PER_SYMBOL;
   localparam int DONE_DELAY = 3;                      // close to the edge after the antenna-1 grant
+  localparam int SUM_W = 41;                          // 600 beats of at most 2^31 each
 
   // INPUT REGISTER
   logic        beat_valid;
@@ -75,6 +76,10 @@ module slrx_ingress
   logic [30:0]        square [4];
   logic [31:0]        energy_ant0;
   logic [31:0]        energy_ant1;
+  logic [SUM_W-1:0]   sum0_ant0;
+  logic [SUM_W-1:0]   sum0_ant1;
+  logic [SUM_W-1:0]   sum1_ant0;
+  logic [SUM_W-1:0]   sum1_ant1;
 
   // SYMBOL DONE
   logic [DONE_DELAY-2:0] close_delay;
@@ -328,22 +333,27 @@ module slrx_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      power0_ant0 <= '0;
-      power0_ant1 <= '0;
+      sum0_ant0 <= '0;
+      sum0_ant1 <= '0;
     end else if (square_clear || square_add0) begin
-      power0_ant0 <= (square_clear ? 48'd0 : power0_ant0) + (square_add0 ? 48'(energy_ant0) : 48'd0);
-      power0_ant1 <= (square_clear ? 48'd0 : power0_ant1) + (square_add0 ? 48'(energy_ant1) : 48'd0);
+      sum0_ant0 <= (square_clear ? '0 : sum0_ant0) + (square_add0 ? SUM_W'(energy_ant0) : '0);
+      sum0_ant1 <= (square_clear ? '0 : sum0_ant1) + (square_add0 ? SUM_W'(energy_ant1) : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      power1_ant0 <= '0;
-      power1_ant1 <= '0;
+      sum1_ant0 <= '0;
+      sum1_ant1 <= '0;
     end else if (square_clear || square_add1) begin
-      power1_ant0 <= (square_clear ? 48'd0 : power1_ant0) + (square_add1 ? 48'(energy_ant0) : 48'd0);
-      power1_ant1 <= (square_clear ? 48'd0 : power1_ant1) + (square_add1 ? 48'(energy_ant1) : 48'd0);
+      sum1_ant0 <= (square_clear ? '0 : sum1_ant0) + (square_add1 ? SUM_W'(energy_ant0) : '0);
+      sum1_ant1 <= (square_clear ? '0 : sum1_ant1) + (square_add1 ? SUM_W'(energy_ant1) : '0);
     end
   end
+
+  assign power0_ant0 = 48'(sum0_ant0);
+  assign power0_ant1 = 48'(sum0_ant1);
+  assign power1_ant0 = 48'(sum1_ant0);
+  assign power1_ant1 = 48'(sum1_ant1);
 
 endmodule

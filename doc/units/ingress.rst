@@ -129,7 +129,8 @@ Powers
 ``P0`` and ``P1`` of antenna ``a`` sum ``I^2 + Q^2`` over the stored beats of
 symbol 0 and symbol 1 (subcarriers below 600). A ``tuser`` beat clears all
 four sums, which then hold from ``power_valid`` to the next ``tuser``. The
-largest sum is ``600 x 2^31``, so 42 bits would do. Each 16-bit square is
+largest sum is ``600 x 2^31``, below ``2^41``, so the sums are 41-bit
+registers, widened with zeros to the 48-bit ports. Each 16-bit square is
 formed over two register stages, as three 8-bit products of the signed high
 byte and the unsigned low byte and then their weighted sum.
 
@@ -176,7 +177,7 @@ function is ``symbol0_gain(p0, p1)`` in ``model/slrx_model/ingress.py``.
 
 ``slrx_agc_scale`` works on one antenna after the other with one datapath. A
 restoring divider takes one quotient bit a cycle for 34 cycles, with the
-remainder below ``P0`` in a 49-bit register, and the square root takes one
+remainder below ``P0`` in a 48-bit register, and the square root takes one
 root bit a cycle for 17 cycles on the same registers. With a load and a
 rounding cycle for each antenna, ``busy`` falls 107 cycles after ``start``
 (5 cycles when both antennas hit a special case). Both gains change
@@ -197,10 +198,10 @@ random powers, and aborts every fourth job at a random cycle.
      - area (um2)
      - 941 ps by the layout estimate
    * - ``slrx_ingress``
-     - 5,434
-     - 1,374
-     - 827
-     - met, 6 ps to spare
+     - 5,255
+     - 1,346
+     - 810
+     - met, 0 ps to spare
    * - ``slrx_agc_scale``
      - 944
      - 175
