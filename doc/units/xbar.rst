@@ -119,6 +119,20 @@ port's grant and by its returning read. An idle bank is not clocked, and a
 write from ingress clocks one request stage, one channel and one bank for one
 cycle each.
 
+Testbench
+~~~~~~~~~
+
+The crossbar testbench drives all eight ports with random requests, each held
+until its grant, against a reference memory that takes every access in grant
+order. It checks in every cycle that each bank grants the lowest-numbered port
+asking for it and no other, that ingress is never refused, and that every read
+returns exactly five cycles after its grant with the reference word. The runs
+cover every port at a high rate, a two-row spread where reads meet writes on
+one word, ingress at every cycle, ones overwritten by zeros in every bank, and
+a reset in mid-traffic followed by requests from all ports at once. The
+runner ``tests/unit/front/run.py`` takes it and the other front-end benches
+through the four-state simulator and through Verilator.
+
 Size and timing
 ~~~~~~~~~~~~~~~
 
