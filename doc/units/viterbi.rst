@@ -288,7 +288,8 @@ must fail.
   unbounded ones on extreme inputs, the search steps, and the SCI fields and
   PSSCH allocation for every valid RIV at 10, 7 and 3 subchannels.
 * The unit bench runs 90 ACCUMULATE and 10 DECODE jobs of ten candidates
-  (clean, noisy, saturating and noise alone) from the model's command file,
+  (clean, noisy, saturating and noise alone), a reserved job and a job on the
+  gap column from the model's command file,
   with a buffer model, a crossbar that refuses 40% of requests, a random
   ``tready`` and six aborts. It compares all 45 sum words after every job,
   every survivor row, every result and every SCI beat, and checks that

@@ -91,8 +91,11 @@ def main():
             viterbi.accumulate(memory, candidate, column, column == 0, job_shift)
             expect_sums()
 
-    # A reserved job value does nothing
+    # A reserved job value does nothing, nor does the gap column
     lines.append("N 2")
+    expect_sums()
+    lines.append(f"A 2 9 0 {shift:x} 0")
+    viterbi.accumulate(memory, 2, 9, False, shift)
     expect_sums()
 
     # DECODE
