@@ -1,5 +1,3 @@
-"""Ingress and symbol-0 gain: beats into buffer words, framing errors, powers, gain."""
-
 from math import isqrt
 
 SUBCARRIERS = 600

@@ -1,5 +1,3 @@
-"""Write power pairs and the model's symbol-0 gains for tb_slrx_agc_scale."""
-
 import pathlib
 import random
 import sys

@@ -1,5 +1,3 @@
-"""Write the beat stream and the model's expected events for tb_slrx_ingress."""
-
 import pathlib
 import random
 import sys

@@ -1,10 +1,3 @@
-"""Run the ingress, symbol-0 gain, crossbar and register file benches in both simulators.
-
-The simulator commands come from the environment, as the top Makefile sets
-them: SIMULATE runs a bench in four states and VERILATE builds it with
-Verilator's options.
-"""
-
 import os
 import pathlib
 import shlex
@@ -24,6 +17,9 @@ BENCHES = [
 ]
 
 
+# The simulator commands come from the environment, as the top Makefile sets
+# them: SIMULATE runs a bench in four states, VERILATE builds it with
+# Verilator's options.
 def command(variable):
     value = os.environ.get(variable, "").strip()
     if not value:

@@ -1,4 +1,3 @@
-// Symbol-0 gain testbench: the model's gains over edge and random powers, busy and abort.
 module tb_slrx_agc_scale;
 
   logic        clk = 1'b0;

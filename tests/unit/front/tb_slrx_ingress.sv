@@ -1,4 +1,3 @@
-// Ingress testbench: the model's beat stream, its word writes, symbol and error events and powers.
 module tb_slrx_ingress;
   import slrx_pkg::*;
 

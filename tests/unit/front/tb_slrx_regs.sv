@@ -1,4 +1,3 @@
-// Register file testbench: every register, strobes, commit and pending, interrupts and both resets.
 module tb_slrx_regs;
 
   // CLOCKS

@@ -1,4 +1,3 @@
-// Crossbar testbench: random traffic on every port against a reference memory.
 module tb_slrx_xbar;
   import slrx_pkg::*;
 
