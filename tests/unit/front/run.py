@@ -47,6 +47,11 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
 
+    model = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider",
+                            str(HERE / "test_front_model.py")], cwd=ROOT, capture_output=True, text=True)
+    (BUILD / "model.log").write_text(model.stdout + model.stderr)
+    results.append(("ingress and gain model", model.returncode == 0))
+
     for bench, file_list, generator, seeds in BENCHES:
         for seed in seeds:
             arguments = vectors(generator, seed)
