@@ -533,6 +533,7 @@ module slrx
   slrx_regs u_regs (
     .clk                    (cfg_clk),
     .rst_n                  (cfg_rst_sync_n),
+    .core_rst_n             (core_rst_sync_n),
     .s_axil_awaddr          (s_axil_awaddr),
     .s_axil_awvalid         (s_axil_awvalid),
     .s_axil_awready         (s_axil_awready),

@@ -149,6 +149,10 @@ module slrx_seq
   state_t state;
 
   // SHADOW REGISTERS
+  logic        commit_seen;
+  logic        commit_pending;
+  logic        framing_flag;
+  logic        framing_toggled;
   logic [6:0]  first_prb;
   logic [5:0]  subchannel_size;
   logic [3:0]  subchannels;
@@ -277,6 +281,9 @@ module slrx_seq
   assign demap_clock_enable = demap_start | demap_busy | abort | !rst_n;
   assign viterbi_clock_enable = viterbi_start | viterbi_busy | abort | !rst_n;
 
+  // A commit seen in the subframe start's own cycle stays pending for the next start.
+  assign commit_done_toggle = commit_seen ^ commit_pending;
+
   assign status_busy = in_process;
   assign status_subframe_number = subframe_number;
 
@@ -294,12 +301,15 @@ module slrx_seq
       llr_shift <= 4'd6;
       symbol0_weight <= 4'd8;
       subframe_number <= '0;
-      commit_done_toggle <= 1'b0;
+      commit_seen <= 1'b0;
+      commit_pending <= 1'b0;
       abort <= 1'b0;
     end else begin
       abort <= subframe_start && in_process;
+      commit_seen <= cfg_commit_toggle;
+      commit_pending <= (commit_pending && !subframe_start) || (cfg_commit_toggle != commit_seen);
       if (subframe_start) begin
-        if (cfg_commit_toggle != commit_done_toggle) begin
+        if (commit_pending) begin
           first_prb <= cfg_first_prb;
           subchannel_size <= cfg_subchannel_size;
           subchannels <= cfg_subchannels;
@@ -311,7 +321,6 @@ module slrx_seq
           llr_shift <= cfg_llr_shift;
           symbol0_weight <= cfg_symbol0_weight;
           subframe_number <= cfg_subframe_number;
-          commit_done_toggle <= cfg_commit_toggle;
         end else if (subframe_number == 4'd9) begin
           subframe_number <= '0;
         end else begin
@@ -716,6 +725,8 @@ module slrx_seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_toggle <= '0;
+      framing_flag <= 1'b0;
+      framing_toggled <= 1'b0;
       count_subframes <= '0;
       count_cfar_passes <= '0;
       count_sci_ok <= '0;
@@ -732,8 +743,12 @@ module slrx_seq
       if (subframe_start && in_process) begin
         event_toggle[2] <= !event_toggle[2];
       end
-      if (framing_error) begin
+      framing_toggled <= 1'b0;
+      framing_flag <= framing_flag || framing_error;
+      if ((framing_flag || framing_error) && !framing_toggled) begin
         event_toggle[3] <= !event_toggle[3];
+        framing_toggled <= 1'b1;
+        framing_flag <= 1'b0;
       end
       if (subframe_start && count_subframes != 16'hFFFF) begin
         count_subframes <= count_subframes + 16'd1;
