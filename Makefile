@@ -20,6 +20,15 @@ ci:
 model-test:
 	cd model && $(PYTHON) -m pytest -q tests
 
+# UNIT BENCHES
+UNIT_RUNNERS := $(sort $(wildcard tests/unit/*/run.sh tests/unit/*/run.py))
+
+unit-test:
+	@status=0; for runner in $(UNIT_RUNNERS); do \
+	  echo "--- $$runner"; \
+	  case $$runner in *.py) $(PYTHON) $$runner ;; *) sh $$runner ;; esac || status=1; \
+	done; exit $$status
+
 # FOUR-STATE RESET CHECK
 xcheck:
 	mkdir -p $(BUILD)/xcheck
