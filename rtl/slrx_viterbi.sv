@@ -131,7 +131,7 @@ module slrx_viterbi
   always_comb begin
     sums_shift = shift_due;
     sums_take = 1'b0;
-    sums_merge = 1'b0;
+    sums_merge = phase == STORE && access_index == 3'd3;
     sums_load_middle = 1'b0;
     llr_load = 1'b0;
     if (phase == LOAD && mem_rvalid) begin
@@ -144,8 +144,7 @@ module slrx_viterbi
       sums_take = 1'b1;
     end
     if (phase == STORE && mem_gnt) begin
-      sums_take = access_index < 3'd3;
-      sums_merge = access_index == 3'd3;
+      sums_take = access_index <= 3'd3;
     end
   end
 

@@ -11,9 +11,9 @@ module slrx_viterbi_sums
   // WORD TRANSFERS
   input  logic              shift,          // word in at the top, the lowest word drops out
   input  logic              load_middle,
-  input  logic              take,           // lowest word to wdata
-  input  logic              take_second,    // second word instead, while a shift is due
-  input  logic              merge,          // middle word to wdata
+  input  logic              take,           // load wdata, with the lowest word by default
+  input  logic              take_second,    // the second word, while a shift is due
+  input  logic              merge,          // the middle word
   input  logic [WORD_W-1:0] word_in,
   output logic [WORD_W-1:0] wdata,
 
@@ -58,15 +58,26 @@ module slrx_viterbi_sums
     return sum[7:0];
   endfunction
 
-  logic [1:0][15:0] lane_old;
-  logic [1:0][15:0] lane_new;
+  logic [8:0]          place;             // one-hot column, taken from the job's held value
+  logic [1:0][15:0]    lane_old;
+  logic [1:0][15:0]    lane_new;
   logic [SUM_BITS-1:0] rotated;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 9; c++) begin
+      if (!rst_n) begin
+        place[c] <= 1'b0;
+      end else begin
+        place[c] <= column == 4'(c);
+      end
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       lane_old[l] = '0;
       for (int c = 0; c < 9; c++) begin
-        if (column == 4'(c)) begin
+        if (place[c]) begin
           lane_old[l] = sums[16*(10*l + c) +: 16];
         end
       end
@@ -80,7 +91,7 @@ module slrx_viterbi_sums
   always_comb begin
     rotated = {sums[PAIR_STRIDE-1:0], sums[SUM_BITS-1:PAIR_STRIDE]};
     for (int c = 0; c < 9; c++) begin
-      if (add && column == 4'(c)) begin
+      if (add && place[c]) begin
         rotated[16*(52 + c) +: 16] = lane_new[0];
         rotated[16*(62 + c) +: 16] = lane_new[1];
       end
@@ -118,14 +129,17 @@ module slrx_viterbi_sums
 
   // WRITE DATA
   // A grant takes the next word at once and the shift follows a cycle later,
-  // so the grant only enables wdata and never the whole sum register.
+  // so the grant only enables wdata and never the whole sum register, and
+  // the word it takes is chosen by registers alone.
+  logic [WORD_W-1:0] middle_word;
+
+  assign middle_word = odd ? {sums[SUM_BITS-1:SHIFT_BITS], neighbour} : {neighbour, sums[SUM_BITS-1:SHIFT_BITS]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wdata <= '0;
     end else if (take) begin
-      wdata <= take_second ? sums[2*WORD_W-1:WORD_W] : sums[WORD_W-1:0];
-    end else if (merge) begin
-      wdata <= odd ? {sums[SUM_BITS-1:SHIFT_BITS], neighbour} : {neighbour, sums[SUM_BITS-1:SHIFT_BITS]};
+      wdata <= merge ? middle_word : take_second ? sums[2*WORD_W-1:WORD_W] : sums[WORD_W-1:0];
     end
   end
 
