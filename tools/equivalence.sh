@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+file_list=$1
+netlist=$2
+hints=$3
+work=$4
+threads=${EQUIVALENCE_THREADS:-8}
+root=$(pwd -P)
+
+# eqcheck refuses paths through links and inputs in its own folder, so the
+# job runs in the real folder with its inputs one level below.
+mkdir -p "$work"
+work=$(cd "$work" && pwd -P)
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+
+libs=()
+for vt in LVT SLVT; do
+  libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
+  libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz")
+  libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
+  libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
+  libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+libs+=("$PLATFORM_DIR/lib/NLDM/fakeram7_256x256.lib" "$PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib")
+lib_args=()
+lib_list=""
+for lib in "${libs[@]}"; do
+  real=$(realpath "$lib")
+  lib_args+=(--lib "$real")
+  lib_list+="${lib_list:+, }'$real'"
+done
+
+# REFERENCE AND NETLIST
+# The chains drive scan_out only in the netlist, so the port leaves both sides.
+sources=()
+while read -r line; do
+  line=${line%%#*}
+  [[ -z "${line// }" ]] && continue
+  [[ "$line" = /* ]] && sources+=("$line") || sources+=("$root/$line")
+done < "$file_list"
+gatesyn ref --top slrx "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" "${sources[@]}" \
+  > "$work/reference.log" 2>&1
+python3 "$root/tools/netlist_without_port.py" scan_out < "$netlist" > "$work/in/net.v"
+cp -r "$(realpath "$hints")" "$work/in/hints"
+
+# JOB
+# Several clocks need control_rule off, which leaves glitches and crossings
+# to sign-off. Functional mode holds scan_en low.
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'slrx'
+verilog_design2_top: 'slrx'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk', 'cfg_clk']
+clock_gates: as_enables
+constants: {scan_en: 0}
+control_rule: off
+hints: ['in/hints']
+threads: $threads
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+cd "$work"
+eqcheck --config job.yaml

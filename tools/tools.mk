@@ -1,0 +1,29 @@
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# THREADS
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 8
+EQUIVALENCE_THREADS ?= 8
+
+# SYNTHESIS
+# $(SYNTHESIZE) FILE_LIST SDC OUT_DIR: gatesyn runs tools/synth.tcl and writes
+# OUT_DIR/slrx.v, the stages and hints for equivalence, and its reports.
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE_ARGS = $(SYNTH_THREADS)
+SYNTHESIS_TOOL = tools/synth.tcl
+
+# LAYOUT
+# $(LAYOUT) SCRIPT: laypnr runs a script of OpenROAD commands.
+LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
+
+# PICTURES
+# laypnr draws no picture, so OpenROAD's viewer renders the DEF off screen.
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# EQUIVALENCE
+# $(EQUIVALENCE) FILE_LIST NETLIST HINTS_DIR WORK_DIR: eqcheck proves the
+# netlist against gatesyn's reference of the RTL.
+EQUIVALENCE = tools/equivalence.sh
+EQUIVALENCE_TOOL = tools/equivalence.sh tools/netlist_without_port.py
