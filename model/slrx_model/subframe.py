@@ -3,9 +3,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import demap as demapper
-from . import mrc
+from . import ingress, mrc, viterbi
 from .fixed import narrow, saturate
-from .gold import gold_sequence
 
 WORDS = 2048
 WORDS_PER_SYMBOL = 75
@@ -104,6 +103,7 @@ class Block:
 
     def __init__(self):
         self.memory = [0] * WORDS
+        self.ingress = ingress.Ingress()
         self.register_file = Registers()
         self.shadow = Registers()
         self.commit_pending = False
@@ -149,10 +149,21 @@ class Block:
         else:
             self.subframe_number = (self.subframe_number + 1) % 10
 
-    def subframe(self, real, imag, aborting=False):
-        """One subframe of received samples (2 x 13 x 600 I and Q), start to last output."""
+    def receive(self, beats):
+        """FFT beats of one subframe through the ingress model; returns the symbol-0 gains."""
+        for index, data in enumerate(beats):
+            self.ingress.beat(data, index % SUBCARRIERS == SUBCARRIERS - 1, index == 0)
+        for address, word in self.ingress.writes:
+            self.memory[address] = word
+        self.ingress.writes.clear()
+        p0_ant0, p0_ant1, p1_ant0, p1_ant1 = self.ingress.power_reports[-1]
+        return ingress.symbol0_gain(p0_ant0, p1_ant0), ingress.symbol0_gain(p0_ant1, p1_ant1)
+
+    def subframe(self, beats, aborting=False):
+        """One subframe of 7,800 FFT beats, from its start to its last output."""
         self.start(aborting)
-        result = run_subframe(self.memory, real, imag, self.shadow, self.subframe_number)
+        gains = self.receive(beats)
+        result = run_subframe(self.memory, gains, self.shadow, self.subframe_number)
         self.count(ADDRESS_CFAR_PASSES, len(result.passes))
         ok = sum(1 for crc_ok, _, _ in result.decoded.values() if crc_ok)
         self.count(ADDRESS_SCI_OK, ok)
@@ -160,41 +171,13 @@ class Block:
         return result
 
 
-def pssch_allocation(registers, candidate, sci):
-    """First subcarrier, length and modulation of the PSSCH of an SCI, or None."""
-    riv = (sci >> 19) & 0x3F
-    subchannels = registers.subchannels
-    quotient, remainder = divmod(riv, subchannels)
-    length = quotient + 1 if quotient + remainder < subchannels else subchannels - quotient + 1
-    prbs = length * registers.subchannel_size - 2
-    while prbs > 0 and not _smooth(prbs):
-        prbs -= 1
-    mcs = (sci >> 10) & 0x1F
-    if candidate + length > subchannels or prbs <= 0 or mcs > 28:
-        return None
-    modulation = 0 if mcs <= 10 else 1 if mcs <= 20 else 2
-    first = 12 * (registers.first_prb + candidate * registers.subchannel_size + 2)
-    return first, 12 * prbs, modulation
-
-
-def _smooth(number):
-    for radix in (2, 3, 5):
-        while number % radix == 0:
-            number //= radix
-    return number == 1
-
-
 def candidate_subcarrier(registers, candidate):
     return 12 * (registers.first_prb + candidate * registers.subchannel_size)
 
 
-def run_subframe(memory, real, imag, registers, subframe_number):
-    result = SubframeResult(subframe_number=subframe_number, registers=registers)
+def run_subframe(memory, gains, registers, subframe_number):
+    result = SubframeResult(subframe_number=subframe_number, registers=registers, gains=gains)
     enabled = [c for c in range(CANDIDATES) if (registers.candidates >> c) & 1]
-
-    # INGRESS
-    powers = ingress(memory, real, imag)
-    result.gains = symbol0_gains(powers)
 
     # PSCCH, ONE PHASE PER DMRS SYMBOL
     for phase, (_, estimate_symbols, columns) in enumerate(PSCCH_PHASES):
@@ -215,18 +198,21 @@ def run_subframe(memory, real, imag, registers, subframe_number):
                               candidate_subcarrier(registers, candidate), PSCCH_LENGTH,
                               registers.mrc_shift, result.gains)
                 inverse_dft(memory, PSCCH_LENGTH, PSCCH_SAMPLES, PSCCH_SAMPLES, PSCCH_WORK_BASE)
-                accumulate(memory, candidate, column, column == 0, registers.pscch_llr_shift)
+                viterbi.accumulate(memory, candidate, column, column == 0,
+                                   registers.pscch_llr_shift)
 
     # SCI DECODES
     allocations = {}
     for candidate in result.passes:
-        crc_ok, sci, n_id = decode(memory, candidate)
+        crc_ok, sci, n_id = viterbi.decode(memory, candidate)
         result.decoded[candidate] = (crc_ok, sci, n_id)
         if crc_ok:
-            result.sci_beats.append(sci | (n_id << 32) | (candidate << 48))
-            allocation = pssch_allocation(registers, candidate, sci)
+            result.sci_beats.append(viterbi.sci_beat(sci, n_id, candidate))
+            allocation = viterbi.pssch_allocation(sci, candidate, registers.subchannel_size,
+                                                  registers.subchannels, registers.first_prb)
             if allocation is not None:
-                allocations[candidate] = allocation + (n_id,)
+                first_prb, prbs, modulation = allocation
+                allocations[candidate] = (12 * first_prb, 12 * prbs, modulation, n_id)
 
     # PSSCH OF EVERY PASSING SCI
     for candidate, (first, length, modulation, n_id) in allocations.items():
@@ -283,29 +269,6 @@ def round_complex(values, shift):
 
 # PLACEHOLDERS
 
-def ingress(memory, real, imag):
-    powers = np.zeros((2, 2), dtype=np.int64)
-    for symbol in range(RECEIVED_SYMBOLS):
-        for antenna in range(2):
-            samples = real[antenna, symbol] + 1j * imag[antenna, symbol]
-            write_samples(memory, data_word(symbol, antenna, 0) * SAMPLES_PER_WORD, samples)
-            if symbol < 2:
-                powers[symbol, antenna] = int(np.sum(real[antenna, symbol].astype(np.int64) ** 2
-                                                     + imag[antenna, symbol].astype(np.int64) ** 2))
-    return powers
-
-
-def symbol0_gains(powers):
-    gains = []
-    for antenna in range(2):
-        if powers[0, antenna] == 0:
-            gains.append(16384)
-        else:
-            gains.append(int(saturate(int(np.floor(np.sqrt(powers[1, antenna] / powers[0, antenna])
-                                                   * 16384 + 0.5)), 16, signed=False)))
-    return tuple(gains)
-
-
 def _pscch_reference(shift):
     from .tx import pscch_dmrs
     reference = pscch_dmrs(shift) * 32767
@@ -352,73 +315,3 @@ def inverse_dft(memory, length, source, destination, work_base):
     values = read_samples(memory, source, length)
     output = np.fft.ifft(values) * length
     write_samples(memory, destination, round_complex(output, _idft_shift(length)))
-
-
-_pscch_sums = {}
-
-
-def _rate_matching_positions():
-    from .tx import CONVOLUTIONAL_PERMUTATION
-    positions = []
-    for stream in range(3):
-        for column in CONVOLUTIONAL_PERMUTATION:
-            for row in range(2):
-                index = row * 32 + column - 16
-                if index >= 0:
-                    positions.append((stream, index))
-    return positions
-
-
-def accumulate(memory, candidate, column, first, shift):
-    if first:
-        _pscch_sums[candidate] = np.zeros(144)
-    samples = read_samples(memory, PSCCH_SAMPLES, 24)
-    scrambling = gold_sequence(510, 480)
-    for row in range(24):
-        for bit, part in enumerate((samples[row].real, samples[row].imag)):
-            llr = int(saturate(narrow(int(part), shift, 8), 8))
-            if scrambling[(column * 24 + row) * 2 + bit]:
-                llr = -llr
-            position = ((row * 10 + column) * 2 + bit) % 144
-            _pscch_sums[candidate][position] += llr
-
-
-def decode(memory, candidate):
-    from .tx import GENERATORS, crc16
-    soft = np.zeros((3, 48))
-    for position, (stream, index) in enumerate(_rate_matching_positions()):
-        soft[stream, index] = _pscch_sums[candidate][position]
-    outputs = np.zeros((64, 2, 3))
-    for state in range(64):
-        for bit in range(2):
-            register = (bit << 6) | state
-            for stream, generator in enumerate(GENERATORS):
-                outputs[state, bit, stream] = 1 - 2 * (bin(register & generator).count("1") & 1)
-    metric = np.zeros(64)
-    decisions = []
-    for step in range(3 * 48):
-        k = step % 48
-        branch = outputs @ soft[:, k]
-        new_metric = np.full(64, -np.inf)
-        choice = np.zeros(64, dtype=int)
-        for state in range(64):
-            for bit in range(2):
-                candidate_metric = metric[state] + branch[state, bit]
-                following = ((bit << 6) | state) >> 1
-                if candidate_metric > new_metric[following]:
-                    new_metric[following] = candidate_metric
-                    choice[following] = state
-        metric = new_metric - new_metric.max()
-        decisions.append(choice)
-    state = int(np.argmax(metric))
-    bits = []
-    for step in range(3 * 48 - 1, -1, -1):
-        bits.append((state >> 5) & 1)
-        state = decisions[step][state]
-    bits = bits[::-1][48:96]
-    payload = bits[:32]
-    received_crc = int("".join(map(str, bits[32:])), 2)
-    sci = int("".join(map(str, payload)), 2)
-    return crc16(payload) == received_crc, sci, received_crc
-
-

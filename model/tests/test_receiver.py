@@ -24,7 +24,7 @@ def receive(ues, subframe_number, fading, candidates=0x3FF):
     for address, value in writes.items():
         block.write(address, value)
     block.write(subframe.ADDRESS_COMMIT, 1)
-    return block, block.subframe(real, imag), signals
+    return block, block.subframe(channel.fft_beats(real, imag)), signals
 
 
 @pytest.fixture(scope="module")
@@ -78,16 +78,16 @@ def test_shadows_load_only_at_a_subframe_start_after_commit():
     block = subframe.Block()
     block.write(subframe.ADDRESS_CANDIDATES, 0x155)
     block.write(subframe.ADDRESS_SUBFRAME, 7)
-    silence = np.zeros((2, 13, 600), dtype=np.int64)
-    first = block.subframe(silence, silence)
+    silence = [0] * 7800
+    first = block.subframe(silence)
     assert first.registers.candidates == 0 and first.subframe_number == 1
 
     block.write(subframe.ADDRESS_COMMIT, 1)
     block.write(subframe.ADDRESS_CANDIDATES, 0x001)
-    second = block.subframe(silence, silence)
+    second = block.subframe(silence)
     assert second.registers.candidates == 0x001 and second.subframe_number == 7
 
-    third = block.subframe(silence, silence)
+    third = block.subframe(silence)
     assert third.registers.candidates == 0x001 and third.subframe_number == 8
 
 

@@ -59,14 +59,12 @@ SIGNALS = [
 ]
 
 
-def received_samples(signal):
+def received_beats(signal):
     if signal.all_ones:
-        ones = -np.ones((2, channel.RECEIVED_SYMBOLS, tx.SUBCARRIERS), dtype=np.int64)
-        return ones, ones.copy(), []
-    grid, sent = tx.transmit(signal.ues, POOL, signal.subframe_number)
+        return [(1 << 64) - 1] * (channel.RECEIVED_SYMBOLS * tx.SUBCARRIERS)
+    grid, _ = tx.transmit(signal.ues, POOL, signal.subframe_number)
     received, _ = channel.receive(grid, signal.fading)
-    real, imag = channel.quantize(received, signal.fading)
-    return real, imag, sent
+    return channel.fft_beats(*channel.quantize(received, signal.fading))
 
 
 # CASES
@@ -141,8 +139,7 @@ def run_case(case, samples):
         for address, value in step.writes.items():
             block.write(address, value)
         aborting = case.overrun and index > 0
-        real, imag = samples[step.signal][:2]
-        results.append(block.subframe(real, imag, aborting=aborting))
+        results.append(block.subframe(samples[step.signal], aborting=aborting))
     return block, results
 
 
@@ -214,10 +211,9 @@ def write_samples(directory, samples):
     offsets = {}
     for signal in SIGNALS:
         offsets[signal.name] = len(lines)
-        real, imag = samples[signal.name][:2]
         comment.append(f"line {len(lines):6d}: {signal.name}, subframe number "
                        f"{signal.subframe_number}, {signal.description}")
-        lines += [f"{beat:016x}" for beat in channel.fft_beats(real, imag)]
+        lines += [f"{beat:016x}" for beat in samples[signal.name]]
     hex_file(directory / "samples.hex", comment, lines)
     return offsets
 
@@ -292,19 +288,18 @@ def write_description(path, case, results, sci_beats, llr_beats):
 
 def false_alarm_scale(samples):
     """Highest CFAR scale at which a candidate inside the workload PSSCH passes."""
-    real, imag = samples["workload"][:2]
     for scale in range(SETTINGS.cfar_scale, 0, -1):
         block = subframe.Block()
         for address, value in settings("workload", cfar_scale=scale).items():
             block.write(address, value)
-        result = block.subframe(real, imag)
+        result = block.subframe(samples["workload"])
         if any(candidate != 0 for candidate in result.passes):
             return scale
     raise RuntimeError("no CFAR scale gives a false alarm")
 
 
 def generate(directory):
-    samples = {signal.name: received_samples(signal) for signal in SIGNALS}
+    samples = {signal.name: received_beats(signal) for signal in SIGNALS}
     offsets = write_samples(directory, samples)
     for case in cases(false_alarm_scale(samples)):
         block, results = run_case(case, samples)
