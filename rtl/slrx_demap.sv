@@ -33,8 +33,19 @@ module slrx_demap
   localparam int DEPTH = 8;                 // beats between the issue and the output register
 
   // Antenna-0 word 0 of the data symbols 0, 1, 3, 4, 6, 7, 9, 10 and 12
-  localparam logic [10:0] COLUMN_WORD [9] = '{11'd0, 11'd150, 11'd450, 11'd600, 11'd900,
-                                              11'd1050, 11'd1350, 11'd1500, 11'd1800};
+  function automatic logic [10:0] column_word(input logic [3:0] column);
+    case (column)
+      4'd1: return 11'd150;
+      4'd2: return 11'd450;
+      4'd3: return 11'd600;
+      4'd4: return 11'd900;
+      4'd5: return 11'd1050;
+      4'd6: return 11'd1350;
+      4'd7: return 11'd1500;
+      4'd8: return 11'd1800;
+      default: return 11'd0;
+    endcase
+  endfunction
 
   assign mem_we = 1'b0;
   assign mem_wdata = '0;
@@ -153,7 +164,7 @@ module slrx_demap
       if (!mem_req || mem_gnt) begin
         if (load_busy && issue_column < 4'd9) begin
           mem_req <= 1'b1;
-          mem_addr <= COLUMN_WORD[issue_column] + 11'(load_word);
+          mem_addr <= column_word(issue_column) + 11'(load_word);
           issue_column <= issue_column + 4'd1;
         end else begin
           mem_req <= 1'b0;
@@ -219,10 +230,10 @@ module slrx_demap
                                                           : column_base + 4'(p);
     end
     column_advance = '0;
-    if (group_done) begin
-      for (int p = 0; p < 4; p++) begin
-        if (element_column[p] < 4'd9) begin
-          column_advance[element_column[p]] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 9; c++) begin
+        if (group_done && element_column[p] == 4'(c)) begin
+          column_advance[c] = 1'b1;
         end
       end
     end
@@ -299,14 +310,15 @@ module slrx_demap
       element_sample[p] = queue[p];
       element_gap[p] = (element_column[p] == 4'd9);
       element_column0[p] = (element_column[p] == 4'd0);
-      if (element_column[p] < 4'd9) begin
-        element_inner[p] = inner[element_column[p]];
-        element_outer[p] = outer[element_column[p]];
-        element_scramble[p] = column_bits[element_column[p]];
-      end else begin
-        element_inner[p] = '0;
-        element_outer[p] = '0;
-        element_scramble[p] = '0;
+      element_inner[p] = '0;
+      element_outer[p] = '0;
+      element_scramble[p] = '0;
+      for (int c = 0; c < 9; c++) begin
+        if (element_column[p] == 4'(c)) begin
+          element_inner[p] = inner[c];
+          element_outer[p] = outer[c];
+          element_scramble[p] = column_bits[c];
+        end
       end
     end
   end

@@ -32,7 +32,15 @@ module slrx_demap_levels (
   logic [31:0] gain;
   logic [1:0]  digit;
 
-  assign gain = gain_sum[column];
+  always_comb begin
+    gain = '0;
+    for (int c = 0; c < 9; c++) begin
+      if (column == 4'(c)) begin
+        gain = gain_sum[c];
+      end
+    end
+  end
+
   assign digit = mantissa[5'd15 - {step[2:0], 1'b0} -: 2];
 
   // NARROWING

@@ -33,7 +33,7 @@ module slrx_mrc
 );
 
   localparam int STAGES = 6;                // register stages of slrx_mrc_lane
-  localparam int BUFFERS = (LANES == 3) ? 4 : 3;  // groups of received words held at once
+  localparam int BUFFERS = LANES + 1;       // groups of received words held at once
 
   // JOB
   logic        running;
@@ -139,7 +139,7 @@ module slrx_mrc
   logic       final_chunk;
   logic [2:0] chunk_last_output;
   logic       word_done;
-  logic [1:0] buffer_select;               // consume_group modulo BUFFERS
+  logic [BUFFERS-1:0] buffer_select;       // one-hot, consume_group modulo BUFFERS
   logic [BUFFERS-1:0] filled_a;
   logic [BUFFERS-1:0] filled_b;
 
@@ -152,7 +152,7 @@ module slrx_mrc
 
   assign advance = !(assembly_full && stage_valid[STAGES]);
   assign group_ready = running && (consume_group <= last_group)
-                    && filled_a[buffer_select] && filled_b[buffer_select];
+                    && |(filled_a & buffer_select) && |(filled_b & buffer_select);
 
   always_comb begin
     slot_end = (consume_group == last_group && tail_half) ? 4'd4 : 4'd8;
@@ -204,6 +204,14 @@ module slrx_mrc
   assign read_ok_a = running && (issue_group_a <= last_group) && ({1'b0, issue_group_a} < free_groups);
   assign read_ok_b = running && (issue_group_b <= last_group) && ({1'b0, issue_group_b} < free_groups);
 
+  function automatic logic [10:0] stream_base(input logic [10:0] base [3], input logic [1:0] stream);
+    case (stream)
+      2'd0: return base[0];
+      2'd1: return base[1];
+      default: return base[2];
+    endcase
+  endfunction
+
   // Both ports write from the one output register, so a word goes out on whichever port
   // is free first.
   assign mem_a_wdata = write_data;
@@ -236,7 +244,7 @@ module slrx_mrc
         end else if (read_ok_a) begin
           mem_a_req <= 1'b1;
           mem_a_we <= 1'b0;
-          mem_a_addr <= base_a[issue_stream_a] + 11'(issue_group_a);
+          mem_a_addr <= stream_base(base_a, issue_stream_a) + 11'(issue_group_a);
           issue_stream_a <= (issue_stream_a == last_stream) ? 2'd0 : issue_stream_a + 2'd1;
           if (issue_stream_a == last_stream) begin
             issue_group_a <= issue_group_a + 7'd1;
@@ -255,7 +263,7 @@ module slrx_mrc
         end else if (read_ok_b) begin
           mem_b_req <= 1'b1;
           mem_b_we <= 1'b0;
-          mem_b_addr <= base_b[issue_stream_b] + 11'(issue_group_b);
+          mem_b_addr <= stream_base(base_b, issue_stream_b) + 11'(issue_group_b);
           issue_stream_b <= (issue_stream_b == last_stream) ? 2'd0 : issue_stream_b + 2'd1;
           if (issue_stream_b == last_stream) begin
             issue_group_b <= issue_group_b + 7'd1;
@@ -278,35 +286,37 @@ module slrx_mrc
   logic [255:0] buffer_b [BUFFERS][3];
   logic [1:0]   arrival_stream_a;
   logic [1:0]   arrival_stream_b;
-  logic [1:0]   arrival_select_a;
-  logic [1:0]   arrival_select_b;
+  logic [BUFFERS-1:0] arrival_select_a;    // one-hot
+  logic [BUFFERS-1:0] arrival_select_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
       arrival_stream_a <= '0;
       arrival_stream_b <= '0;
-      arrival_select_a <= '0;
-      arrival_select_b <= '0;
+      arrival_select_a <= BUFFERS'(1);
+      arrival_select_b <= BUFFERS'(1);
       filled_a <= '0;
       filled_b <= '0;
     end else if (running) begin
       if (mem_a_rvalid) begin
         arrival_stream_a <= (arrival_stream_a == last_stream) ? 2'd0 : arrival_stream_a + 2'd1;
         if (arrival_stream_a == last_stream) begin
-          arrival_select_a <= (arrival_select_a == 2'(BUFFERS - 1)) ? 2'd0 : arrival_select_a + 2'd1;
-          filled_a[arrival_select_a] <= 1'b1;
+          arrival_select_a <= {arrival_select_a[BUFFERS-2:0], arrival_select_a[BUFFERS-1]};
+          filled_a <= filled_a | arrival_select_a;
         end
       end
       if (mem_b_rvalid) begin
         arrival_stream_b <= (arrival_stream_b == last_stream) ? 2'd0 : arrival_stream_b + 2'd1;
         if (arrival_stream_b == last_stream) begin
-          arrival_select_b <= (arrival_select_b == 2'(BUFFERS - 1)) ? 2'd0 : arrival_select_b + 2'd1;
-          filled_b[arrival_select_b] <= 1'b1;
+          arrival_select_b <= {arrival_select_b[BUFFERS-2:0], arrival_select_b[BUFFERS-1]};
+          filled_b <= filled_b | arrival_select_b;
         end
       end
       if (take && group_done) begin
-        filled_a[buffer_select] <= 1'b0;
-        filled_b[buffer_select] <= 1'b0;
+        filled_a <= (filled_a | ((mem_a_rvalid && arrival_stream_a == last_stream) ? arrival_select_a : '0))
+                  & ~buffer_select;
+        filled_b <= (filled_b | ((mem_b_rvalid && arrival_stream_b == last_stream) ? arrival_select_b : '0))
+                  & ~buffer_select;
       end
     end
   end
@@ -320,11 +330,15 @@ module slrx_mrc
         end
       end
     end else if (running) begin
-      if (mem_a_rvalid) begin
-        buffer_a[arrival_select_a][arrival_stream_a] <= mem_a_rdata;
-      end
-      if (mem_b_rvalid) begin
-        buffer_b[arrival_select_b][arrival_stream_b] <= mem_b_rdata;
+      for (int g = 0; g < BUFFERS; g++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (mem_a_rvalid && arrival_select_a[g] && arrival_stream_a == 2'(k)) begin
+            buffer_a[g][k] <= mem_a_rdata;
+          end
+          if (mem_b_rvalid && arrival_select_b[g] && arrival_stream_b == 2'(k)) begin
+            buffer_b[g][k] <= mem_b_rdata;
+          end
+        end
       end
     end
   end
@@ -333,11 +347,45 @@ module slrx_mrc
   logic [31:0] combined [LANES];
   logic [15:0] channel_gain [LANES];
   logic        symbol0;
+  logic [3:0]  held_shift;
+  logic [15:0] held_gain_ant0;
+  logic [15:0] held_gain_ant1;
 
-  assign symbol0 = (symbol == 4'd0);
+  // Gains and shift are registered here, so that the multipliers start from local flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol0 <= 1'b0;
+      held_shift <= '0;
+      held_gain_ant0 <= '0;
+      held_gain_ant1 <= '0;
+    end else if (start) begin
+      symbol0 <= (symbol == 4'd0);
+      held_shift <= mrc_shift;
+      held_gain_ant0 <= gain_ant0;
+      held_gain_ant1 <= gain_ant1;
+    end
+  end
+
+  // Words of the group in use
+  logic [255:0] current_a [3];
+  logic [255:0] current_b [3];
+  logic [255:0] received_word;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      current_a[k] = '0;
+      current_b[k] = '0;
+      for (int g = 0; g < BUFFERS; g++) begin
+        current_a[k] = current_a[k] | ({256{buffer_select[g]}} & buffer_a[g][k]);
+        current_b[k] = current_b[k] | ({256{buffer_select[g]}} & buffer_b[g][k]);
+      end
+    end
+  end
+
+  assign received_word = current_a[0];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [3:0]  index;
+    logic [2:0]  index;
     logic [31:0] received_ant0;
     logic [31:0] received_ant1;
     logic [31:0] near_ant0;
@@ -345,22 +393,28 @@ module slrx_mrc
     logic [31:0] far_ant0;
     logic [31:0] far_ant1;
 
-    assign index = slot + 4'(l);
-    assign received_ant0 = buffer_a[buffer_select][0][32*index[2:0] +: 32];
-    assign received_ant1 = buffer_b[buffer_select][0][32*index[2:0] +: 32];
-    assign near_ant0 = buffer_a[buffer_select][1][32*index[2:0] +: 32];
-    assign near_ant1 = buffer_b[buffer_select][1][32*index[2:0] +: 32];
-    assign far_ant0 = interpolated ? buffer_a[buffer_select][2][32*index[2:0] +: 32] : near_ant0;
-    assign far_ant1 = interpolated ? buffer_b[buffer_select][2][32*index[2:0] +: 32] : near_ant1;
+    // With two lanes every chunk starts on an even slot.
+    if (LANES == 2) begin : g_even
+      assign index = {slot[2:1], 1'(l)};
+    end else begin : g_any
+      assign index = 3'(slot + 4'(l));
+    end
+
+    assign received_ant0 = current_a[0][32*index +: 32];
+    assign received_ant1 = current_b[0][32*index +: 32];
+    assign near_ant0 = current_a[1][32*index +: 32];
+    assign near_ant1 = current_b[1][32*index +: 32];
+    assign far_ant0 = interpolated ? current_a[2][32*index +: 32] : near_ant0;
+    assign far_ant1 = interpolated ? current_b[2][32*index +: 32] : near_ant1;
 
     slrx_mrc_lane u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
       .advance       (advance),
       .symbol0       (symbol0),
-      .mrc_shift     (mrc_shift),
-      .gain_ant0     (gain_ant0),
-      .gain_ant1     (gain_ant1),
+      .mrc_shift     (held_shift),
+      .gain_ant0     (held_gain_ant0),
+      .gain_ant1     (held_gain_ant1),
       .received_ant0 (received_ant0),
       .received_ant1 (received_ant1),
       .near_ant0     (near_ant0),
@@ -379,7 +433,7 @@ module slrx_mrc
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       consume_group <= '0;
-      buffer_select <= '0;
+      buffer_select <= BUFFERS'(1);
       slot <= '0;
       stage_valid <= '0;
       for (int s = 1; s <= STAGES; s++) begin
@@ -390,7 +444,7 @@ module slrx_mrc
       end
     end else if (start) begin
       consume_group <= '0;
-      buffer_select <= '0;
+      buffer_select <= BUFFERS'(1);
       slot <= {1'b0, first_subcarrier[2], 2'b00};
       stage_valid <= '0;
     end else if (advance) begin
@@ -409,7 +463,7 @@ module slrx_mrc
       if (take) begin
         if (group_done) begin
           consume_group <= consume_group + 7'd1;
-          buffer_select <= (buffer_select == 2'(BUFFERS - 1)) ? 2'd0 : buffer_select + 2'd1;
+          buffer_select <= {buffer_select[BUFFERS-2:0], buffer_select[BUFFERS-1]};
           slot <= '0;
         end else begin
           slot <= slot + chunk;
@@ -424,10 +478,10 @@ module slrx_mrc
       keep_tail <= '0;
     end else if (take && group_done) begin
       if (consume_group == 7'd0) begin
-        keep_head <= buffer_a[buffer_select][0][127:0];
+        keep_head <= received_word[127:0];
       end
       if (consume_group == last_group) begin
-        keep_tail <= buffer_a[buffer_select][0][255:128];
+        keep_tail <= received_word[255:128];
       end
     end
   end

@@ -1,40 +1,48 @@
 #!/bin/sh
 set -e
+: "${SIMULATE:?run this through the top Makefile, which sets SIMULATE}"
+: "${VERILATE:?run this through the top Makefile, which sets VERILATE}"
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-$ROOT/build/mrc/demap}
+cd "$ROOT"
+BUILD=${BUILD:-build}/mrc/demap
 mkdir -p "$BUILD"
-SOURCES="$ROOT/rtl/slrx_pkg.sv $ROOT/rtl/slrx_demap_scale.sv $ROOT/rtl/slrx_demap_scramble.sv
-  $ROOT/rtl/slrx_demap_levels.sv $ROOT/rtl/slrx_demap_llr.sv $ROOT/rtl/slrx_demap.sv
-  $ROOT/tests/unit/demap/tb_slrx_demap.sv"
 
 # MODEL AGAINST A SMALL TRANSMITTER
-python3 -m pytest -q "$ROOT/tests/unit/demap/test_demap_model.py"
+python3 -m pytest -q tests/unit/demap/test_demap_model.py
 
-# THE COMMITTED TABLE IS THE GENERATOR'S
-(cd "$ROOT/model" && python3 -m slrx_model.demap "$BUILD/slrx_demap_scale.sv")
-cmp "$BUILD/slrx_demap_scale.sv" "$ROOT/rtl/slrx_demap_scale.sv"
+# THE COMMITTED SCALE TABLE IS THE GENERATOR'S
+(cd model && python3 -m slrx_model.demap "../$BUILD/slrx_demap_scale.sv")
+cmp "$BUILD/slrx_demap_scale.sv" rtl/slrx_demap_scale.sv
 
 # VECTORS
 for seed in 1 2; do
-  python3 "$ROOT/tests/unit/demap/demap_vectors.py" "$BUILD/vectors$seed" $seed 16
+  python3 tests/unit/demap/demap_vectors.py "$BUILD/vectors$seed" $seed 16
 done
 
-# SIMULATOR: FULL RATE, THEN REFUSALS AND A SLOW SINK
+# BENCH AT FULL RATE, THEN WITH REFUSALS AND A SLOW SINK
 for seed in 1 2; do
   for setting in "0 100" "30 70" "60 15"; do
     set -- $setting
     log="$BUILD/seed${seed}_refuse$1_ready$2.log"
-    poppy sim $SOURCES --top tb_slrx_demap --seed $seed +vectors="$BUILD/vectors$seed" \
-      +refuse=$1 +ready=$2 > "$log" 2>&1 || true
-    grep -q "DEMAP PASS" "$log" || { tail -20 "$log"; echo "FAILED: $log"; exit 1; }
-    grep "DEMAP PASS" "$log"
+    $SIMULATE -f tests/unit/demap/demap.f --top tb_slrx_demap --seed $seed \
+      +vectors="$BUILD/vectors$seed" +refuse=$1 +ready=$2 > "$log" 2>&1 || true
+    grep "DEMAP PASS" "$log" || { tail -20 "$log"; exit 1; }
   done
 done
 
-# VERILATOR BUILD OF THE SAME BENCH
-cd "$BUILD"
-poppy verilate --binary --timing -j 2 --top-module tb_slrx_demap -Mdir verilated $SOURCES \
-  > verilate.log 2>&1
-./verilated/Vtb_slrx_demap +vectors="$BUILD/vectors2" +refuse=40 +ready=50 > verilated.log 2>&1 || true
-grep -q "DEMAP PASS" verilated.log || { tail -20 verilated.log; echo "FAILED: verilated.log"; exit 1; }
-grep "DEMAP PASS" verilated.log
+# SAME BENCH BUILT BY VERILATOR
+$VERILATE --binary --timing -Wno-fatal -j 2 --top-module tb_slrx_demap --Mdir "$BUILD/verilator" \
+  -f tests/unit/demap/demap.f > "$BUILD/verilator.log" 2>&1
+"$BUILD/verilator/Vtb_slrx_demap" +vectors="$BUILD/vectors2" +refuse=40 +ready=50 \
+  > "$BUILD/verilator_run.log" 2>&1 || true
+grep "DEMAP PASS" "$BUILD/verilator_run.log" || { tail -20 "$BUILD/verilator_run.log"; exit 1; }
+
+# BENCH ON A WRONG EXPECTATION
+# One LLR of the second job is changed; the bench must fail.
+rm -rf "$BUILD/vectors_bad"
+cp -r "$BUILD/vectors1" "$BUILD/vectors_bad"
+sed -i '8y/0123456789abcdef/123456789abcdef0/' "$BUILD/vectors_bad/beats_1.hex"
+$SIMULATE -f tests/unit/demap/demap.f --top tb_slrx_demap --seed 1 \
+  +vectors="$BUILD/vectors_bad" +refuse=0 +ready=100 > "$BUILD/bad.log" 2>&1 || true
+grep -q "DEMAP FAIL" "$BUILD/bad.log"
+echo "wrong expectation: DEMAP FAIL as it must"
