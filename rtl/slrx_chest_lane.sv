@@ -1,0 +1,52 @@
+// One estimator lane: a sample times the conjugate of a reference, kept at full width.
+module slrx_chest_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               advance,
+  input  logic        [31:0] sample,           // I in [15:0], Q in [31:16]
+  input  logic signed [16:0] reference_cos,    // Q1.15, +1 written as 32768
+  input  logic signed [16:0] reference_sin,
+  output logic signed [32:0] product_real,
+  output logic signed [32:0] product_imag,
+  output logic        [31:0] estimate          // product rounded half up, saturated to 16-bit I and Q
+);
+
+  logic signed [15:0] sample_real;
+  logic signed [15:0] sample_imag;
+  logic signed [32:0] real_next;
+  logic signed [32:0] imag_next;
+
+  assign sample_real = signed'(sample[15:0]);
+  assign sample_imag = signed'(sample[31:16]);
+
+  // PRODUCT
+  assign real_next = 33'(sample_real * reference_cos) + 33'(sample_imag * reference_sin);
+  assign imag_next = 33'(sample_imag * reference_cos) - 33'(sample_real * reference_sin);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_real <= '0;
+      product_imag <= '0;
+    end else if (advance) begin
+      product_real <= real_next;
+      product_imag <= imag_next;
+    end
+  end
+
+  // NARROWING
+  function automatic logic [15:0] round_to_16(input logic signed [32:0] value);
+    logic signed [33:0] rounded;
+    logic signed [18:0] shifted;
+    rounded = 34'(value) + 34'sd16384;
+    shifted = 19'(rounded >>> 15);
+    if (shifted > 19'sd32767) begin
+      return 16'h7FFF;
+    end else if (shifted < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  assign estimate = {round_to_16(product_imag), round_to_16(product_real)};
+
+endmodule
