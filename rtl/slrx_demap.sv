@@ -57,15 +57,28 @@ module slrx_demap
   logic [1:0]  last_part;                   // Qm/2 - 1 beats for four resource elements
   logic [11:0] stride;                      // M Qm
   logic [30:0] c_init;
+  logic [1:0]  held_modulation;
+  logic [3:0]  held_candidate;
+  logic [3:0]  held_llr_shift;
+  logic [3:0]  held_weight;
 
   assign c_init = {1'b0, n_id, 1'b0, subframe_number, 9'd510};
 
+  // Job values that reach deep logic are registered, so that their paths start at local flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quad_count <= '0;
       last_part <= '0;
       stride <= '0;
+      held_modulation <= '0;
+      held_candidate <= '0;
+      held_llr_shift <= '0;
+      held_weight <= '0;
     end else if (start) begin
+      held_modulation <= modulation;
+      held_candidate <= candidate;
+      held_llr_shift <= llr_shift;
+      held_weight <= symbol0_weight;
       quad_count <= length[9:2];
       last_part <= (modulation == 2'd2) ? 2'd2 : (modulation == 2'd1) ? 2'd1 : 2'd0;
       case (modulation)
@@ -100,7 +113,7 @@ module slrx_demap
     .start      (setup_start),
     .stop       (abort),
     .length     (length),
-    .modulation (modulation),
+    .modulation (held_modulation),
     .gain_sum   (gain_sum),
     .ready      (levels_ready),
     .inner      (inner),
@@ -114,7 +127,7 @@ module slrx_demap
     .stop        (abort),
     .c_init      (c_init),
     .stride      (stride),
-    .modulation  (modulation),
+    .modulation  (held_modulation),
     .advance     (column_advance),
     .ready       (scramble_ready),
     .column_bits (column_bits)
@@ -327,9 +340,9 @@ module slrx_demap
     .clk            (clk),
     .rst_n          (rst_n),
     .flush          (abort),
-    .modulation     (modulation),
-    .llr_shift      (llr_shift),
-    .symbol0_weight (symbol0_weight),
+    .modulation     (held_modulation),
+    .llr_shift      (held_llr_shift),
+    .symbol0_weight (held_weight),
     .in_valid       (issue),
     .in_first       (first_pending),
     .in_last        (quad_done && queue_quad == quad_count),
@@ -419,7 +432,7 @@ module slrx_demap
           m_axis_tvalid <= 1'b1;
           m_axis_tdata <= '0;
           m_axis_tlast <= 1'b1;
-          m_axis_tuser <= {modulation, candidate, 1'b1, 1'b0};
+          m_axis_tuser <= {held_modulation, held_candidate, 1'b1, 1'b0};
           packet_open <= 1'b0;
         end else begin
           m_axis_tvalid <= 1'b0;
@@ -436,7 +449,7 @@ module slrx_demap
         m_axis_tvalid <= 1'b1;
         m_axis_tdata <= fifo[fifo_read][47:0];
         m_axis_tlast <= fifo[fifo_read][49];
-        m_axis_tuser <= {modulation, candidate, 1'b0, fifo[fifo_read][48]};
+        m_axis_tuser <= {held_modulation, held_candidate, 1'b0, fifo[fifo_read][48]};
         if (fifo[fifo_read][48]) begin
           packet_open <= 1'b1;
         end

@@ -125,17 +125,18 @@ module slrx_demap_llr (
     end
   end
 
-  // STAGE C: OUTER DISTANCE AND LANE SELECTION
+  // STAGE C: OUTER DISTANCE, LANE SELECTION, WEIGHT
+  // Every column but symbol 0 takes the weight 8, which is 1.0, so all LLRs narrow alike.
   logic signed [17:0] outer_distance [4][2];
   logic signed [17:0] c_raw [8];
-  logic        [7:0]  c_column0;
+  logic        [3:0]  c_weight [8];
   logic        [7:0]  c_gap;
   logic        [7:0]  c_scramble;
   logic               c_valid;
   logic               c_first;
   logic               c_last;
   logic signed [17:0] raw [8];
-  logic        [7:0]  lane_column0;
+  logic        [3:0]  lane_weight [8];
   logic        [7:0]  lane_gap;
   logic        [7:0]  lane_scramble;
 
@@ -177,7 +178,7 @@ module slrx_demap_llr (
       end else begin
         raw[j] = outer_distance[element][bit_index[0]];
       end
-      lane_column0[j] = b_column0[element];
+      lane_weight[j] = b_column0[element] ? symbol0_weight : 4'd8;
       lane_gap[j] = b_gap[element];
       lane_scramble[j] = b_scramble[element][bit_index];
     end
@@ -188,27 +189,26 @@ module slrx_demap_llr (
       c_valid <= 1'b0;
       c_first <= 1'b0;
       c_last <= 1'b0;
-      c_column0 <= '0;
       c_gap <= '0;
       c_scramble <= '0;
       for (int j = 0; j < 8; j++) begin
         c_raw[j] <= '0;
+        c_weight[j] <= '0;
       end
     end else begin
       c_valid <= b_valid;
       c_first <= b_first;
       c_last <= b_last;
-      c_column0 <= lane_column0;
       c_gap <= lane_gap;
       c_scramble <= lane_scramble;
       for (int j = 0; j < 8; j++) begin
         c_raw[j] <= raw[j];
+        c_weight[j] <= lane_weight[j];
       end
     end
   end
 
   // STAGE D: SYMBOL-0 WEIGHT
-  // Every other column takes the weight 8, which is 1.0, so all LLRs narrow alike below.
   logic signed [21:0] d_weighted [8];
   logic        [7:0]  d_gap;
   logic        [7:0]  d_scramble;
@@ -233,7 +233,7 @@ module slrx_demap_llr (
       d_gap <= c_gap;
       d_scramble <= c_scramble;
       for (int j = 0; j < 8; j++) begin
-        d_weighted[j] <= c_raw[j] * $signed({1'b0, c_column0[j] ? symbol0_weight : 4'd8});
+        d_weighted[j] <= c_raw[j] * $signed({1'b0, c_weight[j]});
       end
     end
   end

@@ -1,6 +1,175 @@
 Combining
 ---------
 
-The owner of ``slrx_mrc`` completes this section: interpolation weights,
-symbol-0 gain, the MRC product and its shift, the channel-gain sum passed to
-the demapper, and the partial-word merges.
+``slrx_mrc`` combines one data symbol of a PSCCH candidate or of a PSSCH over
+the two antennas. For every subcarrier of the allocation it interpolates the
+channel estimates of both antennas, applies the symbol-0 gains, forms the MRC
+sum and the channel gain, and writes the combined samples back to the buffer.
+The sum of the channel gains over the allocation goes to the demapper, which
+takes the LLR thresholds from it. The model function is ``run`` in
+``model/slrx_model/mrc.py``.
+
+.. list-table:: Ports of ``slrx_mrc`` besides the common ones
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``pscch``
+     - in
+     - 1
+     - 1 writes the output to words 2000 to 2002 from slot 0, 0 writes it in
+       place over the antenna-0 words of the symbol
+   * - ``symbol``
+     - in
+     - 4
+     - data symbol 0, 1, 3, 4, 6, 7, 9, 10 or 12
+   * - ``first_subcarrier``, ``length``
+     - in
+     - 10, 10
+     - allocation, both multiples of 4, length 12 to 576
+   * - ``mrc_shift``
+     - in
+     - 4
+     - combining shift, a register value
+   * - ``gain_ant0``, ``gain_ant1``
+     - in
+     - 16, 16
+     - symbol-0 gains, unsigned Q2.14
+   * - ``gain_valid``
+     - out
+     - 1
+     - high in the last busy cycle of a job that was not aborted
+   * - ``gain_sum``
+     - out
+     - 32
+     - sum of the channel gains of the job, held until the next start
+   * - ``mem_a_*``, ``mem_b_*``
+     - both
+     - port bundles
+     - crossbar ports 2 and 3, reads and writes
+
+Arithmetic
+~~~~~~~~~~
+
+Every narrowing below rounds half up and saturates to 16 bits, as the
+formats section states.
+
+* The estimate of data symbol ``n`` comes from the DMRS symbols around it,
+  which sit three symbols apart. The nearer one gets the weight 21845 and the
+  farther one 10923, which are 2/3 and 1/3 in Q1.15 and add up to exactly
+  2^15. Each component of the estimate is
+  ``h = narrow(21845 e_near + 10923 e_far, 15)``.
+* Symbols 0 and 1 take the estimate of symbol 2 and symbol 12 that of symbol
+  11, unchanged.
+* In symbol 0 each component of the received sample of antenna ``a`` is first
+  replaced by ``narrow(gain_a y, 14)``.
+* The combined sample is ``z = sum over a of conj(h_a) y_a``, that is
+  ``hI yI + hQ yQ`` for I and ``hI yQ - hQ yI`` for Q, summed over both
+  antennas at full width and narrowed by ``mrc_shift``.
+* The channel gain is ``g = sum over a of (hI^2 + hQ^2)``, narrowed by the
+  same shift to 16 bits unsigned.
+* ``gain_sum`` is the sum of ``g`` over the allocation. It is at most
+  576 x 65535, below 2^26, so it never saturates and its top six bits are
+  zero.
+
+.. list-table:: DMRS symbols of each data symbol
+   :header-rows: 1
+
+   * - data symbol
+     - 0, 1
+     - 3
+     - 4
+     - 6
+     - 7
+     - 9
+     - 10
+     - 12
+   * - nearer, farther
+     - 2
+     - 2, 5
+     - 5, 2
+     - 5, 8
+     - 8, 5
+     - 8, 11
+     - 11, 8
+     - 11
+
+The lanes compute the interpolation without multipliers. Since
+``21845 e_near + 10923 e_far`` is half of ``21845 (2 e_near + e_far) + e_far``
+and ``21845 = 5 x 17 x 257``, the estimate is
+``(4369 (10 e_near + 5 e_far) + e_far + 2^15) >> 16``, saturated. For symbols
+without a farther DMRS symbol both inputs are the nearer estimate, which gives
+it back exactly.
+
+Output words
+~~~~~~~~~~~~
+
+A PSCCH job writes its 24 combined samples to words 2000 to 2002, sample ``i``
+in slot ``i mod 8`` of word ``2000 + i div 8``. A PSSCH job writes sample
+``k`` over the antenna-0 sample of subcarrier ``k`` of the same symbol.
+
+Allocations start and end on multiples of four subcarriers, so a PSSCH word is
+either whole or half its own. The samples of the other half of the first or
+last word are kept from the received antenna-0 word that the unit has read
+anyway, and go back unchanged with the new half. No other unit writes the
+antenna-0 words of that symbol while the job runs, so the merge is safe. PSCCH
+output words are always whole.
+
+Word traffic
+~~~~~~~~~~~~
+
+The unit works in groups of one word index ``j``, eight subcarriers. Port A
+reads the antenna-0 words of the group (received, nearer estimate, farther
+estimate) and port B the antenna-1 words, in that order, so a group takes six
+reads, or four for symbols 0, 1 and 12. Read data fills buffers of
+``LANES + 1`` groups. A group's reads may start in the cycle that the group
+``LANES + 1`` before it gives up its buffer, because the data lands five
+cycles after the grant. Each port counts its read data to know the buffer and
+word it belongs to.
+
+The output register serves both ports, so a finished word goes out on
+whichever port is free. Reads for the next three groups go first, because each
+port has one slot in four for the write at ``LANES`` = 2. The write goes first
+when the next output word is already complete and the lanes would stop for
+it. A group is taken ``LANES`` slots a cycle, and a PSCCH job that starts in
+the middle of a word splits its chunks at slot 4 so that no chunk spans two
+output words.
+
+.. list-table:: Cycles per word group with no refusals
+   :header-rows: 1
+
+   * - ``LANES``
+     - symbols 0, 1, 12
+     - other symbols
+   * - 1
+     - 8
+     - 8
+   * - 2
+     - 4
+     - 4
+   * - 3
+     - 3
+     - 3.5
+
+At ``LANES`` = 3 the interpolated symbols need seven accesses a group on two
+ports, so they run at 16 resource elements in 7 cycles, not three a cycle.
+The bench measures 308 cycles for a 576-subcarrier interpolated symbol at
+``LANES`` = 2, that is 4 cycles a group and about 20 cycles of start and
+drain.
+
+Pipeline
+~~~~~~~~
+
+Each lane has six register stages: the selected samples, the gain products
+with the first interpolation sum, the scaled received samples with the
+estimates, the twelve products, the sums over the antennas, and the narrowed
+outputs. All stages move together. They stop only while a complete output
+word waits for the output register, which is busy with an earlier write that
+the crossbar has not yet granted.
+
+``busy`` falls after the last group has left the lanes and the last write has
+been granted. ``abort`` clears every request and flag at once, and the unit
+ignores read data that arrives afterwards. A PSSCH job that is aborted may
+have written some of its output words.
