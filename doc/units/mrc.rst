@@ -173,3 +173,26 @@ the crossbar has not yet granted.
 been granted. ``abort`` clears every request and flag at once, and the unit
 ignores read data that arrives afterwards. A PSSCH job that is aborted may
 have written some of its output words.
+
+Size
+~~~~
+
+Synthesis of the unit alone at ``LANES`` = 2, on the LVT cells at the slow
+corner with a 941 ps clock, gives the figures below. The layout estimate of
+synthesis meets the clock. The slowest stage is the 16 by 16 multiplication of
+stage 4.
+
+.. list-table:: Combining unit alone, ``LANES`` = 2
+   :header-rows: 1
+
+   * - cells
+     - registers
+     - area
+     - share of the area in registers
+   * - 34,630
+     - 7,909
+     - 5,655 um2
+     - 41%
+
+Each lane is about 11,100 cells, and the three buffered groups of six words
+with their selection take most of the rest.

@@ -41,6 +41,8 @@ def random_job(generator, index):
         length = 12 * generator.choice(PRB_COUNTS)
     if index in (0, 2):
         length = 576
+    if index in (6, 7):
+        length = 12
     first_prb = generator.randint(0, 50 - length // 12)
     first_subcarrier = 12 * first_prb
     shift = generator.choice([0, 3, 10, 11, 12, 12, 12, 13, 14, 15])
