@@ -88,6 +88,30 @@ module slrx_chest
 
   assign advance = !hold;
 
+  // READ POINTER AND TAGS
+  logic [1:0]       read_row;
+  logic [6:0]       read_word;
+  logic             read_antenna;
+  logic [SEQ_W-1:0] read_seq;
+  logic             read_done;
+  logic             read_eligible;
+  logic             read_target_full;
+  logic             read_landed;              // a word that came back before a rewind
+  logic             rewind;
+
+  logic [TAG_STAGES-1:0]            tag_valid;
+  logic [TAG_STAGES-1:0]            tag_antenna;
+  logic [TAG_STAGES-1:0][SEQ_W-1:0] tag_seq;
+  logic                             port_antenna;
+  logic [SEQ_W-1:0]                 port_seq;
+  logic                             landing;
+  logic                             landing_antenna;
+  logic [SEQ_W-1:0]                 landing_seq;
+
+  assign landing = mem_rvalid && tag_valid[TAG_STAGES-1];
+  assign landing_antenna = tag_antenna[TAG_STAGES-1];
+  assign landing_seq = tag_seq[TAG_STAGES-1];
+
   // ISSUE
   logic [1:0]          issue_row;
   logic [6:0]          issue_word;
@@ -135,30 +159,6 @@ module slrx_chest
       token_owned <= {token_owned[CONSUME_1-1:1], issue_owned};
     end
   end
-
-  // READ POINTER AND TAGS
-  logic [1:0]       read_row;
-  logic [6:0]       read_word;
-  logic             read_antenna;
-  logic [SEQ_W-1:0] read_seq;
-  logic             read_done;
-  logic             read_eligible;
-  logic             read_target_full;
-  logic             read_landed;              // a word that came back before a rewind
-  logic             rewind;
-
-  logic [TAG_STAGES-1:0]            tag_valid;
-  logic [TAG_STAGES-1:0]            tag_antenna;
-  logic [TAG_STAGES-1:0][SEQ_W-1:0] tag_seq;
-  logic                             port_antenna;
-  logic [SEQ_W-1:0]                 port_seq;
-  logic                             landing;
-  logic                             landing_antenna;
-  logic [SEQ_W-1:0]                 landing_seq;
-
-  assign landing = mem_rvalid && tag_valid[TAG_STAGES-1];
-  assign landing_antenna = tag_antenna[TAG_STAGES-1];
-  assign landing_seq = tag_seq[TAG_STAGES-1];
 
   // INPUT WORDS
   logic [1:0][255:0]        in_word;

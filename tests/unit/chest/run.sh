@@ -1,0 +1,69 @@
+#!/bin/sh
+set -e
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD=${BUILD:-$ROOT/build/chest/unit}
+SIMULATE=${SIMULATE:-poppy sim}
+cd "$ROOT"
+mkdir -p "$BUILD"
+
+# MODEL AGAINST FLOATING POINT
+(cd model && python3 -m pytest -q ../tests/unit/chest/test_chest_model.py)
+
+# VECTORS
+python3 tests/unit/chest/chest_vectors.py "$BUILD/vectors"
+
+run() {
+  log=$1
+  shift
+  $SIMULATE "$@" > "$BUILD/$log" 2>&1 || true
+  if ! grep -q "BENCH PASS" "$BUILD/$log"; then
+    echo "FAIL $log"
+    exit 1
+  fi
+  echo "pass $log $(grep FIGURE "$BUILD/$log" | tr '\n' ' ')"
+}
+
+# LANES FROM THE PACKAGE, REFUSALS FROM NONE TO MOST
+for set in received random; do
+  for refuse in 0 30 90; do
+    run "$set-refuse$refuse.log" -f tests/unit/chest/chest.f --top tb_slrx_chest --seed 1 \
+      +vectors="$BUILD/vectors/$set" +refuse=$refuse
+  done
+done
+
+# ONE AND THREE LANES
+for lanes in 1 3; do
+  mkdir -p "$BUILD/lanes$lanes"
+  sed "s/parameter int LANES = [0-9];/parameter int LANES = $lanes;/" rtl/slrx_pkg.sv > "$BUILD/lanes$lanes/slrx_pkg.sv"
+  sed "s#^rtl/slrx_pkg.sv#$BUILD/lanes$lanes/slrx_pkg.sv#" tests/unit/chest/chest.f > "$BUILD/lanes$lanes/chest.f"
+  for set in received random; do
+    run "$set-lanes$lanes.log" -f "$BUILD/lanes$lanes/chest.f" --top tb_slrx_chest --seed 2 \
+      +vectors="$BUILD/vectors/$set" +refuse=30
+  done
+done
+
+# A WRONG EXPECTATION MUST FAIL
+mkdir -p "$BUILD/vectors/wrong"
+cp "$BUILD/vectors/received/"* "$BUILD/vectors/wrong/"
+sed -i '2s/^0000 0000 0018 \(.*\) 0001 0002$/0000 0000 0018 \1 0001 0003/' "$BUILD/vectors/wrong/jobs.hex"
+if cmp -s "$BUILD/vectors/received/jobs.hex" "$BUILD/vectors/wrong/jobs.hex"; then
+  echo "FAIL the wrong expectation was not made"
+  exit 1
+fi
+$SIMULATE -f tests/unit/chest/chest.f --top tb_slrx_chest --seed 1 +vectors="$BUILD/vectors/wrong" \
+  +refuse=0 > "$BUILD/wrong.log" 2>&1 || true
+if ! grep -q "BENCH FAIL" "$BUILD/wrong.log"; then
+  echo "FAIL the bench passed a wrong expectation"
+  exit 1
+fi
+echo "pass wrong.log (fails as it should)"
+
+# VERILATOR BUILD
+poppy verilate --binary --timing -j 2 -Wno-fatal --top-module tb_slrx_chest \
+  -f tests/unit/chest/chest.f --Mdir "$BUILD/verilator" -o tb_chest > "$BUILD/verilate.log" 2>&1
+"$BUILD/verilator/tb_chest" +vectors="$BUILD/vectors/random" +refuse=30 > "$BUILD/verilator-random.log" 2>&1 || true
+if ! grep -q "BENCH PASS" "$BUILD/verilator-random.log"; then
+  echo "FAIL verilator-random.log"
+  exit 1
+fi
+echo "pass verilator-random.log"
