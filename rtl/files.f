@@ -28,3 +28,7 @@ rtl/slrx_dmrs_gen.sv
 rtl/slrx_cfar_sorter.sv
 rtl/slrx_cfar.sv
 rtl/slrx_chest.sv
+rtl/slrx_idft_plan.sv
+rtl/slrx_idft_rotate.sv
+rtl/slrx_idft_butterfly.sv
+rtl/slrx_idft.sv
