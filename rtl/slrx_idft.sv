@@ -32,7 +32,7 @@ module slrx_idft
   localparam bit PAIRS = (LANES != 1);                  // two butterfly columns a cycle for radix 1 to 3
   localparam int FIFO_DEPTH = (LANES == 1) ? 8 : 12;    // chunks between the lanes and the matrix
   localparam int ROWS = 6;
-  localparam int SLOTS = 12;
+  localparam int SLOTS = 16;
   localparam int RETURN_STAGES = XBAR_READ_LATENCY;
   localparam int LANE_STAGES = 3;
   localparam int ENGINE_STAGES = 4;
@@ -44,8 +44,8 @@ module slrx_idft
   // PLAN
   logic        supported;
   logic [2:0]  pass_total;
-  logic [17:0] radices;
-  logic [11:0] shifts;
+  logic [14:0] radices;
+  logic [9:0]  shifts;
   logic [31:0] inverse;
 
   slrx_idft_plan u_plan (
@@ -69,7 +69,7 @@ module slrx_idft
       3'd4: return value >> 2;
       3'd5: begin
         scaled = 22'(value) * 22'd1639;
-        return scaled[22-1:13];
+        return 10'(scaled >> 13);
       end
       3'd6: begin
         scaled = 22'(value) * 22'd683;
@@ -92,7 +92,6 @@ module slrx_idft
   logic [9:0]  span;                   // S: samples between the inputs of one butterfly
   logic [9:0]  part;                   // M / R: length of each output stream
   logic        last_stage;             // S = 1, chunks are whole butterflies
-  logic        copy;                   // closing copy
   logic [13:0] in_base;
   logic [13:0] out_base;
   logic [31:0] span_phase;             // S 2^32 / M
@@ -106,8 +105,16 @@ module slrx_idft
   logic        two_arrays;             // both working arrays fit the working plane
 
   assign busy = (state != IDLE);
-  assign setup_radix = radices[3 * pass +: 3];
-  assign setup_span = (setup_radix == 3'd1) ? length : divide(remaining, setup_radix);
+  always_comb begin
+    case (pass)
+      3'd0: setup_radix = radices[2:0];
+      3'd1: setup_radix = radices[5:3];
+      3'd2: setup_radix = radices[8:6];
+      3'd3: setup_radix = radices[11:9];
+      default: setup_radix = radices[14:12];
+    endcase
+  end
+  assign setup_span = divide(remaining, setup_radix);
   assign work_a = {work_base, 3'b000};
   assign work_b = work_a + 14'((length + 10'd7) & ~10'd7);
   assign two_arrays = (length <= 10'd288);
@@ -138,7 +145,6 @@ module slrx_idft
       span <= '0;
       part <= '0;
       last_stage <= 1'b0;
-      copy <= 1'b0;
       in_base <= '0;
       out_base <= '0;
       span_phase <= '0;
@@ -154,11 +160,16 @@ module slrx_idft
         end
         SETUP: begin
           radix <= setup_radix;
-          shift <= shifts[2 * pass +: 2];
+          case (pass)
+            3'd0: shift <= shifts[1:0];
+            3'd1: shift <= shifts[3:2];
+            3'd2: shift <= shifts[5:4];
+            3'd3: shift <= shifts[7:6];
+            default: shift <= shifts[9:8];
+          endcase
           span <= setup_span;
-          part <= (setup_radix == 3'd1) ? length : divide(length, setup_radix);
-          last_stage <= (setup_radix != 3'd1) && (setup_span == 10'd1);
-          copy <= (setup_radix == 3'd1);
+          part <= divide(length, setup_radix);
+          last_stage <= (setup_span == 10'd1);
           in_base <= array_base(pass);
           out_base <= array_base(pass + 3'd1);
           prepare_step <= 1'b0;
@@ -175,7 +186,7 @@ module slrx_idft
         end
         RUN: begin
           if (pass_done) begin
-            remaining <= copy ? remaining : span;
+            remaining <= span;
             if (pass == pass_total - 3'd1) begin
               state <= IDLE;
             end else begin
@@ -209,7 +220,7 @@ module slrx_idft
   logic [13:0] row_offset;             // q S
   logic [9:0]  exponent;               // q K S mod M
   logic [31:0] row_phase;              // q K S 2^32 / M
-  logic [9:0]  butterfly;              // K of the last stage, or the chunk of the copy
+  logic [9:0]  butterfly;              // K of the last stage
   logic [13:0] linear_address;
   logic [31:0] phase [3];              // q K 2^32 / M of the last stage
 
@@ -243,13 +254,6 @@ module slrx_idft
       chunk_closes = (butterfly[1:0] == 2'd3) || (butterfly == quarter - 10'd1);
       chunk_columns = {1'b0, butterfly[1:0]} + 3'd1;
       chunk_buffer = butterfly[2];
-    end else if (copy) begin
-      chunk_address = linear_address;
-      chunk_bypass = 1'b1;
-      chunk_index = '0;
-      chunk_closes = 1'b1;
-      chunk_columns = 3'd4;
-      chunk_buffer = butterfly[0];
     end else begin
       chunk_address = group_base + row_offset + 14'(offset);
       chunk_bypass = (exponent == '0);
@@ -356,7 +360,7 @@ module slrx_idft
       issue_done <= 1'b0;
       issue_second <= 1'b0;
       slice <= '0;
-      slice_total <= (last_stage || copy) ? quarter : (part >> 2);
+      slice_total <= last_stage ? quarter : (part >> 2);
       row <= '0;
       group_base <= in_base;
       offset <= '0;
@@ -375,7 +379,7 @@ module slrx_idft
         issue_second <= 1'b0;
       end else begin
         issue_second <= chunk_split;
-        if (last_stage || copy) begin
+        if (last_stage) begin
           butterfly <= butterfly + 10'd1;
           linear_address <= linear_address + 14'd4;
           phase[0] <= phase[0] + inverse;
@@ -815,8 +819,9 @@ module slrx_idft
   end
 
   // OUTPUT ROWS
-  // Row m collects output stream m, which runs from out_base + m M / R. Its twelve slots hold the
-  // samples from the start of the oldest unwritten word on, slot 0 being the stream's first word.
+  // Row m collects output stream m, which runs from out_base + m M / R. Its sixteen slots hold the
+  // samples from the start of the oldest unwritten word on, so a finished word waits while the next
+  // one fills. Slot 0 is the first sample of the stream's first word.
   logic [31:0] slots [ROWS][SLOTS];
   logic [13:0] next_address [ROWS];
   logic [13:0] tail_address [ROWS];
@@ -851,7 +856,7 @@ module slrx_idft
       word_partial[m] = (tail_address[m][2:0] != 3'd0) || (word_limit[m] != word_end);
       word_complete[m] = row_pending[m] && (next_address[m] >= word_limit[m]);
       occupied = next_address[m] - {tail_word[m], 3'b000};
-      row_free[m] = 5'd12 - 5'(occupied);
+      row_free[m] = 5'd16 - 5'(occupied);
       if (row_active[m] && (row_free[m] < 5'(in_flight) + 5'(engine_step))) begin
         row_space = 1'b0;
       end
@@ -859,9 +864,7 @@ module slrx_idft
         rows_done = 1'b0;
       end
       for (int j = 0; j < 8; j++) begin
-        logic [4:0] position;
-        position = 5'(word_slot[m]) + 5'(j);
-        row_word[m][32 * j +: 32] = slots[m][(position >= 5'd12) ? (position - 5'd12) : position];
+        row_word[m][32 * j +: 32] = slots[m][word_slot[m] + 4'(j)];
       end
     end
 
@@ -898,12 +901,13 @@ module slrx_idft
   assign write_free = !mem_wr_req || mem_wr_gnt;
   assign fill_arriving = fill_pipe[RETURN_STAGES-1];
 
+  // A row whose word sits in the bank the read port asks for next cycle waits, and another goes.
   always_comb begin
     write_found = 1'b0;
     write_row = '0;
     write_is_fill = 1'b0;
     for (int m = ROWS - 1; m >= 0; m--) begin
-      if (can_write[m] || can_fill[m]) begin
+      if ((can_write[m] || can_fill[m]) && !(read_req_next && (read_addr_next[2:0] == tail_word[m][2:0]))) begin
         write_found = 1'b1;
         write_row = 3'(m);
         write_is_fill = !can_write[m];
@@ -911,8 +915,7 @@ module slrx_idft
     end
   end
 
-  assign write_load = write_free && write_found
-                      && !(read_req_next && (read_addr_next[2:0] == tail_word[write_row][2:0]));
+  assign write_load = write_free && write_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -972,26 +975,18 @@ module slrx_idft
       for (int m = 0; m < ROWS; m++) begin
         // engine output
         if (delivered && row_active[m]) begin
-          logic [3:0] second_slot;
-          second_slot = (next_slot[m] == 4'd11) ? 4'd0 : next_slot[m] + 4'd1;
           slots[m][next_slot[m]] <= unit_a_out[m];
           if (delivered_count == 2'd2) begin
-            slots[m][second_slot] <= unit_b_out[m];
-            next_slot[m] <= (second_slot == 4'd11) ? 4'd0 : second_slot + 4'd1;
-          end else begin
-            next_slot[m] <= second_slot;
+            slots[m][next_slot[m] + 4'd1] <= unit_b_out[m];
           end
+          next_slot[m] <= next_slot[m] + 4'(delivered_count);
           next_address[m] <= next_address[m] + 14'(delivered_count);
         end
 
         // completed word leaves
         if (write_load && !write_is_fill && (write_row == 3'(m))) begin
           tail_address[m] <= word_limit[m];
-          case (word_slot[m])
-            4'd0: word_slot[m] <= 4'd8;
-            4'd8: word_slot[m] <= 4'd4;
-            default: word_slot[m] <= 4'd0;
-          endcase
+          word_slot[m] <= word_slot[m] + 4'd8;
           filled[m] <= 1'b0;
         end
         if (write_load && write_is_fill && (write_row == 3'(m))) begin
@@ -1002,11 +997,9 @@ module slrx_idft
         if (mem_wr_rvalid && fill_arriving.valid && (fill_arriving.row == 3'(m))) begin
           for (int j = 0; j < 8; j++) begin
             logic [13:0] address;
-            logic [4:0]  position;
             address = {tail_word[m], 3'(j)};
-            position = 5'(word_slot[m]) + 5'(j);
             if (address < tail_address[m] || address >= word_limit[m]) begin
-              slots[m][(position >= 5'd12) ? (position - 5'd12) : position] <= mem_wr_rdata[32 * j +: 32];
+              slots[m][word_slot[m] + 4'(j)] <= mem_wr_rdata[32 * j +: 32];
             end
           end
           filling[m] <= 1'b0;

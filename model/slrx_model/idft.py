@@ -68,20 +68,20 @@ def total_shift(length):
     return _scale_exponent(length)
 
 
-def needs_copy(length):
-    return length > 8 * WORK_WORDS // 2 and len(plan(length)) % 2 == 1
-
-
 def passes(length):
-    """Stage list including the closing copy: (radix, shift), radix 1 being the copy."""
-    stages = list(zip(plan(length), stage_shifts(length)))
-    if needs_copy(length):
-        stages.append((1, 0))
-    return stages
+    """(radix, shift) of every pass."""
+    return list(zip(plan(length), stage_shifts(length)))
 
 
 def array_bases(length, source, destination, work_base):
-    """Sample address of every array, from the source to the destination."""
+    """Sample address of every array, from the source to the destination.
+
+    Up to 288 points both intermediate arrays fit the working plane. Above, the arrays alternate
+    between the working plane and the destination, counted back from the last pass, so the first
+    pass may write the destination. It then works in place when the source is the destination,
+    which is safe because the first stage has no twiddles and writes every position back to the
+    addresses it read it from.
+    """
     count = len(passes(length))
     work_a = 8 * work_base
     work_b = work_a + 8 * ((length + 7) // 8)
@@ -144,8 +144,6 @@ def _three(a, b, c):
 def butterfly(radix, inputs):
     """Unscaled inverse DFT of `radix` points and the fraction bits of the result."""
     x = inputs
-    if radix == 1:
-        return [x[0]], 0
     if radix == 2:
         return [_add(x[0], x[1]), _sub(x[0], x[1])], 0
     if radix == 4:
@@ -201,7 +199,7 @@ def idft(samples):
     values = [(int(i), int(q)) for i, q in samples]
     done = 1
     for radix, shift in passes(length):
-        values = stage(values, radix, shift, done if radix > 1 else 1, length)
+        values = stage(values, radix, shift, done, length)
         done *= radix
     return values
 
@@ -213,9 +211,6 @@ def stage_geometry(length):
     rows = []
     done = 1
     for radix, _ in passes(length):
-        if radix == 1:
-            rows.append((1, length, 1, length // CHUNK))
-            continue
         span = length // (done * radix)
         if span == 1:
             chunks = length // radix
@@ -267,7 +262,8 @@ def check_access(length, source, destination, work_base):
     for index, read in enumerate(read_words(length, source, destination, work_base)):
         if not set(read) <= words[index]:
             raise AssertionError(f"{length}: pass {index} reads outside its array")
-        if words[index] & words[index + 1] and bases[index] != bases[index + 1]:
+        in_place = index == 0 and bases[0] == bases[1]
+        if words[index] & words[index + 1] and not in_place:
             raise AssertionError(f"{length}: pass {index} reads and writes overlapping arrays")
     work = set(range(work_base, work_base + WORK_WORDS))
     for base, owned in zip(bases[1:-1], words[1:-1]):

@@ -28,7 +28,7 @@ def signed16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def jobs(selection, rng):
+def jobs(selection, rng, offset):
     result = []
     for length in selection:
         if length == 24:
@@ -36,10 +36,13 @@ def jobs(selection, rng):
             continue
         symbol = rng.choice([0, 1, 3, 4, 6, 7, 9, 10, 12])
         first = rng.randrange(0, 600 - length + 1)
-        if rng.random() < 0.5:
+        if offset is not None:
+            first = min(first - first % 8 + offset, 600 - length)
+            first -= (first - offset) % 8
+        elif rng.random() < 0.5:
             first -= first % 4
         base = 8 * (2 * symbol * 75) + first
-        if rng.random() < 0.2:
+        if offset is None and rng.random() < 0.2:
             other = 8 * ((2 * symbol + 1) * 75) + rng.randrange(0, 600 - length + 1)
             result.append((length, base, other, 1952, WORK_WORDS))
         else:
@@ -52,6 +55,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sizes", default="all")
+    parser.add_argument("--offset", type=int, help="sample offset of every PSSCH allocation in its word")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     selection = sorted(set(SIZES + [24])) if args.sizes == "all" else [int(s) for s in args.sizes.split(",")]
@@ -59,7 +63,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
 
     lines = []
-    for number, (length, source, destination, work_base, work_words) in enumerate(jobs(selection, rng)):
+    for number, (length, source, destination, work_base, work_words) in enumerate(jobs(selection, rng, args.offset)):
         words = [rng.getrandbits(256) for _ in range(WORDS)]
         amplitude = 3000
         inputs = []

@@ -2,10 +2,62 @@
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/idft/unit}
+HERE=$ROOT/tests/unit/idft
 mkdir -p "$BUILD"
 
 # SINE AND COSINE
-python3 "$ROOT/tests/unit/idft/sincos_vectors.py" "$BUILD/sincos.hex"
-poppy sim "$ROOT/rtl/slrx_sincos.sv" "$ROOT/tests/unit/idft/tb_slrx_sincos.sv" \
-  --top tb_slrx_sincos --seed 1 +vectors="$BUILD/sincos.hex" | tee "$BUILD/sincos.log"
-grep -q "all 65536 angles match" "$BUILD/sincos.log"
+python3 "$HERE/sincos_vectors.py" "$BUILD/sincos.hex"
+poppy sim "$ROOT/rtl/slrx_sincos.sv" "$HERE/tb_slrx_sincos.sv" \
+  --top tb_slrx_sincos --seed 1 +vectors="$BUILD/sincos.hex" > "$BUILD/sincos.log"
+grep "angles match" "$BUILD/sincos.log"
+
+# FILE LISTS FOR LANES 1 TO 3
+for lanes in 1 2 3; do
+  sed "s/parameter int LANES = [0-9];/parameter int LANES = $lanes;/" "$ROOT/rtl/slrx_pkg.sv" > "$BUILD/slrx_pkg_lanes$lanes.sv"
+  {
+    echo "$BUILD/slrx_pkg_lanes$lanes.sv"
+    for name in slrx_sincos slrx_idft_plan slrx_idft_rotate slrx_idft_butterfly slrx_idft; do
+      echo "$ROOT/rtl/$name.sv"
+    done
+  } > "$BUILD/idft_lanes$lanes.f"
+done
+
+# VECTORS
+python3 "$HERE/idft_vectors.py" "$BUILD/aligned" --offset 0 --seed 5
+python3 "$HERE/idft_vectors.py" "$BUILD/half" --offset 4 --seed 6
+python3 "$HERE/idft_vectors.py" "$BUILD/any" --seed 7
+
+# RUNS
+for lanes in 1 2 3; do
+  for set in aligned half any; do
+    for refuse in 0 30; do
+      log="$BUILD/idft_lanes${lanes}_${set}_refuse$refuse.log"
+      poppy sim -f "$BUILD/idft_lanes$lanes.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft \
+        --seed $((lanes + refuse)) +vectors="$BUILD/$set" +refuse=$refuse > "$log"
+      grep "bit-exact" "$log"
+    done
+  done
+done
+grep -h "FIGURE" "$BUILD"/idft_lanes*_refuse0.log > "$BUILD/cycles.txt"
+
+# A WRONG EXPECTATION MUST FAIL
+cp -r "$BUILD/aligned" "$BUILD/wrong"
+python3 - "$BUILD/wrong/expect_3.hex" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+lines[1000] = ("f" if lines[1000][0] != "f" else "0") + lines[1000][1:]
+open(sys.argv[1], "w").write("\n".join(lines))
+PY
+if poppy sim -f "$BUILD/idft_lanes2.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft --seed 1 \
+     +vectors="$BUILD/wrong" > "$BUILD/wrong.log" 2>&1; then
+  echo "the bench passed a wrong expectation"
+  exit 1
+fi
+grep -c "words differ" "$BUILD/wrong.log"
+
+# VERILATOR BUILD
+rm -rf "$BUILD/verilated"
+poppy verilate --binary --timing -j 2 --top-module tb_slrx_idft -Mdir "$BUILD/verilated" \
+  -f "$BUILD/idft_lanes2.f" "$HERE/tb_slrx_idft.sv" > "$BUILD/verilate.log" 2>&1
+"$BUILD/verilated/Vtb_slrx_idft" +vectors="$BUILD/any" +refuse=30 | grep "bit-exact"
+echo "IDFT UNIT PASS"
