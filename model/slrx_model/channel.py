@@ -20,7 +20,7 @@ class Channel:
     doppler_hz: float = 100.0
     k_factor_db: float = 15.0        # line of sight over scattered power, on the first tap
     symbol0_gain: tuple = (0.7, 1.3) # AGC still settling during symbol 0, per antenna
-    level_dbfs: float = -18.0        # rms of the received resource elements against full scale
+    level_dbfs: float = -15.0        # rms of the received resource elements against full scale
     seed: int = 1
 
 

@@ -1,10 +1,7 @@
 from dataclasses import dataclass, field
 
-import numpy as np
-
 from . import demap as demapper
-from . import ingress, mrc, viterbi
-from .fixed import narrow, saturate
+from . import chest, idft, ingress, mrc, viterbi
 
 WORDS = 2048
 WORDS_PER_SYMBOL = 75
@@ -56,12 +53,12 @@ class Registers:
     subchannel_size: int = 5
     subchannels: int = 10
     candidates: int = 0
-    cfar_rank: int = 5
-    cfar_scale: int = 0x40
-    mrc_shift: int = 12
-    pscch_llr_shift: int = 4
-    llr_shift: int = 6
-    symbol0_weight: int = 8
+    cfar_rank: int = 7
+    cfar_scale: int = 0x80            # 8.0 in Q4.4
+    mrc_shift: int = 13
+    pscch_llr_shift: int = 7
+    llr_shift: int = 7
+    symbol0_weight: int = 8           # 1.0 in Q1.3
     subframe_number: int = 0
 
     def words(self):
@@ -183,14 +180,14 @@ def run_subframe(memory, gains, registers, subframe_number):
     for phase, (_, estimate_symbols, columns) in enumerate(PSCCH_PHASES):
         if phase == 0:
             for candidate in enabled:
-                passed, shift = pscch_test(memory, candidate_subcarrier(registers, candidate),
+                passed, shift = chest.pscch_test(memory, candidate_subcarrier(registers, candidate),
                                                  registers.cfar_rank, registers.cfar_scale)
                 if passed:
                     result.passes.append(candidate)
                     result.best_shift[candidate] = shift
         for candidate in result.passes:
             for symbol in estimate_symbols:
-                pscch_estimate(memory, candidate_subcarrier(registers, candidate), symbol,
+                chest.pscch_estimate(memory, candidate_subcarrier(registers, candidate), symbol,
                                      result.best_shift[candidate])
         for candidate in result.passes:
             for column in columns:
@@ -217,7 +214,7 @@ def run_subframe(memory, gains, registers, subframe_number):
     # PSSCH OF EVERY PASSING SCI
     for candidate, (first, length, modulation, n_id) in allocations.items():
         result.pssch[candidate] = (first, length, modulation)
-        pssch_estimate(memory, first, length, n_id, subframe_number)
+        chest.pssch_estimate(memory, first, length, n_id, subframe_number)
         gain_sums = []
         for step in range(len(DATA_SYMBOLS) + 1):
             if step < len(DATA_SYMBOLS):
@@ -239,79 +236,24 @@ def abort_beat(candidate, modulation):
     return data, int(last), user
 
 
-# BUFFER ACCESS
-
-def read_samples(memory, address, count):
-    values = np.zeros(count, dtype=complex)
-    for n in range(count):
-        word, slot = divmod(address + n, SAMPLES_PER_WORD)
-        field_value = (memory[word] >> (32 * slot)) & 0xFFFFFFFF
-        real = field_value & 0xFFFF
-        imag = field_value >> 16
-        values[n] = complex(real - 0x10000 if real & 0x8000 else real,
-                            imag - 0x10000 if imag & 0x8000 else imag)
-    return values
-
-
-def write_samples(memory, address, values):
-    for n, value in enumerate(values):
-        word, slot = divmod(address + n, SAMPLES_PER_WORD)
-        real = int(saturate(int(value.real), 16)) & 0xFFFF
-        imag = int(saturate(int(value.imag), 16)) & 0xFFFF
-        mask = 0xFFFFFFFF << (32 * slot)
-        memory[word] = (memory[word] & ~mask) | ((real | (imag << 16)) << (32 * slot))
-
-
-def round_complex(values, shift):
-    return np.array([complex(narrow(int(np.floor(v.real + 0.5)), shift, 16),
-                             narrow(int(np.floor(v.imag + 0.5)), shift, 16)) for v in values])
-
-
-# PLACEHOLDERS
-
-def _pscch_reference(shift):
-    from .tx import pscch_dmrs
-    reference = pscch_dmrs(shift) * 32767
-    return np.floor(reference.real + 0.5) + 1j * np.floor(reference.imag + 0.5)
-
-
-def pscch_test(memory, first, rank, scale):
-    base = np.conj(_pscch_reference(0))
-    profile = np.zeros(24)
-    for symbol in (2, 5):
-        for antenna in range(2):
-            received = read_samples(memory, data_word(symbol, antenna, 0) * 8 + first, 24)
-            profile += np.abs(np.fft.fft(received * base / 32768)) ** 2
-    windows = [profile[(6 * s - 1) % 24] + profile[6 * s] for s in range(4)]
-    shift = int(np.argmax(windows))
-    others = np.sort(np.delete(profile, [(6 * shift - 1) % 24, 6 * shift]))
-    return bool(windows[shift] * 16 > scale * others[rank]), shift
-
-
-def pscch_estimate(memory, first, symbol, shift):
-    reference = np.conj(_pscch_reference(shift))
-    for antenna in range(2):
-        address = data_word(symbol, antenna, 0) * 8 + first
-        write_samples(memory, address, round_complex(read_samples(memory, address, 24) * reference, 15))
-
-
-def pssch_estimate(memory, first, length, n_id, subframe_number):
-    from .tx import pssch_dmrs
-    references = pssch_dmrs(n_id, subframe_number, length)
-    for index, symbol in enumerate(DMRS_SYMBOLS):
-        scaled = references[index] * 32767
-        reference = np.floor(scaled.real + 0.5) - 1j * np.floor(scaled.imag + 0.5)
-        for antenna in range(2):
-            address = data_word(symbol, antenna, 0) * 8 + first
-            write_samples(memory, address,
-                          round_complex(read_samples(memory, address, length) * reference, 15))
-
-
-def _idft_shift(length):
-    return int(np.ceil(np.log2(length) / 2))
-
+# INVERSE DFT ON THE BUFFER
 
 def inverse_dft(memory, length, source, destination, work_base):
-    values = read_samples(memory, source, length)
-    output = np.fft.ifft(values) * length
-    write_samples(memory, destination, round_complex(output, _idft_shift(length)))
+    """The transform of `length` samples from sample address `source` to `destination`.
+
+    Only the result is kept. The intermediate arrays in the working plane are
+    never read by a later job, so the model leaves those words alone.
+    """
+    samples = []
+    for n in range(length):
+        word, slot = divmod(source + n, SAMPLES_PER_WORD)
+        field_value = (memory[word] >> (32 * slot)) & 0xFFFFFFFF
+        samples.append((_signed16(field_value & 0xFFFF), _signed16(field_value >> 16)))
+    for n, (real, imag) in enumerate(idft.idft(samples)):
+        word, slot = divmod(destination + n, SAMPLES_PER_WORD)
+        field_value = (real & 0xFFFF) | ((imag & 0xFFFF) << 16)
+        memory[word] = (memory[word] & ~(0xFFFFFFFF << (32 * slot))) | (field_value << (32 * slot))
+
+
+def _signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
