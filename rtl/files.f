@@ -1,5 +1,6 @@
 rtl/slrx_pkg.sv
 rtl/slrx_sincos.sv
+rtl/slrx_gold.sv
 rtl/slrx_xbar_channel.sv
 rtl/slrx_xbar.sv
 rtl/slrx_viterbi_llr.sv
