@@ -30,7 +30,7 @@ module slrx_idft
   localparam int LANE_COUNT = (LANES == 1) ? 2 : 4;     // twiddle lanes
   localparam int BEATS = 4 / LANE_COUNT;                // lane cycles a chunk
   localparam bit PAIRS = (LANES != 1);                  // two butterfly columns a cycle for radix 1 to 3
-  localparam int FIFO_DEPTH = (LANES == 1) ? 8 : 12;    // chunks between the lanes and the matrix
+  localparam int FIFO_DEPTH = (LANES == 1) ? 6 : 12;    // chunks between the lanes and the matrix
   localparam int ROWS = 6;
   localparam int SLOTS = 16;
   localparam int RETURN_STAGES = XBAR_READ_LATENCY;

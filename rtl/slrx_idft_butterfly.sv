@@ -23,12 +23,17 @@ module slrx_idft_butterfly #(
   localparam logic signed [17:0] FIVE_Q = 18'sd11904;
   localparam logic signed [17:0] FIVE_R = 18'sd50425;
 
-  // Rounds half up by `bits`, then saturates to 16 bits.
+  // Rounds half up by `bits` (0, 1, 2, 15, 16 or 17), then saturates to 16 bits.
   function automatic logic [15:0] narrow(input logic signed [WIDE_W-1:0] value, input logic [4:0] bits);
     logic signed [WIDE_W-1:0] rounded;
-    logic signed [WIDE_W-1:0] half;
-    half = (bits == 5'd0) ? '0 : (WIDE_W'(1) <<< (bits - 5'd1));
-    rounded = (value + half) >>> bits;
+    case (bits)
+      5'd1: rounded = (value + WIDE_W'(1)) >>> 1;
+      5'd2: rounded = (value + WIDE_W'(2)) >>> 2;
+      5'd15: rounded = (value + WIDE_W'(16384)) >>> 15;
+      5'd16: rounded = (value + WIDE_W'(32768)) >>> 16;
+      5'd17: rounded = (value + WIDE_W'(65536)) >>> 17;
+      default: rounded = value;
+    endcase
     if (rounded > WIDE_W'(32767)) begin
       return 16'h7fff;
     end else if (rounded < -WIDE_W'(32768)) begin
@@ -220,7 +225,7 @@ module slrx_idft_butterfly #(
   logic signed [WIDE_W-1:0] h_im_3 [INPUTS];
   logic                     valid_3;
   logic [2:0]               radix_3;
-  logic [1:0]               shift_3;
+  logic [4:0]               fraction_3;
 
   always_comb begin
     for (int i = 0; i < INPUTS; i++) begin
@@ -279,7 +284,7 @@ module slrx_idft_butterfly #(
     if (!rst_n) begin
       valid_3 <= 1'b0;
       radix_3 <= '0;
-      shift_3 <= '0;
+      fraction_3 <= '0;
       for (int i = 0; i < INPUTS; i++) begin
         h_re_3[i] <= '0;
         h_im_3[i] <= '0;
@@ -287,7 +292,11 @@ module slrx_idft_butterfly #(
     end else begin
       valid_3 <= valid_2;
       radix_3 <= radix_2;
-      shift_3 <= shift_2;
+      if (radix_2 == 3'd3 || radix_2 == 3'd5 || radix_2 == 3'd6) begin
+        fraction_3 <= 5'd15 + {3'd0, shift_2};
+      end else begin
+        fraction_3 <= {3'd0, shift_2};
+      end
       for (int i = 0; i < INPUTS; i++) begin
         h_re_3[i] <= h_re[i];
         h_im_3[i] <= h_im[i];
@@ -302,7 +311,6 @@ module slrx_idft_butterfly #(
   logic signed [WIDE_W-1:0] even_im [2];
   logic signed [WIDE_W-1:0] odd_re [2];
   logic signed [WIDE_W-1:0] odd_im [2];
-  logic [4:0]               fraction;
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
@@ -315,11 +323,9 @@ module slrx_idft_butterfly #(
       odd_re[i] = '0;
       odd_im[i] = '0;
     end
-    fraction = {3'd0, shift_3};
 
     case (radix_3)
       3'd3: begin
-        fraction = 5'd15 + {3'd0, shift_3};
         x_re[0] = h_re_3[0];
         x_im[0] = h_im_3[0];
         x_re[1] = h_re_3[1] - h_im_3[2];
@@ -338,8 +344,7 @@ module slrx_idft_butterfly #(
     if (FULL) begin
       case (radix_3)
         3'd5: begin
-          fraction = 5'd15 + {3'd0, shift_3};
-          even_re[0] = h_re_3[1] + h_re_3[2];
+            even_re[0] = h_re_3[1] + h_re_3[2];
           even_im[0] = h_im_3[1] + h_im_3[2];
           even_re[1] = h_re_3[1] - h_re_3[2];
           even_im[1] = h_im_3[1] - h_im_3[2];
@@ -359,8 +364,7 @@ module slrx_idft_butterfly #(
           x_im[3] = even_im[1] - odd_re[1];
         end
         3'd6: begin
-          fraction = 5'd15 + {3'd0, shift_3};
-          x_re[0] = h_re_3[0];
+            x_re[0] = h_re_3[0];
           x_im[0] = h_im_3[0];
           x_re[3] = h_re_3[3];
           x_im[3] = h_im_3[3];
@@ -388,7 +392,7 @@ module slrx_idft_butterfly #(
     end else begin
       out_valid <= valid_3;
       for (int i = 0; i < 6; i++) begin
-        out_sample[i] <= {narrow(x_im[i], fraction), narrow(x_re[i], fraction)};
+        out_sample[i] <= {narrow(x_im[i], fraction_3), narrow(x_re[i], fraction_3)};
       end
     end
   end

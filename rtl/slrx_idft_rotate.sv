@@ -10,15 +10,19 @@ module slrx_idft_rotate (
 );
 
   // INPUT REGISTERS
-  // Three products after Gauss: c (xr + xi), xr (s - c) and xi (c + s).
+  // Three products after Gauss: c (xr + xi), xr (s - c) and xi (c + s). A bypassed sample is
+  // multiplied by c = 2^15 and s = 0, which the rounding returns exactly.
+  logic signed [16:0] cos_wide;
+  logic signed [16:0] sin_wide;
   logic signed [16:0] sum_1;
   logic signed [15:0] real_1;
   logic signed [15:0] imag_1;
-  logic signed [15:0] cos_1;
-  logic signed [16:0] diff_1;
-  logic signed [16:0] plus_1;
-  logic               bypass_1;
-  logic [31:0]        sample_1;
+  logic signed [16:0] cos_1;
+  logic signed [17:0] diff_1;
+  logic signed [17:0] plus_1;
+
+  assign cos_wide = bypass ? 17'sd32768 : 17'(signed'(cosine));
+  assign sin_wide = bypass ? 17'sd0 : 17'(signed'(sine));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -28,17 +32,13 @@ module slrx_idft_rotate (
       cos_1 <= '0;
       diff_1 <= '0;
       plus_1 <= '0;
-      bypass_1 <= 1'b0;
-      sample_1 <= '0;
     end else begin
       sum_1 <= 17'(signed'(in_sample[15:0])) + 17'(signed'(in_sample[31:16]));
       real_1 <= signed'(in_sample[15:0]);
       imag_1 <= signed'(in_sample[31:16]);
-      cos_1 <= signed'(cosine);
-      diff_1 <= 17'(signed'(sine)) - 17'(signed'(cosine));
-      plus_1 <= 17'(signed'(cosine)) + 17'(signed'(sine));
-      bypass_1 <= bypass;
-      sample_1 <= in_sample;
+      cos_1 <= cos_wide;
+      diff_1 <= 18'(sin_wide) - 18'(cos_wide);
+      plus_1 <= 18'(cos_wide) + 18'(sin_wide);
     end
   end
 
@@ -46,22 +46,16 @@ module slrx_idft_rotate (
   logic signed [33:0] common_2;
   logic signed [33:0] real_part_2;
   logic signed [33:0] imag_part_2;
-  logic               bypass_2;
-  logic [31:0]        sample_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       common_2 <= '0;
       real_part_2 <= '0;
       imag_part_2 <= '0;
-      bypass_2 <= 1'b0;
-      sample_2 <= '0;
     end else begin
       common_2 <= 34'(sum_1) * 34'(cos_1);
       real_part_2 <= 34'(real_1) * 34'(diff_1);
       imag_part_2 <= 34'(imag_1) * 34'(plus_1);
-      bypass_2 <= bypass_1;
-      sample_2 <= sample_1;
     end
   end
 
@@ -75,8 +69,6 @@ module slrx_idft_rotate (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_sample <= '0;
-    end else if (bypass_2) begin
-      out_sample <= sample_2;
     end else begin
       out_sample <= {narrow(imag_full), narrow(real_full)};
     end
