@@ -147,10 +147,11 @@ def run_case(case, samples):
 
 def processing_cycles(result, lanes=1):
     """Estimated cycles after symbol 12 for this result, with the schedule's unit counts."""
-    cycles = len(result.passes) * (schedule.pscch_column(lanes) + schedule.job(schedule.decode_cycles()))
+    per_candidate = schedule.pscch_column(lanes, 8) + schedule.job(schedule.decode_cycles())
+    cycles = len(result.passes) * per_candidate
     for first, length, modulation in result.pssch.values():
-        case = schedule.Case("", 1, 1, length, 2 * (modulation + 1))
-        cycles += sum(schedule.pssch_rows(case, lanes))
+        pssch = schedule.Case("", 1, 1, length, 2 * (modulation + 1), first)
+        cycles += sum(schedule.pssch_rows(pssch, lanes))
     return cycles
 
 
