@@ -243,16 +243,18 @@ def read_words(length, source, destination, work_base):
     return result
 
 
-def cycles(length, lanes, source=0, destination=0, work_base=0):
-    """Cycles from start to busy falling, without refused requests (see the specification)."""
+PASS_OVERHEAD = 45               # bound a pass: setup, read latency, lanes, butterflies, last words
+
+
+def chunk_cycles(length, lanes):
+    """Cycles the reads of all passes take at one chunk a cycle (two at LANES = 1)."""
     per_chunk = 2 if lanes == 1 else 1
-    total = 1
-    for words in read_words(length, source, destination, work_base):
-        total += max(len(words), per_chunk * len(words)) + PASS_OVERHEAD
-    return total
+    return per_chunk * sum(chunks for _, _, _, chunks in stage_geometry(length))
 
 
-PASS_OVERHEAD = 24               # setup, read latency, lanes, butterfly and last writes
+def cycle_bound(length, lanes):
+    """Most cycles from start to busy falling for an allocation at a multiple of 4 samples."""
+    return chunk_cycles(length, lanes) + 1 + PASS_OVERHEAD * len(passes(length))
 
 
 def check_access(length, source, destination, work_base):

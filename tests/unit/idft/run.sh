@@ -38,7 +38,13 @@ for lanes in 1 2 3; do
     done
   done
 done
-grep -h "FIGURE" "$BUILD"/idft_lanes*_refuse0.log > "$BUILD/cycles.txt"
+for lanes in 1 2 3; do
+  for set in aligned:0 half:4; do
+    sed -n "s/^FIGURE idft_cycles length=\([0-9]*\) lanes=[0-9] cycles=\([0-9]*\)/${set#*:} $lanes \1 \2/p" \
+      "$BUILD/idft_lanes${lanes}_${set%:*}_refuse0.log"
+  done
+done > "$BUILD/cycles.txt"
+python3 "$HERE/check_cycles.py" "$BUILD/cycles.txt" | tee "$BUILD/cycle_table.txt"
 
 # A WRONG EXPECTATION MUST FAIL
 cp -r "$BUILD/aligned" "$BUILD/wrong"
