@@ -9,9 +9,6 @@ SUBCARRIERS = 600
 BOUND = 17000
 DATA_SYMBOLS = (0, 1, 3, 4, 6, 7, 9, 10, 12)
 PSCCH_LENGTH = 24
-PSCCH_SAMPLES = 2000 * 8
-PSCCH_WORK_BASE = 2003
-WP_BASE = 1952
 JOB_OVERHEAD = 3                     # sequencer cycles from one job's busy falling to the next start
 SYMBOL_DONE_LATENCY = 4              # last beat of a symbol to its symbol_done
 OUTPUT_LATENCY = 2                   # LLR beat from the demapper's FIFO to the port
@@ -20,8 +17,9 @@ OUTPUT_LATENCY = 2                   # LLR beat from the demapper's FIFO to the 
 # UNIT CYCLE COUNTS
 # Every figure assumes that no crossbar request is refused.
 
-def inverse_dft_cycles(length, lanes, source, destination, work_base):
-    return idft.cycles(length, lanes, source, destination, work_base)
+def inverse_dft_cycles(length, lanes):
+    """The inverse DFT model's bound, which its bench holds every measured count to."""
+    return idft.cycle_bound(length, lanes)
 
 
 def combining_cycles(length, lanes, symbol):
@@ -87,8 +85,7 @@ def job(cycles):
 
 def pscch_column(lanes, column):
     return (job(combining_cycles(PSCCH_LENGTH, lanes, DATA_SYMBOLS[column]))
-            + job(inverse_dft_cycles(PSCCH_LENGTH, lanes, PSCCH_SAMPLES, PSCCH_SAMPLES,
-                                     PSCCH_WORK_BASE))
+            + job(inverse_dft_cycles(PSCCH_LENGTH, lanes))
             + job(accumulate_cycles()))
 
 
@@ -105,10 +102,6 @@ def phase_cycles(case, lanes, phase):
     return cycles
 
 
-def symbol_sample(symbol, subcarrier):
-    return 2 * symbol * 75 * 8 + subcarrier
-
-
 def pssch_rows(case, lanes):
     """Estimates, combining beside the inverse DFT, and the LLR stream of one PSSCH."""
     length = case.pssch_length
@@ -120,8 +113,7 @@ def pssch_rows(case, lanes):
         if step < len(DATA_SYMBOLS):
             combine = combining_cycles(length, lanes, DATA_SYMBOLS[step])
         if step > 0:
-            address = symbol_sample(DATA_SYMBOLS[step - 1], case.first_subcarrier)
-            transform = inverse_dft_cycles(length, lanes, address, address, WP_BASE)
+            transform = inverse_dft_cycles(length, lanes)
         steps += job(max(combine, transform))
     stream = job(demap_cycles(length, case.modulation_order))
     return estimate, steps, stream
