@@ -1,8 +1,230 @@
 Inverse DFT
 -----------
 
-The inverse DFT section is being written. Its sine and cosine generator is
-complete and is described below.
+``slrx_idft`` turns ``M`` frequency samples into ``M`` time samples,
+
+.. math::
+
+   z[n] = 2^{-S(M)} \sum_{k=0}^{M-1} Z[k] \, e^{+j 2 \pi k n / M},
+
+for ``M = 24`` (PSCCH) and ``M = 12 N`` with ``N`` in 1, 2, 3, 4, 5, 6, 8, 9,
+10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36, 40, 45 and 48. Input and
+output samples are 16-bit I/Q in the buffer. The total scaling is
+``S(M) = ceil(log4 M)``, so the output stays between 1/sqrt(2) and 1 times the
+unitary transform. The model functions are ``idft(samples)`` and
+``total_shift(length)`` in ``model/slrx_model/idft.py``. The unit has no
+memory of its own beyond registers and works through its two crossbar ports.
+
+.. list-table:: Job parameters
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``length``
+     - 10
+     - ``M``; an unsupported value leaves ``busy`` low
+   * - ``source``
+     - 14
+     - sample address of ``Z[0]``, any alignment
+   * - ``destination``
+     - 14
+     - sample address of ``z[0]``, any alignment, equal to ``source`` or
+       disjoint from it
+   * - ``work_base``
+     - 11
+     - first word of the working area, 72 words for PSSCH (1952) and 21 for
+       PSCCH (2003)
+
+Stages
+~~~~~~
+
+We factor ``M`` into stages of radix 2, 3, 4, 5 and 6 (decimation in time).
+Radix 6 comes first wherever a 2 and a 3 pair up, then 5, 3 and 4, and the last
+stage is always radix 4. With radix 6 no length needs more than five stages
+and 576 points need four.
+
+.. list-table:: Stage plans
+   :header-rows: 1
+
+   * - lengths
+     - radices
+   * - 12, 36, 108, 324
+     - 3 ... 3 4
+   * - 24, 72, 96, 120, 144
+     - 6 4, 6 3 4, 6 4 4, 6 5 4, 6 6 4
+   * - 48, 192, 240, 288
+     - 6 2 4, 6 4 2 4, 6 5 2 4, 6 6 2 4
+   * - 60, 180, 300, 540
+     - 5 3 4, 5 3 3 4, 5 5 3 4, 5 3 3 3 4
+   * - 216, 360, 384, 432, 480, 576
+     - 6 3 3 4, 6 5 3 4, 6 4 4 4, 6 6 3 4, 6 5 4 4, 6 6 4 4
+
+Stage ``t`` has radix ``R``, span ``S = M / (N_s R)`` where ``N_s`` is the
+product of the earlier radices, and ``M / R`` positions ``p = K S + l`` with
+``K < N_s`` and ``l < S``. It reads input ``q`` of position ``p`` at
+``K R S + q S + l``, multiplies it by the twiddle
+``exp(+j 2 pi e / M)`` with ``e = q K S mod M``, takes the ``R``-point inverse
+DFT and writes output ``m`` to ``m M / R + K S + l``. After the last stage the
+array is in natural order. Each stage shifts right by
+``ceil(log4 L_t) - ceil(log4 L_{t-1})`` bits, where ``L_t`` is the product of
+the radices up to stage ``t``. Stages therefore shift by 0, 1 or 2 bits and
+the shifts add up to ``S(M)``.
+
+Arithmetic
+~~~~~~~~~~
+
+* The twiddle angle is ``((e * round(2^32 / M)) mod 2^32 + 2^15) >> 16``, a
+  16-bit fraction of a turn, and ``slrx_sincos`` gives its phasor. For
+  ``e = 0`` the sample passes unchanged.
+* The twiddle product is rounded half up by 15 bits and saturated to 16 bits.
+* The butterflies work exactly on integers, with Q15 constants where needed:
+  ``sqrt(3)/2`` = 28378 for radix 3 and 6, and for radix 5
+  ``(cos 72 - cos 144)/2`` = 18318, ``sin 144`` = 19261,
+  ``sin 72 - sin 144`` = 11904 and ``sin 72 + sin 144`` = 50425. Radix 6 is
+  the prime-factor form of 2 by 3 and needs no inner twiddle. Radix 5 uses
+  four constant products and ``(cos 72 + cos 144)/2 = -1/4`` as a shift.
+* Each butterfly output is rounded half up once, by the stage shift plus 15
+  bits where constants were used, and saturated to 16 bits.
+
+The model prints the error against a floating-point transform for every
+length (``python3 -m slrx_model.idft``). With inputs of +-3000 the rms error
+is 0.7 to 1.4 LSB and the largest error 1.1 to 6.3 LSB.
+
+Arrays in the buffer
+~~~~~~~~~~~~~~~~~~~~
+
+Each stage reads one array and writes the next. The first array is the
+source, the last the destination.
+
+* Up to 288 points both intermediate arrays fit the working area, which is
+  split into halves of ``ceil(M / 8)`` words.
+* Above 288 points the arrays alternate between the working area and the
+  destination, counted back from the last stage, so the last stage always
+  reads the working area. With an odd stage count (324 and 540 points) the
+  first stage then writes the destination. When the source is the
+  destination it works in place, which is safe because the first stage has
+  no twiddles and writes each position back to the addresses it was read
+  from.
+
+The samples of a stage stream through the unit in chunks of four.
+
+#. The read port fetches one chunk a cycle: four consecutive inputs of one
+   row ``q`` of a slice of four positions, or for the last stage the four
+   inputs of one butterfly. A chunk that straddles two words takes two reads.
+#. The sine generators receive the chunk's angles in the grant cycle, so the
+   phasors arrive with the read data five cycles later. Row stages need one
+   angle a chunk, the last stage three.
+#. Four twiddle lanes (two at ``LANES`` = 1) multiply the chunk and push it
+   into a queue of 12 chunks (6 at ``LANES`` = 1). A read is issued only
+   while the queue has room for every chunk in flight.
+#. Chunks fill a slice matrix of six rows by four positions, one of two. The
+   last stage writes its chunks into columns.
+#. The butterfly unit takes one column a cycle, or two for radix 1 to 3 in a
+   second smaller unit, through a four-stage pipeline.
+#. Output ``m`` goes to row ``m``, a 16-sample window on output stream ``m``.
+   A row holds samples from the start of its oldest unwritten word, so a
+   finished word can wait while the next one fills. The butterfly unit stops
+   while any row lacks room for the samples in flight.
+#. The write port writes finished words. A word that the stream only partly
+   covers is first read on the write port, its foreign samples copied into
+   the row, and then written whole. Words shared by several streams are
+   completed from the highest stream down, so no merge reads stale data.
+   This covers the edge words of the destination and the stream boundaries
+   of every array.
+
+The write port never asks for the bank that the read port asks for in the
+same cycle. A row in another bank is written instead. The bench checks this
+in every cycle. All writes of a stage are granted before the next stage
+reads.
+
+Rate and cycles
+~~~~~~~~~~~~~~~
+
+A stage reads one chunk a cycle, which is four samples a cycle, or two at
+``LANES`` = 1. Each stage adds about 30 cycles of setup, read latency, lanes,
+butterflies and last words. The model gives a floor (the chunk cycles) and a
+bound (chunk cycles plus 45 a stage); the unit runner holds every measured
+count without refusals between them.
+
+.. list-table:: Measured cycles from start to busy falling, no refusals
+   :header-rows: 1
+
+   * - length
+     - LANES 1
+     - LANES 2 and 3
+     - LANES 2, offset 4
+   * - 24
+     - 105
+     - 95
+     - 95
+   * - 36
+     - 160
+     - 130
+     - 126
+   * - 60
+     - 192
+     - 156
+     - 154
+   * - 180
+     - 495
+     - 327
+     - 326
+   * - 300
+     - 737
+     - 448
+     - 453
+   * - 540
+     - 1518
+     - 864
+     - 863
+   * - 576
+     - 1265
+     - 695
+     - 729
+
+Offsets are the allocation's sample offset in its word. Allocations start on
+a PRB, so the offset is 0 or 4 in practice. Other offsets split chunks and
+can add up to half the read cycles of the stages that touch the source or the
+destination.
+
+At ``LANES`` = 3 the unit runs as at ``LANES`` = 2. A chunk is half a word,
+and six samples a cycle would need three-sample chunks or lanes that span two
+rows, which we have not built. The subframe schedule should count the
+``LANES`` = 2 figures for ``LANES`` = 3.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Synthesis at the slow corner with LVT cells meets the 941 ps clock by the
+estimate of the layout.
+
+.. list-table:: Synthesis of slrx_idft alone
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - registers
+     - area (um2)
+   * - 1
+     - 59,767
+     - 9,094
+     - 7,335
+   * - 2 and 3
+     - 73,671
+     - 10,701
+     - 8,848
+
+The worst path is the last stage of the butterfly unit, from the constant
+products through the final sums and the rounding, with 5 ps to spare at
+``LANES`` = 2 and 21 ps at ``LANES`` = 1.
+
+The registers are mostly storage that the word-wide buffer forces on a
+streaming transform: the output rows (3,072 bits), the chunk queue (1,716),
+the slice matrix (1,536), the butterfly pipelines (about 1,600) and the
+twiddle lanes and sine generators (about 1,700). Each of these bits costs
+five to six cells with its reset, enable and input selection. The unit is
+several times the size planned for it.
 
 Sine and cosine generator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -68,3 +290,4 @@ are the exactly rounded value. The model prints these figures with
 The pipeline registers are the folded index and offset, the table entries with
 ``delta``, the two slopes with ``h``, the two partial sums with their
 corrections, and the outputs. Every multiplier thus has a cycle of its own.
+Synthesized alone at the slow corner it takes 2,442 cells (243 registers).

@@ -5,6 +5,9 @@ BUILD=${BUILD:-$ROOT/build/idft/unit}
 HERE=$ROOT/tests/unit/idft
 mkdir -p "$BUILD"
 
+# MODELS AGAINST FLOATING POINT
+(cd "$ROOT/model" && python3 -m slrx_model.sincos && python3 -m slrx_model.idft) | tee "$BUILD/model.txt"
+
 # SINE AND COSINE
 python3 "$HERE/sincos_vectors.py" "$BUILD/sincos.hex"
 poppy sim "$ROOT/rtl/slrx_sincos.sv" "$HERE/tb_slrx_sincos.sv" \
