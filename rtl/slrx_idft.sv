@@ -447,7 +447,8 @@ module slrx_idft
   logic        chunk_ready;
 
   assign arriving = return_pipe[RETURN_STAGES-1];
-  assign chunk_ready = mem_rd_rvalid && (!arriving.split || arriving.second);
+  // Data of reads granted before an abort can still arrive, and only reads in the pipe count.
+  assign chunk_ready = mem_rd_rvalid && arriving.valid && (!arriving.split || arriving.second);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -480,7 +481,7 @@ module slrx_idft
       for (int i = 0; i < 4; i++) begin
         gathered[i] <= '0;
       end
-    end else if (mem_rd_rvalid) begin
+    end else if (mem_rd_rvalid && arriving.valid) begin
       for (int i = 0; i < 4; i++) begin
         gathered[i] <= gathered_next[i];
       end

@@ -42,6 +42,13 @@ for lanes in 1 2 3; do
   done
 done
 for lanes in 1 2 3; do
+  log="$BUILD/idft_lanes${lanes}_abort.log"
+  poppy sim -f "$BUILD/idft_lanes$lanes.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft \
+    --seed $((lanes + 50)) +vectors="$BUILD/any" +refuse=20 +abort=37 > "$log"
+  grep "bit-exact" "$log"
+done
+
+for lanes in 1 2 3; do
   for set in aligned:0 half:4; do
     sed -n "s/^FIGURE idft_cycles length=\([0-9]*\) lanes=[0-9] cycles=\([0-9]*\)/${set#*:} $lanes \1 \2/p" \
       "$BUILD/idft_lanes${lanes}_${set%:*}_refuse0.log"

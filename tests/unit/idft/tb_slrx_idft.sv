@@ -37,6 +37,7 @@ module tb_slrx_idft;
   logic         wr_valid_pipe [XBAR_READ_LATENCY];
 
   int           refuse_percent;
+  int           abort_after;            // cycles into every job at which it is aborted once, 0 for never
   int           errors;
   int           collisions;
   string        folder;
@@ -130,6 +131,9 @@ module tb_slrx_idft;
     if (!$value$plusargs("refuse=%d", refuse_percent)) begin
       refuse_percent = 0;
     end
+    if (!$value$plusargs("abort=%d", abort_after)) begin
+      abort_after = 0;
+    end
     errors = 0;
     collisions = 0;
     rst_n = 1'b0;
@@ -157,6 +161,28 @@ module tb_slrx_idft;
       $readmemh($sformatf("%s/init_%0d.hex", folder, jobs), memory);
       $readmemh($sformatf("%s/expect_%0d.hex", folder, jobs), expected);
       @(posedge clk);
+
+      // ABORTED START
+      // The job is dropped part way, then run again at once on a fresh image.
+      if (abort_after > 0) begin
+        length <= 10'(job_length);
+        source <= 14'(job_source);
+        destination <= 14'(job_destination);
+        work_base <= 11'(job_work);
+        start <= 1'b1;
+        @(posedge clk);
+        start <= 1'b0;
+        repeat (abort_after) @(posedge clk);
+        abort <= 1'b1;
+        @(posedge clk);
+        abort <= 1'b0;
+        @(posedge clk);
+        if (busy || rd_req || wr_req) begin
+          $error("job %0d: busy or a request stays up after abort", jobs);
+          errors++;
+        end
+        $readmemh($sformatf("%s/init_%0d.hex", folder, jobs), memory);
+      end
       length <= 10'(job_length);
       source <= 14'(job_source);
       destination <= 14'(job_destination);
