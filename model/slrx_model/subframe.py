@@ -6,18 +6,16 @@ from . import chest, idft, ingress, mrc, viterbi
 WORDS = 2048
 WORDS_PER_SYMBOL = 75
 SUBCARRIERS = 600
-RECEIVED_SYMBOLS = 13
 SAMPLES_PER_WORD = 8
 WP_BASE = 1952
 PSCCH_SCRATCH_BASE = 2000
 PSCCH_SAMPLES = PSCCH_SCRATCH_BASE * SAMPLES_PER_WORD
 PSCCH_WORK_BASE = PSCCH_SCRATCH_BASE + 3
 PSCCH_LENGTH = 24
-DMRS_SYMBOLS = (2, 5, 8, 11)
 DATA_SYMBOLS = (0, 1, 3, 4, 6, 7, 9, 10, 12)
 CANDIDATES = 10
 
-# Data symbols combined after each DMRS symbol arrives, as PSCCH columns
+# PSCCH work after symbols 5, 8, 11 and 12: DMRS symbols estimated, columns combined
 PSCCH_PHASES = (
     (5, (2, 5), (0, 1, 2, 3)),
     (8, (8,), (4, 5)),
@@ -38,6 +36,7 @@ ADDRESS_SCI_OK = 0x048
 ADDRESS_SCI_FAILED = 0x04C
 ADDRESS_ABORTS = 0x050
 ADDRESS_FRAMING_ERRORS = 0x054
+
 
 def data_word(symbol, antenna, word):
     return (2 * symbol + antenna) * WORDS_PER_SYMBOL + word
@@ -191,9 +190,8 @@ def run_subframe(memory, gains, registers, subframe_number):
                                      result.best_shift[candidate])
         for candidate in result.passes:
             for column in columns:
-                mrc.run(memory, True, DATA_SYMBOLS[column],
-                              candidate_subcarrier(registers, candidate), PSCCH_LENGTH,
-                              registers.mrc_shift, result.gains)
+                mrc.run(memory, True, DATA_SYMBOLS[column], candidate_subcarrier(registers, candidate),
+                        PSCCH_LENGTH, registers.mrc_shift, result.gains)
                 inverse_dft(memory, PSCCH_LENGTH, PSCCH_SAMPLES, PSCCH_SAMPLES, PSCCH_WORK_BASE)
                 viterbi.accumulate(memory, candidate, column, column == 0,
                                    registers.pscch_llr_shift)
