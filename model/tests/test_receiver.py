@@ -33,7 +33,7 @@ def round_trip():
            tx.Ue(subchannel=2, length=3, mcs=15, cyclic_shift=2, time_gap=5, seed=2),
            tx.Ue(subchannel=5, length=5, mcs=26, cyclic_shift=3, reservation=2, seed=3)]
     fading = channel.Channel(snr_db=45, taps=2, max_delay=2, k_factor_db=25, seed=4)
-    return receive(ues, 6, fading, candidates=0x025)
+    return receive(ues, 6, fading)
 
 
 def test_every_sci_decodes(round_trip):
@@ -100,3 +100,8 @@ def test_buffer_map():
             antenna0 = subframe.data_word(symbol, 0, word)
             antenna1 = subframe.data_word(symbol, 1, word)
             assert antenna0 % 8 != antenna1 % 8
+
+
+def test_candidates_inside_a_pssch_fail_cfar(round_trip):
+    _, result, _ = round_trip
+    assert result.passes == [0, 2, 5]
