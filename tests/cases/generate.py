@@ -111,9 +111,9 @@ def cases(false_alarm_scale):
              "Two UEs in adjacent mode, all ten candidates enabled.",
              [Step("two_ues", settings("two_ues"))]),
         Case("false_alarm",
-             f"The workload subframe with the CFAR scale lowered to {false_alarm_scale / 16:g}, so "
-             "that candidates inside the PSSCH pass. Their estimates overwrite two PRBs of the "
-             "PSSCH DMRS and degrade its LLRs.",
+             f"The workload subframe with the CFAR scale lowered to {false_alarm_scale / 16:g}, the "
+             "highest scale at which a candidate inside the PSSCH passes. It fails its CRC, but its "
+             "estimates have overwritten two PRBs of the PSSCH DMRS, which degrades the LLRs.",
              [Step("workload", settings("workload", cfar_scale=false_alarm_scale))]),
         Case("heaviest",
              "The heaviest decode case: ten UEs, each a 2-PRB PSCCH and a 3-PRB PSSCH.",
