@@ -204,12 +204,12 @@ register returns the value written, not the value in use.
    * - 0x028
      - ``CFAR``
      - RW, shadowed
-     - 0x00004005
+     - 0x00008007
      - bits 3 to 0 order-statistic rank, bits 15 to 8 scale factor (Q4.4)
    * - 0x02C
      - ``SCALING``
      - RW, shadowed
-     - 0x0000864C
+     - 0x0000877D
      - bits 3 to 0 combining shift, bits 7 to 4 PSCCH LLR shift, bits 11 to 8
        PSSCH LLR shift, bits 15 to 12 symbol-0 LLR weight (Q1.3)
    * - 0x030

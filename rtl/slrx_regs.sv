@@ -269,11 +269,11 @@ module slrx_regs (
       pool_subchannel_size <= 6'd5;
       pool_subchannels <= 4'd10;
       candidates <= '0;
-      cfar_rank <= 4'd5;
-      cfar_scale <= 8'h40;
-      mrc_shift <= 4'd12;
-      pscch_llr_shift <= 4'd4;
-      llr_shift <= 4'd6;
+      cfar_rank <= 4'd7;
+      cfar_scale <= 8'h80;
+      mrc_shift <= 4'd13;
+      pscch_llr_shift <= 4'd7;
+      llr_shift <= 4'd7;
       symbol0_weight <= 4'd8;
       subframe_number <= '0;
     end else if (write_now) begin

@@ -189,6 +189,8 @@ module slrx_seq
   logic        decoded_crc_ok;
   logic [3:0]  riv_quotient_q;
   logic [3:0]  riv_remainder_q;
+  logic [2:0]  riv_bits;           // width of the frequency field for this pool
+  logic [31:0] aligned_sci;        // SCI with the frequency field widened to six bits
   logic [5:0]  riv;
   logic [3:0]  riv_quotient;
   logic [3:0]  riv_remainder;
@@ -260,13 +262,16 @@ module slrx_seq
   assign needed_symbol_done = any_symbol_done && (last_symbol >= needed_symbol);
 
   // RIV over the configured subchannels gives the PSSCH length in subchannels.
-  assign riv = decoded_sci[24:19];
+  // The frequency field is ceil(log2(N (N + 1) / 2)) bits wide, so later fields move with N.
+  assign riv_bits = (subchannels >= 4'd8) ? 3'd6 : (subchannels >= 4'd6) ? 3'd5 : (subchannels >= 4'd4) ? 3'd4 : (subchannels == 4'd3) ? 3'd3 : (subchannels == 4'd2) ? 3'd2 : 3'd0;
+  assign aligned_sci = decoded_sci << (3'd6 - riv_bits);
+  assign riv = decoded_sci[24:19] >> (3'd6 - riv_bits);
   assign riv_quotient = 4'(riv / subchannels);
   assign riv_remainder = 4'(riv % subchannels);
   assign sci_subchannels = (5'(riv_quotient_q) + 5'(riv_remainder_q) < 5'(subchannels)) ? riv_quotient_q + 4'd1 : subchannels - riv_quotient_q + 4'd1;
   assign allocated_prbs = 9'(sci_subchannels * subchannel_size) - 9'd2;
   assign usable_prbs = dft_prbs(allocated_prbs);
-  assign sci_mcs = decoded_sci[14:10];
+  assign sci_mcs = aligned_sci[14:10];
   assign sci_mcs_valid = sci_mcs <= 5'd28;
   assign sci_modulation = (sci_mcs <= 5'd10) ? 2'd0 : (sci_mcs <= 5'd20) ? 2'd1 : 2'd2;
   assign allocation_fits = (5'(candidate) + 5'(sci_subchannels) <= 5'(subchannels)) && (usable_prbs != 6'd0) && sci_mcs_valid;
@@ -294,11 +299,11 @@ module slrx_seq
       subchannel_size <= 6'd5;
       subchannels <= 4'd10;
       candidates <= '0;
-      cfar_rank <= 4'd5;
-      cfar_scale <= 8'h40;
-      mrc_shift <= 4'd12;
-      pscch_llr_shift <= 4'd4;
-      llr_shift <= 4'd6;
+      cfar_rank <= 4'd7;
+      cfar_scale <= 8'h80;
+      mrc_shift <= 4'd13;
+      pscch_llr_shift <= 4'd7;
+      llr_shift <= 4'd7;
       symbol0_weight <= 4'd8;
       subframe_number <= '0;
       commit_seen <= 1'b0;

@@ -120,8 +120,8 @@ module tb_slrx_regs;
   function automatic logic [31:0] reset_value(int word);
     case (word)
       'h08: return 32'h000A_0500;
-      'h0A: return 32'h0000_4005;
-      'h0B: return 32'h0000_864C;
+      'h0A: return 32'h0000_8007;
+      'h0B: return 32'h0000_877D;
       default: return 32'h0;
     endcase
   endfunction
@@ -599,7 +599,7 @@ module tb_slrx_regs;
     fork
       begin
         @(posedge cfg_clk iff rvalid);
-        if (rdata !== 32'h0000_864C) begin
+        if (rdata !== 32'h0000_877D) begin
           fail($sformatf("first read after the configuration reset gave %08h", rdata));
         end
         rready <= 1'b0;
