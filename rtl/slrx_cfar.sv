@@ -28,7 +28,6 @@ module slrx_cfar
 
   localparam int MULTIPLIERS = 2 * LANE_COUNT;
   localparam int GROUPS = 12 / MULTIPLIERS;      // m groups of one pair of bins
-  localparam int SLOTS = 7 * (GROUPS + 1);
   localparam int HALF_GROUPS = 12 / LANE_COUNT;  // stream groups of the first half
   localparam int ACC_W = 36;
 
@@ -53,6 +52,15 @@ module slrx_cfar
 
   // TWIDDLES
   // exp(j 2 pi k / 12) in Q1.15 with +1 and -1 exact.
+  function automatic logic [3:0] modulo_12(input logic [6:0] value);
+    logic [6:0] rest;
+    rest = value;
+    if (rest >= 7'd48) rest = rest - 7'd48;
+    if (rest >= 7'd24) rest = rest - 7'd24;
+    if (rest >= 7'd12) rest = rest - 7'd12;
+    return rest[3:0];
+  endfunction
+
   function automatic logic [33:0] twiddle(input logic [3:0] index);
     case (index)
       4'd0:    return {17'sd32768, 17'sd0};
@@ -84,13 +92,10 @@ module slrx_cfar
   profile_state_t state;
   logic [1:0]     rows_done;
   logic [4:0]     stream_count;
-  logic [5:0]     slot;
-  logic [2:0]     slot_pair;
-  logic [2:0]     slot_group;
+  logic [2:0]     slot_pair;                     // bins n and n + 6 of the pair in flight
+  logic [2:0]     slot_group;                    // m group, or the square slot
   logic [3:0]     step;
 
-  assign slot_pair = 3'(slot / (GROUPS + 1));
-  assign slot_group = 3'(slot % (GROUPS + 1));
 
   logic product_slot;
   logic square_slot;
@@ -126,6 +131,17 @@ module slrx_cfar
   end
 
   // LANE OPERANDS
+  // Multiplier index takes m = MULTIPLIERS * group + index, so its twiddle is exp(j 2 pi n m / 12).
+  logic [MULTIPLIERS-1:0][3:0]  twiddle_index;
+  logic [MULTIPLIERS-1:0][33:0] factor;
+
+  always_comb begin
+    for (int index = 0; index < MULTIPLIERS; index++) begin
+      twiddle_index[index] = modulo_12(7'(slot_pair) * (7'(MULTIPLIERS) * 7'(slot_group) + 7'(index)));
+      factor[index] = twiddle(twiddle_index[index]);
+    end
+  end
+
   logic [15:0] bin_low_real;
   logic [15:0] bin_low_imag;
   logic [15:0] bin_high_real;
@@ -136,16 +152,10 @@ module slrx_cfar
     lane_cos = '0;
     lane_sin = '0;
     for (int index = 0; index < MULTIPLIERS; index++) begin
-      logic [5:0]  m;
-      logic [5:0]  product_index;
-      logic [33:0] factor;
-      m = 6'(MULTIPLIERS * int'(slot_group) + index);
-      product_index = 6'((int'(slot_pair) * int'(m)) % 12);
-      factor = twiddle(product_index[3:0]);
       if (product_slot) begin
         lane_sample[index] = folded[index];
-        lane_cos[index] = factor[33:17];
-        lane_sin[index] = factor[16:0];
+        lane_cos[index] = factor[index][33:17];
+        lane_sin[index] = factor[index][16:0];
       end
     end
     if (square_slot) begin
@@ -159,7 +169,11 @@ module slrx_cfar
   end
 
   // EVEN AND ODD SUMS
-  // m = 2 L c + index, so even multipliers carry the even m.
+  // m = 2 L c + index, so even multipliers carry the even m. Products come back two
+  // cycles after the slot.
+  logic                          operand_stage;
+  logic                          operand_square;
+  logic [2:0]                    operand_group;
   logic                          product_stage;
   logic                          square_stage;
   logic [2:0]                    product_group;
@@ -191,6 +205,9 @@ module slrx_cfar
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
+      operand_stage <= 1'b0;
+      operand_square <= 1'b0;
+      operand_group <= '0;
       product_stage <= 1'b0;
       square_stage <= 1'b0;
       product_group <= '0;
@@ -204,9 +221,12 @@ module slrx_cfar
       bin_high_real <= '0;
       bin_high_imag <= '0;
     end else if (advance) begin
-      product_stage <= product_slot;
-      square_stage <= square_slot;
-      product_group <= slot_group;
+      operand_stage <= product_slot;
+      operand_square <= square_slot;
+      operand_group <= slot_group;
+      product_stage <= operand_stage;
+      square_stage <= operand_square;
+      product_group <= operand_group;
       combine <= product_stage && product_group == 3'(GROUPS - 1);
       if (product_stage) begin
         even_real <= even_real_next;
@@ -246,6 +266,7 @@ module slrx_cfar
   logic             guarded;
   logic [8:0][31:0] cells;
   logic [31:0]      statistic;
+  logic [31:0]      statistic_register;
   logic [3:0]       order;
   logic [39:0]      threshold;
   logic [7:0]       scale_bits;
@@ -255,7 +276,14 @@ module slrx_cfar
                    || feed_bin == ((best_bin == 4'd0) ? 4'd11 : best_bin - 4'd1)
                    || feed_bin == ((best_bin == 4'd11) ? 4'd0 : best_bin + 4'd1);
   assign order = (cfar_rank == 4'd0) ? 4'd1 : (cfar_rank > 4'd9) ? 4'd9 : cfar_rank;
-  assign statistic = cells[order - 4'd1];
+  always_comb begin
+    statistic = cells[0];
+    for (int i = 1; i < 9; i++) begin
+      if (order == 4'(i + 1)) begin
+        statistic = cells[i];
+      end
+    end
+  end
 
   slrx_cfar_sorter #(
     .CELLS (9),
@@ -275,7 +303,8 @@ module slrx_cfar
       state <= PROFILE_STREAM;
       rows_done <= '0;
       stream_count <= '0;
-      slot <= '0;
+      slot_pair <= '0;
+      slot_group <= '0;
       step <= '0;
       energy_low <= '0;
       energy_high <= '0;
@@ -283,6 +312,7 @@ module slrx_cfar
       best_energy <= '0;
       threshold <= '0;
       scale_bits <= '0;
+      statistic_register <= '0;
       row_transformed <= 1'b0;
       done <= 1'b0;
       result_valid <= 1'b0;
@@ -312,15 +342,21 @@ module slrx_cfar
               if (stream_count == 5'(2 * HALF_GROUPS - 1)) begin
                 stream_count <= '0;
                 state <= PROFILE_TRANSFORM;
-                slot <= '0;
+                slot_pair <= '0;
+                slot_group <= '0;
               end
             end
           end
 
           PROFILE_TRANSFORM: begin
             if (advance) begin
-              slot <= slot + 6'd1;
-              if (slot == 6'(SLOTS - 1)) begin
+              if (slot_group == 3'(GROUPS)) begin
+                slot_group <= '0;
+                slot_pair <= slot_pair + 3'd1;
+              end else begin
+                slot_group <= slot_group + 3'd1;
+              end
+              if (slot_pair == 3'd6 && slot_group == 3'(GROUPS)) begin
                 row_transformed <= 1'b1;
                 rows_done <= rows_done + 2'd1;
                 state <= (rows_done == 2'd3) ? PROFILE_SELECT : PROFILE_STREAM;
@@ -329,21 +365,21 @@ module slrx_cfar
             end
           end
 
-          // the last square lands in the cycle after the last slot
+          // the last square lands two cycles after the last slot
           PROFILE_SELECT: begin
             step <= step + 4'd1;
             case (step)
-              4'd1: begin
+              4'd2: begin
                 best_bin <= (energy_low[3] > energy_low[0]) ? 4'd3 : 4'd0;
                 best_energy <= (energy_low[3] > energy_low[0]) ? energy_low[3] : energy_low[0];
               end
-              4'd2: begin
+              4'd3: begin
                 if (energy_high[0] > best_energy) begin
                   best_bin <= 4'd6;
                   best_energy <= energy_high[0];
                 end
               end
-              4'd3: begin
+              4'd4: begin
                 if (energy_high[3] > best_energy) begin
                   best_bin <= 4'd9;
                   best_energy <= energy_high[3];
@@ -363,17 +399,22 @@ module slrx_cfar
             if (step == 4'd11) begin
               state <= PROFILE_SCALE;
               step <= '0;
-              threshold <= '0;
-              scale_bits <= cfar_scale;
             end
           end
 
+          // the sorter holds its last value from the first cycle here on
           PROFILE_SCALE: begin
             step <= step + 4'd1;
-            threshold <= {threshold[38:0], 1'b0} + (scale_bits[7] ? 40'(statistic) : 40'd0);
-            scale_bits <= {scale_bits[6:0], 1'b0};
-            if (step == 4'd7) begin
-              state <= PROFILE_DECIDE;
+            if (step == 4'd0) begin
+              statistic_register <= statistic;
+              threshold <= '0;
+              scale_bits <= cfar_scale;
+            end else begin
+              threshold <= {threshold[38:0], 1'b0} + (scale_bits[7] ? 40'(statistic_register) : 40'd0);
+              scale_bits <= {scale_bits[6:0], 1'b0};
+              if (step == 4'd8) begin
+                state <= PROFILE_DECIDE;
+              end
             end
           end
 

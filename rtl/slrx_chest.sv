@@ -193,12 +193,25 @@ module slrx_chest
     assign in_free_now[a] = consume_last[a];
   end
 
-  // PRODUCT STAGE
-  logic [1:0]                p_valid;
-  logic [1:0]                p_last;
-  logic [1:0][GROUP_W-1:0]   p_group;
-  logic [1:0][10:0]          p_address;
-  logic                      p_owned;          // antenna 0, for the delay profile
+  // GROUPS IN THE LANES
+  // A lane registers its operands, the product and the rounded estimate; a group lands in
+  // its output word as it leaves the last of these.
+  localparam int LANE_DEPTH = 3;
+
+  logic [LANE_DEPTH-1:0][1:0]              flight_valid;
+  logic [LANE_DEPTH-1:0][1:0]              flight_last;
+  logic [LANE_DEPTH-1:0][1:0][GROUP_W-1:0] flight_group;
+  logic [LANE_DEPTH-1:0][1:0][10:0]        flight_address;
+  logic [LANE_DEPTH-1:0]                   flight_owned;     // antenna 0, for the delay profile
+  logic [1:0]                              land_valid;
+  logic [1:0]                              land_last;
+  logic [1:0][GROUP_W-1:0]                 land_group;
+  logic [1:0][10:0]                        land_address;
+
+  assign land_valid = flight_valid[LANE_DEPTH-1];
+  assign land_last = flight_last[LANE_DEPTH-1];
+  assign land_group = flight_group[LANE_DEPTH-1];
+  assign land_address = flight_address[LANE_DEPTH-1];
 
   // OUTPUT WORDS
   logic [1:0][255:0] out_word;
@@ -319,7 +332,7 @@ module slrx_chest
     .cfar_rank       (cfar_rank),
     .cfar_scale      (cfar_scale),
     .advance         (advance),
-    .stream_valid    (test_job && advance && p_valid[0] && p_owned),
+    .stream_valid    (test_job && advance && land_valid[0] && flight_owned[LANE_DEPTH-1]),
     .stream_values   (estimate[0]),
     .row_transformed (row_transformed),
     .lanes_active    (profile_active),
@@ -345,7 +358,7 @@ module slrx_chest
 
   assign port_free = !mem_req || mem_gnt;
   for (genvar a = 0; a < 2; a++) begin : g_merge
-    assign merge_ready[a] = advance && p_valid[a] && p_last[a] && both_antennas;
+    assign merge_ready[a] = advance && land_valid[a] && land_last[a] && both_antennas;
   end
   assign take_merge[0] = port_free && merge_ready[0];
   assign take_merge[1] = port_free && merge_ready[1] && !merge_ready[0];
@@ -375,7 +388,7 @@ module slrx_chest
       mem_req <= take_merge != 2'b00 || take_plain != 2'b00 || take_read;
       if (take_merge[0] || take_merge[1]) begin
         mem_we <= 1'b1;
-        mem_addr <= p_address[take_merge[1]];
+        mem_addr <= land_address[take_merge[1]];
         mem_wdata <= merged(out_word[take_merge[1]], estimate[take_merge[1]]);
       end else if (take_plain[0] || take_plain[1]) begin
         mem_we <= 1'b1;
@@ -548,29 +561,34 @@ module slrx_chest
     end
   end
 
-  // CONSUME COUNTERS AND PRODUCT STAGE
+  // CONSUME COUNTERS AND LANE STAGES
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       consume_group <= '0;
       consume_word <= '0;
       consume_row <= '0;
-      p_valid <= '0;
-      p_last <= '0;
-      p_group <= '0;
-      p_address <= '0;
-      p_owned <= 1'b0;
+      flight_valid <= '0;
+      flight_last <= '0;
+      flight_group <= '0;
+      flight_address <= '0;
+      flight_owned <= '0;
     end else if (start) begin
       consume_group <= '0;
       consume_word <= {first_word, first_word};
       consume_row <= '0;
-      p_valid <= '0;
+      flight_valid <= '0;
     end else if (advance) begin
-      p_owned <= consume_owned[0];
+      flight_valid[LANE_DEPTH-1:1] <= flight_valid[LANE_DEPTH-2:0];
+      flight_last[LANE_DEPTH-1:1] <= flight_last[LANE_DEPTH-2:0];
+      flight_group[LANE_DEPTH-1:1] <= flight_group[LANE_DEPTH-2:0];
+      flight_address[LANE_DEPTH-1:1] <= flight_address[LANE_DEPTH-2:0];
+      flight_owned[LANE_DEPTH-1:1] <= flight_owned[LANE_DEPTH-2:0];
+      flight_owned[0] <= consume_owned[0];
       for (int a = 0; a < 2; a++) begin
-        p_valid[a] <= consume[a];
-        p_last[a] <= consume_last[a];
-        p_group[a] <= consume_group[a];
-        p_address[a] <= row_address(consume_row[a], 1'(a)) + 11'(consume_word[a]);
+        flight_valid[0][a] <= consume[a];
+        flight_last[0][a] <= consume_last[a];
+        flight_group[0][a] <= consume_group[a];
+        flight_address[0][a] <= row_address(consume_row[a], 1'(a)) + 11'(consume_word[a]);
         if (consume[a]) begin
           if (consume_last[a]) begin
             consume_group[a] <= '0;
@@ -594,9 +612,9 @@ module slrx_chest
       out_word <= '0;
     end else begin
       for (int a = 0; a < 2; a++) begin
-        if (advance && p_valid[a] && both_antennas) begin
+        if (advance && land_valid[a] && both_antennas) begin
           for (int i = 0; i < LANE_COUNT; i++) begin
-            out_word[a][32 * (int'(p_group[a]) * LANE_COUNT + i) +: 32] <= estimate[a][i];
+            out_word[a][32 * (int'(land_group[a]) * LANE_COUNT + i) +: 32] <= estimate[a][i];
           end
         end
       end
@@ -617,7 +635,7 @@ module slrx_chest
       out_full <= out_full_next;
       for (int a = 0; a < 2; a++) begin
         if (merge_ready[a]) begin
-          out_address[a] <= p_address[a];
+          out_address[a] <= land_address[a];
         end
       end
     end
@@ -628,16 +646,16 @@ module slrx_chest
   // consume a word that has not landed, or land a group on a word not yet written out.
   // The stop is decided a cycle ahead from registered state, so it never waits on a grant.
   logic [1:0] token_next;
-  logic [1:0] product_next;
+  logic [1:0] landing_next;
   logic       stop;
 
   assign token_next[0] = advance ? token_valid[CONSUME_0 - 1] : token_valid[CONSUME_0];
   assign token_next[1] = both_antennas && (advance ? token_valid[CONSUME_1 - 1] : token_valid[CONSUME_1]);
-  assign product_next[0] = advance ? consume[0] : p_valid[0];
-  assign product_next[1] = advance ? consume[1] : p_valid[1];
+  assign landing_next[0] = advance ? flight_valid[LANE_DEPTH-2][0] : land_valid[0];
+  assign landing_next[1] = advance ? flight_valid[LANE_DEPTH-2][1] : land_valid[1];
   assign stop = (token_next[0] && !in_full_next[0]) || (token_next[1] && !in_full_next[1])
-                || (both_antennas && product_next[0] && out_full_next[0])
-                || (both_antennas && product_next[1] && out_full_next[1]);
+                || (both_antennas && landing_next[0] && out_full_next[0])
+                || (both_antennas && landing_next[1] && out_full_next[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
@@ -669,7 +687,7 @@ module slrx_chest
     end
   end
 
-  assign finished = issue_done && token_valid == '0 && p_valid == 2'b00 && out_full == 2'b00
+  assign finished = issue_done && token_valid == '0 && flight_valid == '0 && out_full == 2'b00
                     && !mem_req && tag_valid == '0 && (!test_job || profile_finished);
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// One estimator lane: a sample times the conjugate of a reference, kept at full width.
+// One estimator lane: a sample times the conjugate of a reference, then rounded to 16 bits.
 module slrx_chest_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -6,22 +6,38 @@ module slrx_chest_lane (
   input  logic        [31:0] sample,           // I in [15:0], Q in [31:16]
   input  logic signed [16:0] reference_cos,    // Q1.15, +1 written as 32768
   input  logic signed [16:0] reference_sin,
-  output logic signed [32:0] product_real,
+  output logic signed [32:0] product_real,     // two cycles after the operands
   output logic signed [32:0] product_imag,
-  output logic        [31:0] estimate          // product rounded half up, saturated to 16-bit I and Q
+  output logic        [31:0] estimate          // three cycles after the operands
 );
 
+  // OPERANDS
+  logic        [31:0] sample_register;
+  logic signed [16:0] cos_register;
+  logic signed [16:0] sin_register;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_register <= '0;
+      cos_register <= '0;
+      sin_register <= '0;
+    end else if (advance) begin
+      sample_register <= sample;
+      cos_register <= reference_cos;
+      sin_register <= reference_sin;
+    end
+  end
+
+  // PRODUCT
   logic signed [15:0] sample_real;
   logic signed [15:0] sample_imag;
   logic signed [32:0] real_next;
   logic signed [32:0] imag_next;
 
-  assign sample_real = signed'(sample[15:0]);
-  assign sample_imag = signed'(sample[31:16]);
-
-  // PRODUCT
-  assign real_next = 33'(sample_real * reference_cos) + 33'(sample_imag * reference_sin);
-  assign imag_next = 33'(sample_imag * reference_cos) - 33'(sample_real * reference_sin);
+  assign sample_real = signed'(sample_register[15:0]);
+  assign sample_imag = signed'(sample_register[31:16]);
+  assign real_next = 33'(sample_real * cos_register) + 33'(sample_imag * sin_register);
+  assign imag_next = 33'(sample_imag * cos_register) - 33'(sample_real * sin_register);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,6 +63,12 @@ module slrx_chest_lane (
     return shifted[15:0];
   endfunction
 
-  assign estimate = {round_to_16(product_imag), round_to_16(product_real)};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate <= '0;
+    end else if (advance) begin
+      estimate <= {round_to_16(product_imag), round_to_16(product_real)};
+    end
+  end
 
 endmodule

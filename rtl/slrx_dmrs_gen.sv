@@ -28,34 +28,46 @@ module slrx_dmrs_gen
   localparam int LAST_MULTIPLE = LANE_COUNT * (LANE_COUNT - 1) + LANE_COUNT * (LANE_COUNT + 1) / 2;
 
   // SIZE TABLE
-  // Largest prime below the length, and K = round(2^26 / N_ZC).
+  // Largest prime below the length, and K = round(2^26 / N_ZC), kept from the job start.
+  logic [9:0]  prime_entry;
+  logic [21:0] scale_entry;
   logic [9:0]  prime;
   logic [21:0] scale;
 
   always_comb begin
     case (length)
-      10'd36:  begin prime = 10'd31;  scale = 22'd2164802; end
-      10'd48:  begin prime = 10'd47;  scale = 22'd1427848; end
-      10'd60:  begin prime = 10'd59;  scale = 22'd1137438; end
-      10'd72:  begin prime = 10'd71;  scale = 22'd945195;  end
-      10'd96:  begin prime = 10'd89;  scale = 22'd754032;  end
-      10'd108: begin prime = 10'd107; scale = 22'd627186;  end
-      10'd120: begin prime = 10'd113; scale = 22'd593884;  end
-      10'd144: begin prime = 10'd139; scale = 22'd482798;  end
-      10'd180: begin prime = 10'd179; scale = 22'd374910;  end
-      10'd192: begin prime = 10'd191; scale = 22'd351355;  end
-      10'd216: begin prime = 10'd211; scale = 22'd318051;  end
-      10'd240: begin prime = 10'd239; scale = 22'd280790;  end
-      10'd288: begin prime = 10'd283; scale = 22'd237134;  end
-      10'd300: begin prime = 10'd293; scale = 22'd229040;  end
-      10'd324: begin prime = 10'd317; scale = 22'd211700;  end
-      10'd360: begin prime = 10'd359; scale = 22'd186933;  end
-      10'd384: begin prime = 10'd383; scale = 22'd175219;  end
-      10'd432: begin prime = 10'd431; scale = 22'd155705;  end
-      10'd480: begin prime = 10'd479; scale = 22'd140102;  end
-      10'd540: begin prime = 10'd523; scale = 22'd128315;  end
-      default: begin prime = 10'd571; scale = 22'd117529;  end
+      10'd36:  begin prime_entry = 10'd31;  scale_entry = 22'd2164802; end
+      10'd48:  begin prime_entry = 10'd47;  scale_entry = 22'd1427848; end
+      10'd60:  begin prime_entry = 10'd59;  scale_entry = 22'd1137438; end
+      10'd72:  begin prime_entry = 10'd71;  scale_entry = 22'd945195;  end
+      10'd96:  begin prime_entry = 10'd89;  scale_entry = 22'd754032;  end
+      10'd108: begin prime_entry = 10'd107; scale_entry = 22'd627186;  end
+      10'd120: begin prime_entry = 10'd113; scale_entry = 22'd593884;  end
+      10'd144: begin prime_entry = 10'd139; scale_entry = 22'd482798;  end
+      10'd180: begin prime_entry = 10'd179; scale_entry = 22'd374910;  end
+      10'd192: begin prime_entry = 10'd191; scale_entry = 22'd351355;  end
+      10'd216: begin prime_entry = 10'd211; scale_entry = 22'd318051;  end
+      10'd240: begin prime_entry = 10'd239; scale_entry = 22'd280790;  end
+      10'd288: begin prime_entry = 10'd283; scale_entry = 22'd237134;  end
+      10'd300: begin prime_entry = 10'd293; scale_entry = 22'd229040;  end
+      10'd324: begin prime_entry = 10'd317; scale_entry = 22'd211700;  end
+      10'd360: begin prime_entry = 10'd359; scale_entry = 22'd186933;  end
+      10'd384: begin prime_entry = 10'd383; scale_entry = 22'd175219;  end
+      10'd432: begin prime_entry = 10'd431; scale_entry = 22'd155705;  end
+      10'd480: begin prime_entry = 10'd479; scale_entry = 22'd140102;  end
+      10'd540: begin prime_entry = 10'd523; scale_entry = 22'd128315;  end
+      default: begin prime_entry = 10'd571; scale_entry = 22'd117529;  end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prime <= '0;
+      scale <= '0;
+    end else if (start) begin
+      prime <= prime_entry;
+      scale <= scale_entry;
+    end
   end
 
   // SET-UP STATES
@@ -181,7 +193,7 @@ module slrx_dmrs_gen
             divide_remainder <= '0;
             divisor <= 6'd30;
             multiply_sum <= '0;
-            multiply_operand <= prime;
+            multiply_operand <= prime_entry;
           end
         end
 
@@ -366,8 +378,9 @@ module slrx_dmrs_gen
   end
 
   // ANGLES
-  // Base sequence of group 8 for two resource blocks, phi mod 8, first sample in bit 0.
-  localparam logic [23:0][2:0] PSCCH_PHASE = {
+  // Base sequence of group 8 for two resource blocks, phi mod 8, first sample lowest.
+  localparam logic [31:0][2:0] PSCCH_PHASE = {
+    24'd0,
     3'd5, 3'd1, 3'd5, 3'd5, 3'd5, 3'd1, 3'd5, 3'd5, 3'd5, 3'd1, 3'd7, 3'd7,
     3'd7, 3'd7, 3'd3, 3'd5, 3'd3, 3'd5, 3'd7, 3'd1, 3'd5, 3'd3, 3'd1, 3'd5
   };
