@@ -55,9 +55,15 @@ module slrx_cfar
   function automatic logic [3:0] modulo_12(input logic [6:0] value);
     logic [6:0] rest;
     rest = value;
-    if (rest >= 7'd48) rest = rest - 7'd48;
-    if (rest >= 7'd24) rest = rest - 7'd24;
-    if (rest >= 7'd12) rest = rest - 7'd12;
+    if (rest >= 7'd48) begin
+      rest = rest - 7'd48;
+    end
+    if (rest >= 7'd24) begin
+      rest = rest - 7'd24;
+    end
+    if (rest >= 7'd12) begin
+      rest = rest - 7'd12;
+    end
     return rest[3:0];
   endfunction
 

@@ -29,6 +29,7 @@ module slrx_dmrs_gen
 
   // SIZE TABLE
   // Largest prime below the length, and K = round(2^26 / N_ZC), kept from the job start.
+  logic [31:0] size_entry;
   logic [9:0]  prime_entry;
   logic [21:0] scale_entry;
   logic [9:0]  prime;
@@ -36,29 +37,32 @@ module slrx_dmrs_gen
 
   always_comb begin
     case (length)
-      10'd36:  begin prime_entry = 10'd31;  scale_entry = 22'd2164802; end
-      10'd48:  begin prime_entry = 10'd47;  scale_entry = 22'd1427848; end
-      10'd60:  begin prime_entry = 10'd59;  scale_entry = 22'd1137438; end
-      10'd72:  begin prime_entry = 10'd71;  scale_entry = 22'd945195;  end
-      10'd96:  begin prime_entry = 10'd89;  scale_entry = 22'd754032;  end
-      10'd108: begin prime_entry = 10'd107; scale_entry = 22'd627186;  end
-      10'd120: begin prime_entry = 10'd113; scale_entry = 22'd593884;  end
-      10'd144: begin prime_entry = 10'd139; scale_entry = 22'd482798;  end
-      10'd180: begin prime_entry = 10'd179; scale_entry = 22'd374910;  end
-      10'd192: begin prime_entry = 10'd191; scale_entry = 22'd351355;  end
-      10'd216: begin prime_entry = 10'd211; scale_entry = 22'd318051;  end
-      10'd240: begin prime_entry = 10'd239; scale_entry = 22'd280790;  end
-      10'd288: begin prime_entry = 10'd283; scale_entry = 22'd237134;  end
-      10'd300: begin prime_entry = 10'd293; scale_entry = 22'd229040;  end
-      10'd324: begin prime_entry = 10'd317; scale_entry = 22'd211700;  end
-      10'd360: begin prime_entry = 10'd359; scale_entry = 22'd186933;  end
-      10'd384: begin prime_entry = 10'd383; scale_entry = 22'd175219;  end
-      10'd432: begin prime_entry = 10'd431; scale_entry = 22'd155705;  end
-      10'd480: begin prime_entry = 10'd479; scale_entry = 22'd140102;  end
-      10'd540: begin prime_entry = 10'd523; scale_entry = 22'd128315;  end
-      default: begin prime_entry = 10'd571; scale_entry = 22'd117529;  end
+      10'd36:  size_entry = {10'd31, 22'd2164802};
+      10'd48:  size_entry = {10'd47, 22'd1427848};
+      10'd60:  size_entry = {10'd59, 22'd1137438};
+      10'd72:  size_entry = {10'd71, 22'd945195};
+      10'd96:  size_entry = {10'd89, 22'd754032};
+      10'd108: size_entry = {10'd107, 22'd627186};
+      10'd120: size_entry = {10'd113, 22'd593884};
+      10'd144: size_entry = {10'd139, 22'd482798};
+      10'd180: size_entry = {10'd179, 22'd374910};
+      10'd192: size_entry = {10'd191, 22'd351355};
+      10'd216: size_entry = {10'd211, 22'd318051};
+      10'd240: size_entry = {10'd239, 22'd280790};
+      10'd288: size_entry = {10'd283, 22'd237134};
+      10'd300: size_entry = {10'd293, 22'd229040};
+      10'd324: size_entry = {10'd317, 22'd211700};
+      10'd360: size_entry = {10'd359, 22'd186933};
+      10'd384: size_entry = {10'd383, 22'd175219};
+      10'd432: size_entry = {10'd431, 22'd155705};
+      10'd480: size_entry = {10'd479, 22'd140102};
+      10'd540: size_entry = {10'd523, 22'd128315};
+      default: size_entry = {10'd571, 22'd117529};
     endcase
   end
+
+  assign prime_entry = size_entry[31:22];
+  assign scale_entry = size_entry[21:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,10 +127,18 @@ module slrx_dmrs_gen
   function automatic logic [4:0] modulo_30(input logic [7:0] value);
     logic [7:0] rest;
     rest = value;
-    if (rest >= 8'd240) rest = rest - 8'd240;
-    if (rest >= 8'd120) rest = rest - 8'd120;
-    if (rest >= 8'd60) rest = rest - 8'd60;
-    if (rest >= 8'd30) rest = rest - 8'd30;
+    if (rest >= 8'd240) begin
+      rest = rest - 8'd240;
+    end
+    if (rest >= 8'd120) begin
+      rest = rest - 8'd120;
+    end
+    if (rest >= 8'd60) begin
+      rest = rest - 8'd60;
+    end
+    if (rest >= 8'd30) begin
+      rest = rest - 8'd30;
+    end
     return rest[4:0];
   endfunction
 

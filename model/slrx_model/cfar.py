@@ -1,5 +1,3 @@
-"""Delay profile of a PSCCH candidate and the OS-CFAR test, bit-exact to slrx_cfar."""
-
 from .fixed import narrow
 
 PROFILE_BINS = 12

@@ -1,5 +1,3 @@
-"""Channel estimation jobs on the buffer, bit-exact to slrx_chest."""
-
 from . import cfar, dmrs
 from .fixed import narrow
 

@@ -1,5 +1,3 @@
-"""Reference sequences of the PSCCH and PSSCH DMRS, bit-exact to slrx_dmrs_gen."""
-
 import numpy as np
 
 from .gold import gold_sequence

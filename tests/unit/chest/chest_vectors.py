@@ -1,5 +1,3 @@
-"""Write the jobs, buffer images and results of the model for tb_slrx_chest."""
-
 import argparse
 import pathlib
 import random

@@ -129,6 +129,7 @@ module tb_slrx_chest;
   int           job_count;
   int           image_count;
   int           result_pulses;
+  bit           aborted_estimate;
   logic         seen_pass;
   logic [1:0]   seen_shift;
 
@@ -193,6 +194,24 @@ module tb_slrx_chest;
         end
         errors++;
       end
+    end
+  endtask
+
+  // An abort in the middle of an estimate job leaves the port idle at once; the buffer goes
+  // back to its image before the job, which then runs normally.
+  task automatic abort_and_restore(input int index);
+    launch(index);
+    repeat ($urandom_range(600, 20)) @(negedge clk);
+    abort = 1'b1;
+    @(negedge clk);
+    abort = 1'b0;
+    if (busy || mem_req) begin
+      $error("busy or a request is still up after abort");
+      errors++;
+    end
+    repeat (8) @(negedge clk);
+    for (int w = 0; w < WORDS_TOTAL; w++) begin
+      memory[w] = expected[w];
     end
   endtask
 
@@ -267,7 +286,12 @@ module tb_slrx_chest;
 
     // every job once, checked against the model
     image = 0;
+    aborted_estimate = 0;
     for (int j = 0; j < job_count; j++) begin
+      if (jobs[j][0] == 16'd2 && !aborted_estimate) begin
+        abort_and_restore(j);
+        aborted_estimate = 1;
+      end
       launch(j);
       finish(j, spent);
       repeat (2) @(negedge clk);

@@ -1,5 +1,3 @@
-"""Channel estimation model against the floating-point formulas and the transmitter."""
-
 import pathlib
 import sys
 
