@@ -49,21 +49,46 @@ module slrx_chest
   localparam logic [1:0] JOB_PSSCH_EST = 2'd2;
 
   // JOB DECODE
+  // The job's fields are decoded once at start and kept, so that no long path begins at
+  // a port; the start cycle itself uses the entries.
+  logic       test_entry;
+  logic       both_entry;
+  logic       known_entry;
+  logic [1:0] last_row_entry;
+  logic [9:0] end_entry;
   logic       test_job;
   logic       both_antennas;
-  logic       known_job;
+  logic       pssch_job;
   logic [1:0] last_row;
   logic [6:0] first_word;
   logic [6:0] last_word;
   logic [9:0] end_subcarrier;
 
-  assign test_job = job == JOB_PSCCH_TEST;
-  assign both_antennas = job == JOB_PSCCH_EST || job == JOB_PSSCH_EST;
-  assign known_job = job != 2'd3;
-  assign last_row = (job == JOB_PSCCH_EST) ? 2'd0 : 2'd3;
-  assign end_subcarrier = first_subcarrier + length - 10'd1;
-  assign first_word = first_subcarrier[9:3];
-  assign last_word = end_subcarrier[9:3];
+  assign test_entry = job == JOB_PSCCH_TEST;
+  assign both_entry = job == JOB_PSCCH_EST || job == JOB_PSSCH_EST;
+  assign known_entry = job != 2'd3;
+  assign last_row_entry = (job == JOB_PSCCH_EST) ? 2'd0 : 2'd3;
+  assign end_entry = first_subcarrier + length - 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_job <= 1'b0;
+      both_antennas <= 1'b0;
+      pssch_job <= 1'b0;
+      last_row <= '0;
+      first_word <= '0;
+      last_word <= '0;
+      end_subcarrier <= '0;
+    end else if (start) begin
+      test_job <= test_entry;
+      both_antennas <= both_entry;
+      pssch_job <= job == JOB_PSSCH_EST;
+      last_row <= last_row_entry;
+      first_word <= first_subcarrier[9:3];
+      last_word <= end_entry[9:3];
+      end_subcarrier <= end_entry;
+    end
+  end
 
   // Word address of a row: the test walks symbols 2 and 5 of each antenna in turn.
   function automatic logic [10:0] row_address(input logic [1:0] row, input logic antenna);
@@ -71,7 +96,7 @@ module slrx_chest
     logic [4:0] line;
     if (test_job) begin
       row_symbol = row[1] ? 4'd5 : 4'd2;
-    end else if (job == JOB_PSCCH_EST) begin
+    end else if (!pssch_job) begin
       row_symbol = symbol;
     end else begin
       row_symbol = 4'(4'd2 + 4'd3 * {2'd0, row});
@@ -233,7 +258,7 @@ module slrx_chest
     .abort           (abort),
     .start           (start),
     .pssch           (job == JOB_PSSCH_EST),
-    .cyclic_shift    (test_job ? 2'd0 : cyclic_shift),
+    .cyclic_shift    (test_entry ? 2'd0 : cyclic_shift),
     .length          (length),
     .n_id            (n_id),
     .subframe_number (subframe_number),
@@ -328,7 +353,7 @@ module slrx_chest
     .clk             (clk),
     .rst_n           (rst_n),
     .abort           (abort),
-    .start           (start && test_job),
+    .start           (start && test_entry),
     .cfar_rank       (cfar_rank),
     .cfar_scale      (cfar_scale),
     .advance         (advance),
@@ -420,10 +445,10 @@ module slrx_chest
       read_done <= 1'b1;
     end else if (start) begin
       read_row <= '0;
-      read_word <= first_word;
+      read_word <= first_subcarrier[9:3];
       read_antenna <= 1'b0;
       read_seq <= '0;
-      read_done <= !known_job;
+      read_done <= !known_entry;
     end else if (rewind) begin
       read_row <= expect_row[earliest_antenna];
       read_word <= expect_word[earliest_antenna];
@@ -482,7 +507,7 @@ module slrx_chest
       in_full <= '0;
       expect_seq <= '0;
       expect_row <= '0;
-      expect_word <= {first_word, first_word};
+      expect_word <= {2{first_subcarrier[9:3]}};
     end else begin
       in_full <= in_full_next;
       for (int a = 0; a < 2; a++) begin
@@ -525,13 +550,13 @@ module slrx_chest
       issue_phase <= '0;
     end else if (start) begin
       issue_row <= '0;
-      issue_word <= first_word;
+      issue_word <= first_subcarrier[9:3];
       issue_group <= '0;
       issue_seq <= '0;
       issue_seq_delayed <= '0;
-      issue_done <= !known_job;
+      issue_done <= !known_entry;
       wait_transform <= 1'b0;
-      load_first_row <= known_job;
+      load_first_row <= known_entry;
       issue_phase <= '0;
     end else begin
       load_first_row <= 1'b0;
@@ -574,7 +599,7 @@ module slrx_chest
       flight_owned <= '0;
     end else if (start) begin
       consume_group <= '0;
-      consume_word <= {first_word, first_word};
+      consume_word <= {2{first_subcarrier[9:3]}};
       consume_row <= '0;
       flight_valid <= '0;
     end else if (advance) begin

@@ -74,6 +74,20 @@ module slrx_dmrs_gen
     end
   end
 
+  // The job's kind and the parity of N_ID are kept from the start for the per-cycle paths.
+  logic pssch_job;
+  logic odd_identity;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pssch_job <= 1'b0;
+      odd_identity <= 1'b0;
+    end else if (start) begin
+      pssch_job <= pssch;
+      odd_identity <= n_id[0];
+    end
+  end
+
   // SET-UP STATES
   typedef enum logic [2:0] {
     SETUP_IDLE,
@@ -297,7 +311,7 @@ module slrx_dmrs_gen
   logic [26:0]                 load_value;
   logic [3:0]                  cyclic_shift_value;
 
-  assign cyclic_shift_value = pssch ? {1'b0, n_id[3:1]} : 4'(2'd3 * cyclic_shift);
+  assign cyclic_shift_value = pssch_job ? {1'b0, n_id[3:1]} : 4'(2'd3 * cyclic_shift);
 
   function automatic logic [26:0] add_modulo(input logic [26:0] a, input logic [26:0] b,
                                              input logic [26:0] m);
@@ -324,9 +338,9 @@ module slrx_dmrs_gen
   endfunction
 
   // A PSSCH row loads the multiples 1 .. LAST of q K, one a cycle, once its root is ready.
-  assign load_go = load_waiting && (!pssch || setup_state == SETUP_PENDING);
+  assign load_go = load_waiting && (!pssch_job || setup_state == SETUP_PENDING);
   assign load_value = (load_multiple == 3'd1) ? multiply_sum : load_sum;
-  assign load_done = load_go && pssch && load_multiple == 3'(LAST_MULTIPLE);
+  assign load_done = load_go && pssch_job && load_multiple == 3'(LAST_MULTIPLE);
   assign row_ready = row_loaded;
 
   always_ff @(posedge clk) begin
@@ -375,7 +389,7 @@ module slrx_dmrs_gen
       end
       load_sum <= add_modulo(load_value, multiply_sum, modulus);
       load_multiple <= load_multiple + 3'd1;
-      if (!pssch || load_multiple == 3'(LAST_MULTIPLE)) begin
+      if (!pssch_job || load_multiple == 3'(LAST_MULTIPLE)) begin
         row_loaded <= 1'b1;
         load_waiting <= 1'b0;
       end
@@ -421,13 +435,13 @@ module slrx_dmrs_gen
   logic [LANE_COUNT-1:0][15:0] base_angle;
   logic                        cover_negative;
 
-  assign cover_negative = pssch && n_id[0] && row[0];
+  assign cover_negative = pssch_job && odd_identity && row[0];
 
   always_comb begin
     for (int i = 0; i < LANE_COUNT; i++) begin
       zc_angle[i] = 17'((phase[i] + 27'd512) >> 10);
       sample_index[i] = pscch_index + 5'(i);
-      if (pssch) begin
+      if (pssch_job) begin
         base_angle[i] = 16'(-zc_angle[i]);
       end else begin
         base_angle[i] = {PSCCH_PHASE[sample_index[i]], 13'd0};
