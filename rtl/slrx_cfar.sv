@@ -303,6 +303,18 @@ module slrx_cfar
     .cells  (cells)
   );
 
+  // RESULT
+  // The outcome holds until the next test decides, through aborts too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_pass <= 1'b0;
+      result_shift <= '0;
+    end else if (state == PROFILE_DECIDE && !abort && !start) begin
+      result_pass <= {4'd0, best_energy, 4'd0} > threshold;
+      result_shift <= 2'(best_bin / 4'd3);
+    end
+  end
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -322,8 +334,6 @@ module slrx_cfar
       row_transformed <= 1'b0;
       done <= 1'b0;
       result_valid <= 1'b0;
-      result_pass <= 1'b0;
-      result_shift <= '0;
     end else begin
       row_transformed <= 1'b0;
       result_valid <= 1'b0;
@@ -426,8 +436,6 @@ module slrx_cfar
 
           PROFILE_DECIDE: begin
             result_valid <= 1'b1;
-            result_pass <= {4'd0, best_energy, 4'd0} > threshold;
-            result_shift <= 2'(best_bin / 4'd3);
             done <= 1'b1;
             state <= PROFILE_DONE;
           end

@@ -214,16 +214,17 @@ synthesis. The slowest stage is the 16 by 17 multiplication in the lanes.
 
    * - part
      - cells
-   * - four multiplier lanes
-     - 10,850
-   * - DMRS generator, of which 4,460 in its two sine generators
-     - 7,720
+   * - four multiplier lanes, 2,712 each
+     - 10,848
+   * - DMRS generator, of which 4,464 in its two sine generators
+     - 7,697
    * - delay profile and OS-CFAR
-     - 6,780
+     - 6,805
    * - job control, input and output words, port
-     - 4,670
-   * - whole unit, flat, with 4,914 registers, 4,292 um2
-     - 29,056
+     - 4,666
+   * - whole unit, flat, with 4,944 registers and 4,296 um2
+     - 28,822
 
 The parts are synthesized alone and add up to more than the whole. The lanes
-and the two sine generators, which set the rate, take about half.
+and the two sine generators, which set the rate, take over half. The input,
+output and write data words of the port are 1,280 of the registers.
