@@ -19,24 +19,25 @@ and ``model/slrx_model/cfar.py`` for the test.
    * - ``job``
      - in
      - 2
-     - 0 PSCCH_TEST, 1 PSCCH_EST, 2 PSSCH_EST; 3 ends at once and does nothing
+     - 0 PSCCH_TEST, 1 PSCCH_EST, 2 PSSCH_EST, while 3 ends at once and does
+       nothing
    * - ``first_subcarrier``, ``length``
      - in
      - 10, 10
-     - allocation, both multiples of 4; 24 for the PSCCH jobs, ``12 N`` for a
-       PSSCH of ``N`` = 3 to 48 resource blocks
+     - allocation, both multiples of 4, which is 24 for the PSCCH jobs and
+       ``12 N`` for a PSSCH of ``N`` = 3 to 48 resource blocks
    * - ``symbol``
      - in
      - 4
-     - PSCCH_EST: DMRS symbol 2, 5, 8 or 11
+     - DMRS symbol 2, 5, 8 or 11 of PSCCH_EST
    * - ``cyclic_shift``
      - in
      - 2
-     - PSCCH_EST: shift index ``c``, shift ``3c`` of 12
+     - shift index ``c`` of PSCCH_EST, which is the shift ``3c`` of 12
    * - ``n_id``, ``subframe_number``
      - in
      - 16, 4
-     - PSSCH_EST: ``N_ID`` (the SCI's CRC) and ``n_ssf``
+     - ``N_ID`` (the SCI's CRC) and ``n_ssf`` of PSSCH_EST
    * - ``cfar_rank``, ``cfar_scale``
      - in
      - 4, 8
@@ -102,8 +103,8 @@ The test cell is ``n*``, the ``n`` in {0, 3, 6, 9} with the largest ``E(n)``,
 the lowest on ties. The reference cells are the nine others outside
 ``n* - 1``, ``n*`` and ``n* + 1`` (modulo 12). They are sorted by a linear
 insertion sorter of the kind described in the thesis Hardware Architecture
-for Order Statistic CFAR Algorithms, chapter on the sorter: a row of nine
-identical cells that all compare themselves with each new value in the same
+for Order Statistic CFAR Algorithms, chapter on the sorter. It is a row of
+nine identical cells that all compare themselves with each new value in the same
 cycle, so that the value enters at its place and the larger ones move up by
 one. The cells are cleared at the start of each test, so the removal of the
 oldest value that a sliding window needs is not built.
@@ -114,7 +115,7 @@ oldest value that a sliding window needs is not built.
    * - quantity
      - definition
    * - order index
-     - ``cfar_rank`` limited to 1 to 9; 0 counts as 1
+     - ``cfar_rank`` limited to 1 to 9, where 0 counts as 1
    * - ``OS``
      - the reference cell of that rank, 1 being the smallest
    * - threshold
@@ -127,7 +128,7 @@ oldest value that a sliding window needs is not built.
 
 We measured the ratio ``E(n*) / OS`` at rank 5 on received subframes of the
 transmitter and channel models at -18 dBFS (30 subframes). A PSCCH at 3 dB
-SNR gave 23 or more; noise alone and the 24-subcarrier chunks of a PSSCH gave
+SNR gave 23 or more. Noise alone and the 24-subcarrier chunks of a PSSCH gave
 at most 4.8, and above 4 for 0.7% of the candidates. We therefore suggest
 rank 5 with ``cfar_scale`` = 0x80 (8.0).
 
@@ -197,7 +198,7 @@ sequences and test cases above, then runs the unit bench against the model on
 two sets of jobs: a received subframe with two UEs (ten tests, eight PSCCH
 estimates, two PSSCHs) and a random buffer (five tests with ranks 0 to 12,
 the four shifts, all 21 PSSCH sizes at random positions). The bench's
-crossbar refuses 0%, 30% and 90% of the requests at random; every run compares
+crossbar refuses 0%, 30% and 90% of the requests at random. Every run compares
 the whole buffer with the model after each job, checks the port rules, and
 aborts and repeats a test. It also runs at ``LANES`` = 1 and 3, in a Verilator
 build, and once with a wrong expected result, which must fail.

@@ -42,7 +42,7 @@ Zadoff-Chu base sequence of length ``M = 12 N`` with sequence number 0 (TS
   ``c_init = floor(N_ID / 30)``, as
   ``f_gh(l') = (sum over i = 0..7 of c(8 (4 n_ssf + l') + i) 2^i) mod 30``,
   where ``n_ssf`` is the subframe number. The standard's group hopping (TS
-  36.211 clause 9.8) counts slots; with four DMRS symbols in a V2X subframe we
+  36.211 clause 9.8) counts slots. With four DMRS symbols in a V2X subframe we
   take ``4 n_ssf + l'`` as the index of symbol ``l'``. This index is our
   definition, and the transmitter model uses the same.
 * The root is ``q = floor((2 N_ZC (u + 1) + 31) / 62)``, which is
@@ -77,10 +77,11 @@ to ``P`` and ``L^2 q K`` to ``E``, each a 27-bit addition with one
 conditional subtraction. The first values of a DMRS symbol are small
 multiples of ``q K``.
 
-A PSSCH job begins with a serial set-up of about 70 cycles: ``N_ID / 30`` and
-``N_ID / 16 mod 30`` by a restoring divider, the Gold sequence stepped on to
-the subframe 16 outputs a cycle, the four groups, then ``q`` and ``q K`` of the
-first DMRS symbol by the same divider and a shift-and-add multiplier. The next
+A PSSCH job begins with a serial set-up of about 70 cycles. A restoring
+divider takes ``N_ID / 30`` and ``N_ID / 16 mod 30``, the Gold sequence steps
+on to the subframe 16 outputs a cycle, and the four groups follow. Then the
+same divider and a shift-and-add multiplier give ``q`` and ``q K`` of the first
+DMRS symbol. The next
 symbol's ``q K`` is prepared while the current one streams, and loading the
 lanes takes 5 cycles at two lanes and 1 at one.
 
