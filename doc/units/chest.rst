@@ -193,15 +193,16 @@ of its words.
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/chest/run.sh`` checks the model against the floating-point
-sequences and test cases above, then runs the unit bench against the model on
-two sets of jobs: a received subframe with two UEs (ten tests, eight PSCCH
-estimates, two PSSCHs) and a random buffer (five tests with ranks 0 to 12,
-the four shifts, all 21 PSSCH sizes at random positions). The bench's
-crossbar refuses 0%, 30% and 90% of the requests at random. Every run compares
-the whole buffer with the model after each job, checks the port rules, and
-aborts and repeats a test. It also runs at ``LANES`` = 1 and 3, in a Verilator
-build, and once with a wrong expected result, which must fail.
+``make unit-test`` runs ``tests/unit/chest/run.sh``, which checks the model
+against the floating-point sequences and test cases above. It then runs the
+unit bench against the model on two sets of jobs. The first is a received
+subframe with two UEs (ten tests, eight PSCCH estimates, two PSSCHs), the
+second a random buffer (five tests with ranks 0 to 12, the four shifts, all 21
+PSSCH sizes at random positions). The bench's crossbar refuses 0%, 30% and 90%
+of the requests at random. Every run compares the whole buffer with the model
+after each job and checks the port rules. It aborts a test and a PSSCH job in
+the middle and runs them again. The bench also runs at ``LANES`` = 1 and 3, in
+a Verilator build, and once with a wrong expected result, which must fail.
 
 Size
 ~~~~

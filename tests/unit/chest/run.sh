@@ -1,9 +1,10 @@
 #!/bin/sh
 set -e
+: "${SIMULATE:?run this through the top Makefile, which sets SIMULATE}"
+: "${VERILATE:?run this through the top Makefile, which sets VERILATE}"
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-$ROOT/build/chest/unit}
-SIMULATE=${SIMULATE:-poppy sim}
 cd "$ROOT"
+BUILD=${BUILD:-build}/chest/unit
 mkdir -p "$BUILD"
 
 # MODEL AGAINST FLOATING POINT
@@ -17,6 +18,7 @@ run() {
   shift
   $SIMULATE "$@" > "$BUILD/$log" 2>&1 || true
   if ! grep -q "BENCH PASS" "$BUILD/$log"; then
+    tail -20 "$BUILD/$log"
     echo "FAIL $log"
     exit 1
   fi
@@ -32,6 +34,7 @@ for set in received random; do
 done
 
 # ONE AND THREE LANES
+# The package is copied with another LANES, since the bench cannot override it.
 for lanes in 1 3; do
   mkdir -p "$BUILD/lanes$lanes"
   sed "s/parameter int LANES = [0-9];/parameter int LANES = $lanes;/" rtl/slrx_pkg.sv > "$BUILD/lanes$lanes/slrx_pkg.sv"
@@ -58,11 +61,12 @@ if ! grep -q "BENCH FAIL" "$BUILD/wrong.log"; then
 fi
 echo "pass wrong.log (fails as it should)"
 
-# VERILATOR BUILD
-poppy verilate --binary --timing -j 2 -Wno-fatal --top-module tb_slrx_chest \
+# SAME BENCH BUILT BY VERILATOR
+$VERILATE --binary --timing -Wno-fatal -j 2 --top-module tb_slrx_chest \
   -f tests/unit/chest/chest.f --Mdir "$BUILD/verilator" -o tb_chest > "$BUILD/verilate.log" 2>&1
 "$BUILD/verilator/tb_chest" +vectors="$BUILD/vectors/random" +refuse=30 > "$BUILD/verilator-random.log" 2>&1 || true
 if ! grep -q "BENCH PASS" "$BUILD/verilator-random.log"; then
+  tail -20 "$BUILD/verilator-random.log"
   echo "FAIL verilator-random.log"
   exit 1
 fi
