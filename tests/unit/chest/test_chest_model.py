@@ -87,7 +87,7 @@ def test_pssch_estimates_recover_the_channel():
     estimate = np.array(after[0]) + 1j * np.array(after[1])
     ideal = received * np.conj(tx.pssch_dmrs(signal.crc, 3, length)[2])
     assert np.max(np.abs(estimate - ideal)) < 4.0
-    # a wrong N_ID gives no smooth channel
+    # the estimates follow a smooth channel across the allocation
     smooth = np.mean(np.abs(np.diff(estimate))) / np.mean(np.abs(estimate))
     assert smooth < 0.3
 
