@@ -32,7 +32,7 @@ module slrx_mrc
   input  logic [255:0]  mem_b_rdata
 );
 
-  localparam int STAGES = 6;                // register stages of slrx_mrc_lane
+  localparam int STAGES = 4;                // register stages of slrx_mrc_lane
   localparam int BUFFERS = LANES + 1;       // groups of received words held at once
 
   // JOB
@@ -189,10 +189,10 @@ module slrx_mrc
 
   assign free_a = !mem_a_req || mem_a_gnt;
   assign free_b = !mem_b_req || mem_b_gnt;
-  // Reads for the next three groups go before the pending write, so that they meet the
-  // group's turn, unless the next output word is already complete and the lanes stop.
-  assign read_urgent_a = read_ok_a && ({1'b0, issue_group_a} < {1'b0, consume_group} + 8'd3);
-  assign read_urgent_b = read_ok_b && ({1'b0, issue_group_b} < {1'b0, consume_group} + 8'd3);
+  // Reads go before the pending write, so that a group's words arrive by its turn, unless
+  // the next output word is already complete and the lanes stop.
+  assign read_urgent_a = read_ok_a;
+  assign read_urgent_b = read_ok_b;
   assign write_urgent = write_waiting && assembly_full;
   assign write_to_a = write_waiting && free_a && (!read_urgent_a || write_urgent)
                    && (prefer_a || !free_b || (read_urgent_b && !write_urgent));
@@ -348,21 +348,22 @@ module slrx_mrc
   logic [15:0] channel_gain [LANES];
   logic        symbol0;
   logic [3:0]  held_shift;
-  logic [15:0] held_gain_ant0;
-  logic [15:0] held_gain_ant1;
+  logic [15:0] factor_ant0;
+  logic [15:0] factor_ant1;
 
-  // Gains and shift are registered here, so that the multipliers start from local flops.
+  // Factors and shift are registered here, so that the multipliers start from local flops.
+  // 10923 is the farther DMRS symbol's interpolation weight, 1/3 in Q1.15.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbol0 <= 1'b0;
       held_shift <= '0;
-      held_gain_ant0 <= '0;
-      held_gain_ant1 <= '0;
+      factor_ant0 <= '0;
+      factor_ant1 <= '0;
     end else if (start) begin
       symbol0 <= (symbol == 4'd0);
       held_shift <= mrc_shift;
-      held_gain_ant0 <= gain_ant0;
-      held_gain_ant1 <= gain_ant1;
+      factor_ant0 <= (symbol == 4'd0) ? gain_ant0 : 16'd10923;
+      factor_ant1 <= (symbol == 4'd0) ? gain_ant1 : 16'd10923;
     end
   end
 
@@ -413,8 +414,8 @@ module slrx_mrc
       .advance       (advance),
       .symbol0       (symbol0),
       .mrc_shift     (held_shift),
-      .gain_ant0     (held_gain_ant0),
-      .gain_ant1     (held_gain_ant1),
+      .factor_ant0   (factor_ant0),
+      .factor_ant1   (factor_ant1),
       .received_ant0 (received_ant0),
       .received_ant1 (received_ant1),
       .near_ant0     (near_ant0),
@@ -427,9 +428,6 @@ module slrx_mrc
   end
 
   // CONSUMER AND STAGE FLAGS
-  logic [127:0] keep_head;                  // slots 0 to 3 of the first received word
-  logic [127:0] keep_tail;                  // slots 4 to 7 of the last received word
-
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       consume_group <= '0;
@@ -472,28 +470,44 @@ module slrx_mrc
     end
   end
 
+  // EDGE WORDS
+  // The half of the first output word that the job does not own is loaded from the received
+  // word at the first take. The other half of the last word comes from the last group's
+  // buffer, which no read refills once the last group has been taken.
+  logic               head_load;
+  logic [BUFFERS-1:0] tail_select;          // one-hot buffer of the last group
+  logic [127:0]       tail_word;
+
+  assign head_load = take && !pscch && head_half && (consume_group == 7'd0) && (slot[2:0] == 3'd4);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      keep_head <= '0;
-      keep_tail <= '0;
-    end else if (take && group_done) begin
-      if (consume_group == 7'd0) begin
-        keep_head <= received_word[127:0];
-      end
-      if (consume_group == last_group) begin
-        keep_tail <= received_word[255:128];
-      end
+      tail_select <= '0;
+    end else if (take && final_chunk) begin
+      tail_select <= buffer_select;
+    end
+  end
+
+  always_comb begin
+    tail_word = '0;
+    for (int g = 0; g < BUFFERS; g++) begin
+      tail_word = tail_word | ({128{tail_select[g]}} & buffer_a[g][0][255:128]);
     end
   end
 
   // OUTPUT WORDS
   logic [255:0] assembly;
   logic [255:0] merged;
+  logic         write_free;
   logic [6:0]   output_count;
   logic [31:0]  lane_gain_total;
   logic         output_take;
 
   assign output_take = advance && stage_valid[STAGES];
+
+  // A word may enter the output register in the cycle that the crossbar grants the word
+  // before it, so a write granted just in time does not stop the lanes.
+  assign write_free = !write_full || write_granted;
 
   always_comb begin
     merged = assembly;
@@ -504,11 +518,8 @@ module slrx_mrc
         lane_gain_total = lane_gain_total + 32'(channel_gain[l]);
       end
     end
-    if (!pscch && head_half && output_count == 7'd0) begin
-      merged[127:0] = keep_head;
-    end
     if (!pscch && tail_half && stage_final[STAGES]) begin
-      merged[255:128] = keep_tail;
+      merged[255:128] = tail_word;
     end
   end
 
@@ -531,15 +542,17 @@ module slrx_mrc
         write_waiting <= 1'b0;
       end
 
-      if (assembly_full && !write_full) begin
+      if (assembly_full && write_free) begin
         write_data <= assembly;
         write_address <= output_base + 11'(output_count);
         write_full <= 1'b1;
         write_waiting <= 1'b1;
         output_count <= output_count + 7'd1;
         assembly_full <= 1'b0;
+      end else if (head_load) begin
+        assembly[127:0] <= received_word[127:0];
       end else if (output_take) begin
-        if (stage_word_done[STAGES] && !write_full) begin
+        if (stage_word_done[STAGES] && write_free) begin
           write_data <= merged;
           write_address <= output_base + 11'(output_count);
           write_full <= 1'b1;

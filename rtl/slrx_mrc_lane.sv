@@ -1,12 +1,12 @@
-// One resource element a cycle of two-antenna combining, six register stages.
+// One resource element a cycle of two-antenna combining, four register stages.
 module slrx_mrc_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        advance,              // every stage moves on together
-  input  logic        symbol0,              // apply the antenna gains to the received samples
+  input  logic        symbol0,              // the first multipliers scale the received samples
   input  logic [3:0]  mrc_shift,
-  input  logic [15:0] gain_ant0,            // unsigned Q2.14
-  input  logic [15:0] gain_ant1,
+  input  logic [15:0] factor_ant0,          // gain of antenna 0 in symbol 0, else 10923
+  input  logic [15:0] factor_ant1,
   input  logic [31:0] received_ant0,        // Q in [31:16], I in [15:0]
   input  logic [31:0] received_ant1,
   input  logic [31:0] near_ant0,            // estimate of the nearer DMRS symbol
@@ -17,73 +17,67 @@ module slrx_mrc_lane (
   output logic [15:0] channel_gain
 );
 
-  // STAGE 1: SELECTED SAMPLES
-  logic signed [15:0] y_sample [4];         // ant0 I, ant0 Q, ant1 I, ant1 Q
+  // STAGE 1: SAMPLES AND ESTIMATE DIFFERENCES
+  // Components are ant0 I, ant0 Q, ant1 I, ant1 Q. The multiplier operand is the received
+  // sample in symbol 0 and far - near elsewhere, which is 0 where there is no farther symbol.
+  logic signed [15:0] y_sample [4];
   logic signed [15:0] near_sample [4];
-  logic signed [15:0] far_sample [4];
+  logic signed [16:0] operand [4];
+  logic signed [15:0] received [4];
+  logic signed [15:0] near [4];
+  logic signed [15:0] far [4];
+
+  assign received[0] = received_ant0[15:0];
+  assign received[1] = received_ant0[31:16];
+  assign received[2] = received_ant1[15:0];
+  assign received[3] = received_ant1[31:16];
+  assign near[0] = near_ant0[15:0];
+  assign near[1] = near_ant0[31:16];
+  assign near[2] = near_ant1[15:0];
+  assign near[3] = near_ant1[31:16];
+  assign far[0] = far_ant0[15:0];
+  assign far[1] = far_ant0[31:16];
+  assign far[2] = far_ant1[15:0];
+  assign far[3] = far_ant1[31:16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
         y_sample[c] <= '0;
         near_sample[c] <= '0;
-        far_sample[c] <= '0;
-      end
-    end else if (advance) begin
-      y_sample[0] <= received_ant0[15:0];
-      y_sample[1] <= received_ant0[31:16];
-      y_sample[2] <= received_ant1[15:0];
-      y_sample[3] <= received_ant1[31:16];
-      near_sample[0] <= near_ant0[15:0];
-      near_sample[1] <= near_ant0[31:16];
-      near_sample[2] <= near_ant1[15:0];
-      near_sample[3] <= near_ant1[31:16];
-      far_sample[0] <= far_ant0[15:0];
-      far_sample[1] <= far_ant0[31:16];
-      far_sample[2] <= far_ant1[15:0];
-      far_sample[3] <= far_ant1[31:16];
-    end
-  end
-
-  // STAGE 2: GAIN PRODUCTS, FIRST INTERPOLATION SUM
-  // 21845 near + 10923 far equals (21845 (2 near + far) + far) / 2, and 21845 = 5 x 17 x 257,
-  // so the interpolation is a chain of shifted additions instead of two multipliers.
-  logic signed [31:0] gain_product [4];
-  logic signed [15:0] y_delayed [4];
-  logic signed [20:0] five_sum [4];         // 5 (2 near + far)
-  logic signed [15:0] far_delayed [4];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        gain_product[c] <= '0;
-        y_delayed[c] <= '0;
-        five_sum[c] <= '0;
-        far_delayed[c] <= '0;
+        operand[c] <= '0;
       end
     end else if (advance) begin
       for (int c = 0; c < 4; c++) begin
-        gain_product[c] <= y_sample[c] * $signed({1'b0, (c < 2) ? gain_ant0 : gain_ant1});
-        y_delayed[c] <= y_sample[c];
-        five_sum[c] <= 21'(10 * near_sample[c]) + 21'(5 * far_sample[c]);
-        far_delayed[c] <= far_sample[c];
+        y_sample[c] <= received[c];
+        near_sample[c] <= near[c];
+        if (symbol0) begin
+          operand[c] <= 17'(received[c]);
+        end else begin
+          operand[c] <= 17'(far[c]) - 17'(near[c]);
+        end
       end
     end
   end
 
-  // STAGE 3: GAIN NARROWING, ESTIMATES
-  logic signed [32:0] interpolation_sum [4];
+  // STAGE 2: SCALED SAMPLES AND ESTIMATES
+  // 21845 near + 10923 far equals 2^15 near + 10923 (far - near), so one multiplier per
+  // component interpolates, and in symbol 0, where no estimate is interpolated, it scales the
+  // received sample by its Q2.14 gain. The estimate never leaves the 16-bit range.
+  logic signed [31:0] scaled_product [4];
   logic signed [17:0] gain_rounded [4];
-  logic signed [16:0] estimate_rounded [4];
   logic signed [15:0] y_scaled [4];
   logic signed [15:0] estimate [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      interpolation_sum[c] = 33'(five_sum[c]) + (33'(five_sum[c]) <<< 4) + (33'(five_sum[c]) <<< 8)
-                           + (33'(five_sum[c]) <<< 12) + 33'(far_delayed[c]) + 33'sd32768;
-      estimate_rounded[c] = interpolation_sum[c][32:16];
-      gain_rounded[c] = 18'((gain_product[c] + 32'sd8192) >>> 14);
+      scaled_product[c] = $signed({1'b0, (c < 2) ? factor_ant0 : factor_ant1}) * operand[c];
+      if (symbol0) begin
+        scaled_product[c] = scaled_product[c] + 32'sd8192;
+      end else begin
+        scaled_product[c] = scaled_product[c] + 32'($signed({near_sample[c], 15'd0})) + 32'sd16384;
+      end
+      gain_rounded[c] = scaled_product[c][31:14];
     end
   end
 
@@ -96,51 +90,23 @@ module slrx_mrc_lane (
     end else if (advance) begin
       for (int c = 0; c < 4; c++) begin
         if (!symbol0) begin
-          y_scaled[c] <= y_delayed[c];
-        end else if (gain_rounded[c] > 18'sd32767) begin
-          y_scaled[c] <= 16'sd32767;
-        end else if (gain_rounded[c] < -18'sd32768) begin
-          y_scaled[c] <= -16'sd32768;
+          y_scaled[c] <= y_sample[c];
+          estimate[c] <= scaled_product[c][30:15];
         end else begin
-          y_scaled[c] <= gain_rounded[c][15:0];
-        end
-
-        if (estimate_rounded[c] > 17'sd32767) begin
-          estimate[c] <= 16'sd32767;
-        end else if (estimate_rounded[c] < -17'sd32768) begin
-          estimate[c] <= -16'sd32768;
-        end else begin
-          estimate[c] <= estimate_rounded[c][15:0];
+          estimate[c] <= near_sample[c];
+          if (gain_rounded[c] > 18'sd32767) begin
+            y_scaled[c] <= 16'sd32767;
+          end else if (gain_rounded[c] < -18'sd32768) begin
+            y_scaled[c] <= -16'sd32768;
+          end else begin
+            y_scaled[c] <= gain_rounded[c][15:0];
+          end
         end
       end
     end
   end
 
-  // STAGE 4: PRODUCTS
-  logic signed [31:0] real_product [4];     // hI yI, hQ yQ of both antennas
-  logic signed [31:0] imag_product [4];     // hI yQ, -hQ yI of both antennas
-  logic signed [31:0] power_product [4];    // hI^2, hQ^2 of both antennas
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        real_product[p] <= '0;
-        imag_product[p] <= '0;
-        power_product[p] <= '0;
-      end
-    end else if (advance) begin
-      for (int a = 0; a < 2; a++) begin
-        real_product[2*a] <= estimate[2*a] * y_scaled[2*a];
-        real_product[2*a+1] <= estimate[2*a+1] * y_scaled[2*a+1];
-        imag_product[2*a] <= estimate[2*a] * y_scaled[2*a+1];
-        imag_product[2*a+1] <= estimate[2*a+1] * y_scaled[2*a];
-        power_product[2*a] <= estimate[2*a] * estimate[2*a];
-        power_product[2*a+1] <= estimate[2*a+1] * estimate[2*a+1];
-      end
-    end
-  end
-
-  // STAGE 5: SUMS OVER ANTENNAS
+  // STAGE 3: SUMS OF PRODUCTS OVER BOTH ANTENNAS
   logic signed [33:0] real_sum;
   logic signed [33:0] imag_sum;
   logic        [32:0] power_sum;
@@ -151,16 +117,18 @@ module slrx_mrc_lane (
       imag_sum <= '0;
       power_sum <= '0;
     end else if (advance) begin
-      real_sum <= 34'(real_product[0]) + 34'(real_product[1]) + 34'(real_product[2])
-                + 34'(real_product[3]);
-      imag_sum <= 34'(imag_product[0]) - 34'(imag_product[1]) + 34'(imag_product[2])
-                - 34'(imag_product[3]);
-      power_sum <= 33'(unsigned'(power_product[0])) + 33'(unsigned'(power_product[1]))
-                 + 33'(unsigned'(power_product[2])) + 33'(unsigned'(power_product[3]));
+      real_sum <= 34'(estimate[0] * y_scaled[0]) + 34'(estimate[1] * y_scaled[1])
+                + 34'(estimate[2] * y_scaled[2]) + 34'(estimate[3] * y_scaled[3]);
+      imag_sum <= 34'(estimate[0] * y_scaled[1]) - 34'(estimate[1] * y_scaled[0])
+                + 34'(estimate[2] * y_scaled[3]) - 34'(estimate[3] * y_scaled[2]);
+      power_sum <= 33'(unsigned'(32'(estimate[0] * estimate[0])))
+                 + 33'(unsigned'(32'(estimate[1] * estimate[1])))
+                 + 33'(unsigned'(32'(estimate[2] * estimate[2])))
+                 + 33'(unsigned'(32'(estimate[3] * estimate[3])));
     end
   end
 
-  // STAGE 6: NARROWING BY THE COMBINING SHIFT
+  // STAGE 4: NARROWING BY THE COMBINING SHIFT
   logic signed [33:0] round_bias;
   logic signed [34:0] real_shifted;
   logic signed [34:0] imag_shifted;
