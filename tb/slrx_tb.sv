@@ -364,9 +364,9 @@ module slrx_tb;
     end
   endtask
 
-  task automatic check_reset_values(input bit with_core);
+  task automatic check_reset_values(input bit with_core, input bit commit_pending = 1'b0);
     reg_check(ID, 32'h534C_5258);
-    reg_check(COMMIT, 32'h0);
+    reg_check(COMMIT, {31'h0, commit_pending});
     reg_check(IRQ_STATUS, 32'h0);
     reg_check(IRQ_ENABLE, 32'h0);
     reg_check(POOL, 32'h000A_0500);
@@ -726,7 +726,9 @@ module slrx_tb;
   // one during its LLR stream. Each next subframe starts with a beat in the
   // first cycle after the release and runs with the reset shadows, since the
   // reset withdraws a commit. The subframe after it is committed and exact.
-  task automatic core_reset_with_first_beat(input int cut_tag, input string what);
+  // Subframe 3 ends early, so subframe 4 also aborts a subframe that has no
+  // packet open.
+  task automatic core_reset_with_first_beat(input int cut_tag, input int last_symbol, input string what);
     bit          first_sent;
     int          dropped;
     logic [31:0] data;
@@ -776,8 +778,10 @@ module slrx_tb;
     reg_check(STATUS, 32'h2, 32'h3);
     reg_write(COMMIT, 32'h1);
     reg_check(STATUS, 32'h3, 32'h3);
-    send_case_subframe(SYMBOL_GAP, 1, 12);
-    wait_core(SUBFRAME_GAP);
+    send_case_subframe(SYMBOL_GAP, 1, last_symbol);
+    if (last_symbol == 12) begin
+      wait_core(SUBFRAME_GAP);
+    end
   endtask
 
   task automatic test_core_reset();
@@ -790,18 +794,18 @@ module slrx_tb;
     // subframe 0, reset during PSCCH work
     send_case_subframe(16, 0, 5);
     wait_core(50);
-    core_reset_with_first_beat(-1, "reset during processing");
+    core_reset_with_first_beat(-1, 12, "reset during processing");
 
     // subframe 2, reset during the LLR stream
     expect_case_outputs(2);
     llr_before = u_llr.received;
     send_case_subframe(0);
     wait (u_llr.received >= llr_before + llr_count / 3);
-    core_reset_with_first_beat(2, "reset during the LLR stream");
+    core_reset_with_first_beat(2, 6, "reset during the LLR stream");
 
-    // subframe 4, exact
+    // subframe 4 aborts subframe 3, which has no packet open, and is exact
     expect_case_outputs(4);
-    send_case_subframe(0);
+    send_case_subframe(SYMBOL_GAP);
     wait_outputs(60000, "subframe after the core resets");
     wait_core(SYMBOL_GAP);
     check_idle_status(case_register(SUBFRAME), "after the core resets");
@@ -812,17 +816,23 @@ module slrx_tb;
     reg_check(SCALING, case_register(SCALING));
     reg_check(SUBFRAME, case_register(SUBFRAME));
     reg_check(IRQ_ENABLE, IRQ_ALL);
-    check_counters(32'd2);
-    check_and_clear_interrupts(IRQ_DONE | IRQ_SCI, IRQ_ALL);
+    reg_check(SUBFRAMES, 32'd2);
+    reg_check(CFAR_PASSES, case_counter(CFAR_PASSES));
+    reg_check(SCI_OK, case_counter(SCI_OK));
+    reg_check(SCI_FAILED, case_counter(SCI_FAILED));
+    reg_check(ABORTS, 32'd1);
+    reg_check(FRAMING_ERRORS, 32'd0);
+    check_and_clear_interrupts(IRQ_DONE | IRQ_SCI | IRQ_ABORT, IRQ_ALL);
   endtask
 
   // CONFIGURATION RESET
   // Two resets of the register file alone, one while a write waits for its
   // response during the subframe's symbols, one while a read waits during its
-  // LLR stream. The subframe goes on with its shadows and ends exact.
+  // LLR stream. The subframe goes on with its shadows and ends exact. A commit
+  // pending at the second reset stays pending and loads the reset values.
   bit subframe_sent;
 
-  task automatic cfg_reset_with_first_access(input bit write_first, input string what);
+  task automatic cfg_reset_with_first_access(input bit write_first, input bit commit_pending, input string what);
     bit          done;
     logic [31:0] data;
 
@@ -864,7 +874,7 @@ module slrx_tb;
       $display("%s: first read taken %0d cfg_clk cycles after the release", what,
                cfg_edges_between(cfg_release_edge, u_axil.read_taken_edge));
     end
-    check_reset_values(1'b0);
+    check_reset_values(1'b0, commit_pending);
   endtask
 
   task automatic test_cfg_reset();
@@ -882,16 +892,24 @@ module slrx_tb;
     join_none
 
     wait (u_fft.beats_taken >= 4 * BEATS + BEATS / 2);
-    cfg_reset_with_first_access(1'b1, "reset during the symbols");
+    cfg_reset_with_first_access(1'b1, 1'b0, "reset during the symbols");
 
     wait (u_llr.received >= 100);
-    cfg_reset_with_first_access(1'b0, "reset during the LLR stream");
+    reg_write(COMMIT, 32'h1);
+    cfg_reset_with_first_access(1'b0, 1'b1, "reset during the LLR stream");
     reg_write(IRQ_ENABLE, IRQ_ALL);
 
     wait (subframe_sent);
     wait_outputs(60000, "subframe across the configuration resets");
     wait_core(SYMBOL_GAP);
-    check_counters(case_counter(SUBFRAMES));
+
+    // the commit pending at the reset loads the reset values, no candidate
+    send_case_symbol(0, SUBFRAME_GAP, 1'b1);
+    check_status(32'h02, 32'hF3, "subframe after a commit pending across the reset");
+    send_case_subframe(SYMBOL_GAP, 1, 12);
+    wait_core(SUBFRAME_GAP);
+    check_idle_status(4'h0, "after the configuration resets");
+    check_counters(case_counter(SUBFRAMES) + 1);
     check_and_clear_interrupts(IRQ_DONE, IRQ_ALL);
   endtask
 
@@ -1239,6 +1257,7 @@ module slrx_tb;
       "two_ues": begin
         test_register_access();
         load_case("two_ues");
+        u_fft.send(int'(case_symbols[5][39:20]), BEATS / 2, 1'b0);
         play_case();
       end
       "false_alarm", "heaviest", "zeros_over_ones", "overrun": begin
