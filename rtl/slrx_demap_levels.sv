@@ -1,4 +1,4 @@
-// Decision thresholds of the nine data columns from their channel-gain sums.
+// Decision thresholds of the nine data columns from their channel-gain sums, held in a ring.
 module slrx_demap_levels (
   input  logic        clk,
   input  logic        rst_n,
@@ -7,9 +7,9 @@ module slrx_demap_levels (
   input  logic [9:0]  length,
   input  logic [1:0]  modulation,
   input  logic [31:0] gain_sum [0:8],
+  input  logic        rotate,               // the head column's read arrives
   output logic        ready,
-  output logic [15:0] inner [9],            // 2/sqrt(10) A for 16QAM, 4/sqrt(42) A for 64QAM
-  output logic [15:0] outer [9]             // 2/sqrt(42) A for 64QAM
+  output logic [17:0] level                 // head column: its product over 2^(e - 2), at most 2^18 - 1
 );
 
   logic [15:0] table_mantissa;
@@ -43,12 +43,14 @@ module slrx_demap_levels (
   logic [47:0] product;
   logic [31:0] gain;
   logic [1:0]  digit;
+  logic        push;
 
   // The next column's sum is selected a cycle early into a register.
   logic [31:0] next_gain;
   logic [3:0]  next_column;
 
   assign next_column = start ? 4'd0 : column + 4'd1;
+  assign push = running && (step == 4'd8);
 
   always_comb begin
     next_gain = '0;
@@ -62,29 +64,12 @@ module slrx_demap_levels (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gain <= '0;
-    end else if (start || (running && step == 4'd8)) begin
+    end else if (start || push) begin
       gain <= next_gain;
     end
   end
 
   assign digit = mantissa[5'd15 - {step[2:0], 1'b0} -: 2];
-
-  // NARROWING
-  // With w = product >> (e - 2), rounding half up by e - 1 bits is (w + 1) >> 1 and by e bits
-  // is (w + 2) >> 2, so one shifter serves both thresholds. The limits are compared on w.
-  logic [47:0] quarter;
-  logic [17:0] half_up;
-  logic [18:0] full_up;
-  logic [15:0] level_fine;                  // product rounded by e bits
-  logic [15:0] level_coarse;                // product rounded by e - 1 bits
-
-  always_comb begin
-    quarter = product >> (exponent - 6'd2);
-    half_up = 18'(quarter[16:0]) + 18'd1;
-    full_up = 19'(quarter[17:0]) + 19'd2;
-    level_coarse = (quarter >= 48'd131071) ? 16'hFFFF : half_up[16:1];
-    level_fine = (quarter >= 48'd262142) ? 16'hFFFF : full_up[17:2];
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop) begin
@@ -116,16 +101,35 @@ module slrx_demap_levels (
     end
   end
 
+  // NARROWING
+  // Both thresholds round the same product, by e - 1 bits (w + 1) >> 1 and by e bits
+  // (w + 2) >> 2 with w = product >> (e - 2). Every w from 2^18 - 2 up saturates both, so
+  // w is kept to 18 bits.
+  logic [47:0] quarter;
+  logic [17:0] clipped;
+
+  always_comb begin
+    quarter = product >> (exponent - 6'd2);
+    clipped = (quarter > 48'd262143) ? 18'h3FFFF : quarter[17:0];
+  end
+
+  // COLUMN RING
+  // Filled in column order, then turned by one column at every read arrival.
+  logic [17:0] ring [9];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 9; c++) begin
-        inner[c] <= '0;
-        outer[c] <= '0;
+        ring[c] <= '0;
       end
-    end else if (running && step == 4'd8) begin
-      inner[column] <= (modulation == 2'd2) ? level_coarse : level_fine;
-      outer[column] <= level_fine;
+    end else if (push || rotate) begin
+      for (int c = 0; c < 8; c++) begin
+        ring[c] <= ring[c + 1];
+      end
+      ring[8] <= push ? clipped : ring[0];
     end
   end
+
+  assign level = ring[0];
 
 endmodule
