@@ -35,12 +35,13 @@ module slrx_demap_levels (
   end
 
   // SERIAL PRODUCT
-  // Two mantissa bits a cycle from the top, so a column takes eight cycles and a ninth to
-  // narrow.
+  // Two mantissa bits a cycle from the bottom, so a column takes eight cycles and a ninth to
+  // narrow. The bits shifted out are final, and the product over 2^16 remains, which no
+  // exponent of the table undercuts.
   logic        running;
   logic [3:0]  column;
   logic [3:0]  step;
-  logic [47:0] product;
+  logic [31:0] product;                     // partial product over 4^step, at most the gain
   logic [31:0] gain;
   logic [1:0]  digit;
   logic        push;
@@ -69,7 +70,7 @@ module slrx_demap_levels (
     end
   end
 
-  assign digit = mantissa[5'd15 - {step[2:0], 1'b0} -: 2];
+  assign digit = mantissa[{step[2:0], 1'b0} +: 2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop) begin
@@ -96,7 +97,7 @@ module slrx_demap_levels (
         end
       end else begin
         step <= step + 4'd1;
-        product <= (product << 2) + (digit[1] ? 48'(gain) << 1 : 48'd0) + (digit[0] ? 48'(gain) : 48'd0);
+        product <= 32'((34'(product) + (digit[1] ? 34'(gain) << 1 : 34'd0) + (digit[0] ? 34'(gain) : 34'd0)) >> 2);
       end
     end
   end
@@ -105,12 +106,12 @@ module slrx_demap_levels (
   // Both thresholds round the same product, by e - 1 bits (w + 1) >> 1 and by e bits
   // (w + 2) >> 2 with w = product >> (e - 2). Every w from 2^18 - 2 up saturates both, so
   // w is kept to 18 bits.
-  logic [47:0] quarter;
+  logic [31:0] quarter;
   logic [17:0] clipped;
 
   always_comb begin
-    quarter = product >> (exponent - 6'd2);
-    clipped = (quarter > 48'd262143) ? 18'h3FFFF : quarter[17:0];
+    quarter = product >> (exponent - 6'd18);
+    clipped = (quarter > 32'd262143) ? 18'h3FFFF : quarter[17:0];
   end
 
   // COLUMN RING

@@ -20,12 +20,13 @@ module slrx_demap_llr (
 );
 
   // LANES
-  // 64QAM: lane 6r + b is bit b of row r, two rows. 16QAM: lane 4r + b, two rows. QPSK: lanes
-  // 2p + b with rows 0, 2, 1 and 3 for p = 0 to 3, so that the first slot keeps rows 0 and 2
-  // and the second rows 1 and 3, each row in twelve bits.
+  // Lane 6r + 2t + k is component k (I, Q) of row r, as the sample for t = 0, T1 - |x| for
+  // t = 1 and T2 - |T1 - |x|| for t = 2, which is bit 2t + k of the row in 16QAM and 64QAM.
+  // QPSK has four rows and no distances, so lanes t = 1 take rows 2 and 3 instead. The first
+  // slot is then lanes 0 to 5 and the second lanes 6 to 11 for every modulation.
   localparam int LLR_LANES = 12;
 
-  // STAGE A: DISTANCES AND LANE SELECTION
+  // STAGE A: DISTANCES
   // |x| is x XOR its sign plus the sign, so T - |x| is one subtraction of two terms.
   logic [17:0]        coarse;
   logic [16:0]        fine;
@@ -63,37 +64,22 @@ module slrx_demap_llr (
         folded_inner = inner_distance[r][k] ^ {18{inner_distance[r][k][17]}};
         outer_distance[r][k] = $signed({2'b00, outer}) - $signed(folded_inner)
                              - $signed({17'd0, inner_distance[r][k][17]});
-      end
-    end
 
-    for (int l = 0; l < LLR_LANES; l++) begin
-      int row;
-      int bit_index;
-      row = 0;
-      bit_index = 0;
-      raw[l] = '0;
-      lane_scramble[l] = in_window[l];
-      case (modulation)
-        2'd2: begin
-          row = l / 6;
-          bit_index = l % 6;
+        raw[6*r + k] = 18'(value[r][k]);
+        raw[6*r + 4 + k] = outer_distance[r][k];
+        if (modulation == 2'd0) begin
+          raw[6*r + 2 + k] = 18'(value[r + 2][k]);
+        end else begin
+          raw[6*r + 2 + k] = inner_distance[r][k];
         end
-        2'd1: begin
-          row = (l / 4) % 2;
-          bit_index = l % 4;
+
+        for (int t = 0; t < 3; t++) begin
+          case (modulation)
+            2'd2: lane_scramble[6*r + 2*t + k] = in_window[6*r + 2*t + k];
+            2'd1: lane_scramble[6*r + 2*t + k] = in_window[(4*r + 2*t + k) % LLR_LANES];
+            default: lane_scramble[6*r + 2*t + k] = in_window[(2*(r + 2*t) + k) % LLR_LANES];
+          endcase
         end
-        default: begin
-          row = ((l / 2) % 2) * 2 + (l / 4) % 2;
-          bit_index = l % 2;
-          lane_scramble[l] = in_window[(2 * row + bit_index) % LLR_LANES];
-        end
-      endcase
-      if (bit_index < 2) begin
-        raw[l] = 18'(value[row][bit_index % 2]);
-      end else if (bit_index < 4) begin
-        raw[l] = inner_distance[row % 2][bit_index % 2];
-      end else begin
-        raw[l] = outer_distance[row % 2][bit_index % 2];
       end
     end
   end
@@ -131,28 +117,31 @@ module slrx_demap_llr (
   end
 
   // STAGE B: WEIGHT, NARROWING TO SIX BITS, DESCRAMBLING
-  // Every column but symbol 0 takes the weight 8, which is 1.0. The range is -31 to 31, so
-  // negating a descrambled LLR never overflows.
+  // Every column but symbol 0 takes the weight 8, which is 1.0. Rounding half up by t bits is
+  // (floor(v / 2^(t - 1)) + 1) >> 1, so the shift comes first and the rounding adds to seven
+  // bits only. The range is -31 to 31, so negating a descrambled LLR never overflows.
   logic [3:0]         weight;
-  logic [4:0]         total_shift;
+  logic [4:0]         first_shift;
   logic signed [21:0] weighted [LLR_LANES];
-  logic signed [22:0] rounded [LLR_LANES];
+  logic signed [21:0] shifted [LLR_LANES];
+  logic signed [6:0]  halved [LLR_LANES];
   logic signed [5:0]  narrowed [LLR_LANES];
   logic [5:0]         llr [LLR_LANES];
 
   assign weight = b_column[0] ? symbol0_weight : 4'd8;
-  assign total_shift = 5'(llr_shift) + 5'd3;
+  assign first_shift = 5'(llr_shift) + 5'd2;
 
   always_comb begin
     for (int l = 0; l < LLR_LANES; l++) begin
       weighted[l] = b_raw[l] * $signed({1'b0, weight});
-      rounded[l] = (23'(weighted[l]) + (23'sd1 <<< (total_shift - 5'd1))) >>> total_shift;
-      if (rounded[l] > 23'sd31) begin
+      shifted[l] = weighted[l] >>> first_shift;
+      halved[l] = (shifted[l][6:0] + 7'sd1) >>> 1;
+      if (shifted[l] > 22'sd62) begin
         narrowed[l] = 6'sd31;
-      end else if (rounded[l] < -23'sd31) begin
+      end else if (shifted[l] < -22'sd63) begin
         narrowed[l] = -6'sd31;
       end else begin
-        narrowed[l] = rounded[l][5:0];
+        narrowed[l] = halved[l][5:0];
       end
       llr[l] = b_scramble[l] ? 6'(-narrowed[l]) : 6'(narrowed[l]);
     end
@@ -162,7 +151,6 @@ module slrx_demap_llr (
   assign out_buffer = b_buffer;
   assign out_column = b_column;
   assign out_first = {llr[5], llr[4], llr[3], llr[2], llr[1], llr[0]};
-  assign out_second = (modulation == 2'd2) ? {llr[11], llr[10], llr[9], llr[8], llr[7], llr[6]}
-                                           : {12'd0, llr[7], llr[6], llr[5], llr[4]};
+  assign out_second = {llr[11], llr[10], llr[9], llr[8], llr[7], llr[6]};
 
 endmodule

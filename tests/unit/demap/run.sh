@@ -14,6 +14,18 @@ python3 -m pytest -q tests/unit/demap/test_demap_model.py
 (cd model && python3 -m slrx_model.demap "../$BUILD/slrx_demap_scale.sv")
 cmp "$BUILD/slrx_demap_scale.sv" rtl/slrx_demap_scale.sv
 
+# EVERY EXPONENT OF THE TABLE IS AT LEAST 18
+# The threshold product keeps only its bits from 16 up, and the narrowing shifts by e - 18.
+python3 - "$BUILD/slrx_demap_scale.sv" <<'CHECK'
+import re
+import sys
+exponents = [int(value) for value in re.findall(r"exponent = 6'd(\d+);", open(sys.argv[1]).read())]
+low = [value for value in exponents if 0 < value < 18]
+if low:
+    sys.exit(f"scale table exponents below 18: {low}")
+print(f"scale table exponents from {min(value for value in exponents if value > 0)}")
+CHECK
+
 # VECTORS
 for seed in 1 2; do
   python3 tests/unit/demap/demap_vectors.py "$BUILD/vectors$seed" $seed 16
