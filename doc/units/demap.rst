@@ -105,9 +105,14 @@ from the same function that the model uses. With ``P = gain_sum mantissa``,
 defines it. The table must then be generated again, and the unit bench checks
 that the committed table equals the generator's.
 
-The unit forms the nine products serially, two mantissa bits a cycle, and
-narrows each in a ninth cycle, so the thresholds are ready about 83 cycles
-after the start.
+The unit forms the nine products serially, two mantissa bits a cycle from the
+lowest, and narrows each in a ninth cycle, so the thresholds are ready about
+83 cycles after the start. The bits shifted out on the way are final, so only
+the product over 2^16 is kept, and the narrowing shifts it by ``e - 18``. The
+unit runner checks that no exponent of the table is below 18. Both thresholds
+of a column come from ``w = min(P >> (e - 2), 2^18 - 1)`` as
+``sat16u((w + 1) >> 1)`` and ``sat16u((w + 2) >> 2)``, so each column keeps
+18 bits.
 
 Scrambling
 ~~~~~~~~~~
@@ -121,29 +126,44 @@ sequence at once.
 * A master pair of Gold registers starts at ``c_init`` and jumps 1,600 steps,
   then ``M Qm`` steps for each column. A jump is 512, 64 or 8 steps a cycle,
   the largest that fits, through constant matrices.
-* Column register ``c`` takes a copy of the master after the jumps to
-  ``1600 + c M Qm``. For 48 PRBs of 64QAM the nine copies are ready about
-  110 cycles after the start, which sets the first beat at about 118 cycles.
-* A column register gives the next six bits of its column and steps on by
-  ``Qm`` when its entry of the current row has been sent.
+* After the jumps to ``1600 + c M Qm`` the master pushes a copy into a ring of
+  nine register pairs, one for each column. For 48 PRBs of 64QAM the ring is
+  full about 110 cycles after the start.
+* The unit reads the words of every unit of rows in column order, so the head
+  of the ring always belongs to the column of the next arriving word. The
+  arrival takes the next twelve bits of the head, and the head steps on by
+  the bits that the word covers, eight or twelve, and goes to the tail.
 
 Data flow
 ~~~~~~~~~
 
-Allocations start and end on multiples of four subcarriers, so the unit works
-in quads of four rows. For each quad it reads the nine words that hold it, one
-for each data symbol, and keeps the half of each word that belongs to the
-quad. A queue of 40 entries then holds the quad in output order, row by row
-with the gap entry last. The four entries at its head give one beat (QPSK),
-two beats (16QAM) or three beats (64QAM), and the queue moves on by four. The
-next quad's reads run while the queue is in use.
+Allocations start and end on multiples of four subcarriers. The unit works in
+units of rows: two rows for 16QAM and 64QAM and four for QPSK. For each unit it
+reads the nine words that hold it, one for each data symbol, in column order,
+and turns each word into LLRs as it arrives, so that it keeps LLRs and never
+samples. An arriving word gives two rows of one column (four for QPSK), whose
+thresholds, weight and scrambling bits are the same. The LLR path has two
+register stages.
 
-The LLR path has five register stages: the four entries with their thresholds
-and scrambling bits, the inner distances, the outer distances with the lane
-selection and weights, the weighted LLRs, and the narrowed and descrambled
-beat. Beats go through an eight-entry FIFO into the stream registers. A beat is
-issued only when the FIFO has room for every beat in flight, so the LLR path
-never stops.
+#. The distances ``T1 - |x|`` and ``T2 - |T1 - |x||`` of both rows, at full
+   width in twelve lanes, one for each component and kind of LLR of the two
+   rows (for QPSK the sample of all four rows).
+#. The weighted, narrowed and descrambled LLRs, which go straight into the
+   store.
+
+The store keeps two units for every column, 36 bits a row (twelve bits for
+QPSK, whose rows 0 and 2 share one entry and rows 1 and 3 the other). A group
+of four resource elements in output order, row by row of ten columns with the
+gap column last, is packed from the store into one beat (QPSK), two beats
+(16QAM) or three beats (64QAM). A column's entries are free again once the
+last row of its unit has gone out, and the next unit but one may then read
+that column. The gap column is never read and gives zeros.
+
+A beat goes into the stream register, or into a skid register while the
+stream register waits for ``tready``. No new beat is formed while the skid
+register is full, so ``tready`` reaches no logic but the output registers.
+Read data counts only when its grant is in a five-cycle return pipe, so reads
+granted before an abort cannot enter the next job.
 
 .. list-table:: Cycles with no refusals and ``tready`` high, 48 PRBs
    :header-rows: 1
@@ -153,18 +173,19 @@ never stops.
      - cycles
    * - QPSK
      - 1,440
-     - 2,382
+     - 1,680
    * - 16QAM
      - 2,880
-     - 2,970
+     - 2,977
    * - 64QAM
      - 4,320
-     - 4,438
+     - 4,444
 
-16QAM and 64QAM run at one beat a cycle after the first. A QPSK quad is ten
-beats, fewer cycles than its nine reads and their latency take, so QPSK runs
-at about ten beats in sixteen cycles. It still ends before a 64QAM PSSCH of the
-same size.
+The first beat leaves about 124 cycles after the start, once the scrambling
+ring is full and the first columns have arrived. 16QAM and 64QAM then run at
+one beat a cycle. A 16QAM unit is ten beats for nine reads, so its reads only
+just keep up, and each word is read four times over a job (twice for QPSK).
+QPSK runs at ten beats in about 11 cycles.
 
 Stream framing and abort
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,9 +194,9 @@ Stream framing and abort
 to 2 hold ``candidate`` and bits 7 to 6 ``modulation``. ``tlast`` marks the
 last beat. ``busy`` falls when the last beat has been taken.
 
-On ``abort`` the unit drops its reads, queue, LLR path and FIFO at once. A beat
-that is already presented stays until it is taken, as the stream protocol
-requires. If the packet is open, that is its first beat has been presented
+On ``abort`` the unit drops its reads, store, LLR path and skid register at
+once. A beat that is already presented stays until it is taken, as the stream
+protocol requires. If the packet is open, that is its first beat has been presented
 and its last has not, the unit then sends one beat of zero data with ``tlast``
 and ``tuser`` bit 1 set, and ``busy`` falls when it is taken. Otherwise
 ``busy`` falls at once, or as soon as the presented last beat is taken.
@@ -183,7 +204,10 @@ and ``tuser`` bit 1 set, and ``busy`` falls when it is taken. Otherwise
 Size
 ~~~~
 
-Synthesis of the unit alone, on the LVT cells at the slow corner with a
-941 ps clock, gives 16,003 cells, of them 5,058 registers, in 2,742 um2. The
-layout estimate of synthesis meets the clock. The slowest stages are the
-weight product of stage D and the narrowing of stage E.
+We synthesize the unit alone as the block is synthesized: LVT and SLVT cells
+at the slow corner, a 941 ps clock, inferred clock gates and every register
+kept. It has 11,614 cells, of them 2,700 registers, in 1,815 um2, with 43% of
+the area in registers. The layout estimate of synthesis meets the clock, and
+the slowest path is the weight product and narrowing of the LLR path's second
+stage. The twelve LLR lanes take about half of the cells, the scrambling ring
+and its master about 1,850 and the store 1,296 registers.

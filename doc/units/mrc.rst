@@ -96,12 +96,14 @@ formats section states.
      - 11, 8
      - 11
 
-The lanes compute the interpolation without multipliers. Since
-``21845 e_near + 10923 e_far`` is half of ``21845 (2 e_near + e_far) + e_far``
-and ``21845 = 5 x 17 x 257``, the estimate is
-``(4369 (10 e_near + 5 e_far) + e_far + 2^15) >> 16``, saturated. For symbols
-without a farther DMRS symbol both inputs are the nearer estimate, which gives
-it back exactly.
+Since the two weights add up to 2^15, the estimate is
+``e_near + ((10923 (e_far - e_near) + 2^14) >> 15)``. It always lies between
+the two inputs, so it never saturates. Each lane has one multiplier per
+component for this product, with a 16-bit unsigned factor and a 17-bit signed
+operand. In symbol 0 no estimate is interpolated, and the same multipliers
+form ``gain_a y`` instead, so the symbol-0 gains cost no multipliers of their
+own. For symbols without a farther DMRS symbol the difference is zero, which
+gives the nearer estimate back exactly.
 
 Output words
 ~~~~~~~~~~~~
@@ -112,10 +114,13 @@ in slot ``i mod 8`` of word ``2000 + i div 8``. A PSSCH job writes sample
 
 Allocations start and end on multiples of four subcarriers, so a PSSCH word is
 either whole or half its own. The samples of the other half of the first or
-last word are kept from the received antenna-0 word that the unit has read
-anyway, and go back unchanged with the new half. No other unit writes the
-antenna-0 words of that symbol while the job runs, so the merge is safe. PSCCH
-output words are always whole.
+last word come from the received antenna-0 word that the unit has read anyway,
+and go back unchanged with the new half. The first word's other half is loaded
+into the output word when the first group is taken. The last word's other half
+is taken straight from the last group's buffer, which no read refills once
+that group has been taken. No other unit writes the antenna-0 words of that
+symbol while the job runs, so the merge is safe. PSCCH output words are always
+whole.
 
 Word traffic
 ~~~~~~~~~~~~
@@ -130,12 +135,14 @@ cycles after the grant. Each port counts its read data to know the buffer and
 word it belongs to.
 
 The output register serves both ports, so a finished word goes out on
-whichever port is free. Reads for the next three groups go first, because each
-port has one slot in four for the write at ``LANES`` = 2. The write goes first
-when the next output word is already complete and the lanes would stop for
-it. A group is taken ``LANES`` slots a cycle, and a PSCCH job that starts in
-the middle of a word splits its chunks at slot 4 so that no chunk spans two
-output words.
+whichever port is free. Reads go first, because a group's reads only just meet
+its turn at ``LANES`` = 2, and each port then has one idle slot in four, which
+the write takes. The write goes first when the next output word is already
+complete and the lanes would stop for it. A finished word may enter the output
+register in the cycle that the crossbar grants the word before it, so a write
+granted in the idle slot never stops the lanes. A group is taken ``LANES``
+slots a cycle, and a PSCCH job that starts in the middle of a word splits its
+chunks at slot 4 so that no chunk spans two output words.
 
 .. list-table:: Cycles per word group with no refusals
    :header-rows: 1
@@ -155,19 +162,27 @@ output words.
 
 At ``LANES`` = 3 the interpolated symbols need seven accesses a group on two
 ports, so they run at 16 resource elements in 7 cycles, not three a cycle.
-The bench measures 308 cycles for a 576-subcarrier interpolated symbol at
-``LANES`` = 2, that is 4 cycles a group and about 20 cycles of start and
-drain.
+The bench measures 306 cycles for a 576-subcarrier interpolated symbol at
+``LANES`` = 2 (594 at 1 and 301 at 3), that is 4 cycles a group and about 18
+cycles of start and drain.
 
 Pipeline
 ~~~~~~~~
 
-Each lane has six register stages: the selected samples, the gain products
-with the first interpolation sum, the scaled received samples with the
-estimates, the twelve products, the sums over the antennas, and the narrowed
-outputs. All stages move together. They stop only while a complete output
-word waits for the output register, which is busy with an earlier write that
-the crossbar has not yet granted.
+Each lane has four register stages.
+
+#. The selected samples: the received sample, the nearer estimate, and the
+   multiplier operand, which is the received sample in symbol 0 and
+   ``e_far - e_near`` elsewhere.
+#. The scaled received samples and the estimates, from the one multiplier per
+   component.
+#. The sums of products over both antennas, at full width, one for I, one for
+   Q and one for the channel gain.
+#. The outputs narrowed by ``mrc_shift``.
+
+All stages move together. They stop only while a complete output word waits
+for the output register, which is busy with an earlier write that the
+crossbar has not yet granted.
 
 ``busy`` falls after the last group has left the lanes and the last write has
 been granted. ``abort`` clears every request and flag at once, and the unit
@@ -177,10 +192,11 @@ have written some of its output words.
 Size
 ~~~~
 
-Synthesis of the unit alone at ``LANES`` = 2, on the LVT cells at the slow
-corner with a 941 ps clock, gives the figures below. The layout estimate of
-synthesis meets the clock. The slowest stage is the 16 by 16 multiplication of
-stage 4.
+We synthesize the unit alone at ``LANES`` = 2 as the block is synthesized:
+LVT and SLVT cells at the slow corner, a 941 ps clock, inferred clock gates
+and every register kept. The layout estimate of synthesis meets the clock
+with 1 ps to spare, and the slowest path is the interpolation product of
+stage 2.
 
 .. list-table:: Combining unit alone, ``LANES`` = 2
    :header-rows: 1
@@ -189,10 +205,13 @@ stage 4.
      - registers
      - area
      - share of the area in registers
-   * - 34,630
-     - 7,909
-     - 5,655 um2
-     - 41%
+   * - 31,509
+     - 6,360
+     - 5,002 um2
+     - 37%
 
-Each lane is about 11,100 cells, and the three buffered groups of six words
-with their selection take most of the rest.
+The three buffered groups of six words take 4,608 registers. Each lane is
+9,160 cells with 473 registers, and its twelve products and four
+interpolation products take most of it. The lane stays at 7,700 cells even
+with a 2 ns clock, so two lanes alone come to over 15,000 cells at the rate of
+two resource elements a cycle.
