@@ -24,7 +24,6 @@ module slrx_xbar
   localparam int FIRST_READER = PORT_INGRESS + 1;
   localparam int SELECT_STAGES = XBAR_READ_LATENCY - 1;
 
-  logic [NUM_PORTS-1:0]             port_write;
   logic [NUM_PORTS-1:0]             blocked;
   logic [NUM_PORTS-1:0]             win [NUM_BANKS];
 
@@ -35,6 +34,7 @@ module slrx_xbar
 
   logic [NUM_PORTS-1:0]             write_select [NUM_BANKS];
   logic [NUM_PORTS-1:FIRST_READER]  read_select [SELECT_STAGES][NUM_BANKS];
+  logic [NUM_PORTS-1:FIRST_READER]  request_read;
 
   logic [NUM_BANKS-1:0]             bank_access;
   logic [NUM_BANKS-1:0]             bank_capture;
@@ -63,18 +63,6 @@ module slrx_xbar
   assign port_gnt = port_req & ~blocked;
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (!WRITERS[p]) begin
-        port_write[p] = 1'b0;
-      end else if (!READERS[p]) begin
-        port_write[p] = 1'b1;
-      end else begin
-        port_write[p] = port_we[p];
-      end
-    end
-  end
-
-  always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         win[b][p] = port_gnt[p] && bank_of(port_addr[p]) == 3'(b);
@@ -84,30 +72,23 @@ module slrx_xbar
 
   // UNIT-SIDE REQUEST STAGE
   // Each port's granted request is held here for one cycle, since the unit
-  // moves on to its next request right after the grant.
+  // moves on to its next request right after the grant. The stage is read
+  // only under a write select, so it has no reset.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_request
     slrx_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (port_gnt[p] | ~rst_n),
+      .enable      (port_gnt[p]),
       .test_enable (scan_en),
       .gated_clk   (request_clk[p])
     );
 
     always_ff @(posedge request_clk[p]) begin
-      if (!rst_n) begin
-        request_row[p] <= '0;
-      end else begin
-        request_row[p] <= row_of(port_addr[p]);
-      end
+      request_row[p] <= row_of(port_addr[p]);
     end
 
     if (WRITERS[p] && READERS[p]) begin : g_direction
       always_ff @(posedge request_clk[p]) begin
-        if (!rst_n) begin
-          request_write[p] <= 1'b0;
-        end else begin
-          request_write[p] <= port_we[p];
-        end
+        request_write[p] <= port_we[p];
       end
     end else begin : g_fixed_direction
       assign request_write[p] = WRITERS[p];
@@ -115,11 +96,7 @@ module slrx_xbar
 
     if (WRITERS[p]) begin : g_data
       always_ff @(posedge request_clk[p]) begin
-        if (!rst_n) begin
-          request_data[p] <= '0;
-        end else begin
-          request_data[p] <= port_wdata[p];
-        end
+        request_data[p] <= port_wdata[p];
       end
     end else begin : g_no_data
       assign request_data[p] = '0;
@@ -130,6 +107,10 @@ module slrx_xbar
   // One-hot port selects per bank: the write select steers the request stage
   // into the channel, the read select steers the read register back to the
   // unit side. A stage loads only while it or its input is busy.
+  for (genvar p = FIRST_READER; p < NUM_PORTS; p++) begin : g_request_read
+    assign request_read[p] = ~request_write[p];
+  end
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_select
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -139,13 +120,9 @@ module slrx_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_select[0][b] <= '0;
-      end else if (|win[b] || |read_select[0][b]) begin
-        read_select[0][b] <= win[b][NUM_PORTS-1:FIRST_READER] & ~port_write[NUM_PORTS-1:FIRST_READER];
-      end
-    end
+    // The first read select is the write select of the reading ports, so it
+    // needs no register of its own.
+    assign read_select[0][b] = write_select[b][NUM_PORTS-1:FIRST_READER] & request_read;
 
     for (genvar s = 1; s < SELECT_STAGES; s++) begin : g_stage
       always_ff @(posedge clk) begin
@@ -210,21 +187,19 @@ module slrx_xbar
     if (READERS[p]) begin : g_reader
       logic              read_clk;
       logic              read_valid;
-      logic [WORD_W-1:0] read_data;
+      logic [WORD_W-1:0] read_data_n;
 
       slrx_clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (return_hit[p] | ~rst_n),
+        .enable      (return_hit[p]),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
       );
 
+      // The word is kept inverted for the same reason as in the channel. It
+      // has no reset and holds from one returning read to the next.
       always_ff @(posedge read_clk) begin
-        if (!rst_n) begin
-          read_data <= '0;
-        end else begin
-          read_data <= return_data[p];
-        end
+        read_data_n <= ~return_data[p];
       end
 
       always_ff @(posedge clk) begin
@@ -236,7 +211,7 @@ module slrx_xbar
       end
 
       assign port_rvalid[p] = read_valid;
-      assign port_rdata[p] = read_data;
+      assign port_rdata[p] = ~read_data_n;
     end else begin : g_writer
       assign port_rvalid[p] = 1'b0;
       assign port_rdata[p] = '0;

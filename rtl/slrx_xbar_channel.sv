@@ -19,14 +19,16 @@ module slrx_xbar_channel
   logic              bank_clk;
   logic              bank_write;
   logic [7:0]        bank_row;
+  logic [WORD_W-1:0] bank_write_data_n;
   logic [WORD_W-1:0] bank_write_data;
   logic [WORD_W-1:0] bank_read_data;
 
   // CHANNEL CLOCK
   // Both register groups load at every edge of this clock. The write-assembly
   // register only matters in the cycle after an access edge and the read
-  // register only in the cycle after a capture edge, so no load enables.
-  assign channel_enable = access | read_capture | ~rst_n;
+  // register only in the cycle after a capture edge, so neither needs a load
+  // enable or a reset.
+  assign channel_enable = access | read_capture;
 
   slrx_clock_gate u_channel_gate (
     .clk         (clk),
@@ -36,17 +38,15 @@ module slrx_xbar_channel
   );
 
   // WRITE ASSEMBLY
+  // The word is kept inverted, so that the inverting flop output drives the
+  // bank pins and the inverted multiplexer output needs no inverter.
   always_ff @(posedge channel_clk) begin
-    if (!rst_n) begin
-      bank_write <= 1'b0;
-      bank_row <= '0;
-      bank_write_data <= '0;
-    end else begin
-      bank_write <= write;
-      bank_row <= row;
-      bank_write_data <= write_data;
-    end
+    bank_write <= write;
+    bank_row <= row;
+    bank_write_data_n <= ~write_data;
   end
+
+  assign bank_write_data = ~bank_write_data_n;
 
   // BANK CLOCK
   // The bank has a gated net of its own, so that the clock tree can run it
@@ -77,11 +77,7 @@ module slrx_xbar_channel
 
   // READ REGISTER
   always_ff @(posedge channel_clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= bank_read_data;
-    end
+    read_data <= bank_read_data;
   end
 
 endmodule

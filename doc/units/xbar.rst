@@ -96,8 +96,20 @@ the written data. The cycle of the grant is ``G``.
 
 Each long wire, centre to corner and back, has a cycle of its own with only
 an AND-OR beside it. The read selects (seven reader ports by eight banks)
-travel four register stages beside the access, so no select is decoded after
-a register.
+travel beside the access, so no select is decoded after a register. In
+``G+1`` the read select is the write select of the ports whose request stage
+holds a read, and three register stages carry it on from there.
+
+Only control state has a reset: the selects, the bank enables and
+``rvalid``. The request stages, the channel registers and the read stages
+hold data that is read only in the cycle after a load that a select or a
+valid bit marks, so they have neither a reset nor a hold multiplexer. Their
+clock gates do the enabling. The write-assembly register and the unit-side
+read stage keep their word inverted. The inverting output of the flip-flop
+then drives the bank pins and the ports, and each AND-OR ends in the
+inverting gate that the synthesis picks anyway, so no bit of the data path
+needs an inverter. ``rdata`` is unknown until the first read of its port
+returns.
 
 Clock gates
 ~~~~~~~~~~~
@@ -105,10 +117,9 @@ Clock gates
 Each bank channel has two gates, both with ``scan_en`` on the test pin.
 
 * The channel gate clocks the write-assembly and read registers. Its enable
-  is the bank's write select (a grant one cycle earlier), the bank's read
-  select two stages later, or the reset. Both register groups load at every
-  edge of this clock, because each is read only in the cycle after its own
-  load.
+  is the bank's write select (a grant one cycle earlier) or the bank's read
+  select two stages later. Both register groups load at every edge of this
+  clock, because each is read only in the cycle after its own load.
 * The bank gate clocks the macro alone. Its enable is a register of the
   grant two cycles earlier, which also drives the chip enable. The bank clock
   is its own net so that the clock tree can run it ahead of the channel
@@ -136,10 +147,33 @@ through the four-state simulator and through Verilator.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-The crossbar alone, synthesized at the slow corner with the LVT cells, has
-32,989 cells, 8,125 of them registers and 71 clock gates, and 5,199 um2 of
-standard cells beside 22,015 um2 of banks. The registers are 1,862 bits of
+We synthesize the crossbar alone at the slow corner with the LVT and SLVT
+cells, the dont-use list and the inferred clock gates of the whole-block
+synthesis, with 150 ps of input delay and 300 ps of output delay.
+
+.. list-table:: Crossbar alone at the slow corner
+   :header-rows: 1
+
+   * - cells
+     - registers
+     - standard-cell area (um2)
+     - worst slack, ideal clock (ps)
+   * - 23,034
+     - 8,069
+     - 4,426
+     - 88
+
+The banks add 22,015 um2. Synthesis meets the 941 ps clock by its layout
+estimate, and the latest path runs from a write select through its fan-out
+to the enable of a select stage's clock gate. The registers are 1,862 bits of
 request stage, 2,120 of address and write assembly, 2,048 of read registers,
-1,799 of unit-side read stages and 296 of selects and bank control. Synthesis meets the
-941 ps clock by its layout estimate. With 150 ps of input delay and 300 ps of
-output delay, the latest path is the grant of port 7, 566 ps from the clock.
+1,799 of unit-side read stages and 240 of selects and bank enables. The
+2,048-bit AND-OR into the channels takes three cells a bit and the 1,792-bit
+AND-OR into the read stages four.
+
+The register count has a floor. Between the grant and the return of a read
+there are four register stages beside the bank. The stages before the bank
+hold write words and those after it read words, and each stage must take a
+word from each of seven ports in one cycle. Any arrangement therefore holds
+at least 28 words of 256 bits, 7,168 bits. The present one holds 30, because
+the channel registers beside the eight banks are per bank.
