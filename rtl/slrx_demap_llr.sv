@@ -1,4 +1,4 @@
-// Max-log LLRs of the resource elements of one read word, two register stages.
+// Max-log LLRs of the resource elements of one read word, three register stages.
 module slrx_demap_llr (
   input  logic        clk,
   input  logic        rst_n,
@@ -89,6 +89,7 @@ module slrx_demap_llr (
   logic [8:0]         b_column;
   logic signed [17:0] b_raw [LLR_LANES];
   logic [LLR_LANES-1:0] b_scramble;
+  logic [3:0]         b_weight;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -103,12 +104,14 @@ module slrx_demap_llr (
       b_buffer <= 1'b0;
       b_column <= '0;
       b_scramble <= '0;
+      b_weight <= '0;
       for (int l = 0; l < LLR_LANES; l++) begin
         b_raw[l] <= '0;
       end
     end else if (in_valid) begin
       b_buffer <= in_buffer;
       b_column <= in_column;
+      b_weight <= in_column[0] ? symbol0_weight : 4'd8;
       for (int l = 0; l < LLR_LANES; l++) begin
         b_raw[l] <= raw[l];
         b_scramble[l] <= lane_scramble[l];
@@ -116,40 +119,84 @@ module slrx_demap_llr (
     end
   end
 
-  // STAGE B: WEIGHT, NARROWING TO SIX BITS, DESCRAMBLING
-  // Every column but symbol 0 takes the weight 8, which is 1.0. Rounding half up by t bits is
-  // (floor(v / 2^(t - 1)) + 1) >> 1, so the shift comes first and the rounding adds to seven
-  // bits only. The range is -31 to 31, so negating a descrambled LLR never overflows.
-  logic [3:0]         weight;
+  // STAGE B: WEIGHT AND SHIFT
+  // Every column but symbol 0 takes the weight 8, which is 1.0, chosen a stage early.
+  // Rounding half up by t bits is (floor(v / 2^(t - 1)) + 1) >> 1, so the shift comes first
+  // and only seven bits and the two saturation flags go on.
   logic [4:0]         first_shift;
   logic signed [21:0] weighted [LLR_LANES];
   logic signed [21:0] shifted [LLR_LANES];
-  logic signed [6:0]  halved [LLR_LANES];
-  logic signed [5:0]  narrowed [LLR_LANES];
-  logic [5:0]         llr [LLR_LANES];
 
-  assign weight = b_column[0] ? symbol0_weight : 4'd8;
   assign first_shift = 5'(llr_shift) + 5'd2;
 
   always_comb begin
     for (int l = 0; l < LLR_LANES; l++) begin
-      weighted[l] = b_raw[l] * $signed({1'b0, weight});
+      weighted[l] = b_raw[l] * $signed({1'b0, b_weight});
       shifted[l] = weighted[l] >>> first_shift;
-      halved[l] = (shifted[l][6:0] + 7'sd1) >>> 1;
-      if (shifted[l] > 22'sd62) begin
+    end
+  end
+
+  logic                 c_valid;
+  logic                 c_buffer;
+  logic [8:0]           c_column;
+  logic signed [6:0]    c_shifted [LLR_LANES];
+  logic [LLR_LANES-1:0] c_high;             // above 62: saturates to 31
+  logic [LLR_LANES-1:0] c_low;              // below -63: saturates to -31
+  logic [LLR_LANES-1:0] c_scramble;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_buffer <= 1'b0;
+      c_column <= '0;
+      c_high <= '0;
+      c_low <= '0;
+      c_scramble <= '0;
+      for (int l = 0; l < LLR_LANES; l++) begin
+        c_shifted[l] <= '0;
+      end
+    end else if (b_valid) begin
+      c_buffer <= b_buffer;
+      c_column <= b_column;
+      c_scramble <= b_scramble;
+      for (int l = 0; l < LLR_LANES; l++) begin
+        c_shifted[l] <= shifted[l][6:0];
+        c_high[l] <= (shifted[l] > 22'sd62);
+        c_low[l] <= (shifted[l] < -22'sd63);
+      end
+    end
+  end
+
+  // STAGE C: ROUNDING, SATURATION, DESCRAMBLING
+  // The range is -31 to 31, so negating a descrambled LLR never overflows.
+  logic signed [6:0]  halved [LLR_LANES];
+  logic signed [5:0]  narrowed [LLR_LANES];
+  logic [5:0]         llr [LLR_LANES];
+
+  always_comb begin
+    for (int l = 0; l < LLR_LANES; l++) begin
+      halved[l] = (c_shifted[l] + 7'sd1) >>> 1;
+      if (c_high[l]) begin
         narrowed[l] = 6'sd31;
-      end else if (shifted[l] < -22'sd63) begin
+      end else if (c_low[l]) begin
         narrowed[l] = -6'sd31;
       end else begin
         narrowed[l] = halved[l][5:0];
       end
-      llr[l] = b_scramble[l] ? 6'(-narrowed[l]) : 6'(narrowed[l]);
+      llr[l] = c_scramble[l] ? 6'(-narrowed[l]) : 6'(narrowed[l]);
     end
   end
 
-  assign out_valid = b_valid;
-  assign out_buffer = b_buffer;
-  assign out_column = b_column;
+  assign out_valid = c_valid;
+  assign out_buffer = c_buffer;
+  assign out_column = c_column;
   assign out_first = {llr[5], llr[4], llr[3], llr[2], llr[1], llr[0]};
   assign out_second = {llr[11], llr[10], llr[9], llr[8], llr[7], llr[6]};
 

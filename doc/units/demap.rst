@@ -142,13 +142,16 @@ units of rows: two rows for 16QAM and 64QAM and four for QPSK. For each unit it
 reads the nine words that hold it, one for each data symbol, in column order,
 and turns each word into LLRs as it arrives, so that it keeps LLRs and never
 samples. An arriving word gives two rows of one column (four for QPSK), whose
-thresholds, weight and scrambling bits are the same. The LLR path has two
+thresholds, weight and scrambling bits are the same. The LLR path has three
 register stages.
 
 #. The distances ``T1 - |x|`` and ``T2 - |T1 - |x||`` of both rows, at full
    width in twelve lanes, one for each component and kind of LLR of the two
-   rows (for QPSK the sample of all four rows).
-#. The weighted, narrowed and descrambled LLRs, which go straight into the
+   rows (for QPSK the sample of all four rows), and the column's weight.
+#. The weighted values shifted right by ``t - 1`` bits, ``t = llr_shift + 3``,
+   in seven bits with a flag for each side of the saturation. Rounding half
+   up by ``t`` bits is then ``(v + 1) >> 1`` on these seven bits.
+#. The rounded, saturated and descrambled LLRs, which go straight into the
    store.
 
 The store keeps two units for every column, 36 bits a row (twelve bits for
@@ -173,19 +176,19 @@ granted before an abort cannot enter the next job.
      - cycles
    * - QPSK
      - 1,440
-     - 1,680
+     - 1,752
    * - 16QAM
      - 2,880
-     - 2,977
+     - 2,978
    * - 64QAM
      - 4,320
-     - 4,444
+     - 4,445
 
-The first beat leaves about 124 cycles after the start, once the scrambling
+The first beat leaves about 125 cycles after the start, once the scrambling
 ring is full and the first columns have arrived. 16QAM and 64QAM then run at
 one beat a cycle. A 16QAM unit is ten beats for nine reads, so its reads only
 just keep up, and each word is read four times over a job (twice for QPSK).
-QPSK runs at ten beats in about 11 cycles.
+QPSK runs at ten beats in about 11.3 cycles.
 
 Stream framing and abort
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,8 +209,10 @@ Size
 
 We synthesize the unit alone as the block is synthesized: LVT and SLVT cells
 at the slow corner, a 941 ps clock, inferred clock gates and every register
-kept. It has 11,614 cells, of them 2,700 registers, in 1,815 um2, with 43% of
+kept. It has 11,319 cells, of them 2,835 registers, in 1,812 um2, with 46% of
 the area in registers. The layout estimate of synthesis meets the clock, and
-the slowest path is the weight product and narrowing of the LLR path's second
-stage. The twelve LLR lanes take about half of the cells, the scrambling ring
-and its master about 1,850 and the store 1,296 registers.
+the slowest path is the weight product and shift of the LLR path's second
+stage. The twelve LLR lanes take about 4,500 cells, the scrambling ring and
+its master about 1,850 and the store 1,296 registers. The third stage of the
+LLR path costs 131 registers and saves about 1,000 cells, which the second
+stage took to meet the clock without it.
