@@ -41,7 +41,8 @@ module slrx_viterbi
   localparam logic [1:0] JOB_DECODE = 2'd1;
   localparam int SUM_WORDS = 5;
   localparam int ACCUMULATE_READS = 8;      // five sum words, then three sample words
-  localparam int ADD_STEPS = 21;            // 12 sample pairs, 18 rotations, 1 shift out
+  localparam int PAIRS = 12;                // sample pairs, one add and one rotation each
+  localparam int ROTATIONS = 18;            // 18 x 20 pairs bring the sums back to their start
   localparam int STREAM_LENGTH = 48;
   localparam int SEARCH_STEPS = 6;
 
@@ -99,6 +100,7 @@ module slrx_viterbi
   logic [3:0] return_index;
   logic [3:0] outstanding;
   logic [3:0] read_count;
+  logic [1:0] read_wait;
   logic       read_granted;
   logic       last_return;
 
@@ -114,50 +116,61 @@ module slrx_viterbi
     end
   end
 
-  // SUB-UNIT CONTROLS
-  logic [4:0]  add_step;
-  logic        sums_shift;
-  logic        sums_load_middle;
-  logic        sums_take;
-  logic        sums_merge;
-  logic        shift_due;
-  logic        sums_rotate;
-  logic        llr_load;
-  logic        llr_select;
+  // SAMPLE PAIRS
+  // The samples are not stored. A sample word is used for four cycles as it
+  // stands on the port, which holds it until the next read returns, so the
+  // next sample word is granted four cycles after the one before at the
+  // earliest. The first pair of a word is taken in the cycle it returns.
+  logic       sample_return;
+  logic [1:0] sample_word;
+  logic [1:0] burst;                        // pairs of the word still to take
+  logic [3:0] next_pair;
+  logic       llr_select;
+  logic [3:0] llr_pair;
+
+  assign sample_return = phase == LOAD && accumulate_job && mem_rvalid && return_index >= 4'(SUM_WORDS);
+  assign sample_word = 2'(return_index - 4'(SUM_WORDS));
+  assign llr_select = sample_return || burst != 2'd0;
+  assign llr_pair = sample_return ? {sample_word, 2'b00} : next_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort || begin_job) begin
+      burst <= '0;
+      next_pair <= '0;
+    end else if (sample_return) begin
+      burst <= 2'd3;
+      next_pair <= {sample_word, 2'b01};
+    end else if (burst != 2'd0) begin
+      burst <= burst - 2'd1;
+      next_pair <= next_pair + 4'd1;
+    end
+  end
+
+  // SUM CONTROLS
+  // Every add rotates the sums by 20 pairs, and six more rotations after the
+  // twelfth add bring them back to their start.
   logic        llr_valid;
   logic [31:0] llr;
   logic [3:0]  llr_scrambling;
+  logic [4:0]  rotation_count;
+  logic        sums_rotate;
+  logic        sums_shift;
+  logic        sums_load_middle;
+  logic        sums_store;
 
-  always_comb begin
-    sums_shift = shift_due;
-    sums_take = 1'b0;
-    sums_merge = phase == STORE && access_index == 3'd3;
-    sums_load_middle = 1'b0;
-    llr_load = 1'b0;
-    if (phase == LOAD && mem_rvalid) begin
-      sums_shift = return_index < 4'd4;
-      sums_load_middle = return_index == 4'd4;
-      llr_load = return_index > 4'd4;
-    end
-    if (phase == ADD && add_step == 5'(ADD_STEPS - 1)) begin
-      sums_shift = 1'b1;
-      sums_take = 1'b1;
-    end
-    if (phase == STORE && mem_gnt) begin
-      sums_take = access_index <= 3'd3;
-    end
-  end
+  assign sums_rotate = llr_valid || (phase == ADD && rotation_count >= 5'(PAIRS));
+  assign sums_shift = (phase == LOAD && mem_rvalid && return_index < 4'(SUM_WORDS - 1))
+    || (phase == STORE && mem_gnt);
+  assign sums_load_middle = phase == LOAD && mem_rvalid && return_index == 4'(SUM_WORDS - 1);
+  assign sums_store = phase == STORE;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      shift_due <= 1'b0;
-    end else begin
-      shift_due <= phase == STORE && mem_gnt && access_index < 3'd3;
+    if (!rst_n || begin_job) begin
+      rotation_count <= '0;
+    end else if (sums_rotate) begin
+      rotation_count <= rotation_count + 5'd1;
     end
   end
-
-  assign llr_select = phase == ADD && add_step < 5'd12;
-  assign sums_rotate = phase == ADD && add_step >= 5'd2 && add_step < 5'd20;
 
   // TRELLIS STEPS
   logic       issuing;
@@ -210,21 +223,18 @@ module slrx_viterbi
       busy <= 1'b0;
       mem_req <= 1'b0;
       mem_we <= 1'b0;
-      mem_addr <= '0;
       access_index <= '0;
       return_index <= '0;
-      add_step <= '0;
+      read_wait <= '0;
       result_valid <= 1'b0;
       result_crc_ok <= 1'b0;
-      result_sci <= '0;
-      result_n_id <= '0;
       m_axis_tvalid <= 1'b0;
-      m_axis_tdata <= '0;
     end else if (abort) begin
       // A beat on offer stays until it is taken, as the stream protocol asks,
       // and read data still in flight is let through before busy falls.
       mem_req <= 1'b0;
       mem_we <= 1'b0;
+      read_wait <= '0;
       result_valid <= 1'b0;
       if (m_axis_tvalid && m_axis_tready) begin
         m_axis_tvalid <= 1'b0;
@@ -240,11 +250,11 @@ module slrx_viterbi
             busy <= 1'b1;
             access_index <= '0;
             return_index <= '0;
+            read_wait <= '0;
             if (accumulate_job || decode_job) begin
               phase <= LOAD;
               mem_req <= 1'b1;
               mem_we <= 1'b0;
-              mem_addr <= access_address(candidate, 3'd0);
             end else begin
               phase <= DRAIN;
             end
@@ -257,7 +267,16 @@ module slrx_viterbi
               mem_req <= 1'b0;
             end else begin
               access_index <= access_index + 3'd1;
-              mem_addr <= access_address(candidate, access_index + 3'd1);
+              if (access_index >= 3'(SUM_WORDS)) begin
+                mem_req <= 1'b0;
+                read_wait <= 2'd3;
+              end
+            end
+          end
+          if (read_wait != 2'd0) begin
+            read_wait <= read_wait - 2'd1;
+            if (read_wait == 2'd1) begin
+              mem_req <= 1'b1;
             end
           end
           if (mem_rvalid) begin
@@ -265,17 +284,14 @@ module slrx_viterbi
           end
           if (last_return) begin
             phase <= accumulate_job ? ADD : TRELLIS;
-            add_step <= '0;
           end
         end
 
         ADD: begin
-          add_step <= add_step + 5'd1;
-          if (add_step == 5'(ADD_STEPS - 1)) begin
+          if (sums_rotate && rotation_count == 5'(ROTATIONS - 1)) begin
             phase <= STORE;
             mem_req <= 1'b1;
             mem_we <= 1'b1;
-            mem_addr <= access_address(candidate, 3'd0);
             access_index <= '0;
           end
         end
@@ -289,7 +305,6 @@ module slrx_viterbi
               phase <= IDLE;
             end else begin
               access_index <= access_index + 3'd1;
-              mem_addr <= access_address(candidate, access_index + 3'd1);
             end
           end
         end
@@ -298,11 +313,8 @@ module slrx_viterbi
           if (trace_complete) begin
             result_valid <= 1'b1;
             result_crc_ok <= decoded_crc_ok;
-            result_sci <= decoded_bits[47:16];
-            result_n_id <= decoded_bits[15:0];
             if (decoded_crc_ok) begin
               m_axis_tvalid <= 1'b1;
-              m_axis_tdata <= {12'd0, candidate, decoded_bits[15:0], decoded_bits[47:16]};
               phase <= SEND;
             end else begin
               busy <= 1'b0;
@@ -336,6 +348,29 @@ module slrx_viterbi
     end
   end
 
+  // RESULT DATA
+  // The address, the result words and the beat are read only with their
+  // request, valid or beat, so they have no reset.
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && begin_job) begin
+      mem_addr <= access_address(candidate, 3'd0);
+    end else if (phase == LOAD && read_granted && 4'(access_index) != read_count - 4'd1) begin
+      mem_addr <= access_address(candidate, access_index + 3'd1);
+    end else if (phase == ADD) begin
+      mem_addr <= access_address(candidate, 3'd0);
+    end else if (phase == STORE && mem_gnt) begin
+      mem_addr <= access_address(candidate, access_index + 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == TRELLIS && trace_complete && !abort) begin
+      result_sci <= decoded_bits[47:16];
+      result_n_id <= decoded_bits[15:0];
+      m_axis_tdata <= {12'd0, candidate, decoded_bits[15:0], decoded_bits[47:16]};
+    end
+  end
+
   assign m_axis_tlast = 1'b1;
 
   // SAMPLES AND LLRS
@@ -343,11 +378,9 @@ module slrx_viterbi
     .clk        (clk),
     .rst_n      (rst_n),
     .cancel     (abort),
-    .load       (llr_load),
-    .load_index (2'(return_index - 4'd5)),
-    .load_data  (mem_rdata),
     .select     (llr_select),
-    .pair       (add_step[3:0]),
+    .pair       (llr_pair),
+    .word       (mem_rdata),
     .column     (column),
     .shift      (pscch_llr_shift),
     .llr_valid  (llr_valid),
@@ -368,10 +401,8 @@ module slrx_viterbi
     .odd            (candidate[0]),
     .clear          (accumulate_job && first),
     .shift          (sums_shift),
+    .store          (sums_store),
     .load_middle    (sums_load_middle),
-    .take           (sums_take),
-    .take_second    (shift_due),
-    .merge          (sums_merge),
     .word_in        (mem_rdata),
     .wdata          (mem_wdata),
     .rotate         (sums_rotate),

@@ -71,10 +71,7 @@ module slrx_viterbi_acs
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      branch_metric <= '0;
-      epsilon <= '0;
-    end else if (soft_valid) begin
+    if (soft_valid) begin
       branch_metric <= metric_next;
       epsilon <= epsilon_next;
     end
@@ -84,7 +81,8 @@ module slrx_viterbi_acs
 
   // ADD COMPARE SELECT
   // Path metrics wrap modulo 2^13. Their spread stays below 2^12, so the sign
-  // of a wrapped difference orders two candidates correctly.
+  // of a wrapped difference orders two candidates correctly. A clear selects
+  // neither candidate, which zeroes every path metric.
   logic [STATES-1:0][METRIC_BITS-1:0] path_metric;
   logic [STATES-1:0][METRIC_BITS-1:0] path_metric_next;
   logic [STATES-1:0]                  decision_next;
@@ -96,27 +94,27 @@ module slrx_viterbi_acs
     logic [METRIC_BITS-1:0] from_even;
     logic [METRIC_BITS-1:0] from_odd;
     logic [METRIC_BITS-1:0] difference;
+    logic                   take_even;
+    logic                   take_odd;
 
     assign from_even = path_metric[EVEN] + METRIC_BITS'(branch_metric[LABEL]);
     assign from_odd = path_metric[EVEN + 1] + METRIC_BITS'(branch_metric[~LABEL]);
     assign difference = path_metric[EVEN] + ~path_metric[EVEN + 1]
       + {{(METRIC_BITS - 10){epsilon[LABEL][9]}}, epsilon[LABEL]};
     assign decision_next[s] = difference[METRIC_BITS-1];
-    assign path_metric_next[s] = decision_next[s] ? from_odd : from_even;
+    assign take_even = !decision_next[s] && !clear;
+    assign take_odd = decision_next[s] && !clear;
+    assign path_metric_next[s] = (from_even & {METRIC_BITS{take_even}}) | (from_odd & {METRIC_BITS{take_odd}});
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      path_metric <= '0;
-    end else if (branch_valid) begin
+    if (branch_valid || clear) begin
       path_metric <= path_metric_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      decisions <= '0;
-    end else if (branch_valid) begin
+    if (branch_valid) begin
       decisions <= decision_next;
     end
   end

@@ -1,15 +1,13 @@
-// PSCCH sample store and the QPSK LLRs of two samples a cycle.
+// QPSK LLRs of two PSCCH samples a cycle, with their scrambling bits.
 module slrx_viterbi_llr
   import slrx_pkg::*;
 (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                cancel,
-  input  logic                load,             // a sample word returns
-  input  logic [1:0]          load_index,       // word 0 to 2 of the 24 samples
-  input  logic [WORD_W-1:0]   load_data,
   input  logic                select,           // start samples 2 pair and 2 pair + 1
   input  logic [3:0]          pair,
+  input  logic [WORD_W-1:0]   word,             // the sample word of the pair, held on the port
   input  logic [3:0]          column,
   input  logic [3:0]          shift,            // pscch_llr_shift
   output logic                llr_valid,
@@ -43,19 +41,6 @@ module slrx_viterbi_llr
 
   localparam logic [SCRAMBLING_BITS-1:0] PSCCH_SCRAMBLING = pscch_scrambling();
 
-  // SAMPLE STORE
-  logic [3*WORD_W-1:0] samples;             // sample k in bits 32k + 31 to 32k
-
-  always_ff @(posedge clk) begin
-    for (int w = 0; w < 3; w++) begin
-      if (!rst_n) begin
-        samples[w*WORD_W +: WORD_W] <= '0;
-      end else if (load && load_index == 2'(w)) begin
-        samples[w*WORD_W +: WORD_W] <= load_data;
-      end
-    end
-  end
-
   // PAIR SELECT AND SHIFT
   // (x + 2^(s-1)) >> s equals ((2x >> s) + 1) >> 1, which also holds for
   // s = 0. The shift is taken with the pair select, the rounding and the
@@ -68,12 +53,7 @@ module slrx_viterbi_llr
   logic [3:0]       scrambling_next;
 
   always_comb begin
-    pair_next = '0;
-    for (int n = 0; n < PAIRS; n++) begin
-      if (pair == 4'(n)) begin
-        pair_next = samples[64*n +: 64];
-      end
-    end
+    pair_next = word[64*pair[1:0] +: 64];
     for (int m = 0; m < 4; m++) begin
       shifted_next[m] = 17'(signed'({pair_next[16*m +: 16], 1'b0}) >>> shift);
     end
@@ -99,10 +79,7 @@ module slrx_viterbi_llr
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shifted <= '0;
-      pair_scrambling <= '0;
-    end else if (select) begin
+    if (select) begin
       shifted <= shifted_next;
       pair_scrambling <= scrambling_next;
     end
@@ -137,10 +114,7 @@ module slrx_viterbi_llr
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      llr <= '0;
-      scrambling <= '0;
-    end else if (pair_valid) begin
+    if (pair_valid) begin
       llr <= llr_next;
       scrambling <= pair_scrambling;
     end

@@ -10,12 +10,10 @@ module slrx_viterbi_sums
 
   // WORD TRANSFERS
   input  logic              shift,          // word in at the top, the lowest word drops out
+  input  logic              store,          // the middle word shifts in
   input  logic              load_middle,
-  input  logic              take,           // load wdata, with the lowest word by default
-  input  logic              take_second,    // the second word, while a shift is due
-  input  logic              merge,          // the middle word
   input  logic [WORD_W-1:0] word_in,
-  output logic [WORD_W-1:0] wdata,
+  output logic [WORD_W-1:0] wdata,          // the lowest word
 
   // ACCUMULATION
   input  logic              rotate,
@@ -65,11 +63,7 @@ module slrx_viterbi_sums
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 9; c++) begin
-      if (!rst_n) begin
-        place[c] <= 1'b0;
-      end else begin
-        place[c] <= column == 4'(c);
-      end
+      place[c] <= column == 4'(c);
     end
   end
 
@@ -99,49 +93,39 @@ module slrx_viterbi_sums
   end
 
   // SUM REGISTER
+  // The writes go out in read order from the lowest word, which is the write
+  // data itself. A write grant shifts the words down, and the first shift
+  // puts the middle word in at the top, so that it is the lowest one after
+  // four. The grant only enables the clock of the shift, while registers
+  // choose what the sums take. A shift or load never meets a rotation.
   logic [WORD_W-1:0] word_masked;
   logic [HALF-1:0]   middle_own;
   logic [HALF-1:0]   middle_other;
+  logic [WORD_W-1:0] middle_word;
+  logic [WORD_W-1:0] shift_word;
 
   assign word_masked = clear ? '0 : word_in;
   assign middle_own = clear ? '0 : (odd ? word_in[WORD_W-1:HALF] : word_in[HALF-1:0]);
   assign middle_other = odd ? word_in[HALF-1:0] : word_in[WORD_W-1:HALF];
+  assign middle_word = odd ? {sums[SUM_BITS-1:SHIFT_BITS], neighbour} : {neighbour, sums[SUM_BITS-1:SHIFT_BITS]};
+  assign shift_word = store ? middle_word : word_masked;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sums <= '0;
-    end else if (shift) begin
-      sums[SHIFT_BITS-1:0] <= {word_masked, sums[SHIFT_BITS-1:WORD_W]};
-    end else if (load_middle) begin
-      sums[SUM_BITS-1:SHIFT_BITS] <= middle_own;
-    end else if (rotate) begin
-      sums <= rotated;
+    if (shift || rotate) begin
+      sums[SHIFT_BITS-1:0] <= rotate ? rotated[SHIFT_BITS-1:0] : {shift_word, sums[SHIFT_BITS-1:WORD_W]};
+    end
+    if (load_middle || rotate) begin
+      sums[SUM_BITS-1:SHIFT_BITS] <= rotate ? rotated[SUM_BITS-1:SHIFT_BITS] : middle_own;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      neighbour <= '0;
-    end else if (load_middle) begin
+    if (load_middle) begin
       neighbour <= middle_other;
     end
   end
 
-  // WRITE DATA
-  // A grant takes the next word at once and the shift follows a cycle later,
-  // so the grant only enables wdata and never the whole sum register, and
-  // the word it takes is chosen by registers alone.
-  logic [WORD_W-1:0] middle_word;
-
-  assign middle_word = odd ? {sums[SUM_BITS-1:SHIFT_BITS], neighbour} : {neighbour, sums[SUM_BITS-1:SHIFT_BITS]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wdata <= '0;
-    end else if (take) begin
-      wdata <= merge ? middle_word : take_second ? sums[2*WORD_W-1:WORD_W] : sums[WORD_W-1:0];
-    end
-  end
+  assign wdata = sums[WORD_W-1:0];
 
   // SOFT READS
   logic [23:0] soft_next;
@@ -168,10 +152,7 @@ module slrx_viterbi_sums
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      soft_bits <= '0;
-      soft_magnitude <= '0;
-    end else if (soft_select) begin
+    if (soft_select) begin
       soft_bits <= soft_zero ? '0 : soft_next;
       for (int i = 0; i < 3; i++) begin
         soft_magnitude[8*i +: 8] <= soft_zero ? 8'd0

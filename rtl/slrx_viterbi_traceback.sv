@@ -105,9 +105,13 @@ module slrx_viterbi_traceback
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       state <= '0;
-      bits <= '0;
     end else if (data_valid) begin
       state <= {state[4:0], read_data[state]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_valid) begin
       bits <= {state[5], bits[47:1]};
     end
   end
@@ -127,9 +131,7 @@ module slrx_viterbi_traceback
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      crc_ok <= 1'b0;
-    end else if (traced) begin
+    if (traced) begin
       crc_ok <= crc16(bits[47:16]) == bits[15:0];
     end
   end

@@ -115,11 +115,22 @@ on the order of the adds within a column. The negation of -128 gives 128,
 which the saturating add then brings to at most 127.
 
 The unit adds two samples a cycle. The 144 sums sit in a register as 72
-pairs (the sums of I and Q of one sample), which rotates by 20 pairs a cycle.
-After ``n`` rotations, pair ``(20 n + 10 l + column) mod 72`` stands at place
-``10 l + column``, so the two adders stay at fixed places and only pick one of
-nine by the column. Eighteen rotations bring the register back to its start,
-and the five words are written back in their read order.
+pairs (the sums of I and Q of one sample), which rotates by 20 pairs with
+every add. After ``n`` rotations, pair ``(20 n + 10 l + column) mod 72``
+stands at place ``10 l + column``, so the two adders stay at fixed places and
+only pick one of nine by the column. Six more rotations after the twelfth add
+make eighteen, which bring the register back to its start.
+
+The samples are not stored. Each sample word is used for four cycles while
+it stands on the port, since the crossbar holds a read word until the next
+read of the port returns. The first pair is taken in the cycle that the word
+returns, and the next sample word is requested so that its grant comes four
+cycles after the one before at the earliest.
+
+The five words are written back in their read order. The write data is the
+lowest word of the sum register itself. Each write grant shifts the words
+down by one, and the first shift brings the middle word in at the top, so
+that it is the lowest word for the fifth write.
 
 DECODE
 ~~~~~~
@@ -259,9 +270,10 @@ pool_first_prb)`` in ``model/slrx_model/viterbi.py``. The second returns
 Cycles and abort
 ~~~~~~~~~~~~~~~~
 
-With every request granted at once, ACCUMULATE takes 40 cycles from
-``start`` to the fall of ``busy``: eight reads, their latency, 21 cycles of
-LLRs and rotations, and five writes. DECODE takes about 271 cycles: five
+With every request granted at once, ACCUMULATE takes 36 cycles from
+``start`` to the fall of ``busy``: six reads in a row, two more sample words
+four cycles apart, twelve adds as the sample words arrive, six closing
+rotations and five writes. DECODE takes about 271 cycles: five
 reads, 150 trellis steps, the pipeline to the survivor memory, 102 traceback
 reads and the CRC check, plus the wait for ``tready``. Refused requests add
 their delay.
@@ -272,6 +284,38 @@ and dropped, and a beat already on the SCI stream stays until it is taken.
 ``busy`` falls after both. An ACCUMULATE aborted during its writes leaves the
 candidate's words partly updated, which does no harm because the next
 subframe starts every candidate with ``first`` set.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+We synthesize the decoder alone at the slow corner with the LVT and SLVT
+cells, the dont-use list and the inferred clock gates of the whole-block
+synthesis.
+
+.. list-table:: SCI decoder alone at the slow corner
+   :header-rows: 1
+
+   * - cells
+     - registers
+     - standard-cell area (um2)
+     - worst slack, ideal clock (ps)
+   * - 14,258
+     - 2,761
+     - 2,176
+     - 19
+
+The survivor memory adds 688 um2. Synthesis meets the 941 ps clock by its
+layout estimate. The add-compare-select array takes about half of the cells,
+and its 832 path-metric bits and the 1,152 sum bits are most of the
+registers. Only control state has a reset. The path metrics are zeroed by the
+start of a DECODE through the select of each state, which picks neither
+candidate, so they need no reset either.
+
+The sums must stay in registers during a DECODE. Every trellis step reads
+one sum of each stream in the order of the sub-block interleaver, which
+touches all 48 positions of a stream in every pass, and the survivor memory
+is written in every step of the last two passes, so it has no cycle to spare
+for them.
 
 Verification
 ~~~~~~~~~~~~
@@ -290,7 +334,8 @@ must fail.
 * The unit bench runs 90 ACCUMULATE and 10 DECODE jobs of ten candidates
   (clean, noisy, saturating and noise alone), a reserved job and a job on the
   gap column from the model's command file,
-  with a buffer model, a crossbar that refuses 40% of requests, a random
+  with a buffer model, a crossbar that refuses 40% of requests and holds each
+  read word until the next one returns, a random
   ``tready`` and six aborts. It compares all 45 sum words after every job,
   every survivor row, every result and every SCI beat, and checks that
   requests are held until granted.

@@ -64,10 +64,12 @@ module tb_slrx_viterbi;
   );
 
   // BUFFER AND CROSSBAR
-  // Requests are refused at random; a granted read returns LATENCY cycles later.
+  // Requests are refused at random; a granted read returns LATENCY cycles
+  // later, and the port holds the word until the next read returns.
   logic [WORD_W-1:0] buffer [2048];
   logic [LATENCY-1:0] read_valid = '0;
   logic [WORD_W-1:0]  read_data [LATENCY];
+  logic [WORD_W-1:0]  held_data;
   int unsigned        grant_percent = 60;
   logic               refuse = 1'b0;
   int unsigned        writes_seen = 0;
@@ -75,7 +77,7 @@ module tb_slrx_viterbi;
 
   assign mem_gnt = rst_n && mem_req && !refuse;
   assign mem_rvalid = read_valid[LATENCY-1];
-  assign mem_rdata = read_data[LATENCY-1];
+  assign mem_rdata = held_data;
 
   always @(posedge clk) begin
     refuse <= $urandom_range(99) >= grant_percent;
@@ -84,6 +86,9 @@ module tb_slrx_viterbi;
       read_data[stage] <= read_data[stage - 1];
     end
     read_data[0] <= mem_gnt && !mem_we ? buffer[mem_addr] : 'x;
+    if (read_valid[LATENCY-2]) begin
+      held_data <= read_data[LATENCY-2];
+    end
     if (mem_gnt && mem_we) begin
       buffer[mem_addr] <= mem_wdata;
       writes_seen++;
