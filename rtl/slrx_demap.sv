@@ -290,17 +290,12 @@ module slrx_demap
   // LLR STORE
   // Column c keeps two units in [c][2b] and [c][2b + 1] for buffer b: one row in each, or for
   // QPSK rows 0 and 2 in the first and rows 1 and 3 in the second, twelve bits a row.
+  // The store has no reset, since a column is read only once its filled flag is set.
   logic [35:0] store [9][4];
   logic [8:0]  filled [2];                  // [buffer][column]
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 9; c++) begin
-        for (int s = 0; s < 4; s++) begin
-          store[c][s] <= '0;
-        end
-      end
-    end else if (stored_valid) begin
+    if (stored_valid) begin
       for (int c = 0; c < 9; c++) begin
         if (stored_column[c]) begin
           if (stored_buffer) begin
@@ -443,9 +438,7 @@ module slrx_demap
   assign output_free = !m_axis_tvalid || m_axis_tready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid <= '0;
-    end else if (issue && !output_free) begin
+    if (issue && !output_free) begin
       skid <= {beat_last, first_pending, beat};
     end
   end

@@ -118,12 +118,9 @@ module slrx_demap_levels (
   // Filled in column order, then turned by one column at every read arrival.
   logic [17:0] ring [9];
 
+  // The ring has no reset: every job fills it before its first read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 9; c++) begin
-        ring[c] <= '0;
-      end
-    end else if (push || rotate) begin
+    if (push || rotate) begin
       for (int c = 0; c < 8; c++) begin
         ring[c] <= ring[c + 1];
       end

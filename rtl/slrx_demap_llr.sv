@@ -99,16 +99,9 @@ module slrx_demap_llr (
     end
   end
 
+  // Data stages have no reset: only their valid bits matter.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      b_buffer <= 1'b0;
-      b_column <= '0;
-      b_scramble <= '0;
-      b_weight <= '0;
-      for (int l = 0; l < LLR_LANES; l++) begin
-        b_raw[l] <= '0;
-      end
-    end else if (in_valid) begin
+    if (in_valid) begin
       b_buffer <= in_buffer;
       b_column <= in_column;
       b_weight <= in_column[0] ? symbol0_weight : 4'd8;
@@ -153,16 +146,7 @@ module slrx_demap_llr (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      c_buffer <= 1'b0;
-      c_column <= '0;
-      c_high <= '0;
-      c_low <= '0;
-      c_scramble <= '0;
-      for (int l = 0; l < LLR_LANES; l++) begin
-        c_shifted[l] <= '0;
-      end
-    end else if (b_valid) begin
+    if (b_valid) begin
       c_buffer <= b_buffer;
       c_column <= b_column;
       c_scramble <= b_scramble;

@@ -123,13 +123,9 @@ module slrx_demap_scramble (
     end
   end
 
+  // The ring has no reset: every job fills it before its first read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 9; c++) begin
-        ring_x1[c] <= '0;
-        ring_x2[c] <= '0;
-      end
-    end else if (push || rotate) begin
+    if (push || rotate) begin
       for (int c = 0; c < 8; c++) begin
         ring_x1[c] <= ring_x1[c + 1];
         ring_x2[c] <= ring_x2[c + 1];

@@ -321,15 +321,9 @@ module slrx_mrc
     end
   end
 
+  // Buffered words have no reset, since a group is read only once its filled flags are set.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int g = 0; g < BUFFERS; g++) begin
-        for (int k = 0; k < 3; k++) begin
-          buffer_a[g][k] <= '0;
-          buffer_b[g][k] <= '0;
-        end
-      end
-    end else if (running) begin
+    if (running) begin
       for (int g = 0; g < BUFFERS; g++) begin
         for (int k = 0; k < 3; k++) begin
           if (mem_a_rvalid && arrival_select_a[g] && arrival_stream_a == 2'(k)) begin
@@ -410,7 +404,6 @@ module slrx_mrc
 
     slrx_mrc_lane u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
       .advance       (advance),
       .symbol0       (symbol0),
       .mrc_shift     (held_shift),
@@ -525,11 +518,9 @@ module slrx_mrc
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      assembly <= '0;
       assembly_full <= 1'b0;
       write_full <= 1'b0;
       write_waiting <= 1'b0;
-      write_data <= '0;
       write_address <= '0;
       output_count <= '0;
     end else if (start) begin
@@ -543,25 +534,35 @@ module slrx_mrc
       end
 
       if (assembly_full && write_free) begin
-        write_data <= assembly;
         write_address <= output_base + 11'(output_count);
         write_full <= 1'b1;
         write_waiting <= 1'b1;
         output_count <= output_count + 7'd1;
         assembly_full <= 1'b0;
-      end else if (head_load) begin
-        assembly[127:0] <= received_word[127:0];
       end else if (output_take) begin
         if (stage_word_done[STAGES] && write_free) begin
-          write_data <= merged;
           write_address <= output_base + 11'(output_count);
           write_full <= 1'b1;
           write_waiting <= 1'b1;
           output_count <= output_count + 7'd1;
         end else begin
-          assembly <= merged;
           assembly_full <= stage_word_done[STAGES];
         end
+      end
+    end
+  end
+
+  // Output words have no reset: every slot of a word is written before the word goes out.
+  always_ff @(posedge clk) begin
+    if (assembly_full && write_free) begin
+      write_data <= assembly;
+    end else if (head_load) begin
+      assembly[127:0] <= received_word[127:0];
+    end else if (output_take) begin
+      if (stage_word_done[STAGES] && write_free) begin
+        write_data <= merged;
+      end else begin
+        assembly <= merged;
       end
     end
   end

@@ -1,7 +1,6 @@
 // One resource element a cycle of two-antenna combining, four register stages.
 module slrx_mrc_lane (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        advance,              // every stage moves on together
   input  logic        symbol0,              // the first multipliers scale the received samples
   input  logic [3:0]  mrc_shift,
@@ -41,13 +40,7 @@ module slrx_mrc_lane (
   assign far[3] = far_ant1[31:16];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        y_sample[c] <= '0;
-        near_sample[c] <= '0;
-        operand[c] <= '0;
-      end
-    end else if (advance) begin
+    if (advance) begin
       for (int c = 0; c < 4; c++) begin
         y_sample[c] <= received[c];
         near_sample[c] <= near[c];
@@ -82,12 +75,7 @@ module slrx_mrc_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        y_scaled[c] <= '0;
-        estimate[c] <= '0;
-      end
-    end else if (advance) begin
+    if (advance) begin
       for (int c = 0; c < 4; c++) begin
         if (!symbol0) begin
           y_scaled[c] <= y_sample[c];
@@ -112,11 +100,7 @@ module slrx_mrc_lane (
   logic        [32:0] power_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      real_sum <= '0;
-      imag_sum <= '0;
-      power_sum <= '0;
-    end else if (advance) begin
+    if (advance) begin
       real_sum <= 34'(estimate[0] * y_scaled[0]) + 34'(estimate[1] * y_scaled[1])
                 + 34'(estimate[2] * y_scaled[2]) + 34'(estimate[3] * y_scaled[3]);
       imag_sum <= 34'(estimate[0] * y_scaled[1]) - 34'(estimate[1] * y_scaled[0])
@@ -142,10 +126,7 @@ module slrx_mrc_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      combined <= '0;
-      channel_gain <= '0;
-    end else if (advance) begin
+    if (advance) begin
       if (real_shifted > 35'sd32767) begin
         combined[15:0] <= 16'h7FFF;
       end else if (real_shifted < -35'sd32768) begin

@@ -166,7 +166,10 @@ A beat goes into the stream register, or into a skid register while the
 stream register waits for ``tready``. No new beat is formed while the skid
 register is full, so ``tready`` reaches no logic but the output registers.
 Read data counts only when its grant is in a five-cycle return pipe, so reads
-granted before an abort cannot enter the next job.
+granted before an abort cannot enter the next job. Only control state has a
+reset. The store, the rings and the data stages of the LLR path are used only
+under a filled or valid flag, or after every job has filled them, so they have
+none.
 
 .. list-table:: Cycles with no refusals and ``tready`` high, 48 PRBs
    :header-rows: 1
@@ -209,7 +212,7 @@ Size
 
 We synthesize the unit alone as the block is synthesized: LVT and SLVT cells
 at the slow corner, a 941 ps clock, inferred clock gates and every register
-kept. It has 11,319 cells, of them 2,835 registers, in 1,812 um2, with 46% of
+kept. It has 11,564 cells, of them 2,835 registers, in 1,809 um2, with 46% of
 the area in registers. The layout estimate of synthesis meets the clock, and
 the slowest path is the weight product and shift of the LLR path's second
 stage. The twelve LLR lanes take about 4,500 cells, the scrambling ring and

@@ -182,7 +182,9 @@ Each lane has four register stages.
 
 All stages move together. They stop only while a complete output word waits
 for the output register, which is busy with an earlier write that the
-crossbar has not yet granted.
+crossbar has not yet granted. Only control state has a reset. The lane
+stages, the buffered words and the output words hold data that is used only
+under a valid or filled flag, so they have none.
 
 ``busy`` falls after the last group has left the lanes and the last write has
 been granted. ``abort`` clears every request and flag at once, and the unit
@@ -205,10 +207,10 @@ stage 2.
      - registers
      - area
      - share of the area in registers
-   * - 31,509
+   * - 30,498
      - 6,360
-     - 5,002 um2
-     - 37%
+     - 4,896 um2
+     - 38%
 
 The three buffered groups of six words take 4,608 registers. Each lane is
 9,160 cells with 473 registers, and its twelve products and four
