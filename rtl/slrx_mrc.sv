@@ -282,6 +282,25 @@ module slrx_mrc
 
   // READ DATA
   // Each port reads its streams in a fixed order, so a count of arrivals names the buffer.
+  // Read data counts only when its grant is in the return pipe, so that reads granted before
+  // an abort cannot enter the next job.
+  logic [XBAR_READ_LATENCY-1:0] returning_a;
+  logic [XBAR_READ_LATENCY-1:0] returning_b;
+  logic         arrival_a;
+  logic         arrival_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      returning_a <= '0;
+      returning_b <= '0;
+    end else begin
+      returning_a <= {returning_a[XBAR_READ_LATENCY-2:0], mem_a_req && !mem_a_we && mem_a_gnt};
+      returning_b <= {returning_b[XBAR_READ_LATENCY-2:0], mem_b_req && !mem_b_we && mem_b_gnt};
+    end
+  end
+
+  assign arrival_a = mem_a_rvalid && returning_a[XBAR_READ_LATENCY-1];
+  assign arrival_b = mem_b_rvalid && returning_b[XBAR_READ_LATENCY-1];
   logic [255:0] buffer_a [BUFFERS][3];      // [group modulo BUFFERS][received, near, far]
   logic [255:0] buffer_b [BUFFERS][3];
   logic [1:0]   arrival_stream_a;
@@ -298,14 +317,14 @@ module slrx_mrc
       filled_a <= '0;
       filled_b <= '0;
     end else if (running) begin
-      if (mem_a_rvalid) begin
+      if (arrival_a) begin
         arrival_stream_a <= (arrival_stream_a == last_stream) ? 2'd0 : arrival_stream_a + 2'd1;
         if (arrival_stream_a == last_stream) begin
           arrival_select_a <= {arrival_select_a[BUFFERS-2:0], arrival_select_a[BUFFERS-1]};
           filled_a <= filled_a | arrival_select_a;
         end
       end
-      if (mem_b_rvalid) begin
+      if (arrival_b) begin
         arrival_stream_b <= (arrival_stream_b == last_stream) ? 2'd0 : arrival_stream_b + 2'd1;
         if (arrival_stream_b == last_stream) begin
           arrival_select_b <= {arrival_select_b[BUFFERS-2:0], arrival_select_b[BUFFERS-1]};
@@ -313,9 +332,9 @@ module slrx_mrc
         end
       end
       if (take && group_done) begin
-        filled_a <= (filled_a | ((mem_a_rvalid && arrival_stream_a == last_stream) ? arrival_select_a : '0))
+        filled_a <= (filled_a | ((arrival_a && arrival_stream_a == last_stream) ? arrival_select_a : '0))
                   & ~buffer_select;
-        filled_b <= (filled_b | ((mem_b_rvalid && arrival_stream_b == last_stream) ? arrival_select_b : '0))
+        filled_b <= (filled_b | ((arrival_b && arrival_stream_b == last_stream) ? arrival_select_b : '0))
                   & ~buffer_select;
       end
     end
@@ -326,10 +345,10 @@ module slrx_mrc
     if (running) begin
       for (int g = 0; g < BUFFERS; g++) begin
         for (int k = 0; k < 3; k++) begin
-          if (mem_a_rvalid && arrival_select_a[g] && arrival_stream_a == 2'(k)) begin
+          if (arrival_a && arrival_select_a[g] && arrival_stream_a == 2'(k)) begin
             buffer_a[g][k] <= mem_a_rdata;
           end
-          if (mem_b_rvalid && arrival_select_b[g] && arrival_stream_b == 2'(k)) begin
+          if (arrival_b && arrival_select_b[g] && arrival_stream_b == 2'(k)) begin
             buffer_b[g][k] <= mem_b_rdata;
           end
         end

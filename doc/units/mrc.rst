@@ -187,9 +187,10 @@ stages, the buffered words and the output words hold data that is used only
 under a valid or filled flag, so they have none.
 
 ``busy`` falls after the last group has left the lanes and the last write has
-been granted. ``abort`` clears every request and flag at once, and the unit
-ignores read data that arrives afterwards. A PSSCH job that is aborted may
-have written some of its output words.
+been granted. ``abort`` clears every request and flag at once. Read data counts
+only when its grant is in a five-cycle return pipe of its port, so reads
+granted before an abort cannot enter the next job, even one that starts at
+once. A PSSCH job that is aborted may have written some of its output words.
 
 Size
 ~~~~

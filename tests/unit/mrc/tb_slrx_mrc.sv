@@ -231,7 +231,7 @@ module tb_slrx_mrc;
       if (index % 5 == 3) begin
         saved = memory;
         run_job(index, 1'b1, spent);
-        repeat (8) @(negedge clk);
+        repeat ($urandom_range(8, 0)) @(negedge clk);
         memory = saved;
       end
 
