@@ -58,24 +58,22 @@ module slrx_ingress
   logic              extra_symbol;
 
   // PACKING
-  logic [SAMPLE_W-1:0] pack_ant0 [SAMPLES_PER_WORD-1];
+  logic [SAMPLE_W-1:0] first_ant0;                    // slot 0 of antenna 0
   logic [SAMPLE_W-1:0] pack_ant1 [SAMPLES_PER_WORD];
   logic                second_word;
 
   // POWER
-  // Component c of a beat is I0, Q0, I1, Q1 for c = 0 to 3.
+  // Antenna a of a beat has I in component 2a and Q in 2a + 1.
   logic               partial_add0;
   logic               partial_add1;
   logic               partial_clear;
-  logic [14:0]        partial_high [4];              // high byte squared
-  logic signed [16:0] partial_cross [4];             // high byte times low byte
-  logic [15:0]        partial_low [4];               // low byte squared
-  logic               square_add0;
-  logic               square_add1;
-  logic               square_clear;
-  logic [30:0]        square [4];
-  logic [31:0]        energy_ant0;
-  logic [31:0]        energy_ant1;
+  logic [15:0]        partial_high [2];              // high bytes squared, I and Q summed
+  logic signed [17:0] partial_cross [2];             // high byte times low byte, summed
+  logic [16:0]        partial_low [2];               // low bytes squared, summed
+  logic               energy_add0;
+  logic               energy_add1;
+  logic               energy_clear;
+  logic [31:0]        energy [2];
   logic [SUM_W-1:0]   sum0_ant0;
   logic [SUM_W-1:0]   sum0_ant1;
   logic [SUM_W-1:0]   sum1_ant0;
@@ -106,9 +104,7 @@ module slrx_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_data <= '0;
-    end else if (s_axis_tvalid) begin
+    if (s_axis_tvalid) begin
       beat_data <= s_axis_tdata;
     end
   end
@@ -171,29 +167,20 @@ module slrx_ingress
   end
 
   // PACKING
-  // Slot 7 of antenna 0 goes straight into the write register, so antenna 0
-  // keeps seven slots. Antenna 1 keeps all eight, because its word is written
-  // one cycle later, while the next beat already fills slot 0.
+  // Antenna 0 is packed straight into the write register. Slots 1 to 6 of a
+  // group arrive after both words of the group before have gone out, slot 7
+  // comes with the completing beat, and only slot 0 needs a register of its
+  // own, since it arrives while the antenna-1 word is being loaded. Antenna 1
+  // keeps all eight slots, because its word is written one cycle after
+  // antenna 0, while the next beat already fills slot 0.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < SAMPLES_PER_WORD - 1; slot++) begin
-        pack_ant0[slot] <= '0;
-      end
-    end else if (beat_stored) begin
-      for (int slot = 0; slot < SAMPLES_PER_WORD - 1; slot++) begin
-        if (beat_subcarrier[2:0] == 3'(slot)) begin
-          pack_ant0[slot] <= beat_data[31:0];
-        end
-      end
+    if (beat_stored && beat_subcarrier[2:0] == 3'd0) begin
+      first_ant0 <= beat_data[31:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < SAMPLES_PER_WORD; slot++) begin
-        pack_ant1[slot] <= '0;
-      end
-    end else if (beat_stored) begin
+    if (beat_stored) begin
       for (int slot = 0; slot < SAMPLES_PER_WORD; slot++) begin
         if (beat_subcarrier[2:0] == 3'(slot)) begin
           pack_ant1[slot] <= beat_data[63:32];
@@ -204,7 +191,9 @@ module slrx_ingress
 
   // WORD WRITES
   // A group writes antenna 0 in the next cycle and antenna 1 in the one after.
-  // Groups are at least eight beats apart, so the two never overlap.
+  // Groups are at least eight beats apart, so the two never overlap. The
+  // address and the word are read only with the request, so they have no
+  // reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_req <= 1'b0;
@@ -216,9 +205,7 @@ module slrx_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mem_addr <= '0;
-    end else if (group_complete) begin
+    if (group_complete) begin
       mem_addr <= beat_base + ADDR_W'(beat_subcarrier[9:3]);
     end else if (second_word) begin
       mem_addr <= mem_addr + ADDR_W'(WORDS_PER_SYMBOL);
@@ -226,16 +213,13 @@ module slrx_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mem_wdata <= '0;
-    end else if (group_complete) begin
-      mem_wdata[WORD_W-1 -: SAMPLE_W] <= beat_data[31:0];
-      for (int slot = 0; slot < SAMPLES_PER_WORD - 1; slot++) begin
-        mem_wdata[SAMPLE_W*slot +: SAMPLE_W] <= pack_ant0[slot];
-      end
-    end else if (second_word) begin
-      for (int slot = 0; slot < SAMPLES_PER_WORD; slot++) begin
+    for (int slot = 0; slot < SAMPLES_PER_WORD; slot++) begin
+      if (second_word) begin
         mem_wdata[SAMPLE_W*slot +: SAMPLE_W] <= pack_ant1[slot];
+      end else if (group_complete && slot == 0) begin
+        mem_wdata[SAMPLE_W*slot +: SAMPLE_W] <= first_ant0;
+      end else if (beat_stored && beat_subcarrier[2:0] == 3'(slot) && slot != 0) begin
+        mem_wdata[SAMPLE_W*slot +: SAMPLE_W] <= beat_data[31:0];
       end
     end
   end
@@ -255,72 +239,62 @@ module slrx_ingress
     end
   end
 
+  // The symbol numbers are read only with their pulses, so they have no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < DONE_DELAY - 1; stage++) begin
-        close_symbol[stage] <= '0;
+    if (symbol_close) begin
+      close_symbol[0] <= beat_symbol;
+    end
+    for (int stage = 1; stage < DONE_DELAY - 1; stage++) begin
+      if (close_delay[stage-1]) begin
+        close_symbol[stage] <= close_symbol[stage-1];
       end
-      symbol_index <= '0;
-    end else begin
-      if (symbol_close) begin
-        close_symbol[0] <= beat_symbol;
-      end
-      for (int stage = 1; stage < DONE_DELAY - 1; stage++) begin
-        if (close_delay[stage-1]) begin
-          close_symbol[stage] <= close_symbol[stage-1];
-        end
-      end
-      if (close_delay[DONE_DELAY-2]) begin
-        symbol_index <= close_symbol[DONE_DELAY-2];
-      end
+    end
+    if (close_delay[DONE_DELAY-2]) begin
+      symbol_index <= close_symbol[DONE_DELAY-2];
     end
   end
 
   // SQUARES
-  // Each 16-bit square is split over two stages: three 8-bit products of the
-  // high signed byte and the low unsigned byte, then their weighted sum.
+  // Each 16-bit square is split into three 8-bit products of the high signed
+  // byte and the low unsigned byte. The first stage adds the products of I
+  // and Q of one antenna kind by kind, the second weights and adds the three
+  // sums into the antenna's energy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_add0 <= 1'b0;
       partial_add1 <= 1'b0;
       partial_clear <= 1'b0;
-      square_add0 <= 1'b0;
-      square_add1 <= 1'b0;
-      square_clear <= 1'b0;
+      energy_add0 <= 1'b0;
+      energy_add1 <= 1'b0;
+      energy_clear <= 1'b0;
     end else begin
       partial_add0 <= beat_stored && beat_symbol == 4'd0;
       partial_add1 <= beat_stored && beat_symbol == 4'd1;
       partial_clear <= beat_taken && beat_user;
-      square_add0 <= partial_add0;
-      square_add1 <= partial_add1;
-      square_clear <= partial_clear;
+      energy_add0 <= partial_add0;
+      energy_add1 <= partial_add1;
+      energy_clear <= partial_clear;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        partial_high[c] <= '0;
-        partial_cross[c] <= '0;
-        partial_low[c] <= '0;
-      end
-    end else if (beat_stored && beat_symbol < 4'd2) begin
-      for (int c = 0; c < 4; c++) begin
-        partial_high[c] <= 15'($signed(beat_data[16*c+8 +: 8]) * $signed(beat_data[16*c+8 +: 8]));
-        partial_cross[c] <= $signed(beat_data[16*c+8 +: 8]) * $signed({1'b0, beat_data[16*c +: 8]});
-        partial_low[c] <= beat_data[16*c +: 8] * beat_data[16*c +: 8];
+    if (beat_stored && beat_symbol < 4'd2) begin
+      for (int a = 0; a < 2; a++) begin
+        partial_high[a] <= 16'($signed(beat_data[32*a+8 +: 8]) * $signed(beat_data[32*a+8 +: 8]))
+          + 16'($signed(beat_data[32*a+24 +: 8]) * $signed(beat_data[32*a+24 +: 8]));
+        partial_cross[a] <= 18'($signed(beat_data[32*a+8 +: 8]) * $signed({1'b0, beat_data[32*a +: 8]}))
+          + 18'($signed(beat_data[32*a+24 +: 8]) * $signed({1'b0, beat_data[32*a+16 +: 8]}));
+        partial_low[a] <= 17'(beat_data[32*a +: 8] * beat_data[32*a +: 8])
+          + 17'(beat_data[32*a+16 +: 8] * beat_data[32*a+16 +: 8]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        square[c] <= '0;
-      end
-    end else if (partial_add0 || partial_add1) begin
-      for (int c = 0; c < 4; c++) begin
-        square[c] <= 31'({partial_high[c], 16'd0} + {{5{partial_cross[c][16]}}, partial_cross[c], 9'd0} + {15'd0, partial_low[c]});
+    if (partial_add0 || partial_add1) begin
+      for (int a = 0; a < 2; a++) begin
+        energy[a] <= {partial_high[a], 16'd0} + {{5{partial_cross[a][17]}}, partial_cross[a], 9'd0}
+          + {15'd0, partial_low[a]};
       end
     end
   end
@@ -328,26 +302,19 @@ module slrx_ingress
   // POWER SUMS
   // A subframe start clears both sums in the cycle that its own beat adds in.
   // The last beat of symbol 1 adds in at the edge that raises power_valid.
-  assign energy_ant0 = 32'(square[0]) + 32'(square[1]);
-  assign energy_ant1 = 32'(square[2]) + 32'(square[3]);
-
+  // Every beat before the first start after a reset is dropped, so the sums
+  // are cleared before their first use and need no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum0_ant0 <= '0;
-      sum0_ant1 <= '0;
-    end else if (square_clear || square_add0) begin
-      sum0_ant0 <= (square_clear ? '0 : sum0_ant0) + (square_add0 ? SUM_W'(energy_ant0) : '0);
-      sum0_ant1 <= (square_clear ? '0 : sum0_ant1) + (square_add0 ? SUM_W'(energy_ant1) : '0);
+    if (energy_clear || energy_add0) begin
+      sum0_ant0 <= (energy_clear ? '0 : sum0_ant0) + (energy_add0 ? SUM_W'(energy[0]) : '0);
+      sum0_ant1 <= (energy_clear ? '0 : sum0_ant1) + (energy_add0 ? SUM_W'(energy[1]) : '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum1_ant0 <= '0;
-      sum1_ant1 <= '0;
-    end else if (square_clear || square_add1) begin
-      sum1_ant0 <= (square_clear ? '0 : sum1_ant0) + (square_add1 ? SUM_W'(energy_ant0) : '0);
-      sum1_ant1 <= (square_clear ? '0 : sum1_ant1) + (square_add1 ? SUM_W'(energy_ant1) : '0);
+    if (energy_clear || energy_add1) begin
+      sum1_ant0 <= (energy_clear ? '0 : sum1_ant0) + (energy_add1 ? SUM_W'(energy[0]) : '0);
+      sum1_ant1 <= (energy_clear ? '0 : sum1_ant1) + (energy_add1 ? SUM_W'(energy[1]) : '0);
     end
   end
 

@@ -130,9 +130,18 @@ Powers
 symbol 0 and symbol 1 (subcarriers below 600). A ``tuser`` beat clears all
 four sums, which then hold from ``power_valid`` to the next ``tuser``. The
 largest sum is ``600 x 2^31``, below ``2^41``, so the sums are 41-bit
-registers, widened with zeros to the 48-bit ports. Each 16-bit square is
-formed over two register stages, as three 8-bit products of the signed high
-byte and the unsigned low byte and then their weighted sum.
+registers, widened with zeros to the 48-bit ports. A value ``x = 256 h + l``
+with a signed high byte ``h`` and an unsigned low byte ``l`` has the square
+``65536 h^2 + 512 h l + l^2``. The first register stage holds, for each
+antenna, the sums over I and Q of the three kinds of 8-bit product, and the
+second weights and adds them into the antenna's ``I^2 + Q^2``. The sums are
+cleared by the first ``tuser`` beat before any use, so they have no reset.
+
+The write word is packed in place. Slots 1 to 7 of antenna 0 go straight into
+the write register, because they arrive after both words of the group
+before have gone out. Slot 0 arrives while the antenna-1 word is being
+loaded, so it waits in a register of its own, and antenna 1 keeps all eight
+slots for the cycle after the antenna-0 write.
 
 The model is ``model/slrx_model/ingress.py``. Its ``Ingress`` class takes beats
 one at a time and lists the word writes, the ``symbol_done`` indices, the
@@ -189,7 +198,7 @@ testbench compares both gains with the model over edge cases (zero powers,
 the saturation bound, exact ties and their neighbours, full-scale sums) and
 random powers, and aborts every fourth job at a random cycle.
 
-.. list-table:: Each unit synthesized alone at the slow corner, LVT cells
+.. list-table:: Each unit synthesized alone at the slow corner, LVT and SLVT cells
    :header-rows: 1
 
    * - unit
@@ -198,12 +207,12 @@ random powers, and aborts every fourth job at a random cycle.
      - area (um2)
      - 941 ps by the layout estimate
    * - ``slrx_ingress``
-     - 5,255
-     - 1,346
-     - 810
-     - met, 0 ps to spare
+     - 4,304
+     - 1,004
+     - 630
+     - met, 2 ps to spare
    * - ``slrx_agc_scale``
-     - 944
+     - 941
      - 175
-     - 136
-     - met, 0 ps to spare
+     - 135
+     - met, 4 ps to spare
