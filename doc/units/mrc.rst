@@ -198,7 +198,7 @@ Size
 We synthesize the unit alone at ``LANES`` = 2 as the block is synthesized:
 LVT and SLVT cells at the slow corner, a 941 ps clock, inferred clock gates
 and every register kept. The layout estimate of synthesis meets the clock
-with 1 ps to spare, and the slowest path is the interpolation product of
+with 3 ps to spare, and the slowest path is the interpolation product of
 stage 2.
 
 .. list-table:: Combining unit alone, ``LANES`` = 2
@@ -208,9 +208,9 @@ stage 2.
      - registers
      - area
      - share of the area in registers
-   * - 30,498
-     - 6,360
-     - 4,896 um2
+   * - 30,703
+     - 6,370
+     - 4,913 um2
      - 38%
 
 The three buffered groups of six words take 4,608 registers. Each lane is
