@@ -376,43 +376,8 @@ module slrx_seq
       idft_start <= 1'b0;
       demap_start <= 1'b0;
       viterbi_start <= 1'b0;
-      chest_job <= '0;
-      chest_first_subcarrier <= '0;
-      chest_length <= '0;
-      chest_symbol <= '0;
-      chest_cyclic_shift <= '0;
-      chest_n_id <= '0;
-      mrc_pscch <= 1'b0;
-      mrc_symbol <= '0;
-      mrc_first_subcarrier <= '0;
-      mrc_length <= '0;
-      idft_length <= '0;
-      idft_source <= '0;
-      idft_destination <= '0;
-      idft_work_base <= '0;
-      demap_first_subcarrier <= '0;
-      demap_length <= '0;
-      demap_modulation <= '0;
-      demap_n_id <= '0;
-      demap_candidate <= '0;
-      viterbi_job <= '0;
-      viterbi_candidate <= '0;
-      viterbi_column <= '0;
-      viterbi_first <= 1'b0;
-      decoded_sci <= '0;
-      decoded_crc_ok <= 1'b0;
-      riv_quotient_q <= '0;
-      riv_remainder_q <= '0;
-      for (int index = 0; index < 10; index++) begin
-        best_shift[index] <= '0;
-        sci_n_id[index] <= '0;
-        pssch_first_subcarrier[index] <= '0;
-        pssch_length[index] <= '0;
-        pssch_modulation[index] <= '0;
-      end
-      for (int index = 0; index < 9; index++) begin
-        demap_gain_sum[index] <= '0;
-      end
+      // Job parameters, candidate tables and gain sums are data that is set
+      // before it is read, so they have no reset.
     end else begin
       chest_start <= 1'b0;
       mrc_start <= 1'b0;
