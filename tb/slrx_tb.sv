@@ -703,6 +703,33 @@ module slrx_tb;
     reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_check(IRQ_ENABLE, 32'h0000_000F);
 
+    for (int r = 0; r < 6; r++) begin
+      logic [11:0] address;
+      logic [31:0] mask;
+      logic [31:0] expected;
+
+      case (r)
+        0: begin address = POOL; mask = 32'h000F_3F7F; end
+        1: begin address = CANDIDATES; mask = 32'h0000_03FF; end
+        2: begin address = CFAR; mask = 32'h0000_FF0F; end
+        3: begin address = SCALING; mask = 32'h0000_FFFF; end
+        4: begin address = SUBFRAME; mask = 32'h0000_000F; end
+        default: begin address = IRQ_ENABLE; mask = 32'h0000_000F; end
+      endcase
+      reg_write(address, 32'h0);
+      reg_check(address, 32'h0);
+      expected = 32'h0;
+      for (int b = 0; b < 4; b++) begin
+        reg_write(address, 32'hFFFF_FFFF, 4'(1 << b), b % 3);
+        expected |= mask & (32'hFF << (8 * b));
+        reg_check(address, expected);
+      end
+    end
+    reg_write(COMMIT, 32'h1, 4'b0000);
+    reg_check(COMMIT, 32'h0);
+    reg_write(COMMIT, 32'hFFFF_FFFE);
+    reg_check(COMMIT, 32'h0);
+
     reg_write(SCALING, 32'h0000_0000, 4'b0001, TOGETHER);
     reg_check(SCALING, 32'h0000_FF00);
     reg_write(SCALING, 32'h1234_5678, 4'b0010, ADDRESS_FIRST);
@@ -727,7 +754,7 @@ module slrx_tb;
   // first cycle after the release and runs with the reset shadows, since the
   // reset withdraws a commit. The subframe after it is committed and exact.
   // Subframe 3 ends early, so subframe 4 also aborts a subframe that has no
-  // packet open.
+  // packet open. Symbol 0 after each release is one word group long.
   task automatic core_reset_with_first_beat(input int cut_tag, input int last_symbol, input string what);
     bit          first_sent;
     int          dropped;
@@ -747,10 +774,12 @@ module slrx_tb;
     reg_check(POOL, case_register(POOL));
     reg_check(CANDIDATES, case_register(CANDIDATES));
 
+    // Symbol 0 is one word group long, so its power is far below that of
+    // symbol 1 and the symbol-0 gain saturates.
     first_sent = 1'b0;
     fork
       begin
-        u_fft.send(int'(case_symbols[0][39:20]), int'(case_symbols[0][19:8]), 1'b1);
+        u_fft.send(int'(case_symbols[0][39:20]), 8, 1'b1);
         first_sent = 1'b1;
       end
     join_none
@@ -821,8 +850,8 @@ module slrx_tb;
     reg_check(SCI_OK, case_counter(SCI_OK));
     reg_check(SCI_FAILED, case_counter(SCI_FAILED));
     reg_check(ABORTS, 32'd1);
-    reg_check(FRAMING_ERRORS, 32'd0);
-    check_and_clear_interrupts(IRQ_DONE | IRQ_SCI | IRQ_ABORT, IRQ_ALL);
+    reg_check(FRAMING_ERRORS, 32'd1);
+    check_and_clear_interrupts(IRQ_ALL, IRQ_ALL);
   endtask
 
   // CONFIGURATION RESET
@@ -911,6 +940,71 @@ module slrx_tb;
     check_idle_status(4'h0, "after the configuration resets");
     check_counters(case_counter(SUBFRAMES) + 1);
     check_and_clear_interrupts(IRQ_DONE, IRQ_ALL);
+  endtask
+
+  // OVERRUN AND ABORTS
+  // After the overrun case, subframe A is cut after symbol 5, during its
+  // PSCCH work, and subframe B 600 cycles after its symbol 12, during SCI
+  // decoding or PSSCH work. How far B got depends on the design's timing, so
+  // its beats must only be a prefix of its expected ones, closed by an abort
+  // beat if a packet was open. Subframe C is exact.
+  task automatic counter_between(input logic [11:0] address, input logic [31:0] low, input logic [31:0] high);
+    logic [31:0] data;
+
+    reg_read(address, data);
+    if (data < low || data > high) begin
+      fail($sformatf("counter 0x%03h reads %0d, expected %0d to %0d", address, data, low, high));
+    end
+  endtask
+
+  task automatic test_overrun();
+    logic [31:0] subframes;
+    logic [31:0] passes;
+    logic [31:0] decoded;
+    logic [31:0] aborts;
+    int          llr_before;
+    int          sci_before;
+    int          dropped;
+
+    load_case("overrun");
+    play_case();
+
+    load_case("two_ues");
+    reg_read(SUBFRAMES, subframes);
+    reg_read(CFAR_PASSES, passes);
+    reg_read(SCI_OK, decoded);
+    reg_read(ABORTS, aborts);
+    configure(0);
+
+    // A, cut during PSCCH work
+    send_case_subframe(SUBFRAME_GAP, 0, 5);
+    reg_write(COMMIT, 32'h1);
+
+    // B, cut during SCI decoding
+    expect_case_outputs(21);
+    u_llr.abort_tag = 21;
+    u_sci.abort_tag = 21;
+    llr_before = u_llr.received;
+    sci_before = u_sci.received;
+    send_case_subframe(SYMBOL_GAP);
+    reg_write(COMMIT, 32'h1);
+
+    // C
+    expect_case_outputs(22);
+    send_case_symbol(0, SYMBOL_GAP, 1'b1);
+    dropped = u_llr.end_abort() + u_sci.end_abort();
+    $display("abort after symbol 12: %0d SCI and %0d LLR beats came, %0d expected beats cut",
+             u_sci.received - sci_before, u_llr.received - llr_before, dropped);
+    send_case_subframe(SYMBOL_GAP, 1, 12);
+    wait_outputs(60000, "subframe after two aborts");
+    wait_core(SYMBOL_GAP);
+
+    check_idle_status(case_register(SUBFRAME), "after two aborts");
+    reg_check(SUBFRAMES, subframes + 3);
+    reg_check(ABORTS, aborts + 2);
+    counter_between(CFAR_PASSES, passes + 2 * case_counter(CFAR_PASSES), passes + 3 * case_counter(CFAR_PASSES));
+    counter_between(SCI_OK, decoded + case_counter(SCI_OK), decoded + 2 * case_counter(SCI_OK));
+    check_and_clear_interrupts(IRQ_DONE | IRQ_SCI | IRQ_ABORT, IRQ_ALL);
   endtask
 
   // COMMIT
@@ -1100,11 +1194,15 @@ module slrx_tb;
     reg_write(IRQ_ENABLE, IRQ_FRAMING);
     line = int'(case_symbols[0][39:20]);
 
-    // symbol 0 opens a subframe with the reset shadows
-    send_case_symbol(0, 16, 1'b1);
+    // symbol 0 of one beat opens a subframe and stores no group, so P0 is zero
+    wait_core(16);
+    u_fft.send(line, 1, 1'b1);
+    framing_errors_sent++;
     previous_start = u_fft.first_taken_edge;
 
     // symbol 1 closes early, dating the event
+    wait_core(40);
+    reg_write(IRQ_STATUS, IRQ_FRAMING);
     wait_until_edge(previous_start + 1200 - 20);
     while (edge_count % 2 != 0) begin
       @(posedge core_clk);
@@ -1118,7 +1216,7 @@ module slrx_tb;
       fail("an early tlast set no framing interrupt");
     end
     event_delay = irq_rise_edge - u_fft.last_taken_edge;
-    reg_check(FRAMING_ERRORS, 32'd1);
+    reg_check(FRAMING_ERRORS, 32'd2);
 
     // a clear, dating the write
     while (edge_count % 2 != 0) begin
@@ -1244,8 +1342,8 @@ module slrx_tb;
     $display("test %s, core_clk period %0.6f ns", test, period_ns);
 
     case (test)
-      "core_reset", "commit": watchdog_edges = 140000;
-      "overrun", "zeros_over_ones", "backpressure": watchdog_edges = 110000;
+      "core_reset", "commit", "overrun": watchdog_edges = 140000;
+      "zeros_over_ones", "backpressure": watchdog_edges = 110000;
       default: watchdog_edges = 80000;
     endcase
 
@@ -1260,7 +1358,8 @@ module slrx_tb;
         u_fft.send(int'(case_symbols[5][39:20]), BEATS / 2, 1'b0);
         play_case();
       end
-      "false_alarm", "heaviest", "zeros_over_ones", "overrun": begin
+      "overrun": test_overrun();
+      "false_alarm", "heaviest", "zeros_over_ones": begin
         load_case(test);
         play_case();
       end
@@ -1268,7 +1367,10 @@ module slrx_tb;
       "cfg_reset": test_cfg_reset();
       "commit": test_commit();
       "backpressure": test_backpressure();
-      default: fail($sformatf("unknown test %s", test));
+      default: begin
+        load_case(test);
+        play_case();
+      end
     endcase
 
     finish_run();

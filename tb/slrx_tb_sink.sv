@@ -24,6 +24,9 @@ module slrx_tb_sink #(
 
   int errors = 0;
   int received = 0;
+  int abort_tag = -1;          // this subframe may end early, with an abort beat if a packet is open
+  bit packet_open = 1'b0;
+  bit aborted = 1'b0;          // an abort beat closed the open packet
   int last_edge = 0;           // edge that took the last beat
   real last_ns = 0.0;
   bit level = 1'b1;            // tready unless stalled
@@ -66,6 +69,20 @@ module slrx_tb_sink #(
     return dropped;
   endfunction
 
+  // Ends a subframe that was aborted: the beats that came must have been a
+  // prefix of its expected beats, and an open packet must have been closed.
+  function automatic int end_abort();
+    int dropped;
+
+    if (packet_open && !aborted) begin
+      report("aborted subframe left its packet open");
+    end
+    dropped = drop(abort_tag);
+    abort_tag = -1;
+    aborted = 1'b0;
+    return dropped;
+  endfunction
+
   function automatic void clear();
     expected.delete();
     expected_tag.delete();
@@ -83,6 +100,9 @@ module slrx_tb_sink #(
     logic [BEAT_W-1:0] beat;
 
     beat = {tlast, tuser, tdata};
+    if (!rst_n) begin
+      packet_open = 1'b0;
+    end
 
     // a waiting beat holds
     if (held && rst_n) begin
@@ -94,7 +114,21 @@ module slrx_tb_sink #(
     end
     held = 1'b0;
 
-    if (tvalid === 1'b1 && tready) begin
+    if (tvalid === 1'b1 && tready && USER_W > 1 && tuser[1 % USER_W] === 1'b1 && abort_tag >= 0
+        && expected.size() > 0 && expected_tag[0] == abort_tag) begin
+      if (!packet_open || tlast !== 1'b1 || tdata !== '0) begin
+        report($sformatf("abort beat %h with %s packet open", beat, packet_open ? "a" : "no"));
+      end
+      aborted = 1'b1;
+      packet_open = 1'b0;
+      void'(drop(abort_tag));
+      received++;
+      last_edge = edge_count;
+      last_ns = $realtime;
+    end else if (tvalid === 1'b1 && tready) begin
+      if (USER_W > 1) begin
+        packet_open = (packet_open || tuser[0] === 1'b1) && tlast !== 1'b1;
+      end
       if (expected.size() == 0) begin
         report($sformatf("unexpected beat %h after %0d beats", beat, received));
       end else begin
