@@ -1,7 +1,7 @@
 // Cosine and sine in Q1.15 of a 16-bit fraction of a turn, five cycles after the angle.
 module slrx_sincos (
   input  logic               clk,
-  input  logic               rst_n,
+  input  logic               rst_n,            // unused: the pipeline holds data only
   input  logic        [15:0] angle,
   output logic signed [15:0] cosine,
   output logic signed [15:0] sine
@@ -24,15 +24,9 @@ module slrx_sincos (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      octant_1 <= '0;
-      index_1 <= '0;
-      offset_1 <= '0;
-    end else begin
-      octant_1 <= angle[15:13];
-      index_1 <= index;
-      offset_1 <= signed'(folded[8:0]);
-    end
+    octant_1 <= angle[15:13];
+    index_1 <= index;
+    offset_1 <= signed'(folded[8:0]);
   end
 
   // TABLE AND RADIAN OFFSET
@@ -73,17 +67,10 @@ module slrx_sincos (
   assign delta = 15'(offset_scaled >>> 7);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      octant_2 <= '0;
-      sin_point_2 <= '0;
-      cos_point_2 <= '0;
-      delta_2 <= '0;
-    end else begin
-      octant_2 <= octant_1;
-      sin_point_2 <= sin_point;
-      cos_point_2 <= cos_point;
-      delta_2 <= delta;
-    end
+    octant_2 <= octant_1;
+    sin_point_2 <= sin_point;
+    cos_point_2 <= cos_point;
+    delta_2 <= delta;
   end
 
   // FIRST ORDER AND SQUARE
@@ -113,21 +100,12 @@ module slrx_sincos (
   assign square = 18'(delta_coarse) * 18'(delta_coarse);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      octant_3 <= '0;
-      sin_point_3 <= '0;
-      cos_point_3 <= '0;
-      sin_slope_3 <= '0;
-      cos_slope_3 <= '0;
-      half_square_3 <= '0;
-    end else begin
-      octant_3 <= octant_2;
-      sin_point_3 <= sin_point_2;
-      cos_point_3 <= cos_point_2;
-      sin_slope_3 <= 17'(sin_slope_full >>> 12);
-      cos_slope_3 <= 17'(cos_slope_full >>> 12);
-      half_square_3 <= square[17:8];
-    end
+    octant_3 <= octant_2;
+    sin_point_3 <= sin_point_2;
+    cos_point_3 <= cos_point_2;
+    sin_slope_3 <= 17'(sin_slope_full >>> 12);
+    cos_slope_3 <= 17'(cos_slope_full >>> 12);
+    half_square_3 <= square[17:8];
   end
 
   // SECOND ORDER
@@ -143,19 +121,11 @@ module slrx_sincos (
   assign cos_bend_full = 19'(cos_point_3[17:9]) * 19'(half_square_3);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      octant_4 <= '0;
-      sin_partial_4 <= '0;
-      cos_partial_4 <= '0;
-      sin_bend_4 <= '0;
-      cos_bend_4 <= '0;
-    end else begin
-      octant_4 <= octant_3;
-      sin_partial_4 <= signed'({2'b0, sin_point_3, 2'b0}) + 21'(sin_slope_3);
-      cos_partial_4 <= signed'({1'b0, cos_point_3, 2'b0}) - 21'(cos_slope_3);
-      sin_bend_4 <= sin_bend_full[18:10];
-      cos_bend_4 <= cos_bend_full[18:10];
-    end
+    octant_4 <= octant_3;
+    sin_partial_4 <= signed'({2'b0, sin_point_3, 2'b0}) + 21'(sin_slope_3);
+    cos_partial_4 <= signed'({1'b0, cos_point_3, 2'b0}) - 21'(cos_slope_3);
+    sin_bend_4 <= sin_bend_full[18:10];
+    cos_bend_4 <= cos_bend_full[18:10];
   end
 
   // OCTANT MAPPING AND NARROWING
@@ -189,13 +159,8 @@ module slrx_sincos (
 
   // Only +1 can leave the range, so the saturation clips at the top alone.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cosine <= '0;
-      sine <= '0;
-    end else begin
-      cosine <= (cos_rounded > 17'sd32767) ? 16'sd32767 : 16'(cos_rounded);
-      sine <= (sin_rounded > 17'sd32767) ? 16'sd32767 : 16'(sin_rounded);
-    end
+    cosine <= (cos_rounded > 17'sd32767) ? 16'sd32767 : 16'(cos_rounded);
+    sine <= (sin_rounded > 17'sd32767) ? 16'sd32767 : 16'(sin_rounded);
   end
 
 endmodule
