@@ -279,6 +279,9 @@ Abort, resets and limitations
   registers and goes on with the subframe in process.
 * Each reset must be held for at least 16 cycles of its own clock, so that
   every unit clock gate opens and every register behind it sees the reset.
+* Control registers (states, counters, valid bits, requests) take the
+  synchronous reset. Data registers, which are always loaded before they are
+  read, take none, so their first contents after power-up are unknown.
 * A CFAR false alarm inside another UE's PSSCH writes PSCCH estimates over two
   PRBs of that PSSCH's DMRS before its SCI is decoded. The PSSCH's estimates
   on those PRBs are then made from them, which degrades its LLRs. The bench's
