@@ -13,9 +13,11 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# The reset bypass of both synchronizers is a test feature. Functional mode
-# holds it off so that only the synchronized resets reach the logic.
-set_case_analysis 0 [get_ports scan_mode]
+# Functional mode holds both test inputs low. scan_mode keeps the reset bypass
+# of both synchronizers off, so that only the synchronized resets reach the
+# logic. scan_en keeps every scan flop on D and every clock gate on its enable;
+# the shift mode times the scan paths and the scan_en tree.
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # DERATES
 set_timing_derate -early 0.95
