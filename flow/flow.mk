@@ -1,0 +1,136 @@
+BUILD ?= build
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# FOLDERS AND INPUTS
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMP_DIR := $(BUILD)/stamps
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+RTL_FILE_LIST ?= rtl/files.f
+FUNC_SDC := constraints/slrx_func.sdc
+SHIFT_SDC := constraints/slrx_shift.sdc
+
+RTL_SOURCES = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_FILE_LIST))
+LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_cells.tcl tools/tools.mk $(FUNC_SDC)
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_SDC=$(abspath $(FUNC_SDC))
+
+.PHONY: synth floorplan place ci-flow flow-checks flow-checks-bad equivalence early-signoff FORCE
+
+synth: $(SYNTH_DIR)/slrx.v
+floorplan: $(FLOW_DIR)/2_scan.odb
+place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
+
+# CONTENT STAMPS
+# A stage's stamp holds the checksums of its inputs and is rewritten only when
+# they change, so that a stage runs again on new content, never on a new date.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# A stage writes its log beside its results and shows the end of it on failure.
+define run_logged
+$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# SYNTHESIS
+$(STAMP_DIR)/synth.sum: $(RTL_FILE_LIST) $(RTL_SOURCES) $(SYNTHESIS_TOOL) $(FUNC_SDC) tools/tools.mk FORCE
+	$(stamp)
+
+$(SYNTH_DIR)/slrx.v: $(STAMP_DIR)/synth.sum
+	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	mkdir -p $(SYNTH_DIR)
+	$(call run_logged,$(SYNTHESIZE) $(RTL_FILE_LIST) $(FUNC_SDC) $(SYNTH_DIR) $(SYNTHESIZE_ARGS),$(SYNTH_DIR)/synth.log)
+
+# FLOORPLAN
+$(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/slrx.v flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+	rm -f $@
+	mkdir -p $(FLOW_DIR)
+	$(call run_logged,$(LAYOUT_ENV) FLOW_NETLIST=$(abspath $(SYNTH_DIR)/slrx.v) $(LAYOUT) flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+# SCAN FLOPS
+$(STAMP_DIR)/scan.sum: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/scan.sum
+	rm -f $@
+	$(call run_logged,$(LAYOUT_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/1_floorplan.odb) $(LAYOUT) flow/scan_swap.tcl,$(FLOW_DIR)/2_scan.log)
+
+# FIRST PLACEMENT AND SCAN CHAINS
+$(STAMP_DIR)/global.sum: $(FLOW_DIR)/2_scan.odb flow/place_global.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/3_2_stitch.odb: $(STAMP_DIR)/global.sum
+	rm -f $@
+	$(call run_logged,$(LAYOUT_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/2_scan.odb) $(LAYOUT) flow/place_global.tcl,$(FLOW_DIR)/3_global.log)
+
+# TIMING-DRIVEN PLACEMENT
+$(STAMP_DIR)/place.sum: $(FLOW_DIR)/3_2_stitch.odb flow/place_timing.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
+	rm -f $@
+	$(call run_logged,$(LAYOUT_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/3_2_stitch.odb) $(LAYOUT) flow/place_timing.tcl,$(FLOW_DIR)/3_place.log)
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	$(call run_logged,PICTURE_DEF=$(abspath $(FLOW_DIR)/3_place.def) PICTURE_PNG=$(abspath $@) $(VIEWER) flow/picture.tcl,$(FLOW_DIR)/3_place_picture.log)
+
+# CI CHECKS
+# The placed design fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an open supply pin, and then on any miss
+# against the floorplan and scan targets.
+$(STAMP_DIR)/checks.sum: $(FLOW_DIR)/3_place.odb flow/checks.tcl scripts/check_floorplan.py scripts/check_cells.py $(LAYOUT_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/checks.pass: $(STAMP_DIR)/checks.sum
+	rm -f $@
+	$(call run_logged,$(LAYOUT_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/3_place.odb) $(LAYOUT) flow/checks.tcl,$(FLOW_DIR)/checks.log)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --floorplan-def $(FLOW_DIR)/2_scan.def \
+	  --chains $(FLOW_DIR)/scan_chains.rpt --settings flow/settings.tcl
+	$(PYTHON) scripts/check_cells.py $(FLOW_DIR)/3_place.v
+	touch $@
+
+flow-checks: $(FLOW_DIR)/checks.pass
+
+# Each check must fail on its deliberately bad input.
+flow-checks-bad: $(FLOW_DIR)/3_place.odb
+	! $(LAYOUT_ENV) FLOW_SDC=$(abspath tests/cases/constraints_bad.sdc) FLOW_DB=$(abspath $(FLOW_DIR)/3_place.odb) \
+	  CHECKS_REPORT=$(abspath $(BUILD)/constraints_bad.rpt) $(LAYOUT) flow/checks.tcl > $(BUILD)/constraints_bad.log 2>&1
+	grep -q "constraint matches nothing: get_ports s_axis_fft_tkeep" $(BUILD)/constraints_bad.rpt
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	  --floorplan-def tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/scan_chains.rpt \
+	  --settings flow/settings.tcl > $(BUILD)/floorplan_bad.log
+	grep -q "CHECK FLOORPLAN FAIL" $(BUILD)/floorplan_bad.log
+	! $(PYTHON) scripts/check_cells.py tests/cases/cells_bad.v > $(BUILD)/cells_bad.log
+	grep -q "CHECK CELLS FAIL" $(BUILD)/cells_bad.log
+
+# EQUIVALENCE
+$(STAMP_DIR)/equivalence.sum: $(FLOW_DIR)/3_place.odb $(RTL_FILE_LIST) $(RTL_SOURCES) $(EQUIVALENCE_TOOL) tools/tools.mk FORCE
+	$(stamp)
+
+$(EQUIVALENCE_DIR)/pass: $(STAMP_DIR)/equivalence.sum
+	rm -f $@
+	$(call run_logged,$(EQUIVALENCE) $(RTL_FILE_LIST) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR),$(BUILD)/equivalence.log)
+	touch $@
+
+equivalence: $(EQUIVALENCE_DIR)/pass
+
+# EARLY SIGN-OFF
+$(STAMP_DIR)/early.sum: $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signoff/*.toml design.json) FORCE
+	$(stamp)
+
+$(BUILD)/early.pass: $(STAMP_DIR)/early.sum
+	rm -f $@
+	$(call run_logged,$(SIGNOFF) run signoff/slrx.toml --early $(FLOW_DIR)/3_place.def,$(BUILD)/early.log)
+	touch $@
+
+early-signoff: $(BUILD)/early.pass
+
+ci-flow: flow-checks flow-checks-bad equivalence early-signoff
