@@ -1,5 +1,7 @@
 #!/bin/sh
 set -e
+: "${SIMULATE:?run this through the top Makefile, which sets SIMULATE}"
+: "${VERILATE:?run this through the top Makefile, which sets VERILATE}"
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/idft/unit}
 HERE=$ROOT/tests/unit/idft
@@ -10,7 +12,7 @@ mkdir -p "$BUILD"
 
 # SINE AND COSINE
 python3 "$HERE/sincos_vectors.py" "$BUILD/sincos.hex"
-poppy sim "$ROOT/rtl/slrx_sincos.sv" "$HERE/tb_slrx_sincos.sv" \
+$SIMULATE "$ROOT/rtl/slrx_sincos.sv" "$HERE/tb_slrx_sincos.sv" \
   --top tb_slrx_sincos --seed 1 +vectors="$BUILD/sincos.hex" > "$BUILD/sincos.log"
 grep "angles match" "$BUILD/sincos.log"
 
@@ -35,7 +37,7 @@ for lanes in 1 2 3; do
   for set in aligned half any; do
     for refuse in 0 30; do
       log="$BUILD/idft_lanes${lanes}_${set}_refuse$refuse.log"
-      poppy sim -f "$BUILD/idft_lanes$lanes.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft \
+      $SIMULATE -f "$BUILD/idft_lanes$lanes.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft \
         --seed $((lanes + refuse)) +vectors="$BUILD/$set" +refuse=$refuse > "$log"
       grep "bit-exact" "$log"
     done
@@ -43,7 +45,7 @@ for lanes in 1 2 3; do
 done
 for lanes in 1 2 3; do
   log="$BUILD/idft_lanes${lanes}_abort.log"
-  poppy sim -f "$BUILD/idft_lanes$lanes.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft \
+  $SIMULATE -f "$BUILD/idft_lanes$lanes.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft \
     --seed $((lanes + 50)) +vectors="$BUILD/any" +refuse=20 +abort=37 > "$log"
   grep "bit-exact" "$log"
 done
@@ -54,7 +56,8 @@ for lanes in 1 2 3; do
       "$BUILD/idft_lanes${lanes}_${set%:*}_refuse0.log"
   done
 done > "$BUILD/cycles.txt"
-python3 "$HERE/check_cycles.py" "$BUILD/cycles.txt" | tee "$BUILD/cycle_table.txt"
+python3 "$HERE/check_cycles.py" "$BUILD/cycles.txt" > "$BUILD/cycle_table.txt" || { cat "$BUILD/cycle_table.txt"; exit 1; }
+cat "$BUILD/cycle_table.txt"
 
 # A WRONG EXPECTATION MUST FAIL
 cp -r "$BUILD/aligned" "$BUILD/wrong"
@@ -64,7 +67,7 @@ lines = open(sys.argv[1]).read().split("\n")
 lines[1000] = ("f" if lines[1000][0] != "f" else "0") + lines[1000][1:]
 open(sys.argv[1], "w").write("\n".join(lines))
 PY
-if poppy sim -f "$BUILD/idft_lanes2.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft --seed 1 \
+if $SIMULATE -f "$BUILD/idft_lanes2.f" "$HERE/tb_slrx_idft.sv" --top tb_slrx_idft --seed 1 \
      +vectors="$BUILD/wrong" > "$BUILD/wrong.log" 2>&1; then
   echo "the bench passed a wrong expectation"
   exit 1
@@ -73,7 +76,7 @@ grep -c "words differ" "$BUILD/wrong.log"
 
 # VERILATOR BUILD
 rm -rf "$BUILD/verilated"
-poppy verilate --binary --timing -j 2 --top-module tb_slrx_idft -Mdir "$BUILD/verilated" \
+$VERILATE --binary --timing -j 2 --top-module tb_slrx_idft -Mdir "$BUILD/verilated" \
   -f "$BUILD/idft_lanes2.f" "$HERE/tb_slrx_idft.sv" > "$BUILD/verilate.log" 2>&1
 "$BUILD/verilated/Vtb_slrx_idft" +vectors="$BUILD/any" +refuse=30 | grep "bit-exact"
 echo "IDFT UNIT PASS"
