@@ -29,13 +29,32 @@ module slrx_idft
 
   localparam int LANE_COUNT = (LANES == 1) ? 2 : 4;     // twiddle lanes
   localparam int BEATS = 4 / LANE_COUNT;                // lane cycles a chunk
-  localparam bit PAIRS = (LANES != 1);                  // two butterfly columns a cycle for radix 1 to 3
-  localparam int FIFO_DEPTH = (LANES == 1) ? 6 : 12;    // chunks between the lanes and the matrix
+  localparam bit PAIRS = (LANES != 1);                  // two butterfly columns a cycle for radix 2 and 3
+  localparam int UNITS = (LANES == 1) ? 2 : 3;          // sine generators
+  localparam int FIFO_DEPTH = (LANES == 1) ? 6 : 10;    // chunks between the read issue and the matrix
   localparam int ROWS = 6;
-  localparam int SLOTS = 16;
+  localparam int RING_MAX = 12;
   localparam int RETURN_STAGES = XBAR_READ_LATENCY;
-  localparam int LANE_STAGES = 3;
-  localparam int ENGINE_STAGES = 4;
+  localparam int ENGINE_STAGES = 2;
+
+  // Slots of the ring of output stream m. Streams 4 and 5 serve radix 5 and 6 only, whose slices
+  // leave more time to write a finished word, and the finished words go from the highest stream down.
+  function automatic int ring_slots(input int m);
+    return (m < 4) ? 12 : 8;
+  endfunction
+
+  function automatic logic [3:0] ring_wrap(input logic [4:0] slot, input int m);
+    return (slot >= 5'(ring_slots(m))) ? 4'(slot - 5'(ring_slots(m))) : slot[3:0];
+  endfunction
+
+  // Words start at slot 0 and 8 of a ring of 16, at slot 0, 8 and 4 of a ring of 12.
+  function automatic int ring_turns(input int m);
+    return (ring_slots(m) % 8 == 0) ? ring_slots(m) / 8 : ring_slots(m) / 4;
+  endfunction
+
+  function automatic int turn_start(input int turn, input int m);
+    return (8 * turn) % ring_slots(m);
+  endfunction
 
   // The read port only reads.
   assign mem_rd_we = 1'b0;
@@ -208,59 +227,52 @@ module slrx_idft
   // CHUNK GENERATOR
   // A chunk is four consecutive input samples of one row of a slice (a butterfly for the last
   // stage). Row mode walks positions p = K S + l in slices of four and rows q within a slice.
+  // Slices alternate between the two layouts of the matrix.
   logic        issue_done;
   logic        issue_second;           // second read of a chunk that straddles two words
   logic [9:0]  slice;
   logic [9:0]  slice_total;
   logic [2:0]  row;
-  logic [13:0] group_base;             // input address of the group K
+  logic [13:0] group_base;             // input address of the group K, or of the butterfly K
   logic [9:0]  offset;                 // l of the slice's first position
   logic [9:0]  group_span;             // K S
-  logic [31:0] group_phase;            // K S 2^32 / M
+  logic [31:0] group_phase;            // K S 2^32 / M, or K 2^32 / M in the last stage
   logic [13:0] row_offset;             // q S
   logic [9:0]  exponent;               // q K S mod M
   logic [31:0] row_phase;              // q K S 2^32 / M
-  logic [9:0]  butterfly;              // K of the last stage
-  logic [13:0] linear_address;
-  logic [31:0] phase [3];              // q K 2^32 / M of the last stage
 
   logic [13:0] chunk_address;
   logic        chunk_bypass;
   logic [15:0] chunk_angle [3];
-  logic [2:0]  chunk_index;
-  logic        chunk_closes;           // last chunk of its slice
-  logic [2:0]  chunk_columns;
-  logic        chunk_buffer;
+  logic        chunk_closes;           // last row of its slice
   logic        chunk_split;
   logic [9:0]  quarter;
   logic [9:0]  exponent_sum;
   logic        exponent_wraps;
+  logic [31:0] double_phase;
+  logic [31:0] triple_phase;
 
   assign quarter = length >> 2;
   assign exponent_sum = exponent + group_span;
   assign exponent_wraps = (exponent_sum >= length);
+  assign double_phase = group_phase << 1;
+  assign triple_phase = group_phase + double_phase;
 
   always_comb begin
-    chunk_angle[0] = 16'((row_phase + 32'h8000) >> 16);
-    chunk_angle[1] = '0;
-    chunk_angle[2] = '0;
     if (last_stage) begin
-      chunk_address = linear_address;
-      chunk_bypass = (butterfly == '0);
-      for (int q = 0; q < 3; q++) begin
-        chunk_angle[q] = 16'((phase[q] + 32'h8000) >> 16);
-      end
-      chunk_index = {1'b0, butterfly[1:0]};
-      chunk_closes = (butterfly[1:0] == 2'd3) || (butterfly == quarter - 10'd1);
-      chunk_columns = {1'b0, butterfly[1:0]} + 3'd1;
-      chunk_buffer = butterfly[2];
+      chunk_address = group_base;
+      chunk_bypass = (slice == '0);
+      chunk_angle[0] = 16'((group_phase + 32'h8000) >> 16);
+      chunk_angle[1] = 16'((double_phase + 32'h8000) >> 16);
+      chunk_angle[2] = 16'((triple_phase + 32'h8000) >> 16);
+      chunk_closes = 1'b0;
     end else begin
       chunk_address = group_base + row_offset + 14'(offset);
       chunk_bypass = (exponent == '0);
-      chunk_index = row;
+      for (int u = 0; u < 3; u++) begin
+        chunk_angle[u] = 16'((row_phase + 32'h8000) >> 16);
+      end
       chunk_closes = (row == radix - 3'd1);
-      chunk_columns = 3'd4;
-      chunk_buffer = slice[0];
     end
     chunk_split = (chunk_address[2:0] > 3'd4);
   end
@@ -273,30 +285,34 @@ module slrx_idft
   logic [10:0] read_candidate;
   logic        read_req_next;
   logic [10:0] read_addr_next;
-  logic [9:0]  credit;
+  logic [3:0]  credit;                 // chunks issued and not yet taken from the queue
   logic        credit_take;
   logic        credit_give;
   logic        read_second;            // the request is the second read of a chunk
   logic        read_split;
   logic [2:0]  read_slot;
-  logic [2:0]  read_index;
+  logic [2:0]  read_row;
+  logic        read_layout;
   logic        read_closes;
-  logic [2:0]  read_columns;
-  logic        read_buffer;
   logic        read_last_stage;
   logic        read_bypass;
   logic [15:0] read_angle [3];
+  logic        read_completes;         // grant of the read that completes a chunk
+  logic        urgent_bank;            // a word that blocks the butterflies takes the write port
+  logic [2:0]  urgent_word_bank;
 
   assign read_free = !mem_rd_req || mem_rd_gnt;
   assign write_hold = mem_wr_req && !mem_wr_gnt;
   assign read_candidate = issue_second ? (mem_rd_addr + 11'd1) : chunk_address[13:3];
-  assign read_new_chunk = (state == RUN) && !issue_second && !issue_done && (credit < 10'(FIFO_DEPTH))
+  assign read_new_chunk = (state == RUN) && !issue_second && !issue_done && (credit < 4'(FIFO_DEPTH))
                           && (LANES != 1 || !mem_rd_req);
   assign read_load = read_free && (issue_second || read_new_chunk)
-                     && !(write_hold && (read_candidate[2:0] == mem_wr_addr[2:0]));
+                     && !(write_hold && (read_candidate[2:0] == mem_wr_addr[2:0]))
+                     && !(urgent_bank && (read_candidate[2:0] == urgent_word_bank));
   assign read_req_next = read_load || (mem_rd_req && !mem_rd_gnt);
   assign read_addr_next = read_load ? read_candidate : mem_rd_addr;
   assign credit_take = read_load && !issue_second;
+  assign read_completes = mem_rd_req && mem_rd_gnt && (!read_split || read_second);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -305,14 +321,13 @@ module slrx_idft
       read_second <= 1'b0;
       read_split <= 1'b0;
       read_slot <= '0;
-      read_index <= '0;
+      read_row <= '0;
+      read_layout <= 1'b0;
       read_closes <= 1'b0;
-      read_columns <= '0;
-      read_buffer <= 1'b0;
       read_last_stage <= 1'b0;
       read_bypass <= 1'b0;
-      for (int q = 0; q < 3; q++) begin
-        read_angle[q] <= '0;
+      for (int u = 0; u < 3; u++) begin
+        read_angle[u] <= '0;
       end
     end else if (read_load) begin
       mem_rd_req <= 1'b1;
@@ -321,14 +336,13 @@ module slrx_idft
       if (!issue_second) begin
         read_split <= chunk_split;
         read_slot <= chunk_address[2:0];
-        read_index <= chunk_index;
+        read_row <= row;
+        read_layout <= slice[0];
         read_closes <= chunk_closes;
-        read_columns <= chunk_columns;
-        read_buffer <= chunk_buffer;
         read_last_stage <= last_stage;
         read_bypass <= chunk_bypass;
-        for (int q = 0; q < 3; q++) begin
-          read_angle[q] <= chunk_angle[q];
+        for (int u = 0; u < 3; u++) begin
+          read_angle[u] <= chunk_angle[u];
         end
       end
     end else if (read_free) begin
@@ -351,11 +365,6 @@ module slrx_idft
       row_offset <= '0;
       exponent <= '0;
       row_phase <= '0;
-      butterfly <= '0;
-      linear_address <= '0;
-      for (int q = 0; q < 3; q++) begin
-        phase[q] <= '0;
-      end
     end else if (entering_run) begin
       issue_done <= 1'b0;
       issue_second <= 1'b0;
@@ -369,23 +378,16 @@ module slrx_idft
       row_offset <= '0;
       exponent <= '0;
       row_phase <= '0;
-      butterfly <= '0;
-      linear_address <= in_base;
-      for (int q = 0; q < 3; q++) begin
-        phase[q] <= '0;
-      end
     end else if (read_load) begin
       if (issue_second) begin
         issue_second <= 1'b0;
       end else begin
         issue_second <= chunk_split;
         if (last_stage) begin
-          butterfly <= butterfly + 10'd1;
-          linear_address <= linear_address + 14'd4;
-          phase[0] <= phase[0] + inverse;
-          phase[1] <= phase[1] + (inverse << 1);
-          phase[2] <= phase[2] + (inverse << 1) + inverse;
-          issue_done <= (butterfly == slice_total - 10'd1);
+          slice <= slice + 10'd1;
+          group_base <= group_base + 14'd4;
+          group_phase <= group_phase + inverse;
+          issue_done <= (slice == slice_total - 10'd1);
         end else if (row == radix - 3'd1) begin
           row <= '0;
           row_offset <= '0;
@@ -412,15 +414,39 @@ module slrx_idft
   end
 
   // TWIDDLES
-  // Each unit sees the angle of the granted request, so its result arrives with the read data.
-  logic [15:0] unit_cosine [3];
-  logic [15:0] unit_sine [3];
+  // A generator takes its angle the cycle after the grant that completes a chunk, so that its
+  // phasor meets the chunk in the lanes. Row stages give every generator the chunk's angle. The
+  // last stage gives lane q + 1 the angle of input q + 1; at LANES = 1 the second beat takes
+  // inputs 2 and 3 a cycle later.
+  logic [15:0] unit_angle [UNITS];
+  logic [15:0] unit_cosine [UNITS];
+  logic [15:0] unit_sine [UNITS];
+  logic        second_beat_angles;
 
-  for (genvar u = 0; u < 3; u++) begin : g_sincos
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      second_beat_angles <= 1'b0;
+      for (int u = 0; u < UNITS; u++) begin
+        unit_angle[u] <= '0;
+      end
+    end else begin
+      second_beat_angles <= (BEATS == 2) && read_completes && read_last_stage;
+      if (read_completes) begin
+        for (int u = 0; u < UNITS; u++) begin
+          unit_angle[u] <= read_angle[(BEATS == 2) ? 0 : u];
+        end
+      end else if (second_beat_angles) begin
+        unit_angle[0] <= read_angle[2];
+        unit_angle[UNITS-1] <= read_angle[1];
+      end
+    end
+  end
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_sincos
     slrx_sincos u_sincos (
       .clk    (clk),
       .rst_n  (rst_n),
-      .angle  (read_angle[u]),
+      .angle  (unit_angle[u]),
       .cosine (unit_cosine[u]),
       .sine   (unit_sine[u])
     );
@@ -432,18 +458,21 @@ module slrx_idft
     logic       second;
     logic       split;
     logic [2:0] slot;
-    logic [2:0] index;
+    logic [2:0] row;
+    logic       layout;
     logic       closes;
-    logic [2:0] columns;
-    logic       buffer;
     logic       last_stage;
     logic       bypass;
   } return_tag_t;
 
+  typedef struct packed {
+    logic [2:0] row;
+    logic       layout;
+    logic       closes;
+  } chunk_tag_t;
+
   return_tag_t return_pipe [RETURN_STAGES];
   return_tag_t arriving;
-  logic [31:0] gathered [4];
-  logic [31:0] gathered_next [4];
   logic        chunk_ready;
 
   assign arriving = return_pipe[RETURN_STAGES-1];
@@ -457,125 +486,82 @@ module slrx_idft
       end
     end else begin
       return_pipe[0] <= '{valid: mem_rd_req && mem_rd_gnt, second: read_second, split: read_split,
-                          slot: read_slot, index: read_index, closes: read_closes, columns: read_columns,
-                          buffer: read_buffer, last_stage: read_last_stage, bypass: read_bypass};
+                          slot: read_slot, row: read_row, layout: read_layout, closes: read_closes,
+                          last_stage: read_last_stage, bypass: read_bypass};
       for (int s = 1; s < RETURN_STAGES; s++) begin
         return_pipe[s] <= return_pipe[s-1];
       end
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [3:0] source_slot;
-      source_slot = {1'b0, arriving.slot} + 4'(i);
-      gathered_next[i] = gathered[i];
-      if (arriving.second ? source_slot[3] : !source_slot[3]) begin
-        gathered_next[i] = mem_rd_rdata[32 * source_slot[2:0] +: 32];
+  // LANES
+  // The chunk register feeds the lanes straight. A chunk that straddles two words fills it from
+  // both reads. At LANES = 1 the two lanes take samples 0 and 1, then the register moves samples
+  // 2 and 3 down for the second beat.
+  logic [31:0] chunk_sample [4];
+  logic        lane_valid;
+  logic        lane_beat;
+  chunk_tag_t  lane_tag;
+  logic        lane_bypass [LANE_COUNT];
+  logic [15:0] lane_cosine [LANE_COUNT];
+  logic [15:0] lane_sine [LANE_COUNT];
+  logic [31:0] lane_out [LANE_COUNT];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      for (int i = 0; i < 4; i++) begin
+        chunk_sample[i] <= '0;
       end
+    end else if (mem_rd_rvalid && arriving.valid) begin
+      for (int i = 0; i < 4; i++) begin
+        logic [3:0] source_slot;
+        source_slot = {1'b0, arriving.slot} + 4'(i);
+        if (arriving.second ? source_slot[3] : !source_slot[3]) begin
+          chunk_sample[i] <= mem_rd_rdata[32 * source_slot[2:0] +: 32];
+        end
+      end
+    end else if (BEATS == 2 && lane_valid && !lane_beat) begin
+      chunk_sample[0] <= chunk_sample[2];
+      chunk_sample[1] <= chunk_sample[3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      for (int i = 0; i < 4; i++) begin
-        gathered[i] <= '0;
+      lane_valid <= 1'b0;
+      lane_beat <= 1'b0;
+      lane_tag <= '0;
+      for (int i = 0; i < LANE_COUNT; i++) begin
+        lane_bypass[i] <= 1'b1;
       end
-    end else if (mem_rd_rvalid && arriving.valid) begin
-      for (int i = 0; i < 4; i++) begin
-        gathered[i] <= gathered_next[i];
+    end else if (chunk_ready) begin
+      lane_valid <= 1'b1;
+      lane_beat <= 1'b0;
+      lane_tag <= '{row: arriving.row, layout: arriving.layout, closes: arriving.closes};
+      for (int i = 0; i < LANE_COUNT; i++) begin
+        lane_bypass[i] <= arriving.bypass || (arriving.last_stage && i == 0);
       end
+    end else if (BEATS == 2 && lane_valid && !lane_beat) begin
+      lane_beat <= 1'b1;
+      for (int i = 0; i < LANE_COUNT; i++) begin
+        lane_bypass[i] <= lane_bypass[1];
+      end
+    end else begin
+      lane_valid <= 1'b0;
+      lane_beat <= 1'b0;
     end
   end
-
-  // LANES
-  // At LANES = 1 the two lanes take a chunk in two beats and the twiddles wait one cycle.
-  logic        beat_valid [BEATS];
-  logic [31:0] beat_sample [BEATS][4];
-  logic [15:0] beat_cosine [BEATS][3];
-  logic [15:0] beat_sine [BEATS][3];
-  return_tag_t beat_tag [BEATS];
-  logic [31:0] lane_in [LANE_COUNT];
-  logic [15:0] lane_cosine [LANE_COUNT];
-  logic [15:0] lane_sine [LANE_COUNT];
-  logic        lane_bypass [LANE_COUNT];
-  logic [31:0] lane_out [LANE_COUNT];
-
-  assign beat_valid[0] = chunk_ready;
-  assign beat_sample[0] = gathered_next;
-  assign beat_cosine[0] = unit_cosine;
-  assign beat_sine[0] = unit_sine;
-  assign beat_tag[0] = arriving;
-
-  if (BEATS == 2) begin : g_second_beat
-    logic        held_valid;
-    logic [15:0] held_cosine [3];
-    logic [15:0] held_sine [3];
-    return_tag_t held_tag;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n || abort) begin
-        held_valid <= 1'b0;
-        held_tag <= '0;
-        for (int u = 0; u < 3; u++) begin
-          held_cosine[u] <= '0;
-          held_sine[u] <= '0;
-        end
-      end else begin
-        held_valid <= chunk_ready;
-        held_tag <= arriving;
-        for (int u = 0; u < 3; u++) begin
-          held_cosine[u] <= unit_cosine[u];
-          held_sine[u] <= unit_sine[u];
-        end
-      end
-    end
-
-    assign beat_valid[1] = held_valid;
-    assign beat_sample[1] = gathered;
-    assign beat_cosine[1] = held_cosine;
-    assign beat_sine[1] = held_sine;
-    assign beat_tag[1] = held_tag;
-  end
-
-  logic        lane_valid;
-  logic        lane_beat;
-  return_tag_t lane_tag;
 
   always_comb begin
-    lane_valid = 1'b0;
-    lane_beat = 1'b0;
-    lane_tag = beat_tag[0];
-    for (int b = 0; b < BEATS; b++) begin
-      if (beat_valid[b]) begin
-        lane_valid = 1'b1;
-        lane_beat = (b == 1);
-        lane_tag = beat_tag[b];
-      end
-    end
     for (int i = 0; i < LANE_COUNT; i++) begin
-      int q;
-      lane_in[i] = '0;
-      lane_cosine[i] = '0;
-      lane_sine[i] = '0;
-      lane_bypass[i] = 1'b1;
-      for (int b = 0; b < BEATS; b++) begin
-        if (beat_valid[b]) begin
-          q = b * LANE_COUNT + i;
-          lane_in[i] = beat_sample[b][q];
-          if (beat_tag[b].last_stage) begin
-            lane_bypass[i] = beat_tag[b].bypass || (q == 0);
-            if (q != 0) begin
-              lane_cosine[i] = beat_cosine[b][q-1];
-              lane_sine[i] = beat_sine[b][q-1];
-            end
-          end else begin
-            lane_bypass[i] = beat_tag[b].bypass;
-            lane_cosine[i] = beat_cosine[b][0];
-            lane_sine[i] = beat_sine[b][0];
-          end
-        end
+      int u;
+      if (BEATS == 2) begin
+        u = (i == 0) ? UNITS - 1 : 0;
+      end else begin
+        u = (i == 0) ? 0 : i - 1;
       end
+      lane_cosine[i] = unit_cosine[u];
+      lane_sine[i] = unit_sine[u];
     end
   end
 
@@ -583,7 +569,7 @@ module slrx_idft
     slrx_idft_rotate u_rotate (
       .clk        (clk),
       .rst_n      (rst_n),
-      .in_sample  (lane_in[i]),
+      .in_sample  (chunk_sample[i]),
       .cosine     (lane_cosine[i]),
       .sine       (lane_sine[i]),
       .bypass     (lane_bypass[i]),
@@ -591,44 +577,45 @@ module slrx_idft
     );
   end
 
-  logic        lane_pipe_valid [LANE_STAGES];
-  logic        lane_pipe_beat [LANE_STAGES];
-  return_tag_t lane_pipe_tag [LANE_STAGES];
+  logic        rotated_valid;
+  logic        rotated_beat;
+  chunk_tag_t  rotated_tag;
   logic [31:0] lane_held [LANE_COUNT];
   logic        fifo_push;
   logic [31:0] fifo_push_data [4];
-  return_tag_t fifo_push_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      for (int s = 0; s < LANE_STAGES; s++) begin
-        lane_pipe_valid[s] <= 1'b0;
-        lane_pipe_beat[s] <= 1'b0;
-        lane_pipe_tag[s] <= '0;
-      end
-      for (int i = 0; i < LANE_COUNT; i++) begin
-        lane_held[i] <= '0;
-      end
+      rotated_valid <= 1'b0;
+      rotated_beat <= 1'b0;
+      rotated_tag <= '0;
     end else begin
-      lane_pipe_valid[0] <= lane_valid;
-      lane_pipe_beat[0] <= lane_beat;
-      lane_pipe_tag[0] <= lane_tag;
-      for (int s = 1; s < LANE_STAGES; s++) begin
-        lane_pipe_valid[s] <= lane_pipe_valid[s-1];
-        lane_pipe_beat[s] <= lane_pipe_beat[s-1];
-        lane_pipe_tag[s] <= lane_pipe_tag[s-1];
-      end
-      if (lane_pipe_valid[LANE_STAGES-1] && !lane_pipe_beat[LANE_STAGES-1]) begin
+      rotated_valid <= lane_valid;
+      rotated_beat <= lane_beat;
+      rotated_tag <= lane_tag;
+    end
+  end
+
+  if (BEATS == 2) begin : g_first_beat
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort) begin
+        for (int i = 0; i < LANE_COUNT; i++) begin
+          lane_held[i] <= '0;
+        end
+      end else if (rotated_valid && !rotated_beat) begin
         for (int i = 0; i < LANE_COUNT; i++) begin
           lane_held[i] <= lane_out[i];
         end
       end
     end
+  end else begin : g_one_beat
+    for (genvar i = 0; i < LANE_COUNT; i++) begin : g_held
+      assign lane_held[i] = '0;
+    end
   end
 
   always_comb begin
-    fifo_push = lane_pipe_valid[LANE_STAGES-1] && (BEATS == 1 || lane_pipe_beat[LANE_STAGES-1]);
-    fifo_push_tag = lane_pipe_tag[LANE_STAGES-1];
+    fifo_push = rotated_valid && (BEATS == 1 || rotated_beat);
     for (int i = 0; i < 4; i++) begin
       if (BEATS == 1) begin
         fifo_push_data[i] = lane_out[i % LANE_COUNT];
@@ -640,21 +627,32 @@ module slrx_idft
     end
   end
 
-  // CHUNK FIFO
+  // CHUNK QUEUE
+  // A read is issued only while the queue has room for every chunk in flight.
   localparam int POINTER_W = $clog2(FIFO_DEPTH);
 
   logic [31:0]          fifo_data [FIFO_DEPTH][4];
-  return_tag_t          fifo_tag [FIFO_DEPTH];
+  chunk_tag_t           fifo_tag [FIFO_DEPTH];
   logic [POINTER_W-1:0] fifo_head;
   logic [POINTER_W-1:0] fifo_tail;
   logic [POINTER_W:0]   fifo_count;
   logic                 fifo_pop;
-  return_tag_t          head_tag;
-  logic                 buffer_full [2];
-  logic [2:0]           buffer_columns [2];
+  chunk_tag_t           head_tag;
+  logic [31:0]          head_data [4];
 
-  assign head_tag = fifo_tag[fifo_head];
-  assign fifo_pop = (fifo_count != '0) && !buffer_full[head_tag.buffer];
+  always_comb begin
+    head_tag = '0;
+    for (int i = 0; i < 4; i++) begin
+      head_data[i] = '0;
+    end
+    for (int e = 0; e < FIFO_DEPTH; e++) begin
+      if (fifo_head == POINTER_W'(e)) begin
+        head_tag = fifo_tag[e];
+        head_data = fifo_data[e];
+      end
+    end
+  end
+
   assign credit_give = fifo_pop;
 
   always_ff @(posedge clk) begin
@@ -671,9 +669,11 @@ module slrx_idft
       end
     end else begin
       if (fifo_push) begin
-        fifo_tag[fifo_tail] <= fifo_push_tag;
-        for (int i = 0; i < 4; i++) begin
-          fifo_data[fifo_tail][i] <= fifo_push_data[i];
+        for (int e = 0; e < FIFO_DEPTH; e++) begin
+          if (fifo_tail == POINTER_W'(e)) begin
+            fifo_tag[e] <= rotated_tag;
+            fifo_data[e] <= fifo_push_data;
+          end
         end
         fifo_tail <= (fifo_tail == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : fifo_tail + 1'b1;
       end
@@ -681,167 +681,179 @@ module slrx_idft
         fifo_head <= (fifo_head == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : fifo_head + 1'b1;
       end
       fifo_count <= fifo_count + (POINTER_W + 1)'(fifo_push) - (POINTER_W + 1)'(fifo_pop);
-      credit <= credit + 10'(credit_take) - 10'(credit_give);
+      credit <= credit + 4'(credit_take) - 4'(credit_give);
     end
   end
 
   // MATRIX
-  // Two slices of up to six rows by four positions. The last stage writes a butterfly into a
-  // column, every other stage writes a chunk into a row.
-  logic [31:0] matrix [2][ROWS][4];
-  logic        engine_buffer;
+  // One slice of up to six rows by four positions. Rows 0 to 3 of alternate slices go in as
+  // rows (layout 0) or as columns (layout 1), so that row r of the next slice can move in as soon
+  // as the butterflies have taken column r of this one. Rows 4 and 5 always go in as rows, once
+  // every column is taken. The last stage passes its chunks to the butterflies directly.
+  logic [31:0] matrix [ROWS][4];
+  logic        slice_full;             // the slice in the matrix is complete
+  logic        engine_layout;
   logic [2:0]  engine_column;
   logic        engine_issue;
   logic        engine_pair;
+  logic [2:0]  engine_step;
   logic        engine_finishes;
+  logic [2:0]  columns_taken;          // columns of the slice taken by the end of this cycle
+  logic        row_space;              // every row can take the butterfly outputs of this cycle
+  logic        engine_hold;
+  logic        head_fits;
+
+  assign engine_pair = PAIRS && (radix <= 3'd3);
+  assign engine_step = engine_pair ? 3'd2 : 3'd1;
+  assign engine_issue = (state == RUN) && !engine_hold
+                        && (last_stage ? (fifo_count != '0) : slice_full);
+  assign engine_finishes = engine_issue && !last_stage && (engine_column + engine_step >= 3'd4);
+  assign columns_taken = engine_column + ((engine_issue && !last_stage) ? engine_step : 3'd0);
+
+  // Rows of the next slice wait for their columns; its closing row waits for the whole slice.
+  always_comb begin
+    if (!slice_full) begin
+      head_fits = 1'b1;
+    end else if (head_tag.closes || head_tag.row >= 3'd4) begin
+      head_fits = engine_finishes;
+    end else begin
+      head_fits = ({1'b0, head_tag.row} < {1'b0, columns_taken});
+    end
+  end
+
+  assign fifo_pop = (fifo_count != '0) && (last_stage ? engine_issue : head_fits);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      for (int b = 0; b < 2; b++) begin
-        buffer_full[b] <= 1'b0;
-        buffer_columns[b] <= '0;
-        for (int r = 0; r < ROWS; r++) begin
-          for (int c = 0; c < 4; c++) begin
-            matrix[b][r][c] <= '0;
-          end
+      slice_full <= 1'b0;
+      engine_layout <= 1'b0;
+      engine_column <= '0;
+      for (int r = 0; r < ROWS; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          matrix[r][c] <= '0;
         end
       end
     end else begin
-      if (fifo_pop) begin
-        for (int i = 0; i < 4; i++) begin
-          if (head_tag.last_stage) begin
-            matrix[head_tag.buffer][i][head_tag.index[1:0]] <= fifo_data[fifo_head][i];
-          end else begin
-            matrix[head_tag.buffer][head_tag.index][i] <= fifo_data[fifo_head][i];
+      if (fifo_pop && !last_stage) begin
+        for (int r = 0; r < ROWS; r++) begin
+          for (int c = 0; c < 4; c++) begin
+            if ((!head_tag.layout || r >= 4) && (head_tag.row == 3'(r))) begin
+              matrix[r][c] <= head_data[c];
+            end else if (head_tag.layout && r < 4 && (head_tag.row == 3'(c))) begin
+              matrix[r][c] <= head_data[r];
+            end
           end
-        end
-        if (head_tag.closes) begin
-          buffer_full[head_tag.buffer] <= 1'b1;
-          buffer_columns[head_tag.buffer] <= head_tag.columns;
         end
       end
       if (engine_finishes) begin
-        buffer_full[engine_buffer] <= 1'b0;
+        slice_full <= 1'b0;
+        engine_column <= '0;
+      end else if (engine_issue && !last_stage) begin
+        engine_column <= engine_column + engine_step;
+      end
+      if (fifo_pop && !last_stage && head_tag.closes) begin
+        slice_full <= 1'b1;
+        engine_layout <= head_tag.layout;
       end
     end
   end
 
-  // BUTTERFLY ENGINE
-  logic [31:0] unit_a_in [6];
-  logic [31:0] unit_b_in [6];
-  logic        unit_a_valid;
-  logic [31:0] unit_a_out [6];
-  logic        unit_b_valid;
-  logic [31:0] unit_b_out [6];
-  logic [3:0]  in_flight;              // samples a row still waits for from the engine
-  logic [1:0]  engine_step;
-  logic        row_space;
+  // BUTTERFLIES
+  logic [31:0] engine_in [6];
+  logic        delivered;
+  logic [31:0] delivered_sample [6];
+  logic        engine_busy;            // a column is in the butterfly pipeline
   logic        engine_pipe_valid [ENGINE_STAGES];
   logic        engine_pipe_pair [ENGINE_STAGES];
-  logic        delivered;
   logic [1:0]  delivered_count;
 
-  assign engine_pair = PAIRS && (radix <= 3'd3) && (engine_column + 3'd1 < buffer_columns[engine_buffer]);
-  assign engine_step = engine_pair ? 2'd2 : 2'd1;
-  assign engine_issue = (state == RUN) && buffer_full[engine_buffer] && row_space;
-  assign engine_finishes = engine_issue && (engine_column + 3'(engine_step) >= buffer_columns[engine_buffer]);
-  assign delivered = engine_pipe_valid[ENGINE_STAGES-1];
-  assign delivered_count = engine_pipe_pair[ENGINE_STAGES-1] ? 2'd2 : 2'd1;
+  // Column c of the slice, and for a pair column c + 1 on inputs 3 to 5.
+  function automatic logic [31:0] element(input logic [2:0] q, input logic [1:0] column);
+    if (engine_layout && q < 3'd4) begin
+      return matrix[column][q[1:0]];
+    end
+    return matrix[q][column];
+  endfunction
 
   always_comb begin
-    for (int r = 0; r < 6; r++) begin
-      unit_a_in[r] = matrix[engine_buffer][r][engine_column[1:0]];
-      unit_b_in[r] = '0;
+    for (int q = 0; q < 6; q++) begin
+      engine_in[q] = element(3'(q), engine_column[1:0]);
     end
-    for (int r = 0; r < 3; r++) begin
-      unit_b_in[r] = matrix[engine_buffer][r][engine_column[1:0] + 2'd1];
+    if (engine_pair) begin
+      for (int q = 0; q < 3; q++) begin
+        engine_in[q+3] = element(3'(q), engine_column[1:0] + 2'd1);
+      end
+    end
+    if (last_stage) begin
+      for (int q = 0; q < 4; q++) begin
+        engine_in[q] = head_data[q];
+      end
     end
   end
 
-  slrx_idft_butterfly #(.FULL(1'b1)) u_unit_a (
+  assign engine_hold = delivered && !row_space;
+
+  slrx_idft_butterfly u_engine (
     .clk        (clk),
     .rst_n      (rst_n),
+    .hold       (engine_hold),
     .in_valid   (engine_issue),
     .radix      (radix),
     .shift      (shift),
-    .in_sample  (unit_a_in),
-    .out_valid  (unit_a_valid),
-    .out_sample (unit_a_out)
+    .in_sample  (engine_in),
+    .out_valid  (delivered),
+    .out_sample (delivered_sample)
   );
 
-  if (PAIRS) begin : g_unit_b
-    slrx_idft_butterfly #(.FULL(1'b0)) u_unit_b (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .in_valid   (engine_issue && engine_pair),
-      .radix      (radix),
-      .shift      (shift),
-      .in_sample  (unit_b_in),
-      .out_valid  (unit_b_valid),
-      .out_sample (unit_b_out)
-    );
-  end else begin : g_no_unit_b
-    assign unit_b_valid = 1'b0;
-    for (genvar r = 0; r < 6; r++) begin : g_zero
-      assign unit_b_out[r] = '0;
-    end
-  end
+  assign delivered_count = engine_pipe_pair[ENGINE_STAGES-1] ? 2'd2 : 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      engine_buffer <= 1'b0;
-      engine_column <= '0;
-      in_flight <= '0;
       for (int s = 0; s < ENGINE_STAGES; s++) begin
         engine_pipe_valid[s] <= 1'b0;
         engine_pipe_pair[s] <= 1'b0;
       end
-    end else begin
-      if (entering_run) begin
-        engine_buffer <= 1'b0;
-        engine_column <= '0;
-      end else if (engine_issue) begin
-        if (engine_finishes) begin
-          engine_column <= '0;
-          engine_buffer <= ~engine_buffer;
-        end else begin
-          engine_column <= engine_column + 3'(engine_step);
-        end
-      end
+    end else if (!engine_hold) begin
       engine_pipe_valid[0] <= engine_issue;
       engine_pipe_pair[0] <= engine_issue && engine_pair;
       for (int s = 1; s < ENGINE_STAGES; s++) begin
         engine_pipe_valid[s] <= engine_pipe_valid[s-1];
         engine_pipe_pair[s] <= engine_pipe_pair[s-1];
       end
-      in_flight <= in_flight + (engine_issue ? 4'(engine_step) : 4'd0)
-                   - (delivered ? 4'(delivered_count) : 4'd0);
+    end
+  end
+
+  always_comb begin
+    engine_busy = 1'b0;
+    for (int s = 0; s < ENGINE_STAGES; s++) begin
+      engine_busy = engine_busy || engine_pipe_valid[s];
     end
   end
 
   // OUTPUT ROWS
-  // Row m collects output stream m, which runs from out_base + m M / R. Its sixteen slots hold the
-  // samples from the start of the oldest unwritten word on, so a finished word waits while the next
-  // one fills. Slot 0 is the first sample of the stream's first word.
-  logic [31:0] slots [ROWS][SLOTS];
-  logic [13:0] next_address [ROWS];
-  logic [13:0] tail_address [ROWS];
-  logic [13:0] end_address [ROWS];
-  logic [3:0]  next_slot [ROWS];
-  logic [3:0]  word_slot [ROWS];
-  logic        filling [ROWS];          // read of a partial word outstanding
-  logic        filled [ROWS];           // partial word completed from the buffer
-  logic [10:0] tail_word [ROWS];
-  logic [13:0] word_limit [ROWS];
-  logic        row_active [ROWS];
-  logic        row_pending [ROWS];      // samples of the tail word not yet written
-  logic        word_complete [ROWS];
-  logic        word_partial [ROWS];
-  logic        can_write [ROWS];
-  logic        can_fill [ROWS];
-  logic [4:0]  row_free [ROWS];
+  // Row m collects output stream m, which runs from out_base + m M / R, in a ring of slots that
+  // holds the samples from the start of its oldest unwritten word on. A finished word thus waits
+  // while the next one fills. Slot 0 is the first sample of the stream's first word.
+  logic [31:0]  slots [ROWS][RING_MAX];
+  logic [13:0]  next_address [ROWS];
+  logic [13:0]  tail_address [ROWS];
+  logic [13:0]  end_address [ROWS];
+  logic [3:0]   next_slot [ROWS];
+  logic [1:0]   word_turn [ROWS];       // position of the oldest unwritten word in the ring
+  logic         filling [ROWS];         // read of a partial word outstanding
+  logic         filled [ROWS];          // partial word completed from the buffer
+  logic [10:0]  tail_word [ROWS];
+  logic [13:0]  word_limit [ROWS];
+  logic         row_active [ROWS];
+  logic         row_pending [ROWS];     // samples of the tail word not yet written
+  logic         word_complete [ROWS];
+  logic         word_partial [ROWS];
+  logic         can_write [ROWS];
+  logic         can_fill [ROWS];
+  logic [4:0]   row_free [ROWS];
   logic [255:0] row_word [ROWS];
-  logic        rows_done;
+  logic [7:0]   foreign [ROWS];         // samples of the tail word outside the stream
+  logic         rows_done;
 
   always_comb begin
     row_space = 1'b1;
@@ -855,22 +867,31 @@ module slrx_idft
       word_limit[m] = (word_end < end_address[m]) ? word_end : end_address[m];
       row_pending[m] = row_active[m] && (tail_address[m] < end_address[m]);
       word_partial[m] = (tail_address[m][2:0] != 3'd0) || (word_limit[m] != word_end);
+      for (int j = 0; j < 8; j++) begin
+        foreign[m][j] = (3'(j) < tail_address[m][2:0]) || ((word_limit[m] != word_end) && (3'(j) >= word_limit[m][2:0]));
+      end
       word_complete[m] = row_pending[m] && (next_address[m] >= word_limit[m]);
       occupied = next_address[m] - {tail_word[m], 3'b000};
-      row_free[m] = 5'd16 - 5'(occupied);
-      if (row_active[m] && (row_free[m] < 5'(in_flight) + 5'(engine_step))) begin
+      row_free[m] = 5'(ring_slots(m)) - 5'(occupied);
+      if (row_active[m] && (row_free[m] < 5'(delivered_count))) begin
         row_space = 1'b0;
       end
       if (row_pending[m] || filling[m]) begin
         rows_done = 1'b0;
       end
-      for (int j = 0; j < 8; j++) begin
-        row_word[m][32 * j +: 32] = slots[m][word_slot[m] + 4'(j)];
+      row_word[m] = '0;
+      for (int k = 0; k < ring_turns(m); k++) begin
+        if (word_turn[m] == 2'(k)) begin
+          for (int j = 0; j < 8; j++) begin
+            row_word[m][32 * j +: 32] = slots[m][(turn_start(k, m) + j) % ring_slots(m)];
+          end
+        end
       end
     end
 
     // A partial word is completed only once no higher stream still owes samples to the same word,
-    // so the streams that share a word write it from the highest down.
+    // so the streams that share a word write it from the highest down. Its read may go out as soon
+    // as the word is the oldest unwritten one of its stream.
     for (int m = 0; m < ROWS; m++) begin
       logic blocked;
       blocked = 1'b0;
@@ -880,7 +901,7 @@ module slrx_idft
         end
       end
       can_write[m] = word_complete[m] && (!word_partial[m] || filled[m]);
-      can_fill[m] = word_complete[m] && word_partial[m] && !filled[m] && !filling[m] && !blocked;
+      can_fill[m] = row_pending[m] && word_partial[m] && !filled[m] && !filling[m] && !blocked;
     end
   end
 
@@ -902,21 +923,47 @@ module slrx_idft
   assign write_free = !mem_wr_req || mem_wr_gnt;
   assign fill_arriving = fill_pipe[RETURN_STAGES-1];
 
-  // A row whose word sits in the bank the read port asks for next cycle waits, and another goes.
+  // A finished word that keeps the butterflies waiting goes first and keeps its bank from a new
+  // read, though not from a read the crossbar holds. Otherwise a row whose word sits in the bank the
+  // read port asks for next cycle waits, and another goes.
+  logic        urgent_found;
+  logic [2:0]  urgent_row;
+  logic        read_hold;
+
+  assign read_hold = mem_rd_req && !mem_rd_gnt;
+
   always_comb begin
-    write_found = 1'b0;
-    write_row = '0;
-    write_is_fill = 1'b0;
+    urgent_found = 1'b0;
+    urgent_row = '0;
     for (int m = ROWS - 1; m >= 0; m--) begin
-      if ((can_write[m] || can_fill[m]) && !(read_req_next && (read_addr_next[2:0] == tail_word[m][2:0]))) begin
-        write_found = 1'b1;
-        write_row = 3'(m);
-        write_is_fill = !can_write[m];
+      if (can_write[m] && row_active[m] && (row_free[m] < 5'(delivered_count))
+          && !(read_hold && (mem_rd_addr[2:0] == tail_word[m][2:0]))) begin
+        urgent_found = 1'b1;
+        urgent_row = 3'(m);
       end
     end
   end
 
-  assign write_load = write_free && write_found;
+  assign urgent_bank = (state == RUN) && urgent_found && write_free;
+  assign urgent_word_bank = tail_word[urgent_row][2:0];
+
+  always_comb begin
+    write_found = urgent_found;
+    write_row = urgent_row;
+    write_is_fill = 1'b0;
+    if (!urgent_found) begin
+      for (int m = ROWS - 1; m >= 0; m--) begin
+        if ((can_write[m] || can_fill[m]) && !(read_req_next && (read_addr_next[2:0] == tail_word[m][2:0]))) begin
+          write_found = 1'b1;
+          write_row = 3'(m);
+          write_is_fill = !can_write[m];
+        end
+      end
+    end
+  end
+
+  // Rows hold the previous pass until the pass starts, so the port waits for RUN.
+  assign write_load = (state == RUN) && write_free && write_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -933,7 +980,7 @@ module slrx_idft
         mem_wr_req <= 1'b1;
         mem_wr_we <= !write_is_fill;
         mem_wr_addr <= tail_word[write_row];
-        mem_wr_wdata <= write_is_fill ? '0 : row_word[write_row];
+        mem_wr_wdata <= row_word[write_row];
         write_fill_row <= write_row;
       end else if (write_free) begin
         mem_wr_req <= 1'b0;
@@ -953,10 +1000,10 @@ module slrx_idft
         tail_address[m] <= '0;
         end_address[m] <= '0;
         next_slot[m] <= '0;
-        word_slot[m] <= '0;
+        word_turn[m] <= '0;
         filling[m] <= 1'b0;
         filled[m] <= 1'b0;
-        for (int s = 0; s < SLOTS; s++) begin
+        for (int s = 0; s < ring_slots(m); s++) begin
           slots[m][s] <= '0;
         end
       end
@@ -968,26 +1015,33 @@ module slrx_idft
         tail_address[m] <= stream_start;
         end_address[m] <= stream_start + 14'(part);
         next_slot[m] <= {1'b0, stream_start[2:0]};
-        word_slot[m] <= '0;
+        word_turn[m] <= '0;
         filling[m] <= 1'b0;
         filled[m] <= 1'b0;
       end
     end else begin
       for (int m = 0; m < ROWS; m++) begin
-        // engine output
-        if (delivered && row_active[m]) begin
-          slots[m][next_slot[m]] <= unit_a_out[m];
-          if (delivered_count == 2'd2) begin
-            slots[m][next_slot[m] + 4'd1] <= unit_b_out[m];
+        // butterfly output. A pair starts on the parity of the stream's first slot, so the slots of
+        // the other parity take its second sample.
+        if (delivered && row_space && row_active[m]) begin
+          for (int s = 0; s < ring_slots(m); s++) begin
+            if (next_slot[m] == 4'(s)
+                || (delivered_count == 2'd2 && ring_wrap(5'(next_slot[m]) + 5'd1, m) == 4'(s))) begin
+              if (m < 3 && engine_pair && (s % 2 != 0) != next_slot[m][0]) begin
+                slots[m][s] <= delivered_sample[(m + 3) % ROWS];
+              end else begin
+                slots[m][s] <= delivered_sample[m];
+              end
+            end
           end
-          next_slot[m] <= next_slot[m] + 4'(delivered_count);
+          next_slot[m] <= ring_wrap(5'(next_slot[m]) + 5'(delivered_count), m);
           next_address[m] <= next_address[m] + 14'(delivered_count);
         end
 
         // completed word leaves
         if (write_load && !write_is_fill && (write_row == 3'(m))) begin
           tail_address[m] <= word_limit[m];
-          word_slot[m] <= word_slot[m] + 4'd8;
+          word_turn[m] <= (word_turn[m] == 2'(ring_turns(m) - 1)) ? 2'd0 : word_turn[m] + 2'd1;
           filled[m] <= 1'b0;
         end
         if (write_load && write_is_fill && (write_row == 3'(m))) begin
@@ -997,10 +1051,10 @@ module slrx_idft
         // read of a partial word returns: take the samples outside this stream
         if (mem_wr_rvalid && fill_arriving.valid && (fill_arriving.row == 3'(m))) begin
           for (int j = 0; j < 8; j++) begin
-            logic [13:0] address;
-            address = {tail_word[m], 3'(j)};
-            if (address < tail_address[m] || address >= word_limit[m]) begin
-              slots[m][word_slot[m] + 4'(j)] <= mem_wr_rdata[32 * j +: 32];
+            for (int k = 0; k < ring_turns(m); k++) begin
+              if (foreign[m][j] && word_turn[m] == 2'(k)) begin
+                slots[m][(turn_start(k, m) + j) % ring_slots(m)] <= mem_wr_rdata[32 * j +: 32];
+              end
             end
           end
           filling[m] <= 1'b0;
@@ -1022,7 +1076,7 @@ module slrx_idft
     end
   end
 
-  assign pass_done = (state == RUN) && issue_done && reads_quiet && !buffer_full[0] && !buffer_full[1]
-                     && (in_flight == '0) && rows_done && !mem_wr_req;
+  assign pass_done = (state == RUN) && issue_done && reads_quiet && !slice_full
+                     && !engine_busy && rows_done && !mem_wr_req;
 
 endmodule

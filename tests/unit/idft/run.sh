@@ -16,6 +16,21 @@ $SIMULATE "$ROOT/rtl/slrx_sincos.sv" "$HERE/tb_slrx_sincos.sv" \
   --top tb_slrx_sincos --seed 1 +vectors="$BUILD/sincos.hex" > "$BUILD/sincos.log"
 grep "angles match" "$BUILD/sincos.log"
 
+# BUTTERFLIES AT FULL SCALE
+# The transform cases stay far from saturation, so every radix and stage shift is also run on
+# inputs up to full scale, and once on a wrong expectation that the bench must report.
+python3 "$HERE/butterfly_vectors.py" "$BUILD/butterfly.txt"
+$SIMULATE "$ROOT/rtl/slrx_idft_butterfly.sv" "$HERE/tb_slrx_idft_butterfly.sv" \
+  --top tb_slrx_idft_butterfly --seed 1 +vectors="$BUILD/butterfly.txt" > "$BUILD/butterfly.log"
+grep "cases bit-exact" "$BUILD/butterfly.log"
+awk 'NR == 1000 { $10 = "12345678" } { print }' "$BUILD/butterfly.txt" > "$BUILD/butterfly_wrong.txt"
+if $SIMULATE "$ROOT/rtl/slrx_idft_butterfly.sv" "$HERE/tb_slrx_idft_butterfly.sv" \
+     --top tb_slrx_idft_butterfly --seed 1 +vectors="$BUILD/butterfly_wrong.txt" > "$BUILD/butterfly_wrong.log" 2>&1; then
+  echo "the butterfly bench passed a wrong expectation"
+  exit 1
+fi
+grep -c "butterfly outputs differ" "$BUILD/butterfly_wrong.log"
+
 # FILE LISTS FOR LANES 1 TO 3
 for lanes in 1 2 3; do
   sed "s/parameter int LANES = [0-9];/parameter int LANES = $lanes;/" "$ROOT/rtl/slrx_pkg.sv" > "$BUILD/slrx_pkg_lanes$lanes.sv"
