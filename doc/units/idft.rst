@@ -112,37 +112,54 @@ The samples of a stage stream through the unit in chunks of four.
 #. The read port fetches one chunk a cycle: four consecutive inputs of one
    row ``q`` of a slice of four positions, or for the last stage the four
    inputs of one butterfly. A chunk that straddles two words takes two reads.
-#. The sine generators receive the chunk's angles in the grant cycle, so the
-   phasors arrive with the read data five cycles later. Row stages need one
-   angle a chunk, the last stage three.
-#. Four twiddle lanes (two at ``LANES`` = 1) multiply the chunk and push it
-   into a queue of 12 chunks (6 at ``LANES`` = 1). A read is issued only
-   while the queue has room for every chunk in flight.
-#. Chunks fill a slice matrix of six rows by four positions, one of two. The
-   last stage writes its chunks into columns.
-#. The butterfly unit takes one column a cycle, or two for radix 1 to 3 in a
-   second smaller unit, through a four-stage pipeline.
-#. Output ``m`` goes to row ``m``, a 16-sample window on output stream ``m``.
-   A row holds samples from the start of its oldest unwritten word, so a
-   finished word can wait while the next one fills. The butterfly unit stops
-   while any row lacks room for the samples in flight.
-#. The write port writes finished words. A word that the stream only partly
-   covers is first read on the write port, its foreign samples copied into
-   the row, and then written whole. Words shared by several streams are
-   completed from the highest stream down, so no merge reads stale data.
-   This covers the edge words of the destination and the stream boundaries
-   of every array.
+#. The read data goes straight into the chunk register in front of the
+   lanes. The grant that completes a chunk hands its angles to the sine
+   generators a cycle later, so their output registers feed the lanes in the
+   same cycle as the chunk register. Row stages need one angle a chunk and
+   give it to every generator. The last stage needs three, one a generator.
+   At ``LANES`` = 1 two generators serve the two lanes, and the last stage
+   takes inputs 2 and 3 in a second beat, a cycle later.
+#. Four twiddle lanes (two at ``LANES`` = 1) multiply the chunk by its phasor
+   with both sums of products in one register stage, narrow the sums and push
+   the chunk into a queue of 10 chunks (6 at ``LANES`` = 1). A read is issued
+   only while the queue has room for every chunk in flight. Ten chunks cover
+   the ten cycles from a read request to the cycle that takes its chunk out of
+   the queue.
+#. The matrix holds one slice of up to six rows by four positions. Rows 0 to
+   3 of alternate slices go in as rows or as columns, so row ``r`` of the next
+   slice moves in as soon as the butterfly unit has taken column ``r`` of
+   this one. Rows 4 and 5 always go in as rows, once the unit has taken the
+   whole slice. The last stage hands its chunks to the butterfly unit
+   directly.
+#. One butterfly unit takes one column a cycle, or two for radix 2 and 3, and
+   narrows its outputs after two register stages. It holds its stages while a
+   row has no room for its outputs, and the queue takes up the chunks that
+   keep arriving.
+#. Output ``m`` goes to row ``m``, a ring of 12 slots for streams 0 to 3 and
+   of 8 for streams 4 and 5 on output stream ``m``. A row holds samples from
+   the start of its oldest unwritten word on, so a finished word can wait
+   while the next one fills.
+#. The write port writes finished words, from the highest stream down, which
+   is why streams 4 and 5 can do with smaller rings. A finished word whose
+   row keeps the butterfly unit waiting goes first and keeps its bank from a
+   new read. A word that the stream only partly covers is first read on the
+   write port, as soon as it is the oldest unwritten word of its stream, its
+   foreign samples copied into the row, and then written whole. Words shared
+   by several streams are completed from the highest stream down, so no merge
+   reads stale data. This covers the edge words of the destination and the
+   stream boundaries of every array. The write port starts nothing before the
+   pass runs, because until then the rows still describe the last pass.
 
 The write port never asks for the bank that the read port asks for in the
-same cycle. A row in another bank is written instead. The bench checks this
-in every cycle. All writes of a stage are granted before the next stage
-reads.
+same cycle. A row in another bank is written instead, or the read waits when
+the word keeps the butterfly unit waiting. The bench checks this in every
+cycle. All writes of a stage are granted before the next stage reads.
 
 Rate and cycles
 ~~~~~~~~~~~~~~~
 
 A stage reads one chunk a cycle, which is four samples a cycle, or two at
-``LANES`` = 1. Each stage adds about 30 cycles of setup, read latency, lanes,
+``LANES`` = 1. Each stage adds about 25 cycles of setup, read latency, lanes,
 butterflies and last words. The model gives a floor (the chunk cycles) and a
 bound (chunk cycles plus 45 a stage); the unit runner holds every measured
 count without refusals between them.
@@ -155,33 +172,33 @@ count without refusals between them.
      - LANES 2 and 3
      - LANES 2, offset 4
    * - 24
-     - 105
-     - 95
-     - 95
+     - 84
+     - 71
+     - 71
    * - 36
-     - 160
-     - 130
-     - 126
+     - 128
+     - 109
+     - 104
    * - 60
-     - 192
-     - 156
-     - 154
+     - 161
+     - 127
+     - 129
    * - 180
-     - 495
-     - 327
-     - 326
+     - 457
+     - 289
+     - 289
    * - 300
-     - 737
-     - 448
-     - 453
+     - 699
+     - 414
+     - 408
    * - 540
-     - 1518
-     - 864
-     - 863
+     - 1471
+     - 811
+     - 806
    * - 576
-     - 1265
-     - 695
-     - 729
+     - 1252
+     - 677
+     - 700
 
 Offsets are the allocation's sample offset in its word. Allocations start on
 a PRB, so the offset is 0 or 4 in practice. Other offsets split chunks and
@@ -196,8 +213,9 @@ rows, which we have not built. The subframe schedule should count the
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Synthesis at the slow corner with LVT cells meets the 941 ps clock by the
-estimate of the layout.
+We synthesize the unit alone at the slow corner as the block is synthesized,
+with LVT and SLVT cells, inferred clock gates and every register kept. It
+meets the 941 ps clock by the estimate of the layout.
 
 .. list-table:: Synthesis of slrx_idft alone
    :header-rows: 1
@@ -207,24 +225,26 @@ estimate of the layout.
      - registers
      - area (um2)
    * - 1
-     - 59,767
-     - 9,094
-     - 7,335
+     - 36,329
+     - 6,038
+     - 5,467
    * - 2 and 3
-     - 73,671
-     - 10,701
-     - 8,848
+     - 44,430
+     - 6,844
+     - 6,606
 
-The worst path is the last stage of the butterfly unit, from the constant
-products through the final sums and the rounding, with 5 ps to spare at
-``LANES`` = 2 and 21 ps at ``LANES`` = 1.
+The worst paths, with a picosecond or two to spare, run from the row state
+through the choice of the word to write, and through the constant products
+of the butterfly unit.
 
-The registers are mostly storage that the word-wide buffer forces on a
-streaming transform: the output rows (3,072 bits), the chunk queue (1,716),
-the slice matrix (1,536), the butterfly pipelines (about 1,600) and the
-twiddle lanes and sine generators (about 1,700). Each of these bits costs
-five to six cells with its reset, enable and input selection. The unit is
-several times the size planned for it.
+More than half of the cells are arithmetic that the rate needs at four samples
+a cycle: the four twiddle lanes with four 16 by 17 bit products each (about
+8,600 cells), the three sine generators (about 6,300) and the butterfly unit
+(about 11,000 in place). The rest is storage and its selection. The output
+rows hold 2,048 bits, the chunk queue 1,330, the matrix 768 and the write
+port's data register 256. Every register, the stored samples included, takes
+the synchronous reset. A trial synthesis without it on the stored samples came
+out no smaller, since those words share their input buses.
 
 Sine and cosine generator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
