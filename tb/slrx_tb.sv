@@ -40,7 +40,7 @@ module slrx_tb;
   // evaluation and no register of one domain sees the other's edge early.
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  int   edge_count = 0;       // core_clk rising edges; cfg_clk rises at the odd ones
+  int   edge_count = 0;       // core_clk rising edges, cfg_clk rises at the odd ones
   real  period_ns = 0.941176;
 
   initial begin
@@ -754,7 +754,7 @@ module slrx_tb;
   // first cycle after the release and runs with the reset shadows, since the
   // reset withdraws a commit. The subframe after it is committed and exact.
   // Subframe 3 ends early, so subframe 4 also aborts a subframe that has no
-  // packet open. Symbol 0 after each release is one word group long.
+  // packet open.
   task automatic core_reset_with_first_beat(input int cut_tag, input int last_symbol, input string what);
     bit          first_sent;
     int          dropped;
