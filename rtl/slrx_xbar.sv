@@ -82,22 +82,34 @@ module slrx_xbar
       .gated_clk   (request_clk[p])
     );
 
+    logic [7:0] row_held;
+
     always_ff @(posedge request_clk[p]) begin
-      request_row[p] <= row_of(port_addr[p]);
+      row_held <= row_of(port_addr[p]);
     end
 
+    assign request_row[p] = row_held;
+
     if (WRITERS[p] && READERS[p]) begin : g_direction
+      logic write_held;
+
       always_ff @(posedge request_clk[p]) begin
-        request_write[p] <= port_we[p];
+        write_held <= port_we[p];
       end
+
+      assign request_write[p] = write_held;
     end else begin : g_fixed_direction
       assign request_write[p] = WRITERS[p];
     end
 
     if (WRITERS[p]) begin : g_data
+      logic [WORD_W-1:0] data_held;
+
       always_ff @(posedge request_clk[p]) begin
-        request_data[p] <= port_wdata[p];
+        data_held <= port_wdata[p];
       end
+
+      assign request_data[p] = data_held;
     end else begin : g_no_data
       assign request_data[p] = '0;
     end
