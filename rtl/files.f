@@ -26,7 +26,6 @@ rtl/slrx_demap.sv
 rtl/slrx_agc_scale.sv
 rtl/slrx_chest_lane.sv
 rtl/slrx_dmrs_gen.sv
-rtl/slrx_cfar_sorter.sv
 rtl/slrx_cfar.sv
 rtl/slrx_chest.sv
 rtl/slrx_idft_plan.sv

@@ -28,20 +28,19 @@ module slrx_chest
   input  logic [255:0] mem_rdata
 );
 
-  // The single port carries four accesses per word of both antennas, so two lanes an
-  // antenna already fill it; a third lane would only wait.
-  localparam int LANE_COUNT = (LANES > 2) ? 2 : LANES;
-  localparam int GROUPS = SAMPLES_PER_WORD / LANE_COUNT;
-  localparam int GROUP_W = $clog2(GROUPS);
-  localparam int MULTIPLIERS = 2 * LANE_COUNT;
-  localparam int SEQ_W = 9;
+  // Words are numbered modulo 16. Numbers in use lie within a few words of each other, so
+  // order follows from the sign of a difference.
+  localparam int SEQ_W = 4;
   localparam int TAG_STAGES = XBAR_READ_LATENCY;
 
-  // Tokens enter at issue and reach antenna 0 six cycles later, with its reference from the
-  // sine generator; antenna 1 follows two cycles behind, which spreads the four accesses
-  // of a word pair over the four cycles of a word.
+  // Tokens enter at issue and reach lane 0 six cycles later, with its reference from the
+  // sine generator. In an estimate job lane 1 follows two cycles behind, which spreads the
+  // four accesses of a word pair over the first four cycles of its eight. A group lands
+  // in its output word three cycles after it enters a lane.
   localparam int CONSUME_0 = 6;
   localparam int CONSUME_1 = 8;
+  localparam int LAND_0 = CONSUME_0 + 3;
+  localparam int LAND_1 = CONSUME_1 + 3;
   localparam int REPLAY_CYCLES = 5;
 
   localparam logic [1:0] JOB_PSCCH_TEST = 2'd0;
@@ -62,7 +61,8 @@ module slrx_chest
   logic [1:0] last_row;
   logic [6:0] first_word;
   logic [6:0] last_word;
-  logic [9:0] end_subcarrier;
+  logic       first_half;              // the allocation starts at slot 4 of its first word
+  logic       last_half;               // and ends at slot 7 of its last word
 
   assign test_entry = job == JOB_PSCCH_TEST;
   assign both_entry = job == JOB_PSCCH_EST || job == JOB_PSSCH_EST;
@@ -76,17 +76,20 @@ module slrx_chest
       both_antennas <= 1'b0;
       pssch_job <= 1'b0;
       last_row <= '0;
-      first_word <= '0;
-      last_word <= '0;
-      end_subcarrier <= '0;
     end else if (start) begin
       test_job <= test_entry;
       both_antennas <= both_entry;
       pssch_job <= job == JOB_PSSCH_EST;
       last_row <= last_row_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       first_word <= first_subcarrier[9:3];
       last_word <= end_entry[9:3];
-      end_subcarrier <= end_entry;
+      first_half <= first_subcarrier[2];
+      last_half <= end_entry[2];
     end
   end
 
@@ -103,6 +106,12 @@ module slrx_chest
     end
     line = {row_symbol, test_job ? row[0] : antenna};
     return 11'(line * 7'd75);
+  endfunction
+
+  function automatic logic earlier(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
+    logic [SEQ_W-1:0] difference;
+    difference = a - b;
+    return difference[SEQ_W-1];
   endfunction
 
   // STATE
@@ -138,54 +147,73 @@ module slrx_chest
   assign landing_seq = tag_seq[TAG_STAGES-1];
 
   // ISSUE
+  // An estimate job runs every slot of its words through the lanes, one slot a cycle. The
+  // test runs only the candidate's 24 samples, two neighbouring slots a cycle, with the
+  // same word in both input words.
   logic [1:0]          issue_row;
   logic [6:0]          issue_word;
-  logic [GROUP_W-1:0]  issue_group;
+  logic [2:0]          issue_group;           // slot, or pair of slots in a test
+  logic                issue_word_start;
   logic [SEQ_W-1:0]    issue_seq;
   logic [SEQ_W-1:0]    issue_seq_delayed;
   logic                issue_done;
   logic                word_read;
-  logic [GROUP_W-1:0]  issue_phase;
+  logic [2:0]          issue_phase;
   logic                wait_transform;
   logic                generator_ready;
   logic                issue_go;
   logic                issue_owned;
   logic                issue_word_end;
   logic                issue_row_end;
-  logic [9:0]          issue_subcarrier;
+  logic [2:0]          issue_slot;
   logic [SEQ_W-1:0]    issue_seq_next;
   logic                load_row;
   logic                load_first_row;
 
-  assign issue_subcarrier = {issue_word, 3'd0} + 10'(issue_group * LANE_COUNT);
-  assign issue_owned = issue_subcarrier >= first_subcarrier && issue_subcarrier <= end_subcarrier;
-  assign issue_word_end = issue_group == GROUP_W'(GROUPS - 1);
+  assign issue_slot = test_job ? {issue_group[1:0], 1'b0} : issue_group;
+  // Both ends of an allocation are multiples of 4, so a slot is outside it only in the
+  // first half of the first word or the second half of the last word.
+  assign issue_owned = test_job
+                       || !((issue_word == first_word && first_half && !issue_slot[2])
+                            || (issue_word == last_word && !last_half && issue_slot[2]));
+  assign issue_word_end = test_job ? issue_group[1:0] == 2'd3
+                                     || (issue_word == last_word && issue_group[1:0] == {last_half, 1'b1})
+                                   : issue_group == 3'd7;
   assign issue_row_end = issue_word_end && issue_word == last_word;
-  // A word's first group waits until the word's antenna-0 read has gone out, so the read
-  // always leads its tokens by the pipeline depth. Words also start only on a frame of
-  // GROUPS cycles: reads then fall on two phases of the frame and write-backs on the other
-  // two, and a gap between words never moves one onto the other.
-  assign word_read = read_done || read_seq > issue_seq || (read_seq == issue_seq && read_antenna);
+  // A word's first group waits until the word's first read has gone out, so the read
+  // always leads its tokens by the pipeline depth. In an estimate job words also start
+  // only on a frame of eight cycles: reads then fall on two phases of the frame and
+  // write-backs on two others, and a gap between words never moves one onto the other.
+  assign word_read = read_done || earlier(issue_seq, read_seq) || (read_seq == issue_seq && read_antenna);
   assign issue_go = busy && advance && !issue_done && generator_ready && !wait_transform
-                    && (issue_group != '0 || (issue_phase == '0 && word_read));
+                    && (!issue_word_start || ((test_job || issue_phase == '0) && word_read));
   assign issue_seq_next = issue_seq + SEQ_W'(issue_go && issue_word_end);
   assign load_row = load_first_row || (issue_go && issue_row_end && issue_row != last_row);
 
   // TOKENS
-  logic [CONSUME_1:1] token_valid;
-  logic [CONSUME_1:1] token_owned;
+  logic [LAND_1:1]      token_valid;
+  logic [LAND_1:1][2:0] token_slot;
+  logic [LAND_1:1]      token_end;
+  logic [CONSUME_0:1]   token_owned;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
       token_valid <= '0;
-      token_owned <= '0;
     end else if (advance) begin
-      token_valid <= {token_valid[CONSUME_1-1:1], issue_go};
-      token_owned <= {token_owned[CONSUME_1-1:1], issue_owned};
+      token_valid <= {token_valid[LAND_1-1:1], issue_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      token_slot <= {token_slot[LAND_1-1:1], issue_slot};
+      token_end <= {token_end[LAND_1-1:1], issue_word_end};
+      token_owned <= {token_owned[CONSUME_0-1:1], issue_owned};
     end
   end
 
   // INPUT WORDS
+  // A test loads each word into both input words; its flags live in those of lane 0.
   logic [1:0][255:0]        in_word;
   logic [1:0]               in_full;
   logic [1:0]               in_full_next;
@@ -196,69 +224,53 @@ module slrx_chest
   logic [1:0][6:0]          expect_word;
 
   assign read_target_full = in_full[read_antenna];
-  assign read_landed = read_seq < expect_seq[read_antenna];
+  assign read_landed = earlier(read_seq, expect_seq[read_antenna]);
   assign read_eligible = busy && !read_done && !read_landed
-                         && (read_antenna ? read_seq <= issue_seq_delayed : read_seq <= issue_seq_next)
+                         && !earlier(read_antenna ? issue_seq_delayed : issue_seq_next, read_seq)
                          && (!hold || !read_target_full);
 
   // CONSUME STAGES
-  logic [1:0]                consume;
-  logic [1:0]                consume_owned;
-  logic [1:0]                consume_last;
-  logic [1:0][GROUP_W-1:0]   consume_group;
-  logic [1:0][6:0]           consume_word;
-  logic [1:0][1:0]           consume_row;
+  logic [1:0]      consume;
+  logic [1:0][2:0] consume_slot;
 
   assign consume[0] = advance && token_valid[CONSUME_0];
   assign consume[1] = advance && token_valid[CONSUME_1] && both_antennas;
-  assign consume_owned[0] = token_owned[CONSUME_0];
-  assign consume_owned[1] = token_owned[CONSUME_1];
-  for (genvar a = 0; a < 2; a++) begin : g_consume_end
-    assign consume_last[a] = consume[a] && consume_group[a] == GROUP_W'(GROUPS - 1);
-    assign in_free_now[a] = consume_last[a];
-  end
+  assign consume_slot[0] = token_slot[CONSUME_0];
+  assign consume_slot[1] = test_job ? {token_slot[CONSUME_0][2:1], 1'b1} : token_slot[CONSUME_1];
+  assign in_free_now[0] = consume[0] && token_end[CONSUME_0];
+  assign in_free_now[1] = consume[1] && token_end[CONSUME_1];
 
-  // GROUPS IN THE LANES
-  // A lane registers its operands, the product and the rounded estimate; a group lands in
-  // its output word as it leaves the last of these.
-  localparam int LANE_DEPTH = 3;
-
-  logic [LANE_DEPTH-1:0][1:0]              flight_valid;
-  logic [LANE_DEPTH-1:0][1:0]              flight_last;
-  logic [LANE_DEPTH-1:0][1:0][GROUP_W-1:0] flight_group;
-  logic [LANE_DEPTH-1:0][1:0][10:0]        flight_address;
-  logic [LANE_DEPTH-1:0]                   flight_owned;     // antenna 0, for the delay profile
-  logic [1:0]                              land_valid;
-  logic [1:0]                              land_last;
-  logic [1:0][GROUP_W-1:0]                 land_group;
-  logic [1:0][10:0]                        land_address;
-
-  assign land_valid = flight_valid[LANE_DEPTH-1];
-  assign land_last = flight_last[LANE_DEPTH-1];
-  assign land_group = flight_group[LANE_DEPTH-1];
-  assign land_address = flight_address[LANE_DEPTH-1];
-
-  // OUTPUT WORDS
+  // OUTPUT WORDS AND LANDINGS
   logic [1:0][255:0] out_word;
   logic [1:0]        out_full;
   logic [1:0]        out_full_next;
-  logic [1:0][10:0]  out_address;
+  logic [1:0]        land_valid;
+  logic [1:0]        land_end;
+  logic [1:0][2:0]   land_slot;
+  logic [1:0][1:0]   write_row;
+  logic [1:0][6:0]   write_word;
+
+  assign land_valid[0] = both_antennas && token_valid[LAND_0];
+  assign land_valid[1] = both_antennas && token_valid[LAND_1];
+  assign land_end[0] = token_end[LAND_0];
+  assign land_end[1] = token_end[LAND_1];
+  assign land_slot[0] = token_slot[LAND_0];
+  assign land_slot[1] = token_slot[LAND_1];
 
   // GENERATOR
-  logic [LANE_COUNT-1:0][15:0] reference_cos;
-  logic [LANE_COUNT-1:0][15:0] reference_sin;
-  logic [LANE_COUNT-1:0][15:0] delayed_cos [2];
-  logic [LANE_COUNT-1:0][15:0] delayed_sin [2];
+  logic [15:0] reference_cos;
+  logic [15:0] reference_sin;
+  logic [15:0] pair_cos;
+  logic [15:0] pair_sin;
 
-  slrx_dmrs_gen #(
-    .LANE_COUNT (LANE_COUNT)
-  ) u_dmrs_gen (
+  slrx_dmrs_gen u_dmrs_gen (
     .clk             (clk),
     .rst_n           (rst_n),
     .abort           (abort),
     .start           (start),
     .pssch           (job == JOB_PSSCH_EST),
-    .cyclic_shift    (test_entry ? 2'd0 : cyclic_shift),
+    .pairs           (test_entry),
+    .cyclic_shift    (cyclic_shift),
     .length          (length),
     .n_id            (n_id),
     .subframe_number (subframe_number),
@@ -268,88 +280,88 @@ module slrx_chest
     .issue           (issue_go && issue_owned),
     .replay          (replay),
     .reference_cos   (reference_cos),
-    .reference_sin   (reference_sin)
+    .reference_sin   (reference_sin),
+    .pair_cos        (pair_cos),
+    .pair_sin        (pair_sin)
   );
 
+  // LANES
+  // Lane a works on antenna a. Lane 1 takes the reference that lane 0 held two cycles
+  // before, except in a test, where it takes the second sample of each pair. A sample
+  // outside the allocation is multiplied by exactly +1. The delay profile drives both
+  // lanes between the rows of a test.
+  logic                 profile_active;
+  logic [1:0][31:0]     profile_sample;
+  logic [1:0][16:0]     profile_cos;
+  logic [1:0][15:0]     profile_sin;
+  logic [1:0][31:0]     lane_sample;
+  logic [1:0][16:0]     lane_cos;
+  logic [1:0][15:0]     lane_sin;
+  logic [1:0][16:0]     held_cos;
+  logic [1:0][15:0]     held_sin;
+  logic [16:0]          delayed_cos;
+  logic [15:0]          delayed_sin;
+  logic [1:0][32:0]     product_real;
+  logic [1:0][32:0]     product_imag;
+  logic [1:0][31:0]     estimate;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      delayed_cos[0] <= '0;
-      delayed_sin[0] <= '0;
-      delayed_cos[1] <= '0;
-      delayed_sin[1] <= '0;
-    end else if (advance) begin
-      delayed_cos[0] <= reference_cos;
-      delayed_sin[0] <= reference_sin;
-      delayed_cos[1] <= delayed_cos[0];
-      delayed_sin[1] <= delayed_sin[0];
+    if (advance) begin
+      delayed_cos <= held_cos[0];
+      delayed_sin <= held_sin[0];
     end
   end
 
-  // LANES
-  // Set a works on antenna a; the test streams every row through set 0, and its delay
-  // profile uses all lanes.
-  logic                                  profile_active;
-  logic [MULTIPLIERS-1:0][31:0]          profile_sample;
-  logic [MULTIPLIERS-1:0][16:0]          profile_cos;
-  logic [MULTIPLIERS-1:0][16:0]          profile_sin;
-  logic [MULTIPLIERS-1:0][31:0]          lane_sample;
-  logic [MULTIPLIERS-1:0][16:0]          lane_cos;
-  logic [MULTIPLIERS-1:0][16:0]          lane_sin;
-  logic [MULTIPLIERS-1:0][32:0]          product_real;
-  logic [MULTIPLIERS-1:0][32:0]          product_imag;
-  logic [1:0][LANE_COUNT-1:0][31:0]      estimate;
-
   always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      for (int i = 0; i < LANE_COUNT; i++) begin
-        int index;
-        index = a * LANE_COUNT + i;
-        if (profile_active) begin
-          lane_sample[index] = profile_sample[index];
-          lane_cos[index] = profile_cos[index];
-          lane_sin[index] = profile_sin[index];
-        end else begin
-          lane_sample[index] = in_word[a][32 * (int'(consume_group[a]) * LANE_COUNT + i) +: 32];
-          if (!consume_owned[a]) begin
-            lane_cos[index] = 17'sd32768;
-            lane_sin[index] = '0;
-          end else if (a == 0) begin
-            lane_cos[index] = 17'(signed'(reference_cos[i]));
-            lane_sin[index] = 17'(signed'(reference_sin[i]));
-          end else begin
-            lane_cos[index] = 17'(signed'(delayed_cos[1][i]));
-            lane_sin[index] = 17'(signed'(delayed_sin[1][i]));
-          end
-        end
+    lane_sample = profile_sample;
+    lane_cos = profile_cos;
+    lane_sin = profile_sin;
+    if (!profile_active) begin
+      for (int a = 0; a < 2; a++) begin
+        lane_sample[a] = in_word[a][32 * int'(consume_slot[a]) +: 32];
+      end
+      if (token_owned[CONSUME_0]) begin
+        lane_cos[0] = 17'(signed'(reference_cos));
+        lane_sin[0] = reference_sin;
+      end else begin
+        lane_cos[0] = 17'sd32768;
+        lane_sin[0] = '0;
+      end
+      if (test_job) begin
+        lane_cos[1] = 17'(signed'(pair_cos));
+        lane_sin[1] = pair_sin;
+      end else begin
+        lane_cos[1] = delayed_cos;
+        lane_sin[1] = delayed_sin;
       end
     end
   end
 
-  logic [MULTIPLIERS-1:0][31:0]          lane_estimate;
-
-  for (genvar index = 0; index < MULTIPLIERS; index++) begin : g_lane
+  for (genvar a = 0; a < 2; a++) begin : g_lane
     slrx_chest_lane u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
       .advance       (advance),
-      .sample        (lane_sample[index]),
-      .reference_cos (lane_cos[index]),
-      .reference_sin (lane_sin[index]),
-      .product_real  (product_real[index]),
-      .product_imag  (product_imag[index]),
-      .estimate      (lane_estimate[index])
+      .sample        (lane_sample[a]),
+      .reference_cos (lane_cos[a]),
+      .reference_sin (lane_sin[a]),
+      .held_cos      (held_cos[a]),
+      .held_sin      (held_sin[a]),
+      .product_real  (product_real[a]),
+      .product_imag  (product_imag[a]),
+      .estimate      (estimate[a])
     );
   end
-
-  assign estimate = lane_estimate;
 
   // DELAY PROFILE AND OS-CFAR
   logic profile_done;
   logic row_transformed;
 
-  slrx_cfar #(
-    .LANE_COUNT (LANE_COUNT)
-  ) u_cfar (
+  logic             store_write;
+  logic [2:0]       store_index;
+  logic [1:0][31:0] store_values;
+  logic [1:0][31:0] stored;
+
+  slrx_cfar u_cfar (
     .clk             (clk),
     .rst_n           (rst_n),
     .abort           (abort),
@@ -357,8 +369,12 @@ module slrx_chest
     .cfar_rank       (cfar_rank),
     .cfar_scale      (cfar_scale),
     .advance         (advance),
-    .stream_valid    (test_job && advance && land_valid[0] && flight_owned[LANE_DEPTH-1]),
-    .stream_values   (estimate[0]),
+    .stream_valid    (test_job && advance && token_valid[LAND_0]),
+    .stream_values   (estimate),
+    .store_write     (store_write),
+    .store_index     (store_index),
+    .store_values    (store_values),
+    .stored          (stored),
     .row_transformed (row_transformed),
     .lanes_active    (profile_active),
     .lane_sample     (profile_sample),
@@ -380,24 +396,25 @@ module slrx_chest
   logic [1:0] take_merge;
   logic [1:0] take_plain;
   logic       take_read;
+  logic [1:0] take_write;
+  logic       write_lane;
 
   assign port_free = !mem_req || mem_gnt;
   for (genvar a = 0; a < 2; a++) begin : g_merge
-    assign merge_ready[a] = advance && land_valid[a] && land_last[a] && both_antennas;
+    assign merge_ready[a] = advance && land_valid[a] && land_end[a];
   end
   assign take_merge[0] = port_free && merge_ready[0];
   assign take_merge[1] = port_free && merge_ready[1] && !merge_ready[0];
   assign take_plain[0] = port_free && merge_ready == 2'b00 && out_full[0];
   assign take_plain[1] = port_free && merge_ready == 2'b00 && !out_full[0] && out_full[1];
   assign take_read = port_free && merge_ready == 2'b00 && out_full == 2'b00 && read_eligible;
+  assign take_write = take_merge | take_plain;
+  assign write_lane = take_write[1];
 
-  function automatic logic [255:0] merged(input logic [255:0] word,
-                                          input logic [LANE_COUNT-1:0][31:0] last_group);
+  function automatic logic [255:0] merged(input logic [255:0] word, input logic [31:0] last_group);
     logic [255:0] result;
     result = word;
-    for (int i = 0; i < LANE_COUNT; i++) begin
-      result[32 * ((GROUPS - 1) * LANE_COUNT + i) +: 32] = last_group[i];
-    end
+    result[255:224] = last_group;
     return result;
   endfunction
 
@@ -406,24 +423,44 @@ module slrx_chest
       mem_req <= 1'b0;
       mem_we <= 1'b0;
       mem_addr <= '0;
-      mem_wdata <= '0;
       port_antenna <= 1'b0;
       port_seq <= '0;
     end else if (port_free) begin
-      mem_req <= take_merge != 2'b00 || take_plain != 2'b00 || take_read;
-      if (take_merge[0] || take_merge[1]) begin
+      mem_req <= take_write != 2'b00 || take_read;
+      if (take_write != 2'b00) begin
         mem_we <= 1'b1;
-        mem_addr <= land_address[take_merge[1]];
-        mem_wdata <= merged(out_word[take_merge[1]], estimate[take_merge[1]]);
-      end else if (take_plain[0] || take_plain[1]) begin
-        mem_we <= 1'b1;
-        mem_addr <= out_address[take_plain[1]];
-        mem_wdata <= out_word[take_plain[1]];
+        mem_addr <= row_address(write_row[write_lane], write_lane) + 11'(write_word[write_lane]);
       end else if (take_read) begin
         mem_we <= 1'b0;
         mem_addr <= row_address(read_row, read_antenna) + 11'(read_word);
         port_antenna <= read_antenna;
         port_seq <= read_seq;
+      end
+    end
+  end
+
+  // Write data is only looked at with a write request, so it takes no reset.
+  always_ff @(posedge clk) begin
+    if (take_merge != 2'b00) begin
+      mem_wdata <= merged(out_word[write_lane], estimate[write_lane]);
+    end else if (take_plain != 2'b00) begin
+      mem_wdata <= out_word[write_lane];
+    end
+  end
+
+  // Each lane's words are written in order, so a pointer a lane gives each its address.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 2; a++) begin
+      if (start) begin
+        write_row[a] <= '0;
+        write_word[a] <= first_subcarrier[9:3];
+      end else if (take_write[a]) begin
+        if (write_word[a] == last_word) begin
+          write_word[a] <= first_word;
+          write_row[a] <= write_row[a] + 2'd1;
+        end else begin
+          write_word[a] <= write_word[a] + 7'd1;
+        end
       end
     end
   end
@@ -434,7 +471,7 @@ module slrx_chest
   // that landed after all are passed over without a read.
   logic earliest_antenna;
 
-  assign earliest_antenna = both_antennas && expect_seq[1] < expect_seq[0];
+  assign earliest_antenna = both_antennas && earlier(expect_seq[1], expect_seq[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -475,13 +512,14 @@ module slrx_chest
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       tag_valid <= '0;
-      tag_antenna <= '0;
-      tag_seq <= '0;
     end else begin
       tag_valid <= {tag_valid[TAG_STAGES-2:0], mem_req && mem_gnt && !mem_we};
-      tag_antenna <= {tag_antenna[TAG_STAGES-2:0], port_antenna};
-      tag_seq <= {tag_seq[TAG_STAGES-2:0], port_seq};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_antenna <= {tag_antenna[TAG_STAGES-2:0], port_antenna};
+    tag_seq <= {tag_seq[TAG_STAGES-2:0], port_seq};
   end
 
   // LANDINGS
@@ -491,7 +529,7 @@ module slrx_chest
       accept[a] = landing && landing_antenna == 1'(a) && landing_seq == expect_seq[a]
                   && (!in_full[a] || in_free_now[a]);
       in_full_next[a] = accept[a] || (in_full[a] && !in_free_now[a]);
-      if (landing && landing_antenna == 1'(a) && !accept[a] && landing_seq >= expect_seq[a]) begin
+      if (landing && landing_antenna == 1'(a) && !accept[a] && !earlier(landing_seq, expect_seq[a])) begin
         rewind = 1'b1;
       end
     end
@@ -525,14 +563,11 @@ module slrx_chest
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_word <= '0;
-    end else begin
-      for (int a = 0; a < 2; a++) begin
-        if (accept[a]) begin
-          in_word[a] <= mem_rdata;
-        end
-      end
+    if (accept[0]) begin
+      in_word[0] <= mem_rdata;
+    end
+    if (accept[1] || (accept[0] && test_job)) begin
+      in_word[1] <= mem_rdata;
     end
   end
 
@@ -542,6 +577,7 @@ module slrx_chest
       issue_row <= '0;
       issue_word <= '0;
       issue_group <= '0;
+      issue_word_start <= 1'b1;
       issue_seq <= '0;
       issue_seq_delayed <= '0;
       issue_done <= 1'b1;
@@ -551,7 +587,8 @@ module slrx_chest
     end else if (start) begin
       issue_row <= '0;
       issue_word <= first_subcarrier[9:3];
-      issue_group <= '0;
+      issue_group <= test_entry ? {1'b0, first_subcarrier[2:1]} : '0;
+      issue_word_start <= 1'b1;
       issue_seq <= '0;
       issue_seq_delayed <= '0;
       issue_done <= !known_entry;
@@ -561,7 +598,7 @@ module slrx_chest
     end else begin
       load_first_row <= 1'b0;
       if (advance) begin
-        issue_phase <= issue_phase + GROUP_W'(1);
+        issue_phase <= issue_phase + 3'd1;
       end
       issue_seq <= issue_seq_next;
       issue_seq_delayed <= issue_seq;
@@ -569,10 +606,12 @@ module slrx_chest
         wait_transform <= 1'b0;
       end
       if (issue_go) begin
+        issue_word_start <= issue_word_end;
         if (issue_word_end) begin
           issue_group <= '0;
           if (issue_row_end) begin
             issue_word <= first_word;
+            issue_group <= test_job ? {1'b0, first_half, 1'b0} : '0;
             issue_row <= issue_row + 2'd1;
             issue_done <= issue_row == last_row;
             wait_transform <= test_job;
@@ -580,68 +619,31 @@ module slrx_chest
             issue_word <= issue_word + 7'd1;
           end
         end else begin
-          issue_group <= issue_group + GROUP_W'(1);
-        end
-      end
-    end
-  end
-
-  // CONSUME COUNTERS AND LANE STAGES
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      consume_group <= '0;
-      consume_word <= '0;
-      consume_row <= '0;
-      flight_valid <= '0;
-      flight_last <= '0;
-      flight_group <= '0;
-      flight_address <= '0;
-      flight_owned <= '0;
-    end else if (start) begin
-      consume_group <= '0;
-      consume_word <= {2{first_subcarrier[9:3]}};
-      consume_row <= '0;
-      flight_valid <= '0;
-    end else if (advance) begin
-      flight_valid[LANE_DEPTH-1:1] <= flight_valid[LANE_DEPTH-2:0];
-      flight_last[LANE_DEPTH-1:1] <= flight_last[LANE_DEPTH-2:0];
-      flight_group[LANE_DEPTH-1:1] <= flight_group[LANE_DEPTH-2:0];
-      flight_address[LANE_DEPTH-1:1] <= flight_address[LANE_DEPTH-2:0];
-      flight_owned[LANE_DEPTH-1:1] <= flight_owned[LANE_DEPTH-2:0];
-      flight_owned[0] <= consume_owned[0];
-      for (int a = 0; a < 2; a++) begin
-        flight_valid[0][a] <= consume[a];
-        flight_last[0][a] <= consume_last[a];
-        flight_group[0][a] <= consume_group[a];
-        flight_address[0][a] <= row_address(consume_row[a], 1'(a)) + 11'(consume_word[a]);
-        if (consume[a]) begin
-          if (consume_last[a]) begin
-            consume_group[a] <= '0;
-            if (consume_word[a] == last_word) begin
-              consume_word[a] <= first_word;
-              consume_row[a] <= consume_row[a] + 2'd1;
-            end else begin
-              consume_word[a] <= consume_word[a] + 7'd1;
-            end
-          end else begin
-            consume_group[a] <= consume_group[a] + GROUP_W'(1);
-          end
+          issue_group <= issue_group + 3'd1;
         end
       end
     end
   end
 
   // OUTPUT WORDS
+  // A test writes nothing, so its folded samples stay in the output words meanwhile.
+  logic [1:0]       out_write;
+  logic [1:0][2:0]  out_slot;
+  logic [1:0][31:0] out_value;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      out_write[a] = test_job ? store_write : advance && land_valid[a];
+      out_slot[a] = test_job ? store_index : land_slot[a];
+      out_value[a] = test_job ? store_values[a] : estimate[a];
+      stored[a] = out_word[a][32 * int'(store_index) +: 32];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_word <= '0;
-    end else begin
-      for (int a = 0; a < 2; a++) begin
-        if (advance && land_valid[a] && both_antennas) begin
-          for (int i = 0; i < LANE_COUNT; i++) begin
-            out_word[a][32 * (int'(land_group[a]) * LANE_COUNT + i) +: 32] <= estimate[a][i];
-          end
-        end
+    for (int a = 0; a < 2; a++) begin
+      if (out_write[a]) begin
+        out_word[a][32 * int'(out_slot[a]) +: 32] <= out_value[a];
       end
     end
   end
@@ -655,14 +657,8 @@ module slrx_chest
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
       out_full <= '0;
-      out_address <= '0;
     end else begin
       out_full <= out_full_next;
-      for (int a = 0; a < 2; a++) begin
-        if (merge_ready[a]) begin
-          out_address[a] <= land_address[a];
-        end
-      end
     end
   end
 
@@ -676,11 +672,10 @@ module slrx_chest
 
   assign token_next[0] = advance ? token_valid[CONSUME_0 - 1] : token_valid[CONSUME_0];
   assign token_next[1] = both_antennas && (advance ? token_valid[CONSUME_1 - 1] : token_valid[CONSUME_1]);
-  assign landing_next[0] = advance ? flight_valid[LANE_DEPTH-2][0] : land_valid[0];
-  assign landing_next[1] = advance ? flight_valid[LANE_DEPTH-2][1] : land_valid[1];
+  assign landing_next[0] = both_antennas && (advance ? token_valid[LAND_0 - 1] : token_valid[LAND_0]);
+  assign landing_next[1] = both_antennas && (advance ? token_valid[LAND_1 - 1] : token_valid[LAND_1]);
   assign stop = (token_next[0] && !in_full_next[0]) || (token_next[1] && !in_full_next[1])
-                || (both_antennas && landing_next[0] && out_full_next[0])
-                || (both_antennas && landing_next[1] && out_full_next[1]);
+                || (landing_next[0] && out_full_next[0]) || (landing_next[1] && out_full_next[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort || start) begin
@@ -712,7 +707,7 @@ module slrx_chest
     end
   end
 
-  assign finished = issue_done && token_valid == '0 && flight_valid == '0 && out_full == 2'b00
+  assign finished = issue_done && token_valid == '0 && out_full == 2'b00
                     && !mem_req && tag_valid == '0 && (!test_job || profile_finished);
 
   always_ff @(posedge clk) begin

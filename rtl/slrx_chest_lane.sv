@@ -1,32 +1,34 @@
 // One estimator lane: a sample times the conjugate of a reference, then rounded to 16 bits.
 module slrx_chest_lane (
   input  logic               clk,
-  input  logic               rst_n,
   input  logic               advance,
   input  logic        [31:0] sample,           // I in [15:0], Q in [31:16]
   input  logic signed [16:0] reference_cos,    // Q1.15, +1 written as 32768
-  input  logic signed [16:0] reference_sin,
+  input  logic signed [15:0] reference_sin,
+  output logic signed [16:0] held_cos,         // the reference of the operands
+  output logic signed [15:0] held_sin,
   output logic signed [32:0] product_real,     // two cycles after the operands
   output logic signed [32:0] product_imag,
   output logic        [31:0] estimate          // three cycles after the operands
 );
 
+  // Lane registers hold data only, so they take no reset.
+
   // OPERANDS
   logic        [31:0] sample_register;
   logic signed [16:0] cos_register;
-  logic signed [16:0] sin_register;
+  logic signed [15:0] sin_register;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sample_register <= '0;
-      cos_register <= '0;
-      sin_register <= '0;
-    end else if (advance) begin
+    if (advance) begin
       sample_register <= sample;
       cos_register <= reference_cos;
       sin_register <= reference_sin;
     end
   end
+
+  assign held_cos = cos_register;
+  assign held_sin = sin_register;
 
   // PRODUCT
   logic signed [15:0] sample_real;
@@ -40,10 +42,7 @@ module slrx_chest_lane (
   assign imag_next = 33'(sample_imag * cos_register) - 33'(sample_real * sin_register);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_real <= '0;
-      product_imag <= '0;
-    end else if (advance) begin
+    if (advance) begin
       product_real <= real_next;
       product_imag <= imag_next;
     end
@@ -64,9 +63,7 @@ module slrx_chest_lane (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      estimate <= '0;
-    end else if (advance) begin
+    if (advance) begin
       estimate <= {round_to_16(product_imag), round_to_16(product_real)};
     end
   end

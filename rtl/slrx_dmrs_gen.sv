@@ -1,37 +1,35 @@
-// Reference sequences of the PSCCH and PSSCH DMRS, a few samples a cycle, as cosine and sine.
+// Reference sequences of the PSCCH and PSSCH DMRS, one sample a step, as cosine and sine.
 module slrx_dmrs_gen
   import slrx_pkg::*;
-#(
-  parameter int LANE_COUNT = 2                   // 1 or 2
-) (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        abort,
-  input  logic                        start,
-  input  logic                        pssch,
-  input  logic [1:0]                  cyclic_shift,     // PSCCH shift index, 0 for the test
-  input  logic [9:0]                  length,
-  input  logic [15:0]                 n_id,
-  input  logic [3:0]                  subframe_number,
-  input  logic                        load_row,         // pulse: set up the next DMRS symbol
-  output logic                        row_ready,
-  input  logic                        advance,          // the estimator's pipeline moves
-  input  logic                        issue,            // step to the next group of samples
-  input  logic                        replay,           // refill the sine generator from the history
-  output logic [LANE_COUNT-1:0][15:0] reference_cos,
-  output logic [LANE_COUNT-1:0][15:0] reference_sin
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        abort,
+  input  logic        start,
+  input  logic        pssch,
+  input  logic        pairs,              // PSCCH test: steps of two samples, unshifted
+  input  logic [1:0]  cyclic_shift,       // PSCCH shift index
+  input  logic [9:0]  length,
+  input  logic [15:0] n_id,
+  input  logic [3:0]  subframe_number,
+  input  logic        load_row,           // pulse: set up the next DMRS symbol
+  output logic        row_ready,
+  input  logic        advance,            // the estimator's pipeline moves
+  input  logic        issue,              // step to the next sample, or pair of samples
+  input  logic        replay,             // refill the sine generator from the history
+  output logic [15:0] reference_cos,      // sample k, six steps after its issue
+  output logic [15:0] reference_sin,
+  output logic [15:0] pair_cos,           // sample k + 1 of a test pair, in the same cycle
+  output logic [15:0] pair_sin
 );
 
-  localparam int PHASE_W = 28;                   // N_ZC * K is below 2^27, sums of two fit
-  localparam int HISTORY = 5;                    // latency of slrx_sincos
-  localparam int STEP_MULTIPLE = LANE_COUNT * LANE_COUNT;
-  localparam int LAST_MULTIPLE = LANE_COUNT * (LANE_COUNT - 1) + LANE_COUNT * (LANE_COUNT + 1) / 2;
+  localparam int PHASE_W = 28;            // N_ZC * K is below 2^27, sums of two fit
+  localparam int HISTORY = 5;             // latency of slrx_sincos
 
   // SIZE TABLE
-  // Largest prime below the length, and K = round(2^26 / N_ZC), kept from the job start.
+  // Largest prime below the length, and K = round(2^26 / N_ZC). The length holds until
+  // the job ends, and only the serial set-up reads the table.
   logic [31:0] size_entry;
-  logic [9:0]  prime_entry;
-  logic [21:0] scale_entry;
   logic [9:0]  prime;
   logic [21:0] scale;
 
@@ -61,30 +59,27 @@ module slrx_dmrs_gen
     endcase
   end
 
-  assign prime_entry = size_entry[31:22];
-  assign scale_entry = size_entry[21:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prime <= '0;
-      scale <= '0;
-    end else if (start) begin
-      prime <= prime_entry;
-      scale <= scale_entry;
-    end
-  end
+  assign prime = size_entry[31:22];
+  assign scale = size_entry[21:0];
 
   // The job's kind and the parity of N_ID are kept from the start for the per-cycle paths.
-  logic pssch_job;
-  logic odd_identity;
+  logic       pssch_job;
+  logic       pair_job;
+  logic       odd_identity;
+  logic [3:0] cyclic_shift_value;         // n_cs
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pssch_job <= 1'b0;
-      odd_identity <= 1'b0;
-    end else if (start) begin
+    if (start) begin
       pssch_job <= pssch;
+      pair_job <= pairs;
       odd_identity <= n_id[0];
+      if (pssch) begin
+        cyclic_shift_value <= {1'b0, n_id[3:1]};
+      end else if (pairs) begin
+        cyclic_shift_value <= '0;
+      end else begin
+        cyclic_shift_value <= 4'(2'd3 * cyclic_shift);
+      end
     end
   end
 
@@ -93,28 +88,27 @@ module slrx_dmrs_gen
     SETUP_IDLE,
     SETUP_IDENTITY,       // c_init = N_ID / 30, and N_ZC * K
     SETUP_SHIFT,          // f_ss = (N_ID / 16) mod 30, Gold sequence to the subframe
-    SETUP_GOLD,           // f_gh of the four DMRS symbols
-    SETUP_ROOT,           // q = round(N_ZC (u + 1) / 31)
+    SETUP_ROOT,           // u, then q = round(N_ZC (u + 1) / 31)
     SETUP_SCALE,          // q * K
     SETUP_PENDING         // scaled root waits for its row
   } setup_state_t;
 
   setup_state_t setup_state;
-  logic [4:0]   setup_count;
+  logic [5:0]   setup_count;
   logic [1:0]   prepared_row;
-  logic [26:0]  modulus;                         // N_ZC * K
-  logic [4:0]   shift_group;                     // f_ss
-  logic [3:0][4:0] group;                        // u of each DMRS symbol
+  logic [26:0]  modulus;                  // N_ZC * K
+  logic [4:0]   shift_group;              // f_ss
+  logic [4:0]   row_group;                // u of the DMRS symbol being prepared
 
   // SERIAL DIVIDER
   // Restoring division of 16 bits by 30 or 62, one quotient bit a cycle.
-  logic [15:0] divide_word;                      // dividend in, quotient out
+  logic [15:0] divide_word;               // dividend in, quotient out
   logic [5:0]  divide_remainder;
-  logic [5:0]  divisor;
+  logic        divide_by_62;
   logic [6:0]  divide_trial;
   logic        divide_fits;
 
-  assign divide_trial = {divide_remainder, divide_word[15]} - {1'b0, divisor};
+  assign divide_trial = {divide_remainder, divide_word[15]} - (divide_by_62 ? 7'd62 : 7'd30);
   assign divide_fits = !divide_trial[6];
 
   // SHIFT-AND-ADD MULTIPLIER
@@ -122,17 +116,18 @@ module slrx_dmrs_gen
   logic [9:0]  multiply_operand;
 
   // GOLD SEQUENCE
-  logic        gold_start;
-  logic        gold_advance;
-  logic [15:0] gold_bits;
+  // One step gives the eight bits of f_gh of one DMRS symbol. N_ID / 30 has 12 bits.
+  logic       gold_start;
+  logic       gold_advance;
+  logic [7:0] gold_bits;
 
   slrx_gold #(
-    .BITS (16)
+    .BITS (8)
   ) u_gold (
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (gold_start),
-    .c_init        ({15'd0, divide_word}),
+    .c_init        ({19'd0, divide_word[11:0]}),
     .advance       (gold_advance),
     .ready         (),
     .sequence_bits (gold_bits)
@@ -162,11 +157,9 @@ module slrx_dmrs_gen
     return (sum >= 6'd30) ? 5'(sum - 6'd30) : sum[4:0];
   endfunction
 
-  logic [4:0]  row_group;
   logic [14:0] root_product;
   logic [15:0] root_dividend;
 
-  assign row_group = group[prepared_row];
   assign root_product = 15'(prime * 15'({1'b0, row_group} + 6'd1));
   assign root_dividend = {root_product, 1'b0} + 16'd31;
 
@@ -175,103 +168,54 @@ module slrx_dmrs_gen
   logic divide_step;
   logic multiply_step;
 
-  assign divide_step = (setup_state == SETUP_IDENTITY && setup_count < 5'd16)
-                       || (setup_state == SETUP_SHIFT && setup_count < 5'd16)
-                       || (setup_state == SETUP_ROOT && setup_count != 5'd0 && setup_count < 5'd17);
-  assign multiply_step = (setup_state == SETUP_IDENTITY || setup_state == SETUP_SCALE) && setup_count < 5'd10;
-  assign gold_start = setup_state == SETUP_IDENTITY && setup_count == 5'd16;
-  assign gold_advance = (setup_state == SETUP_SHIFT && setup_count < {subframe_number, 1'b0})
-                        || (setup_state == SETUP_GOLD && setup_count == 5'd0);
+  assign divide_step = (setup_state == SETUP_IDENTITY && setup_count < 6'd16)
+                       || (setup_state == SETUP_SHIFT && setup_count < 6'd16)
+                       || (setup_state == SETUP_ROOT && setup_count >= 6'd2 && setup_count < 6'd18);
+  assign multiply_step = (setup_state == SETUP_IDENTITY || setup_state == SETUP_SCALE) && setup_count < 6'd10;
+  assign gold_start = setup_state == SETUP_IDENTITY && setup_count == 6'd16;
+  assign gold_advance = (setup_state == SETUP_SHIFT && setup_count < {subframe_number, 2'b00})
+                        || (setup_state == SETUP_ROOT && setup_count == 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       setup_state <= SETUP_IDLE;
       setup_count <= '0;
       prepared_row <= '0;
-      modulus <= '0;
-      shift_group <= '0;
-      group <= '0;
-      divide_word <= '0;
-      divide_remainder <= '0;
-      divisor <= '0;
-      multiply_sum <= '0;
-      multiply_operand <= '0;
     end else begin
-      setup_count <= setup_count + 5'd1;
-
-      if (divide_step) begin
-        divide_word <= {divide_word[14:0], divide_fits};
-        divide_remainder <= divide_fits ? divide_trial[5:0] : {divide_remainder[4:0], divide_word[15]};
-      end
-
-      if (multiply_step) begin
-        multiply_sum <= {multiply_sum[25:0], 1'b0} + (multiply_operand[9] ? 27'(scale) : 27'd0);
-        multiply_operand <= {multiply_operand[8:0], 1'b0};
-      end
-
+      setup_count <= setup_count + 6'd1;
       case (setup_state)
         SETUP_IDLE: begin
           setup_count <= '0;
           if (start && pssch) begin
             setup_state <= SETUP_IDENTITY;
             prepared_row <= '0;
-            divide_word <= n_id;
-            divide_remainder <= '0;
-            divisor <= 6'd30;
-            multiply_sum <= '0;
-            multiply_operand <= prime_entry;
           end
         end
 
-        // the Gold sequence starts from the quotient, then the divider takes N_ID / 16
         SETUP_IDENTITY: begin
-          if (setup_count == 5'd10) begin
-            modulus <= multiply_sum;
-          end
-          if (setup_count == 5'd16) begin
+          if (setup_count == 6'd16) begin
             setup_state <= SETUP_SHIFT;
             setup_count <= '0;
-            divide_word <= {4'd0, n_id[15:4]};
-            divide_remainder <= '0;
           end
         end
 
+        // the divider's 16 steps and the Gold sequence's 4 n_ssf steps, whichever is longer
         SETUP_SHIFT: begin
-          if (setup_count == 5'd20) begin
-            shift_group <= divide_remainder[4:0];
-            setup_state <= SETUP_GOLD;
-            setup_count <= '0;
-          end
-        end
-
-        SETUP_GOLD: begin
-          if (setup_count == 5'd0) begin
-            group[0] <= add_modulo_30(modulo_30(gold_bits[7:0]), shift_group);
-            group[1] <= add_modulo_30(modulo_30(gold_bits[15:8]), shift_group);
-          end else begin
-            group[2] <= add_modulo_30(modulo_30(gold_bits[7:0]), shift_group);
-            group[3] <= add_modulo_30(modulo_30(gold_bits[15:8]), shift_group);
+          if (setup_count >= 6'd16 && setup_count >= {subframe_number, 2'b00}) begin
             setup_state <= SETUP_ROOT;
             setup_count <= '0;
           end
         end
 
         SETUP_ROOT: begin
-          if (setup_count == 5'd0) begin
-            divide_word <= root_dividend;
-            divide_remainder <= '0;
-            divisor <= 6'd62;
-          end
-          if (setup_count == 5'd17) begin
+          if (setup_count == 6'd18) begin
             setup_state <= SETUP_SCALE;
             setup_count <= '0;
-            multiply_sum <= '0;
-            multiply_operand <= divide_word[9:0];
           end
         end
 
         SETUP_SCALE: begin
-          if (setup_count == 5'd10) begin
+          if (setup_count == 6'd10) begin
             setup_state <= SETUP_PENDING;
           end
         end
@@ -293,25 +237,74 @@ module slrx_dmrs_gen
     end
   end
 
-  // LANE STATE
-  // PSSCH lane i holds P = T(k) K and E = (T(k + L) - T(k)) K modulo N_ZC K, with
-  // T(k) = q k (k + 1) / 2; T is periodic in N_ZC, so k runs on past N_ZC unchanged.
-  logic [LANE_COUNT-1:0][26:0] phase;
-  logic [LANE_COUNT-1:0][26:0] increment;
-  logic [26:0]                 increment_step;   // L^2 q K
-  logic [LANE_COUNT-1:0][3:0]  shift_index;      // n_cs k mod 12
-  logic [3:0]                  shift_step;       // n_cs L mod 12
-  logic [4:0]                  pscch_index;      // k of lane 0
-  logic [1:0]                  row;
-  logic                        row_loaded;
-  logic                        load_waiting;
-  logic                        load_go;
-  logic [2:0]                  load_multiple;
-  logic [26:0]                 load_sum;
-  logic [26:0]                 load_value;
-  logic [3:0]                  cyclic_shift_value;
+  // SET-UP DATA
+  // Divider, multiplier and groups are used only in the states that load them first.
+  always_ff @(posedge clk) begin
+    if (divide_step) begin
+      divide_word <= {divide_word[14:0], divide_fits};
+      divide_remainder <= divide_fits ? divide_trial[5:0] : {divide_remainder[4:0], divide_word[15]};
+    end
 
-  assign cyclic_shift_value = pssch_job ? {1'b0, n_id[3:1]} : 4'(2'd3 * cyclic_shift);
+    if (multiply_step) begin
+      multiply_sum <= {multiply_sum[25:0], 1'b0} + (multiply_operand[9] ? 27'(scale) : 27'd0);
+      multiply_operand <= {multiply_operand[8:0], 1'b0};
+    end
+
+    case (setup_state)
+      SETUP_IDLE: begin
+        divide_word <= n_id;
+        divide_remainder <= '0;
+        divide_by_62 <= 1'b0;
+        multiply_sum <= '0;
+        multiply_operand <= prime;
+      end
+
+      // the Gold sequence starts from the quotient, then the divider takes N_ID / 16
+      SETUP_IDENTITY: begin
+        if (setup_count == 6'd10) begin
+          modulus <= multiply_sum;
+        end
+        if (setup_count == 6'd16) begin
+          divide_word <= {4'd0, n_id[15:4]};
+          divide_remainder <= '0;
+        end
+      end
+
+      SETUP_SHIFT: begin
+        shift_group <= divide_remainder[4:0];
+      end
+
+      SETUP_ROOT: begin
+        if (setup_count == 6'd0) begin
+          row_group <= add_modulo_30(modulo_30(gold_bits), shift_group);
+        end
+        if (setup_count == 6'd1) begin
+          divide_word <= root_dividend;
+          divide_remainder <= '0;
+          divide_by_62 <= 1'b1;
+        end
+        if (setup_count == 6'd18) begin
+          multiply_sum <= '0;
+          multiply_operand <= divide_word[9:0];
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+  // SAMPLE STATE
+  // A PSSCH row holds P = T(k) K and E = (T(k + 1) - T(k)) K modulo N_ZC K, with
+  // T(k) = q k (k + 1) / 2; T is periodic in N_ZC, so k runs on past N_ZC unchanged.
+  logic [26:0] phase;
+  logic [26:0] increment;
+  logic [26:0] increment_step;            // q K
+  logic [3:0]  shift_index;               // n_cs k mod 12
+  logic [4:0]  pscch_index;               // k
+  logic [1:0]  row;
+  logic        row_loaded;
+  logic        load_waiting;
+  logic        load_go;
 
   function automatic logic [26:0] add_modulo(input logic [26:0] a, input logic [26:0] b,
                                              input logic [26:0] m);
@@ -328,34 +321,16 @@ module slrx_dmrs_gen
     return (sum >= 5'd12) ? 4'(sum - 5'd12) : sum[3:0];
   endfunction
 
-  function automatic logic [3:0] times_modulo_12(input logic [3:0] value, input int factor);
-    logic [3:0] result;
-    result = '0;
-    for (int n = 0; n < factor; n++) begin
-      result = add_modulo_12(result, value);
-    end
-    return result;
-  endfunction
-
-  // A PSSCH row loads the multiples 1 .. LAST of q K, one a cycle, once its root is ready.
+  // A PSSCH row loads q K once its root is ready.
   assign load_go = load_waiting && (!pssch_job || setup_state == SETUP_PENDING);
-  assign load_value = (load_multiple == 3'd1) ? multiply_sum : load_sum;
-  assign load_done = load_go && pssch_job && load_multiple == 3'(LAST_MULTIPLE);
+  assign load_done = load_go && pssch_job;
   assign row_ready = row_loaded;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      phase <= '0;
-      increment <= '0;
-      increment_step <= '0;
-      shift_index <= '0;
-      shift_step <= '0;
-      pscch_index <= '0;
       row <= '0;
       row_loaded <= 1'b0;
       load_waiting <= 1'b0;
-      load_multiple <= '0;
-      load_sum <= '0;
     end else if (start) begin
       row <= '0;
       row_loaded <= 1'b0;
@@ -363,43 +338,27 @@ module slrx_dmrs_gen
     end else if (load_row) begin
       row_loaded <= 1'b0;
       load_waiting <= 1'b1;
-      load_multiple <= 3'd1;
       if (row_loaded) begin
         row <= row + 2'd1;
       end
     end else if (load_go) begin
-      if (load_multiple == 3'd1) begin
-        pscch_index <= '0;
-        phase[0] <= '0;
-        shift_step <= times_modulo_12(cyclic_shift_value, LANE_COUNT);
-        for (int i = 0; i < LANE_COUNT; i++) begin
-          shift_index[i] <= times_modulo_12(cyclic_shift_value, i);
-        end
-      end
-      for (int i = 0; i < LANE_COUNT; i++) begin
-        if (i * (i + 1) / 2 == int'(load_multiple)) begin
-          phase[i] <= load_value;
-        end
-        if (LANE_COUNT * i + LANE_COUNT * (LANE_COUNT + 1) / 2 == int'(load_multiple)) begin
-          increment[i] <= load_value;
-        end
-      end
-      if (STEP_MULTIPLE == int'(load_multiple)) begin
-        increment_step <= load_value;
-      end
-      load_sum <= add_modulo(load_value, multiply_sum, modulus);
-      load_multiple <= load_multiple + 3'd1;
-      if (!pssch_job || load_multiple == 3'(LAST_MULTIPLE)) begin
-        row_loaded <= 1'b1;
-        load_waiting <= 1'b0;
-      end
+      row_loaded <= 1'b1;
+      load_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_go) begin
+      phase <= '0;
+      increment <= multiply_sum;
+      increment_step <= multiply_sum;
+      shift_index <= '0;
+      pscch_index <= '0;
     end else if (issue && advance) begin
-      pscch_index <= pscch_index + 5'(LANE_COUNT);
-      for (int i = 0; i < LANE_COUNT; i++) begin
-        phase[i] <= add_modulo(phase[i], increment[i], modulus);
-        increment[i] <= add_modulo(increment[i], increment_step, modulus);
-        shift_index[i] <= add_modulo_12(shift_index[i], shift_step);
-      end
+      phase <= add_modulo(phase, increment, modulus);
+      increment <= add_modulo(increment, increment_step, modulus);
+      shift_index <= add_modulo_12(shift_index, cyclic_shift_value);
+      pscch_index <= pscch_index + (pair_job ? 5'd2 : 5'd1);
     end
   end
 
@@ -428,60 +387,55 @@ module slrx_dmrs_gen
     endcase
   endfunction
 
-  logic [LANE_COUNT-1:0][15:0] angle;
-  logic [LANE_COUNT-1:0][15:0] angle_register;
-  logic [LANE_COUNT-1:0][16:0] zc_angle;
-  logic [LANE_COUNT-1:0][4:0]  sample_index;
-  logic [LANE_COUNT-1:0][15:0] base_angle;
-  logic                        cover_negative;
+  logic [15:0] angle;
+  logic [15:0] angle_register;
+  logic [16:0] zc_angle;
+  logic [15:0] base_angle;
+  logic        cover_negative;
+  logic [2:0]  pair_octant;
 
   assign cover_negative = pssch_job && odd_identity && row[0];
+  assign zc_angle = 17'((phase + 27'd512) >> 10);
+  assign base_angle = pssch_job ? 16'(-zc_angle) : {PSCCH_PHASE[pscch_index], 13'd0};
+  assign angle = base_angle + shift_angle(shift_index) + {cover_negative, 15'd0};
+  assign pair_octant = PSCCH_PHASE[5'(pscch_index + 5'd1)];
 
-  always_comb begin
-    for (int i = 0; i < LANE_COUNT; i++) begin
-      zc_angle[i] = 17'((phase[i] + 27'd512) >> 10);
-      sample_index[i] = pscch_index + 5'(i);
-      if (pssch_job) begin
-        base_angle[i] = 16'(-zc_angle[i]);
-      end else begin
-        base_angle[i] = {PSCCH_PHASE[sample_index[i]], 13'd0};
-      end
-      angle[i] = base_angle[i] + shift_angle(shift_index[i]) + {cover_negative, 15'd0};
-    end
-  end
+  // PAIR REFERENCE
+  // An odd multiple of an eighth turn comes out of the sine generator as 23171 or
+  // -23170, so the second sample of a test pair needs only its two signs, delayed
+  // as long as the sine generator takes.
+  logic [HISTORY:0][1:0] pair_signs;        // cosine and sine negative
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      angle_register <= '0;
-    end else if (advance) begin
+    if (advance) begin
       angle_register <= angle;
+      pair_signs <= {pair_signs[HISTORY-1:0], {pair_octant[1] ^ pair_octant[2], pair_octant[2]}};
     end
   end
 
-  // SINE GENERATORS AND REPLAY
+  assign pair_cos = pair_signs[HISTORY][1] ? -16'sd23170 : 16'sd23171;
+  assign pair_sin = pair_signs[HISTORY][0] ? -16'sd23170 : 16'sd23171;
+
+  // SINE GENERATOR AND REPLAY
   // The sine generator cannot stop, so the estimator keeps the last five angles it fed
   // and feeds them again before it moves on after a hold.
-  logic [HISTORY-1:0][LANE_COUNT-1:0][15:0] history;
-  logic [LANE_COUNT-1:0][15:0]              sine_angle;
+  logic [HISTORY-1:0][15:0] history;
+  logic [15:0]              sine_angle;
 
   assign sine_angle = replay ? history[HISTORY-1] : angle_register;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      history <= '0;
-    end else if (advance || replay) begin
+    if (advance || replay) begin
       history <= {history[HISTORY-2:0], sine_angle};
     end
   end
 
-  for (genvar i = 0; i < LANE_COUNT; i++) begin : g_sine
-    slrx_sincos u_sincos (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .angle  (sine_angle[i]),
-      .cosine (reference_cos[i]),
-      .sine   (reference_sin[i])
-    );
-  end
+  slrx_sincos u_sincos (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .angle  (sine_angle),
+    .cosine (reference_cos),
+    .sine   (reference_sin)
+  );
 
 endmodule

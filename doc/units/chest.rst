@@ -3,11 +3,12 @@ Channel estimation and OS-CFAR
 
 ``slrx_chest`` runs the three channel estimation jobs of the sequencer. It
 contains the DMRS generator ``slrx_dmrs_gen``, the delay profile and order
-statistic test ``slrx_cfar``, and ``2 min(LANES, 2)`` multiplier lanes
-``slrx_chest_lane``. The three share the unit's clock gate. Lanes 0 to
-``L - 1`` (set 0) work on antenna 0 and the others (set 1) on antenna 1, where
-``L = min(LANES, 2)``. The model is ``model/slrx_model/chest.py`` for the jobs
-and ``model/slrx_model/cfar.py`` for the test.
+statistic test ``slrx_cfar``, and two multiplier lanes ``slrx_chest_lane``,
+which all share the unit's clock gate. Lane 0 works on antenna 0 and lane 1 on
+antenna 1, and both take the same reference sample, so one sine generator
+serves them. The unit is the same at every ``LANES``. The model is
+``model/slrx_model/chest.py`` for the jobs and ``model/slrx_model/cfar.py`` for
+the test.
 
 .. list-table:: Ports of ``slrx_chest`` besides the common ones
    :header-rows: 1
@@ -87,11 +88,8 @@ both antennas and writes nothing. For each of the four rows (symbol 2 antenna
    up to 16 bits, which never saturates.
 #. The 12-point DFT ``C(n) = sum over m of q(m) exp(-j 2 pi n m / 12)``. The
    twiddles are the Q1.15 values of ``exp(j 2 pi k / 12)``: 32768, 28378,
-   16384 and 0 with their signs, where 32768 stands for exactly 1. The lanes
-   form ``q(m)`` times the conjugate twiddle at full width. With ``Ev(n)`` the
-   sum over even ``m`` and ``Od(n)`` over odd ``m`` for ``n`` = 0 to 5, the
-   unit takes ``C(n) = Ev(n) + Od(n)`` and ``C(n + 6) = Ev(n) - Od(n)``.
-   Each product component is at most 2^31 in size, so the sums fit 36 bits.
+   16384 and 0 with their signs, where 32768 stands for exactly 1. The sums
+   are exact.
 #. ``Cn = narrow(C(n), 18)`` per component, to 16 bits with saturation.
 #. ``|Cn|^2 = CnI^2 + CnQ^2``, exact in 32 bits.
 
@@ -101,13 +99,10 @@ puts its peak at ``n = n_cs``.
 
 The test cell is ``n*``, the ``n`` in {0, 3, 6, 9} with the largest ``E(n)``,
 the lowest on ties. The reference cells are the nine others outside
-``n* - 1``, ``n*`` and ``n* + 1`` (modulo 12). They are sorted by a linear
-insertion sorter of the kind described in the thesis Hardware Architecture
-for Order Statistic CFAR Algorithms, chapter on the sorter. It is a row of
-nine identical cells that all compare themselves with each new value in the same
-cycle, so that the value enters at its place and the larger ones move up by
-one. The cells are cleared at the start of each test, so the removal of the
-oldest value that a sliding window needs is not built.
+``n* - 1``, ``n*`` and ``n* + 1`` (modulo 12). The order statistic is the
+reference cell of the given rank, as in the OS-CFAR detector of the thesis
+Hardware Architecture for Order Statistic CFAR Algorithms, and the test
+compares the test cell with it scaled.
 
 .. list-table:: Order-statistic test
    :header-rows: 1
@@ -132,58 +127,99 @@ SNR gave 23 or more. Noise alone and the 24-subcarrier chunks of a PSSCH gave
 at most 4.8, and above 4 for 0.7% of the candidates. We therefore suggest
 rank 5 with ``cfar_scale`` = 0x80 (8.0).
 
+Test on the lanes
+~~~~~~~~~~~~~~~~~
+
+The test takes each row in turn and puts its samples through both lanes, two
+neighbouring samples a cycle with the same word in both input words. Lane 0
+gets the even ``k`` with its reference from the sine generator, lane 1 the odd
+``k`` with the reference that the DMRS generator gives for the second sample of
+a pair. The lanes write nothing, so their output words keep the row.
+
+* Lane ``a`` writes ``p(2j + a)`` into slot ``j`` of its output word for ``j``
+  = 0 to 5. In the second half of the row it reads that slot back and writes
+  ``q(m)`` in its place.
+* The transform then takes the two lanes for 45 cycles. For each pair of bins
+  ``n`` and ``n + 6`` (``n`` = 0 to 5), lane 0 multiplies the even ``q(m)`` and
+  lane 1 the odd ``q(m)``, each by its conjugate twiddle, in six cycles. The
+  even products and the odd products each add into sums ``Ev(n)`` and
+  ``Od(n)`` of 34 bits, so ``C(n) = Ev(n) + Od(n)`` and
+  ``C(n + 6) = Ev(n) - Od(n)``.
+* The lanes take half of every twiddle. The Q1.15 twiddles are all even, so
+  the halves are exact, the sums stay within 34 bits, and ``Cn`` is the sum
+  narrowed by 17 in place of 18. ``Ev`` starts from the rounding constant
+  ``2^16``, so the narrowing is a shift and a saturation.
+* One cycle after each pair of bins, lane 0 squares ``Cn`` and lane 1
+  ``C(n + 6)``, both as sample and reference, and the real parts add into the
+  profile with saturation. The next row's first samples reach the lanes in the
+  cycle after the last square.
+
+The profile has two banks of six 32-bit entries, ``E(0)`` to ``E(5)`` and
+``E(6)`` to ``E(11)``. The first row's squares enter them in place of a sum,
+so they need no clear. After the last row the unit picks ``n*`` in four cycles
+and then counts the reference cells.
+
+The rank-th smallest cell ``OS`` satisfies ``OS cfar_scale < 16 E(n*)``
+exactly when at least rank reference cells ``c`` satisfy
+``c cfar_scale < 16 E(n*)``, because the cells that satisfy it are the
+smallest ones. So the unit counts those cells instead of sorting them, and
+passes when the count reaches the order index. The lanes form each product
+``c cfar_scale`` in two halves of 16 bits, one cell a cycle, which gives the
+same outcome as the threshold of the table above, compared exactly.
+
 Access order and timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Words are read, estimated and written back one word of each antenna at a
-time, ``L`` samples a lane set and cycle. The four accesses of a word pair
-(two reads, two writes) fill the single port in the four cycles that two
-lanes take, which is why a third lane would not help and the unit stops at
-two. Set 1 runs two cycles behind set 0, and each word starts on a frame of
-``8 / L`` cycles. With no refusals, reads then fall on two cycles of the frame
-and write-backs on the other two, and PSSCH_EST runs at one word pair a frame.
+An estimate job reads, estimates and writes back one word of each antenna at a
+time, one sample a lane and cycle. Lane 1 runs two cycles behind lane 0 with
+the reference that lane 0 used, and each word starts on a frame of eight
+cycles. With no refusals, the reads of the two antennas fall on the first and
+third cycles of the frame and the write-backs on the second and fourth, so
+PSSCH_EST runs at one word pair a frame.
 
-* A word's first group of samples enters the lanes only after the word's
-  antenna-0 read has gone out. A read lands in the input register of its
-  antenna, which is free by then unless the pipeline held.
-* A word that completes leaves for the port with its last group at once if
-  the port is free, else it waits in its output register.
-* The whole pipeline from the DMRS generator to the output registers holds
-  when the next cycle would use a word that has not landed, or land a group on
-  a word not yet written out. The decision is taken a cycle ahead from
+* A word's first sample enters the lanes only after the word's antenna-0 read
+  has gone out. A read lands in the input word of its antenna, which is free
+  by then unless the pipeline held. A test reads each word once and lands it
+  in both input words.
+* A word that completes leaves for the port with its last sample at once if
+  the port is free, else it waits in its output word.
+* The whole pipeline from the DMRS generator to the output words holds when
+  the next cycle would use a word that has not landed, or land a sample on a
+  word not yet written out. The decision is taken a cycle ahead from
   registered state. After a hold the DMRS generator refills the sine
   generator, which costs 5 cycles.
 * A read that lands while its input word is still in use is dropped, and the
   read pointer goes back to the earliest word still expected. Reads during a
-  hold go only to an empty input word.
+  hold go only to an empty input word. Words are numbered modulo 16, since
+  the numbers in use never lie more than a few words apart.
 
 Each word of an estimate job is written once, as a whole word, and PSCCH_TEST
 never writes.
 
-.. list-table:: Job length in cycles from start to busy falling, no refusals
+.. list-table:: Job length in cycles from start to busy falling, no refusals, any ``LANES``
    :header-rows: 1
 
    * - job
-     - ``LANES`` = 1
-     - ``LANES`` = 2 or 3
+     - cycles
    * - PSCCH_TEST
-     - 384 to 388
-     - 239 to 241
+     - 273
    * - PSCCH_EST, aligned or starting at slot 4
      - 46 or 54
-     - 30 or 34
-   * - PSSCH_EST, 3 resource blocks
-     - 270
-     - 210
+   * - PSSCH_EST, 3 resource blocks, subframe 9
+     - 286
    * - PSSCH_EST, 48 resource blocks
      - 2,414
-     - 1,266
 
-A PSSCH job includes its set-up of about 70 cycles. Every hold costs the
-refill of the sine generator, so refusals slow the unit more than their own
-count. With 30% of the requests refused at random, the 48-resource-block job
-takes 4,713 cycles at two lanes, 3.7 times as long. In the block only ingress
-can take a bank from this port, which is rare while a PSSCH is processed.
+A PSSCH job includes its set-up of 70 to 90 cycles, longer for late subframes.
+Every hold costs the refill of the sine generator, so refusals slow the unit
+more than their own count. With 30% of the requests refused at random, the
+test takes about 310 to 335 cycles and the 48-resource-block job about 5,100
+to 5,400 cycles. In the block only ingress can take a bank from this port,
+which is rare while a PSSCH is processed.
+
+The PSSCH job takes about 1,150 cycles more than with the four lanes and two
+sine generators that the unit had before. The sequencer's workload run
+measures 14,311 cycles against the bound of 17,000.
 
 ``busy`` falls once the last write is granted and no read is outstanding.
 ``abort`` clears every request, flag and counter at once, and read data that
@@ -207,26 +243,29 @@ a Verilator build, and once with a wrong expected result, which must fail.
 Size
 ~~~~
 
-Synthesis of the unit alone at ``LANES`` = 2 on the LVT cells at the slow
-corner with a 941 ps clock meets the clock by the layout estimate of
-synthesis. The slowest stage is the 16 by 17 multiplication in the lanes.
+We synthesize the unit alone at ``LANES`` = 2 as the block is synthesized:
+LVT and SLVT cells at the slow corner, a 941 ps clock, the same cells kept
+out, inferred clock gates and every register kept. The layout estimate of
+synthesis meets the clock with 2 ps to spare.
 
 .. list-table:: Channel estimation unit alone, ``LANES`` = 2
    :header-rows: 1
 
    * - part
      - cells
-   * - four multiplier lanes, 2,712 each
-     - 10,848
-   * - DMRS generator, of which 4,464 in its two sine generators
-     - 7,697
+   * - two multiplier lanes, 2,208 each
+     - 4,416
+   * - DMRS generator, of which 2,050 in its sine generator
+     - 3,960
    * - delay profile and OS-CFAR
-     - 6,805
+     - 2,918
    * - job control, input and output words, port
-     - 4,666
-   * - whole unit, flat, with 4,944 registers and 4,296 um2
-     - 28,822
+     - 3,911
+   * - whole unit, flat, with 3,093 registers and 2,338 um2
+     - 14,970
 
-The parts are synthesized alone and add up to more than the whole. The lanes
-and the two sine generators, which set the rate, take over half. The input,
-output and write data words of the port are 1,280 of the registers.
+The parts are synthesized alone and add up to more than the whole. Registers
+that hold data take no reset. The kit's flip-flops give only the inverted
+output, so most registers also cost an inverter, and the unit keeps its data
+in as few registers as the rate allows: the input, output and write data words
+of the port are 1,280 of them.

@@ -1,11 +1,11 @@
 DMRS sequences
 --------------
 
-``slrx_dmrs_gen`` gives the estimator one reference sample per lane and cycle,
-as the cosine and sine of an angle. An angle is an unsigned 16-bit fraction of
-a turn, and the shared sine generator ``slrx_sincos`` turns it into Q1.15
-values five cycles later. The generator works through ``min(LANES, 2)`` lanes,
-the lane count of the estimator. The model is ``model/slrx_model/dmrs.py``.
+``slrx_dmrs_gen`` gives the estimator one reference sample a cycle, as the
+cosine and sine of an angle, which both of its lanes use. An angle is an
+unsigned 16-bit fraction of a turn, and the shared sine generator
+``slrx_sincos`` turns it into Q1.15 values five cycles later. The model is
+``model/slrx_model/dmrs.py``.
 
 The angle of sample ``k`` (0 to ``length`` - 1) of a DMRS symbol is the sum,
 modulo 65536, of a base angle, a cyclic shift angle and a cover angle. The
@@ -71,19 +71,24 @@ matches the transmitter's for ten ``N_ID`` values and all subframe numbers.
 Implementation
 ~~~~~~~~~~~~~~
 
-Each lane keeps ``P = T(k) K`` and ``E = (T(k + L) - T(k)) K`` modulo
-``N_ZC K``, where ``L`` is the lane count. A step of ``L`` samples adds ``E``
-to ``P`` and ``L^2 q K`` to ``E``, each a 27-bit addition with one
-conditional subtraction. The first values of a DMRS symbol are small
-multiples of ``q K``.
+For a PSSCH the generator keeps ``P = T(k) K`` and ``E = (T(k + 1) - T(k)) K``
+modulo ``N_ZC K``. A step adds ``E`` to ``P`` and ``q K`` to ``E``, each a
+27-bit addition with one conditional subtraction. A DMRS symbol starts from
+``P = 0`` and ``E = q K``.
 
-A PSSCH job begins with a serial set-up of about 70 cycles. A restoring
-divider takes ``N_ID / 30`` and ``N_ID / 16 mod 30``, the Gold sequence steps
-on to the subframe 16 outputs a cycle, and the four groups follow. Then the
-same divider and a shift-and-add multiplier give ``q`` and ``q K`` of the first
-DMRS symbol. The next
-symbol's ``q K`` is prepared while the current one streams, and loading the
-lanes takes 5 cycles at two lanes and 1 at one.
+A PSSCH job begins with a serial set-up of 70 to 90 cycles. A restoring
+divider takes ``N_ID / 30``, whose 12 bits start the Gold sequence, and then
+``N_ID / 16 mod 30``, while the Gold sequence steps on to the subframe, eight
+outputs a cycle. The group of each DMRS symbol comes from the next eight
+outputs just before its root. Then the same divider and a shift-and-add
+multiplier give ``q`` and ``q K``. The next symbol's ``q K`` is prepared while
+the current one streams, and loading it takes one cycle. The size table is
+read straight from ``length``, which holds until the job ends.
+
+The PSCCH test takes its samples in pairs. The first of each pair goes
+through the sine generator, and for the second the generator gives only the
+two signs of ``phi(k + 1)``, since an odd multiple of an eighth turn comes out
+of the sine generator as 23171 or -23170 in each component.
 
 The sine generator has no enable. When the estimator holds its pipeline, the
 generator keeps the last five angles it fed and feeds them again during the
