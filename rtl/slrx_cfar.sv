@@ -254,7 +254,7 @@ module slrx_cfar
   assign scaled_cell = {product_real[1][24:0], 16'd0} + 41'(product_real[0][23:0]);
 
   // LANE OPERANDS
-  // Multiplier index takes m = 2 i + index of the pair's bins, so its twiddle is
+  // Lane a takes m = 2 i + a for the pair of bins n and n + 6, so its twiddle is
   // exp(j 2 pi n m / 12). Squares take a bin as sample and reference. A count puts the
   // scale against the two halves of a cell.
   logic [1:0][3:0]  twiddle_index;

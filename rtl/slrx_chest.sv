@@ -35,7 +35,7 @@ module slrx_chest
 
   // Tokens enter at issue and reach lane 0 six cycles later, with its reference from the
   // sine generator. In an estimate job lane 1 follows two cycles behind, which spreads the
-  // four accesses of a word pair over the first four cycles of its eight. A group lands
+  // four accesses of a word pair over the first four cycles of its eight. A sample lands
   // in its output word three cycles after it enters a lane.
   localparam int CONSUME_0 = 6;
   localparam int CONSUME_1 = 8;
@@ -180,7 +180,7 @@ module slrx_chest
                                      || (issue_word == last_word && issue_group[1:0] == {last_half, 1'b1})
                                    : issue_group == 3'd7;
   assign issue_row_end = issue_word_end && issue_word == last_word;
-  // A word's first group waits until the word's first read has gone out, so the read
+  // A word's first sample waits until the word's first read has gone out, so the read
   // always leads its tokens by the pipeline depth. In an estimate job words also start
   // only on a frame of eight cycles: reads then fall on two phases of the frame and
   // write-backs on two others, and a gap between words never moves one onto the other.
@@ -286,7 +286,7 @@ module slrx_chest
   );
 
   // LANES
-  // Lane a works on antenna a. Lane 1 takes the reference that lane 0 held two cycles
+  // Lane a works on antenna a. Lane 1 takes the reference that lane 0 took two cycles
   // before, except in a test, where it takes the second sample of each pair. A sample
   // outside the allocation is multiplied by exactly +1. The delay profile drives both
   // lanes between the rows of a test.
@@ -389,7 +389,7 @@ module slrx_chest
   );
 
   // PORT SELECTION
-  // Copies come first: a word that lands complete goes out at once with its last group,
+  // Copies come first: a word that lands complete goes out at once with its last sample,
   // a word left waiting goes next, and reads take the remaining cycles.
   logic       port_free;
   logic [1:0] merge_ready;
@@ -411,10 +411,10 @@ module slrx_chest
   assign take_write = take_merge | take_plain;
   assign write_lane = take_write[1];
 
-  function automatic logic [255:0] merged(input logic [255:0] word, input logic [31:0] last_group);
+  function automatic logic [255:0] merged(input logic [255:0] word, input logic [31:0] last_sample);
     logic [255:0] result;
     result = word;
-    result[255:224] = last_group;
+    result[255:224] = last_sample;
     return result;
   endfunction
 
@@ -448,10 +448,13 @@ module slrx_chest
     end
   end
 
-  // Each lane's words are written in order, so a pointer a lane gives each its address.
+  // Each lane writes its words in order, so one pointer a lane gives the addresses.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      if (start) begin
+      if (!rst_n) begin
+        write_row[a] <= '0;
+        write_word[a] <= '0;
+      end else if (start) begin
         write_row[a] <= '0;
         write_word[a] <= first_subcarrier[9:3];
       end else if (take_write[a]) begin

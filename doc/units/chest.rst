@@ -260,9 +260,9 @@ synthesis meets the clock with 2 ps to spare.
    * - delay profile and OS-CFAR
      - 2,918
    * - job control, input and output words, port
-     - 3,911
-   * - whole unit, flat, with 3,093 registers and 2,338 um2
-     - 14,970
+     - 3,899
+   * - whole unit, flat, with 3,093 registers and 2,337 um2
+     - 15,008
 
 The parts are synthesized alone and add up to more than the whole. Registers
 that hold data take no reset. The kit's flip-flops give only the inverted
