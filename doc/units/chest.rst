@@ -156,8 +156,8 @@ a pair. The lanes write nothing, so their output words keep the row.
 
 The profile has two banks of six 32-bit entries, ``E(0)`` to ``E(5)`` and
 ``E(6)`` to ``E(11)``. The first row's squares enter them in place of a sum,
-so they need no clear. After the last row the unit picks ``n*`` in four cycles
-and then counts the reference cells.
+so they need no clear. Once the last square has landed, the unit picks ``n*``
+in four cycles and then counts the reference cells.
 
 The rank-th smallest cell ``OS`` satisfies ``OS cfar_scale < 16 E(n*)``
 exactly when at least rank reference cells ``c`` satisfy
@@ -210,16 +210,16 @@ never writes.
    * - PSSCH_EST, 48 resource blocks
      - 2,414
 
-A PSSCH job includes its set-up of 70 to 90 cycles, longer for late subframes.
+A PSSCH job includes its set-up of 66 cycles, and up to 86 for subframes 5 to 9.
 Every hold costs the refill of the sine generator, so refusals slow the unit
 more than their own count. With 30% of the requests refused at random, the
 test takes about 310 to 335 cycles and the 48-resource-block job about 5,100
 to 5,400 cycles. In the block only ingress can take a bank from this port,
 which is rare while a PSSCH is processed.
 
-The PSSCH job takes about 1,150 cycles more than with the four lanes and two
-sine generators that the unit had before. The sequencer's workload run
-measures 14,311 cycles against the bound of 17,000.
+The sine generator gives one reference a cycle, so PSSCH_EST over ``N``
+resource blocks takes at least ``48 N`` cycles, 2,304 for 48. The sequencer's
+workload run measures 14,311 cycles against the bound of 17,000.
 
 ``busy`` falls once the last write is granted and no read is outstanding.
 ``abort`` clears every request, flag and counter at once, and read data that

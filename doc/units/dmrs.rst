@@ -76,7 +76,7 @@ modulo ``N_ZC K``. A step adds ``E`` to ``P`` and ``q K`` to ``E``, each a
 27-bit addition with one conditional subtraction. A DMRS symbol starts from
 ``P = 0`` and ``E = q K``.
 
-A PSSCH job begins with a serial set-up of 70 to 90 cycles. A restoring
+A PSSCH job begins with a serial set-up of 66 to 86 cycles. A restoring
 divider takes ``N_ID / 30``, whose 12 bits start the Gold sequence, and then
 ``N_ID / 16 mod 30``, while the Gold sequence steps on to the subframe, eight
 outputs a cycle. The group of each DMRS symbol comes from the next eight
