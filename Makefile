@@ -41,11 +41,13 @@ xcheck-bad:
 	grep -q "XCHECK FAIL" $(BUILD)/xcheck/xcheck_bad.log
 
 # SIGN-OFF
+SIGNOFF_JOBS ?= 6
+
 bench:
-	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench --out $(BUILD)/signoff-bench -j $(SIGNOFF_JOBS)
 
 mutants:
-	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-mutants
+	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-mutants -j $(SIGNOFF_JOBS)
 
 signoff:
 	$(SIGNOFF) run signoff/slrx.toml
