@@ -47,7 +47,10 @@ cp -r "$(realpath "$hints")" "$work/in/hints"
 
 # JOB
 # Several clocks need control_rule off, which leaves glitches and crossings
-# to sign-off. Functional mode holds scan_en low.
+# to sign-off. Functional mode holds scan_en and scan_mode low. Both resets
+# are held for a few cycles first, since ready flags and state codes only
+# agree from reset on. The RTL leaves some values open (reads past the end of
+# an array, division by zero), which the netlist may fill with any value.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -56,11 +59,13 @@ verilog_design1_top: 'slrx'
 verilog_design2_top: 'slrx'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'cfg_clk']
 clock_gates: as_enables
-constants: {scan_en: 0}
+constants: {scan_en: 0, scan_mode: 0}
+reset: {core_rst_n: 0, cfg_rst_n: 0}
+reset_cycles: 4
 control_rule: off
 hints: ['in/hints']
 threads: $threads

@@ -28,6 +28,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 unset_dont_use ICGx2_ASAP7_75t_L
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
+# SLVT counts a fifth larger than its LVT twin, so it is taken only where a
+# path needs it. At the default price 24% of the cells came out SLVT, against
+# 9% here for 0.3% more area, which leaves repair room under the 28% limit.
+set_layout_estimate -figures {leak_price 0.2}
+
 # REGISTERS
 # Registers keep their RTL names and polarity, and constant or equal ones stay,
 # so that sign-off's RTL comparison pairs every register.
