@@ -28,7 +28,7 @@ the top-level bench (see ``tb/README.rst``).
        combining and the 24-point IDFT run out of place, and the LLRs go into
        per-candidate sums. PSSCH samples are overwritten only after the SCI
        has passed. A CFAR false alarm inside a PSSCH is a listed limitation.
-     - ``test=workload``, ``test=two_ue`` and ``test=false_alarm``, bit-exact
+     - ``test=workload``, ``test=two_ues`` and ``test=false_alarm``, bit-exact
        against the model
    * - 2
      - Unit clock gates closed during reset, so the flops behind them never
@@ -73,7 +73,7 @@ the top-level bench (see ``tb/README.rst``).
      - medium
      - Both macros have the project's own overwrite model in ``sim/``, named
        as the macro model for sign-off and used in every simulation.
-     - ``test=overwrite``, which writes zeros over ones in every bank and in
+     - ``test=zeros_over_ones``, which writes zeros over ones in every bank and in
        the survivor memory
    * - 7
      - The plan's LLR count left out the gap symbol, which V2X rate matching
