@@ -8,7 +8,7 @@ include tools/sim.mk
 RTL_FILES := $(shell cat rtl/files.f)
 SIM_MODELS := sim/fakeram7_256x256.v sim/fakeram_256x64.v sim/ICGx2_ASAP7_75t_L.v
 
-.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants ci signoff
+.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants ci signoff picture
 
 # CI ENTRY
 test: ci
@@ -51,3 +51,7 @@ mutants:
 
 signoff:
 	$(SIGNOFF) run signoff/slrx.toml
+
+# README PICTURE
+picture: $(BUILD)/flow/3_place.png
+	convert $< -resize 640x doc/images/slrx_placed.png

@@ -25,3 +25,12 @@ table.
      - not routed
      - 57,679 with macros
      - ``synth_first.rst``
+   * - first placement after the size rework
+     - detailed placement
+     - -0.1
+     - -0.0001
+     - +8.2
+     - not routed
+     - not routed
+     - 109,043 core, 48.6% used
+     - ``place_first.rst``
