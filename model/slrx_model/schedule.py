@@ -4,63 +4,114 @@ from dataclasses import dataclass
 
 from . import idft
 
-SYMBOL_SPACING = 1200                # minimum, first beat to first beat
-SUBCARRIERS = 600
 BOUND = 17000
+MINIMUM_SPACING = 1200               # first beat to first beat
+FFT_SPACING = 76000                  # the FFT's real rate, 1 ms over 14 symbols (75,893)
+SUBCARRIERS = 600
+SUBCHANNEL = 60                      # subcarriers of a 5-PRB subchannel
+CANDIDATES = 10
 DATA_SYMBOLS = (0, 1, 3, 4, 6, 7, 9, 10, 12)
 PSCCH_LENGTH = 24
-JOB_OVERHEAD = 3                     # sequencer cycles from one job's busy falling to the next start
+
+# SEQUENCER
+JOB_OVERHEAD = 2                     # the state that starts a job and the one that sees busy fall
+SCAN = 1                             # a candidate that a loop passes over, or the end of a loop
+DECODE_STORE = 2                     # frequency field division and allocation store
 SYMBOL_DONE_LATENCY = 4              # last beat of a symbol to its symbol_done
-OUTPUT_LATENCY = 2                   # LLR beat from the demapper's FIFO to the port
+PHASE_COLUMNS = ((0, 1, 2, 3), (4, 5), (6, 7), (8,))
+PHASE_SYMBOLS = (5, 8, 11, 12)
 
 
-# UNIT CYCLE COUNTS
-# Every figure assumes that no crossbar request is refused.
+# UNIT JOB LENGTHS
+# Cycles from start to busy falling with no refusals, from the unit sections.
 
-def inverse_dft_cycles(length, lanes):
-    """The inverse DFT model's bound, which its bench holds every measured count to."""
-    return idft.cycle_bound(length, lanes)
+def pscch_test_cycles():
+    return 273
+
+
+def pscch_estimate_cycles(first):
+    return 46 if first % 8 == 0 else 54
+
+
+def pssch_estimate_cycles(first, length, subframe_number):
+    """Eight cycles a word pair of each DMRS symbol, the set-up, and 44 more, which gives the
+    section's 2,414 cycles for 48 PRBs."""
+    words = (first + length + 7) // 8 - first // 8
+    setup = 66 if subframe_number < 5 else 86
+    return 4 * 8 * words + setup + 44
+
+
+def interpolated(symbol):
+    return symbol not in (0, 1, 12)
+
+
+def combining_groups(length):
+    return math.ceil(length / 8)
 
 
 def combining_cycles(length, lanes, symbol):
-    """Cycles a word group of eight subcarriers, and start and drain (combining section)."""
-    interpolated = symbol not in (0, 1, 12)
-    per_group = {1: 8, 2: 4, 3: 3.5 if interpolated else 3}[lanes]
-    return math.ceil(per_group * math.ceil(length / 8)) + 20
+    """Cycles a group of eight subcarriers, and 18 of start and drain."""
+    per_group = {1: 8, 2: 4, 3: 3.5 if interpolated(symbol) else 3}[lanes]
+    return math.ceil(per_group * combining_groups(length)) + 18
 
 
-def pscch_test_cycles(lanes):
-    # Channel estimation bench: 223 cycles at LANES = 2, of which 96 products a lane
-    return math.ceil(192 / lanes) + 127
+def combining_accesses(length, symbol):
+    """Six reads a group, or four for symbols 0, 1 and 12, and one write."""
+    return combining_groups(length) * (7 if interpolated(symbol) else 5)
 
 
-def pscch_estimate_cycles(lanes):
-    return math.ceil(48 / lanes) + 8
+# Measured counts of the inverse DFT section: LANES 1, LANES 2 and 3, LANES 2 at offset 4
+INVERSE_DFT_MEASURED = {
+    24: (84, 71, 71),
+    36: (128, 109, 104),
+    60: (161, 127, 129),
+    180: (457, 289, 289),
+    300: (699, 414, 408),
+    540: (1471, 811, 806),
+    576: (1252, 677, 700),
+}
 
 
-def pssch_estimate_cycles(length, lanes):
-    # Channel estimation bench: 1,264 cycles for 576 subcarriers at LANES = 2
-    return math.ceil(4 * length / lanes) + 112
+def inverse_dft_cycles(length, lanes, offset=0):
+    """Measured count where the inverse DFT section lists the length, else its model's bound."""
+    if length not in INVERSE_DFT_MEASURED:
+        return idft.cycle_bound(length, lanes)
+    lanes_one, lanes_two, offset_four = INVERSE_DFT_MEASURED[length]
+    if lanes == 1:
+        return lanes_one
+    return offset_four if offset % 8 == 4 else lanes_two
+
+
+def transform_beside_combining(length, lanes, symbol, offset):
+    # Combining's ports win every bank that they share with the transform. Each of
+    # its accesses takes the bank that the transform asks for next with a chance of
+    # one in eight, and the transform asks once a cycle, or every other cycle at LANES 1.
+    rate = 0.5 if lanes == 1 else 1
+    lost = math.ceil(combining_accesses(length, symbol) * rate / 8)
+    return inverse_dft_cycles(length, lanes, offset) + lost
 
 
 def accumulate_cycles():
-    return 40
+    return 36
 
 
 def decode_cycles():
     return 271
 
 
+def jump_cycles(steps):
+    """Cycles of the scrambler's jumps of 512, 64 and 8 steps, the largest first."""
+    return steps // 512 + steps % 512 // 64 + math.ceil(steps % 64 / 8)
+
+
 def demap_cycles(length, modulation_order):
-    """Demapper section: one beat a cycle after about 118 cycles, QPSK ten beats in 16 cycles."""
+    """First beat 13 cycles after the thresholds (83) and the scrambling ring are ready,
+    then one beat a cycle, or ten beats in 11.5 cycles for QPSK."""
+    ring = jump_cycles(1600) + 9 * jump_cycles(length * modulation_order)
+    first_beat = max(83, ring) + 13
     beats = length * 10 * modulation_order // 8
-    if modulation_order == 2:
-        return 16 * (length // 4) + 78
-    return beats + 118
-
-
-def agc_cycles():
-    return 107
+    rate = 1.15 if modulation_order == 2 else 1
+    return first_beat + math.ceil(beats * rate)
 
 
 # WORKLOADS
@@ -68,15 +119,16 @@ def agc_cycles():
 @dataclass
 class Case:
     name: str
-    candidates: int                  # enabled
-    passing: int                     # passing CFAR, all with a passing SCI
+    candidates: int                  # enabled, the first ones
+    passing: int                     # the first ones pass CFAR and their SCI
     pssch_length: int                # subcarriers of each PSSCH
     modulation_order: int
-    first_subcarrier: int = 24
+    first_subcarrier: int = 24       # of the first PSSCH, each next one a subchannel higher
+    subframe_number: int = 4
 
 
 WORKLOAD = Case("workload: 10 candidates, one 48-PRB 64QAM PSSCH", 10, 1, 576, 6)
-HEAVIEST = Case("heaviest decode: ten 3-PRB 64QAM PSSCHs", 10, 10, 36, 6)
+HEAVIEST = Case("heaviest decode: ten 3-PRB 64QAM PSSCHs", 10, 10, 36, 6, subframe_number=2)
 
 
 def job(cycles):
@@ -84,92 +136,148 @@ def job(cycles):
 
 
 def pscch_column(lanes, column):
-    return (job(combining_cycles(PSCCH_LENGTH, lanes, DATA_SYMBOLS[column]))
+    symbol = DATA_SYMBOLS[column]
+    return (job(combining_cycles(PSCCH_LENGTH, lanes, symbol))
             + job(inverse_dft_cycles(PSCCH_LENGTH, lanes))
             + job(accumulate_cycles()))
 
 
+def candidate_loop(count, cycles_each):
+    """A loop over the ten candidates: the work of the first count, a scan of the rest, its end."""
+    return sum(cycles_each(c) if c < count else SCAN for c in range(CANDIDATES)) + SCAN
+
+
 def phase_cycles(case, lanes, phase):
-    """PSCCH work started by symbol 5, 8, 11 or 12."""
-    columns = ((0, 1, 2, 3), (4, 5), (6, 7), (8,))[phase]
+    """Sequencer cycles of the PSCCH work started by symbol 5, 8, 11 or 12."""
+    columns = PHASE_COLUMNS[phase]
     cycles = 0
     if phase == 0:
-        cycles += case.candidates * job(pscch_test_cycles(lanes))
-        cycles += case.passing * 2 * job(pscch_estimate_cycles(lanes))
-    elif phase < 3:
-        cycles += case.passing * job(pscch_estimate_cycles(lanes))
-    cycles += case.passing * sum(pscch_column(lanes, column) for column in columns)
+        cycles += candidate_loop(case.candidates, lambda c: job(pscch_test_cycles()))
+    if phase < 3:
+        estimates = 2 if phase == 0 else 1
+        cycles += candidate_loop(case.passing,
+                                 lambda c: estimates * job(pscch_estimate_cycles(c * SUBCHANNEL)))
+        cycles += 1                  # PSCCH_NEXT state
+    else:
+        cycles += (CANDIDATES + 1) * SCAN    # no estimates after symbol 12, the loop only scans
+    cycles += candidate_loop(case.passing,
+                             lambda c: sum(pscch_column(lanes, column) for column in columns))
     return cycles
 
 
-def pssch_rows(case, lanes):
+def pssch_rows(case, lanes, index=0):
     """Estimates, combining beside the inverse DFT, and the LLR stream of one PSSCH."""
     length = case.pssch_length
-    estimate = job(pssch_estimate_cycles(length, lanes))
+    first = case.first_subcarrier + index * SUBCHANNEL
+    estimate = job(pssch_estimate_cycles(first, length, case.subframe_number))
     steps = 0
     for step in range(len(DATA_SYMBOLS) + 1):
         combine = 0
         transform = 0
         if step < len(DATA_SYMBOLS):
-            combine = combining_cycles(length, lanes, DATA_SYMBOLS[step])
-        if step > 0:
-            transform = inverse_dft_cycles(length, lanes)
+            symbol = DATA_SYMBOLS[step]
+            combine = combining_cycles(length, lanes, symbol)
+            if step > 0:
+                transform = transform_beside_combining(length, lanes, symbol, first)
+        else:
+            transform = inverse_dft_cycles(length, lanes, first)
         steps += job(max(combine, transform))
     stream = job(demap_cycles(length, case.modulation_order))
     return estimate, steps, stream
 
 
-def budget(case, lanes, spacing=SYMBOL_SPACING):
+def budget(case, lanes, spacing=MINIMUM_SPACING):
     """Rows of the budget from the last beat of symbol 12 to the last LLR beat."""
-    symbol_done = {k: k * spacing + SUBCARRIERS + SYMBOL_DONE_LATENCY for k in range(13)}
+    symbol_done = {k: k * spacing + SUBCARRIERS - 1 + SYMBOL_DONE_LATENCY for k in range(13)}
 
     # PSCCH phases wait for their symbol
-    time = 0
-    for phase, symbol in enumerate((5, 8, 11)):
-        time = max(time, symbol_done[symbol]) + phase_cycles(case, lanes, phase)
-    carried = max(0, time - symbol_done[12])
+    waiting = 0
+    for phase in range(3):
+        begin = max(waiting, symbol_done[PHASE_SYMBOLS[phase]] + 1) + 1
+        waiting = begin + phase_cycles(case, lanes, phase)
+    carried = max(0, waiting - symbol_done[12] - 1)
 
-    estimate, steps, stream = pssch_rows(case, lanes)
-    rows = [("symbol_done of symbol 12", SYMBOL_DONE_LATENCY),
+    pssch = [pssch_rows(case, lanes, index) for index in range(case.passing)]
+    decode = candidate_loop(case.passing, lambda c: job(decode_cycles()) + DECODE_STORE)
+    rows = [("symbol_done of symbol 12 and its wait", SYMBOL_DONE_LATENCY + 2),
             ("PSCCH work carried past symbol 12", carried),
             ("symbol 12 of each passing candidate", phase_cycles(case, lanes, 3)),
-            ("SCI decodes", case.passing * job(decode_cycles())),
-            ("PSSCH estimates, four DMRS symbols", case.passing * estimate),
-            ("PSSCH combining beside the inverse DFT", case.passing * steps),
-            ("LLR stream", case.passing * stream),
-            ("output FIFO and register", OUTPUT_LATENCY)]
+            ("SCI decodes", decode),
+            ("PSSCH estimates of the DMRS symbols", sum(row[0] for row in pssch)),
+            ("PSSCH combining beside the inverse DFT", sum(row[1] for row in pssch)),
+            ("LLR streams to the last beat", sum(row[2] for row in pssch) - JOB_OVERHEAD)]
     return rows
+
+
+def total(case, lanes, spacing=MINIMUM_SPACING):
+    return sum(cycles for _, cycles in budget(case, lanes, spacing))
 
 
 def phase_load(case, lanes):
     """PSCCH work of symbols 5, 8 and 11, each against the three symbols to the next DMRS."""
-    return {symbol: phase_cycles(case, lanes, phase) for phase, symbol in enumerate((5, 8, 11))}
+    return {PHASE_SYMBOLS[phase]: phase_cycles(case, lanes, phase) for phase in range(3)}
 
 
-def report(lanes_values=(1, 2, 3)):
+def report(lanes_values=(1, 2, 3), spacing=MINIMUM_SPACING):
     lines = []
     for case in (WORKLOAD, HEAVIEST):
-        lines.append(case.name)
+        lines.append(f"{case.name}, symbols {spacing:,d} cycles apart")
         lines.append(f"  {'step':46s}" + "".join(f"{'LANES=' + str(n):>10s}" for n in lanes_values))
-        tables = [budget(case, lanes) for lanes in lanes_values]
+        tables = [budget(case, lanes, spacing) for lanes in lanes_values]
         for index, (label, _) in enumerate(tables[0]):
             lines.append(f"  {label:46s}" + "".join(f"{table[index][1]:>10,d}" for table in tables))
         totals = [sum(cycles for _, cycles in table) for table in tables]
         lines.append(f"  {'total after symbol 12, against ' + format(BOUND, ',d'):46s}"
-                     + "".join(f"{total:>10,d}" for total in totals))
+                     + "".join(f"{value:>10,d}" for value in totals))
+        if spacing < FFT_SPACING:
+            label = f"total at {FFT_SPACING:,d} cycles a symbol"
+            lines.append(f"  {label:46s}"
+                         + "".join(f"{total(case, lanes, FFT_SPACING):>10,d}" for lanes in lanes_values))
         loads = [phase_load(case, lanes) for lanes in lanes_values]
-        for symbol in (5, 8, 11):
-            label = f"PSCCH work after symbol {symbol}, of {3 * SYMBOL_SPACING:,d}"
+        for symbol in PHASE_SYMBOLS[:3]:
+            label = f"PSCCH work after symbol {symbol}, of {3 * spacing:,d}"
             lines.append(f"  {label:46s}" + "".join(f"{load[symbol]:>10,d}" for load in loads))
         lines.append("")
+    return "\n".join(lines)
+
+
+def rst_table(lanes_values=(1, 2, 3)):
+    """The budget table of the specification's Subframe bound section."""
+    cases = (WORKLOAD, HEAVIEST)
+    header = ["step"]
+    for case in cases:
+        name = "workload" if case is WORKLOAD else "heaviest"
+        header += [f"{name}, LANES {lanes}" if index == 0 else f"LANES {lanes}"
+                   for index, lanes in enumerate(lanes_values)]
+    tables = [budget(case, lanes) for case in cases for lanes in lanes_values]
+    body = [[label] + [f"{table[index][1]:,d}" for table in tables]
+            for index, (label, _) in enumerate(tables[0])]
+    body.append([f"total at {MINIMUM_SPACING:,d} cycles a symbol"]
+                + [f"{sum(cycles for _, cycles in table):,d}" for table in tables])
+    body.append([f"total at {FFT_SPACING:,d} cycles a symbol"]
+                + [f"{total(case, lanes, FFT_SPACING):,d}" for case in cases for lanes in lanes_values])
+    lines = [".. list-table:: Cycles after symbol 12, generated by "
+             "``python3 -m slrx_model.schedule --rst``",
+             "   :header-rows: 1",
+             ""]
+    for row in [header] + body:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
     return "\n".join(lines)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Cycle budget of the subframe schedule")
     parser.add_argument("--lanes", type=int, nargs="*", default=[1, 2, 3])
+    parser.add_argument("--spacing", type=int, default=MINIMUM_SPACING,
+                        help="core cycles from the first beat of one symbol to the next")
+    parser.add_argument("--rst", action="store_true",
+                        help="print the budget table of the specification instead")
     arguments = parser.parse_args()
-    print(report(tuple(arguments.lanes)))
+    if arguments.rst:
+        print(rst_table(tuple(arguments.lanes)))
+    else:
+        print(report(tuple(arguments.lanes), arguments.spacing))
 
 
 if __name__ == "__main__":
