@@ -643,10 +643,15 @@ module slrx_chest
     end
   end
 
+  // Each slot is written under its own compare. A part-select with a variable start on
+  // the left reaches the netlist as a shift by a negative amount, which the bench
+  // simulator there takes as no shift, so only slot 0 would be written.
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      if (out_write[a]) begin
-        out_word[a][32 * int'(out_slot[a]) +: 32] <= out_value[a];
+      for (int s = 0; s < SAMPLES_PER_WORD; s++) begin
+        if (out_write[a] && out_slot[a] == 3'(s)) begin
+          out_word[a][32 * s +: 32] <= out_value[a];
+        end
       end
     end
   end

@@ -526,7 +526,13 @@ module slrx_mrc
     lane_gain_total = '0;
     for (int l = 0; l < LANES; l++) begin
       if (l < int'(stage_count[STAGES])) begin
-        merged[32*(stage_output_slot[STAGES] + 3'(l)) +: 32] = combined[l];
+        // A compare per slot, since a variable part-select on the left reaches the
+        // netlist as a negative shift that the bench simulator there takes as none.
+        for (int s = 0; s < SAMPLES_PER_WORD; s++) begin
+          if (int'(stage_output_slot[STAGES]) + l == s) begin
+            merged[32*s +: 32] = combined[l];
+          end
+        end
         lane_gain_total = lane_gain_total + 32'(channel_gain[l]);
       end
     end
