@@ -1,20 +1,13 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-file_list=$1
-netlist=$2
-hints=$3
-work=$4
+kind=$1
+shift
 threads=${EQUIVALENCE_THREADS:-8}
+budget=${EQUIVALENCE_BUDGET:-2400}
 root=$(pwd -P)
 
-# eqcheck refuses paths through links and inputs in its own folder, so the
-# job runs in the real folder with its inputs one level below.
-mkdir -p "$work"
-work=$(cd "$work" && pwd -P)
-rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
-mkdir -p "$work/in"
-
+# LIBRARIES
 libs=()
 for vt in LVT SLVT; do
   libs+=("$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
@@ -32,26 +25,44 @@ for lib in "${libs[@]}"; do
   lib_list+="${lib_list:+, }'$real'"
 done
 
-# REFERENCE AND NETLIST
-# The chains drive scan_out only in the netlist, so the port leaves both sides.
-sources=()
-while read -r line; do
-  line=${line%%#*}
-  [[ -z "${line// }" ]] && continue
-  [[ "$line" = /* ]] && sources+=("$line") || sources+=("$root/$line")
-done < "$file_list"
-gatesyn ref --top slrx "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" "${sources[@]}" \
-  > "$work/reference.log" 2>&1
-python3 "$root/tools/netlist_without_port.py" scan_out < "$netlist" > "$work/in/net.v"
-cp -r "$(realpath "$hints")" "$work/in/hints"
+# WORK FOLDER
+# eqcheck refuses paths through links and inputs in its own folder, so each
+# job runs in the real folder with its inputs one level below.
+prepare() {
+  mkdir -p "$1"
+  work=$(cd "$1" && pwd -P)
+  rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+  mkdir -p "$work/in"
+}
 
-# JOB
-# Several clocks need control_rule off, which leaves glitches and crossings
-# to sign-off. Functional mode holds scan_en and scan_mode low. Both resets
-# are held for a few cycles first, since ready flags and state codes only
-# agree from reset on. The RTL leaves some values open (reads past the end of
-# an array, division by zero), which the netlist may fill with any value.
-cat > "$work/job.yaml" <<JOB
+# The chains drive scan_out only in the placed netlist, so the port leaves
+# every netlist and the reference.
+without_scan_out() {
+  python3 "$root/tools/netlist_without_port.py" scan_out < "$1" > "$2"
+}
+
+case $kind in
+  rtl)
+    file_list=$1
+    netlist=$2
+    hints=$3
+    prepare "$4"
+    sources=()
+    while read -r line; do
+      line=${line%%#*}
+      [[ -z "${line// }" ]] && continue
+      [[ "$line" = /* ]] && sources+=("$line") || sources+=("$root/$line")
+    done < "$file_list"
+    gatesyn ref --top slrx "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" "${sources[@]}" \
+      > "$work/reference.log" 2>&1
+    without_scan_out "$netlist" "$work/in/net.v"
+    cp -r "$(realpath "$hints")" "$work/in/hints"
+
+    # The RTL leaves some values open (reads that can pass the end of an array,
+    # division by zero). The reference writes them as x, which the netlist may
+    # fill with any value. Both resets are held first, since ready flags and
+    # state codes agree only from reset on.
+    cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
@@ -69,10 +80,43 @@ reset_cycles: 4
 control_rule: off
 hints: ['in/hints']
 threads: $threads
-budget_wall_s: 3600
+budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
+    ;;
+  layout)
+    prepare "$3"
+    without_scan_out "$1" "$work/in/synthesized.v"
+    without_scan_out "$2" "$work/in/placed.v"
 
+    # Registers stay free, since the lockup latches of the chains have no
+    # partner in the synthesized netlist.
+    cat > "$work/job.yaml" <<JOB
+input_paths: ['in/synthesized.v', 'in/placed.v']
+verilog_design1_top: 'slrx'
+verilog_design2_top: 'slrx'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: free
+clock: ['core_clk', 'cfg_clk']
+constants: {scan_en: 0, scan_mode: 0}
+reset: {core_rst_n: 0, cfg_rst_n: 0}
+reset_cycles: 4
+control_rule: off
+threads: $threads
+budget_wall_s: $budget
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+    ;;
+  *)
+    echo "equivalence.sh: the first word is rtl or layout" >&2
+    exit 2
+    ;;
+esac
+
+# Several clocks need control_rule off, which leaves glitches and crossings to
+# sign-off. Functional mode holds scan_en and scan_mode low.
 cd "$work"
 eqcheck --config job.yaml

@@ -5,7 +5,7 @@ export PLATFORM_DIR
 # THREADS
 SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
-EQUIVALENCE_THREADS ?= 8
+EQUIVALENCE_THREADS ?= 4
 
 # SYNTHESIS
 # $(SYNTHESIZE) FILE_LIST SDC OUT_DIR: gatesyn runs tools/synth.tcl and writes
@@ -23,7 +23,11 @@ LAYOUT = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 # EQUIVALENCE
-# $(EQUIVALENCE) FILE_LIST NETLIST HINTS_DIR WORK_DIR: eqcheck proves the
-# netlist against gatesyn's reference of the RTL.
+# $(EQUIVALENCE) rtl FILE_LIST NETLIST HINTS_DIR WORK_DIR: eqcheck proves the
+# synthesized netlist against gatesyn's reference of the RTL.
+# $(EQUIVALENCE) layout SYNTHESIZED PLACED WORK_DIR: eqcheck proves the placed
+# and stitched netlist against the synthesized one.
 EQUIVALENCE = tools/equivalence.sh
+EQUIVALENCE_BUDGET ?= 2400
+export EQUIVALENCE_THREADS EQUIVALENCE_BUDGET
 EQUIVALENCE_TOOL = tools/equivalence.sh tools/netlist_without_port.py
