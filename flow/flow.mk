@@ -1,6 +1,7 @@
 BUILD ?= build
 SIGNOFF ?= signoff
 PYTHON ?= python3
+EARLY_JOBS ?= 4
 
 include tools/tools.mk
 
@@ -112,15 +113,25 @@ flow-checks-bad: $(FLOW_DIR)/3_place.odb
 	grep -q "CHECK CELLS FAIL" $(BUILD)/cells_bad.log
 
 # EQUIVALENCE
-$(STAMP_DIR)/equivalence.sum: $(FLOW_DIR)/3_place.odb $(RTL_FILE_LIST) $(RTL_SOURCES) $(EQUIVALENCE_TOOL) tools/tools.mk FORCE
+# The synthesized netlist is proved against the RTL, and the placed and
+# stitched netlist against the synthesized one.
+$(STAMP_DIR)/equivalence_rtl.sum: $(SYNTH_DIR)/slrx.v $(RTL_FILE_LIST) $(RTL_SOURCES) $(EQUIVALENCE_TOOL) tools/tools.mk FORCE
 	$(stamp)
 
-$(EQUIVALENCE_DIR)/pass: $(STAMP_DIR)/equivalence.sum
+$(EQUIVALENCE_DIR)/rtl.pass: $(STAMP_DIR)/equivalence_rtl.sum
 	rm -f $@
-	$(call run_logged,$(EQUIVALENCE) $(RTL_FILE_LIST) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR),$(BUILD)/equivalence.log)
+	$(call run_logged,$(EQUIVALENCE) rtl $(RTL_FILE_LIST) $(SYNTH_DIR)/slrx.v $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/rtl,$(BUILD)/equivalence_rtl.log)
 	touch $@
 
-equivalence: $(EQUIVALENCE_DIR)/pass
+$(STAMP_DIR)/equivalence_layout.sum: $(SYNTH_DIR)/slrx.v $(FLOW_DIR)/3_place.odb $(EQUIVALENCE_TOOL) tools/tools.mk FORCE
+	$(stamp)
+
+$(EQUIVALENCE_DIR)/layout.pass: $(STAMP_DIR)/equivalence_layout.sum
+	rm -f $@
+	$(call run_logged,$(EQUIVALENCE) layout $(SYNTH_DIR)/slrx.v $(FLOW_DIR)/3_place.v $(EQUIVALENCE_DIR)/layout,$(BUILD)/equivalence_layout.log)
+	touch $@
+
+equivalence: $(EQUIVALENCE_DIR)/layout.pass $(EQUIVALENCE_DIR)/rtl.pass
 
 # EARLY SIGN-OFF
 $(STAMP_DIR)/early.sum: $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signoff/*.toml design.json) FORCE
@@ -128,9 +139,12 @@ $(STAMP_DIR)/early.sum: $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(wildc
 
 $(BUILD)/early.pass: $(STAMP_DIR)/early.sum
 	rm -f $@
-	$(call run_logged,$(SIGNOFF) run signoff/slrx.toml --early $(FLOW_DIR)/3_place.def,$(BUILD)/early.log)
+	$(call run_logged,$(SIGNOFF) run signoff/slrx.toml --early $(FLOW_DIR)/3_place.def -j $(EARLY_JOBS),$(BUILD)/early.log)
 	touch $@
 
 early-signoff: $(BUILD)/early.pass
 
-ci-flow: flow-checks flow-checks-bad equivalence early-signoff
+# The equivalence proofs and the early sign-off share no input but the placed
+# design, so they run side by side.
+ci-flow: flow-checks flow-checks-bad
+	$(MAKE) --no-print-directory -j3 equivalence early-signoff
