@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the team that places `slrx` in the modem SoC. The ports
-and registers are specified in :doc:`interface`, and the floorplan and clock
-structure in :doc:`floorplan`.
+and registers are specified in the interface note (``interface.rst``), and the floorplan and clock
+structure in the floorplan note (``floorplan.rst``).
 
 Clocks and resets
 -----------------

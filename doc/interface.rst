@@ -3,7 +3,7 @@ SLRX interface
 
 This note specifies what is seen at the ports and registers of `slrx`. It is
 written to verify from. The processing behind the ports is in
-:doc:`specification`.
+the specification (``specification.rst``).
 
 Ports
 -----
@@ -126,7 +126,7 @@ FFT stream
   old contents. Beats beyond 600 and symbols beyond 13 are dropped.
 * Beats before the first ``tuser`` after a reset are dropped.
 * A ``tuser`` beat while the previous subframe is still in process aborts it
-  (see :doc:`specification`).
+  (see the specification (``specification.rst``)).
 * Consecutive symbols must start at least 1,200 core cycles apart.
 
 LLR stream

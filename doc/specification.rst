@@ -6,8 +6,8 @@ receive antennas. It takes frequency-domain samples from the OFDM FFT, finds
 and decodes the PSCCH, and turns the PSSCH that each passing SCI points to into
 6-bit LLRs for the turbo decoder. The block is one flat ASAP7 macro, `slrx`,
 clocked at 1.0625 GHz, with eight 256x256 buffer banks and one 256x64 survivor
-memory. The port and register level behaviour is in :doc:`interface`, the
-floorplan and clock structure in :doc:`floorplan`, and the reference model in
+memory. The port and register level behaviour is in the interface note (``interface.rst``), the
+floorplan and clock structure in the floorplan note (``floorplan.rst``), and the reference model in
 ``model/``. Every output of the block is bit-exact against that model.
 
 .. contents::
@@ -24,7 +24,7 @@ other nine (0, 1, 3, 4, 6, 7, 9, 10, 12) carry data. The FFT sends symbols 0 to
 so its amplitude differs from the rest of the subframe.
 
 The carrier has 50 PRBs of 12 subcarriers. The resource pool is described by
-three shadowed registers (see :doc:`interface`): the first PRB of subchannel 0,
+three shadowed registers (see the interface note (``interface.rst``)): the first PRB of subchannel 0,
 the subchannel size in PRBs and the number of subchannels (at most 10). We
 support the adjacent PSCCH and PSSCH placement of transmission modes 3 and 4.
 

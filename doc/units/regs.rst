@@ -1,7 +1,7 @@
 Register file
 -------------
 
-``slrx_regs`` is the AXI4-Lite slave of :doc:`interface` on ``cfg_clk``. It
+``slrx_regs`` is the AXI4-Lite slave of the interface note (``interface.rst``) on ``cfg_clk``. It
 holds the configuration and interrupt registers and reads the status and the
 counters straight from core registers. ``cfg_clk`` is ``core_clk`` divided by
 two with rising edges aligned, so every path between the register file and
