@@ -8,8 +8,8 @@ include tools/tools.mk
 # FOLDERS AND INPUTS
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-STAMP_DIR := $(BUILD)/stamps
-EQUIVALENCE_DIR := $(BUILD)/equivalence
+STAMP_DIR := $(FLOW_DIR)/stamps
+EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 RTL_FILE_LIST ?= rtl/files.f
 FUNC_SDC := constraints/slrx_func.sdc
 SHIFT_SDC := constraints/slrx_shift.sdc
@@ -103,14 +103,14 @@ flow-checks: $(FLOW_DIR)/checks.pass
 # Each check must fail on its deliberately bad input.
 flow-checks-bad: $(FLOW_DIR)/3_place.odb
 	! $(LAYOUT_ENV) FLOW_SDC=$(abspath tests/cases/constraints_bad.sdc) FLOW_DB=$(abspath $(FLOW_DIR)/3_place.odb) \
-	  CHECKS_REPORT=$(abspath $(BUILD)/constraints_bad.rpt) $(LAYOUT) flow/checks.tcl > $(BUILD)/constraints_bad.log 2>&1
-	grep -q "constraint matches nothing: get_ports s_axis_fft_tkeep" $(BUILD)/constraints_bad.rpt
+	  CHECKS_REPORT=$(abspath $(FLOW_DIR)/constraints_bad.rpt) $(LAYOUT) flow/checks.tcl > $(FLOW_DIR)/constraints_bad.log 2>&1
+	grep -q "constraint matches nothing: get_ports s_axis_fft_tkeep" $(FLOW_DIR)/constraints_bad.rpt
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	  --floorplan-def tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/scan_chains.rpt \
-	  --settings flow/settings.tcl > $(BUILD)/floorplan_bad.log
-	grep -q "CHECK FLOORPLAN FAIL" $(BUILD)/floorplan_bad.log
-	! $(PYTHON) scripts/check_cells.py tests/cases/cells_bad.v > $(BUILD)/cells_bad.log
-	grep -q "CHECK CELLS FAIL" $(BUILD)/cells_bad.log
+	  --settings flow/settings.tcl > $(FLOW_DIR)/floorplan_bad.log
+	grep -q "CHECK FLOORPLAN FAIL" $(FLOW_DIR)/floorplan_bad.log
+	! $(PYTHON) scripts/check_cells.py tests/cases/cells_bad.v > $(FLOW_DIR)/cells_bad.log
+	grep -q "CHECK CELLS FAIL" $(FLOW_DIR)/cells_bad.log
 
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and the placed and
@@ -120,7 +120,8 @@ $(STAMP_DIR)/equivalence_rtl.sum: $(SYNTH_DIR)/slrx.v $(RTL_FILE_LIST) $(RTL_SOU
 
 $(EQUIVALENCE_DIR)/rtl.pass: $(STAMP_DIR)/equivalence_rtl.sum
 	rm -f $@
-	$(call run_logged,$(EQUIVALENCE) rtl $(RTL_FILE_LIST) $(SYNTH_DIR)/slrx.v $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/rtl,$(BUILD)/equivalence_rtl.log)
+	mkdir -p $(EQUIVALENCE_DIR)
+	$(call run_logged,$(EQUIVALENCE) rtl $(RTL_FILE_LIST) $(SYNTH_DIR)/slrx.v $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/rtl,$(EQUIVALENCE_DIR)/rtl.log)
 	touch $@
 
 $(STAMP_DIR)/equivalence_layout.sum: $(SYNTH_DIR)/slrx.v $(FLOW_DIR)/3_place.odb $(EQUIVALENCE_TOOL) tools/tools.mk FORCE
@@ -128,7 +129,8 @@ $(STAMP_DIR)/equivalence_layout.sum: $(SYNTH_DIR)/slrx.v $(FLOW_DIR)/3_place.odb
 
 $(EQUIVALENCE_DIR)/layout.pass: $(STAMP_DIR)/equivalence_layout.sum
 	rm -f $@
-	$(call run_logged,$(EQUIVALENCE) layout $(SYNTH_DIR)/slrx.v $(FLOW_DIR)/3_place.v $(EQUIVALENCE_DIR)/layout,$(BUILD)/equivalence_layout.log)
+	mkdir -p $(EQUIVALENCE_DIR)
+	$(call run_logged,$(EQUIVALENCE) layout $(SYNTH_DIR)/slrx.v $(FLOW_DIR)/3_place.v $(EQUIVALENCE_DIR)/layout,$(EQUIVALENCE_DIR)/layout.log)
 	touch $@
 
 equivalence: $(EQUIVALENCE_DIR)/layout.pass $(EQUIVALENCE_DIR)/rtl.pass
@@ -137,12 +139,13 @@ equivalence: $(EQUIVALENCE_DIR)/layout.pass $(EQUIVALENCE_DIR)/rtl.pass
 $(STAMP_DIR)/early.sum: $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(wildcard signoff/*.toml design.json) FORCE
 	$(stamp)
 
-$(BUILD)/early.pass: $(STAMP_DIR)/early.sum
+$(FLOW_DIR)/early.pass: $(STAMP_DIR)/early.sum
 	rm -f $@
-	$(call run_logged,$(SIGNOFF) run signoff/slrx.toml --early $(FLOW_DIR)/3_place.def -j $(EARLY_JOBS),$(BUILD)/early.log)
+	$(call run_logged,$(SIGNOFF) run signoff/slrx.toml --early $(FLOW_DIR)/3_place.def -j $(EARLY_JOBS) \
+	  --out $(FLOW_DIR)/signoff-early,$(FLOW_DIR)/early.log)
 	touch $@
 
-early-signoff: $(BUILD)/early.pass
+early-signoff: $(FLOW_DIR)/early.pass
 
 # The equivalence proofs and the early sign-off share no input but the placed
 # design, so they run side by side.
