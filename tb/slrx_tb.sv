@@ -1342,6 +1342,7 @@ module slrx_tb;
     $display("test %s, core_clk period %0.6f ns", test, period_ns);
 
     case (test)
+      "heaviest": watchdog_edges = 300000;
       "core_reset", "commit", "overrun": watchdog_edges = 140000;
       "zeros_over_ones", "backpressure": watchdog_edges = 110000;
       default: watchdog_edges = 80000;
@@ -1359,7 +1360,17 @@ module slrx_tb;
         play_case();
       end
       "overrun": test_overrun();
-      "false_alarm", "heaviest", "zeros_over_ones": begin
+      "heaviest": begin
+        load_case("heaviest");
+        play_case();
+        assert_core_reset();
+        wait_core(RESET_CYCLES);
+        release_core_reset();
+        wait_core(RELEASE_EDGES);
+        load_case("lengths");
+        play_case();
+      end
+      "false_alarm", "zeros_over_ones": begin
         load_case(test);
         play_case();
       end

@@ -59,7 +59,37 @@ SIGNALS = [
            channel.Channel(snr_db=30, seed=23),
            description="ten UEs, one per subchannel, each a 2-PRB PSCCH and a 3-PRB PSSCH"),
     Signal("all_ones", 0, all_ones=True, description="every I and Q sample all ones (-1)"),
+    Signal("lengths_12_18", 5,
+           [tx.Ue(subchannel=0, length=3, mcs=6, cyclic_shift=2, priority=3, time_gap=2, seed=41),
+            tx.Ue(subchannel=3, length=4, mcs=14, cyclic_shift=1, priority=6, reservation=2,
+                  power_db=-2, seed=42),
+            tx.Ue(subchannel=7, length=3, mcs=22, cyclic_shift=0, priority=1, seed=43)],
+           channel.Channel(snr_db=30, seed=24),
+           description="PSSCHs of 12, 18 and 12 PRBs in subchannels 0, 3 and 7"),
+    Signal("lengths_20_20", 8,
+           [tx.Ue(subchannel=0, length=5, mcs=18, cyclic_shift=3, priority=4, seed=44),
+            tx.Ue(subchannel=5, length=5, mcs=26, cyclic_shift=1, priority=0, time_gap=5,
+                  power_db=-1, seed=45)],
+           channel.Channel(snr_db=31, seed=25),
+           description="PSSCHs of 20 PRBs in subchannels 0 and 5"),
+    Signal("lengths_27_18", 1,
+           [tx.Ue(subchannel=0, length=6, mcs=10, cyclic_shift=0, priority=7, reservation=3, seed=46),
+            tx.Ue(subchannel=6, length=4, mcs=17, cyclic_shift=2, priority=2, power_db=-3, seed=47)],
+           channel.Channel(snr_db=30, seed=26),
+           description="PSSCHs of 27 and 18 PRBs in subchannels 0 and 6"),
+    Signal("lengths_32_12", 9,
+           [tx.Ue(subchannel=0, length=7, mcs=20, cyclic_shift=1, priority=1, seed=48),
+            tx.Ue(subchannel=7, length=3, mcs=9, cyclic_shift=3, priority=5, time_gap=7, seed=49)],
+           channel.Channel(snr_db=32, seed=27),
+           description="PSSCHs of 32 and 12 PRBs in subchannels 0 and 7"),
+    Signal("lengths_40_3", 3,
+           [tx.Ue(subchannel=0, length=9, mcs=15, cyclic_shift=2, priority=0, seed=50),
+            tx.Ue(subchannel=9, length=1, mcs=27, cyclic_shift=0, priority=3, power_db=-2, seed=51)],
+           channel.Channel(snr_db=30, seed=28),
+           description="PSSCHs of 40 and 3 PRBs in subchannels 0 and 9"),
 ]
+
+LENGTHS = ["lengths_12_18", "lengths_20_20", "lengths_27_18", "lengths_32_12", "lengths_40_3"]
 
 
 def received_beats(signal):
@@ -130,6 +160,10 @@ def cases(false_alarm_scale):
              [Step("two_ues", settings("two_ues"), ready="low", release_symbol=1),
               Step("two_ues", settings("two_ues"))],
              overrun=True),
+        Case("lengths",
+             "Five subframes whose PSSCHs take the lengths of 12, 18, 20, 27, 32 and 40 PRBs, so "
+             "that the inverse DFT runs its 144, 216, 240, 324, 384 and 480-point plans.",
+             [Step(name, settings(name)) for name in LENGTHS]),
     ]
 
 
