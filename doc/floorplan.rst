@@ -31,8 +31,12 @@ is a quarter larger than the DFFHQN that synthesis writes. Tap cells, the
 clock tree and repair buffers come on top of the 46%.
 
 With core area ``A`` the core width is ``sqrt(1.4 A)`` rounded up to whole
-sites (0.054 um) and the height is ``A`` over the width rounded up to whole
-rows (0.270 um). The die adds a margin of 2.16 um on every side (40 sites, 8
+sites (0.054 um) and the height is ``A`` over the width rounded up to a
+multiple of 2.16 um. That step is a common multiple of the row height (0.27 um)
+and the M4 pitch (0.048 um), and the bank height of 84 um is a multiple of the
+M4 pitch, so the banks flush with the north edge keep their M4 pins on the
+tracks as those flush with the south edge do. The survivor memory's place is
+rounded down to the M4 pitch for the same reason. The die adds a margin of 2.16 um on every side (40 sites, 8
 rows), so that pins on the die edge reach their first via before the macros,
 which stand flush with the core edge.
 

@@ -29,7 +29,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The height is a whole number of 2.16 um, a common multiple of the row height
+# and the M4 pitch, so that banks flush with the north edge keep their M4 pins
+# on the tracks as those flush with the south edge do.
+set core_height [expr {ceil($core_area / $core_width / $macro_grid_y) * $macro_grid_y}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
@@ -88,7 +91,7 @@ set survivor [[ord::get_db] findMaster $survivor_master]
 set survivor_width [microns [$survivor getWidth]]
 set survivor_height [microns [$survivor getHeight]]
 set survivor_x [expr {$core_ux - $survivor_inset - $survivor_width}]
-set survivor_y [expr {($core_ly + $core_uy - $survivor_height) / 2}]
+set survivor_y [expr {floor(($core_ly + $core_uy - $survivor_height) / 2 / $pin_pitch_m4) * $pin_pitch_m4}]
 place_macro -macro_name [lindex $survivors 0] -location [list $survivor_x $survivor_y] -orientation R0 -exact
 
 foreach inst [[block] getInsts] {

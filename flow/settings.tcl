@@ -2,6 +2,8 @@
 set core_utilization 0.46              ;# scan netlist cells plus macros over the core
 set core_aspect 1.4                    ;# width over height
 set core_margin 2.16                   ;# core to die, whole rows and sites
+set macro_grid_y 2.16                  ;# core height step: rows and M4 tracks
+set pin_pitch_m4 0.048                 ;# memory pins sit on M4 tracks at this step
 set bank_channel 36.0                  ;# between the two banks of a pair, pin edges facing
 set macro_halo_x 2.16                  ;# rows kept clear beside a macro
 set macro_halo_y 1.08
