@@ -34,3 +34,12 @@ table.
      - not routed
      - 109,043 core, 48.6% used
      - ``place_first.rst``
+   * - placement with memory pins on M4 tracks
+     - detailed placement
+     - +5.6
+     - 0
+     - +8.9
+     - not routed
+     - not routed
+     - 109,675 core, 48.0% used
+     - ``place_second.rst``

@@ -23,14 +23,14 @@ routing, GDS and the whole sign-off run come next.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps | placed WNS -0.1 ps, TNS -0.1 ps (scan flops, clock gates, 5% OCV in; ideal clocks) | placement run, `runs/place_first.rst` |
-| hold, slow corner | uncertainty 8 ps | placed WNS +8.2 ps | placement run |
+| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps | placed WNS +5.6 ps, TNS 0 (scan flops, clock gates, 5% OCV in; ideal clocks) | placement run of `2cdc70b`, `runs/place_second.rst` |
+| hold, slow corner | uncertainty 8 ps | placed WNS +8.9 ps | placement run of `2cdc70b` |
 | hold, fast corner | met | not run yet | open |
 | subframe bound at `LANES` = 2 | at most 17,000 cycles | 14,311 cycles | bench `+test=workload`, sign-off bench check |
-| cells | about 52,000 (estimate) | 158,159 after synthesis, 185,387 standard cells placed | `runs/synth_first.rst`, placement run |
-| outline | 1.4:1 at 46% starting utilization | 390.6 x 279.2 um core, 1.399, 46.0% | `scripts/check_floorplan.py` on the placed DEF |
-| SLVT share | at most 28% of cells | 22.1% | `scripts/check_cells.py` on the placed netlist |
-| gated flops | at least 85% | 98.8% | `scripts/check_cells.py` on the placed netlist |
+| cells | about 52,000 (estimate) | 158,159 after synthesis, 184,953 standard cells placed | `runs/synth_first.rst`, placement run of `2cdc70b` |
+| outline | 1.4:1 at 46% starting utilization | 390.6 x 280.8 um core, 1.391, 45.7% | `scripts/check_floorplan.py` on the placed DEF of `2cdc70b` |
+| SLVT share | at most 28% of cells | 20.8% | `scripts/check_cells.py` on the placed netlist of `2cdc70b` |
+| gated flops | at least 85% | 98.8% (32,019 of 32,396) | `scripts/check_cells.py` on the placed netlist of `2cdc70b` |
 | scan | 8 balanced chains | 8 chains of 4,049 flops, 2 lockup latches | `build/flow/scan_chains.rpt` |
 | routing layers | signals M1 to M7, M8 and M9 power | grid M1 to M9 built, signals not routed yet | open |
 | static IR drop | at most 3% per rail | not run yet | open |
