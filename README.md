@@ -73,6 +73,12 @@ ImageMagick for pictures, and Python 3 with numpy and pytest.
 
 ## Open items
 
+* Mutants: the bench catches 22 of 30 mutants of the general draw (bar 26)
+  and 13 of 20 in control logic (bar 14). The check stands in
+  `signoff/pending`, and `runs/mutants_first.rst` reads each survivor.
+* Sign-off's checks other than lock, design, bench and mutants have not been
+  run on a routed database: there is none yet. CI runs the early sign-off on
+  the placed DEF, which passes its constraint and tap checks.
 * Cell count: the design is three times the planned 52,000 cells. `LANES`
   cannot be lowered, since the bound needs `LANES` = 2 (`runs/synth_first.rst`).
 * The heaviest decode case (ten UEs) exceeds the subframe bound at the bench's
