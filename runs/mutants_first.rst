@@ -22,32 +22,41 @@ mutant on, the bench then failed.
      - 13 of 20 (65%)
      - 14 (70%)
 
-Survivors of the general draw, with our reading of each:
+Survivors of the general draw, with our reading of each after reading the
+RTL:
 
-* ``slrx_idft.sv:969``, the reset of the fill pipe lost. It shows only when a
-  core reset lands during a PSSCH transform.
-* ``slrx_viterbi_traceback.sv:51``, the reset and cancel of the traceback read
-  lost. It shows only when a reset or abort lands during a traceback.
-* ``slrx_xbar.sv:142``, a read-select reset constant. It shows as a stray
-  read return to the SCI decoder's port in the cycles after a core reset.
-* ``slrx_viterbi_sums.sv:75``, bit 11 of a rate-recovery sum stuck at 0. The
-  cases never drive a sum that large.
-* ``slrx_chest_lane.sv:57``, a bit of the saturation compare of the estimates.
-  The cases never bring an estimate near full scale.
-* ``slrx_idft_rotate.sv:31``, the rounding constant of one twiddle lane raised
-  by 16. It changes a product only when its fraction lies in a window of
-  16/32768, which the cases did not hit.
-* ``slrx_viterbi_acs.sv:110``, one path-metric bit inverted. The decoded bits
-  did not change in any case.
+* ``slrx_idft.sv:969``, the fill pipe loses its reset. Not observable: the
+  write request still resets, and the five-stage pipe empties long before the
+  16 cycles of the minimum reset end.
+* ``slrx_viterbi_traceback.sv:51``, the traceback read loses its reset and
+  cancel. Not observable: a reset clears the extra read at once, and after an
+  abort the next decode clears the traceback state before it is used.
+* ``slrx_chest_lane.sv:57``, bit 2 of the value in ``shifted > 32767``
+  inverted. That bit cannot change the compare, so the mutant is equivalent;
+  its proof did not finish in the time allowed.
+* ``slrx_xbar.sv:142``, a read-select reset constant. It gives the SCI
+  decoder a stray read-valid about two cycles after reset, while the
+  decoder's clock gate is closed, so very likely not observable.
 * ``slrx_mrc.sv:585``, a bit of the kept half of an edge word. That half holds
-  PSCCH samples that are no longer read when the PSSCH is combined, so we
-  read it as unobservable at the ports.
+  samples of the neighbouring PSCCH, already decoded, or of unused PRBs, and
+  nothing reads them again. Not observable with this pool layout.
+* ``slrx_viterbi_sums.sv:75`` (a bit of a soft value) and
+  ``slrx_viterbi_acs.sv:110`` (a path-metric bit). Observable only through a
+  marginal decode: the cases run at 30 dB SNR, where the Viterbi decision does
+  not move.
+* ``slrx_idft_rotate.sv:31``, a rounding constant raised by 16. About one
+  product in 2,048 moves by one bit, which the 6-bit LLRs usually hide.
 
-Survivors of the control draw: ``slrx_viterbi.sv:198``, ``slrx_idft.sv`` lines
-871, 956, 998, 1011 and 1029, and ``slrx_mrc_lane.sv:45``. Several of the
-inverse DFT's are in its write ordering and may change only when words are
-written, not what.
+Survivors of the control draw: ``slrx_viterbi.sv:198`` (soft bits not zeroed
+in the search steps, again observable only through a marginal decode),
+``slrx_idft.sv`` lines 871, 956, 998, 1011 and 1029, and
+``slrx_mrc_lane.sv:45``. The inverse DFT's are undecided: they may change
+only when a partial word is written, or nothing stored.
 
-The bench is being extended with resets and aborts at more points of the
-schedule and with cases that drive sums and estimates to saturation. Until
-both bars are met the check stands in ``signoff/pending``.
+A ``lengths`` case was added to the ``heaviest`` run (commit ``0005970``), so
+that the inverse DFT runs its 144- to 480-point plans bit-exact. It caught no
+further mutant: the figures stayed at 22 of 30 and 13 of 20.
+
+The next test is a case with PSCCHs at low SNR, whose CRC only just passes in
+the model, which should reach the decoder's soft values and path metrics.
+Until both bars are met the check stands in ``signoff/pending``.
