@@ -76,6 +76,10 @@ ImageMagick for pictures, and Python 3 with numpy and pytest.
 * Mutants: the bench catches 22 of 30 mutants of the general draw (bar 26)
   and 13 of 20 in control logic (bar 14). The check stands in
   `signoff/pending`, and `runs/mutants_first.rst` reads each survivor.
+* The raw resets reach about 17,000 registers through the scan bypass of
+  their synchronizers in functional mode, because `s_axis_fft_tready` and the
+  AXI4-Lite readies take the synchronized reset combinationally. Sign-off's
+  crossings check will fail on it until those outputs come from registers.
 * Sign-off's checks other than lock, design, bench and mutants have not been
   run on a routed database: there is none yet. CI runs the early sign-off on
   the placed DEF, which passes its constraint and tap checks.
