@@ -109,15 +109,17 @@ Ports
      - the eight scan chains
 
 Every input of the block is sampled by a register of its clock, and every
-output comes from a register, so the outside budgets of the timing
-constraints apply unchanged.
+output comes straight from a register, so the outside budgets of the timing
+constraints apply unchanged. No output depends on a reset synchronizer
+through logic. The readies and valids therefore follow a reset one cycle
+late, as the Resets section states.
 
 FFT stream
 ----------
 
-* ``s_axis_fft_tready`` is high whenever the core reset is released and
-  synchronized, and low during the core reset. The block never stalls the FFT
-  otherwise.
+* ``s_axis_fft_tready`` is low during the core reset and high from the
+  second cycle after the synchronized release. The block never stalls the FFT
+  otherwise. A beat is taken only in a cycle with ``tready`` high.
 * A subframe is 13 symbols of 600 beats. The FFT marks the first beat with
   ``tuser`` and the last beat of each symbol with ``tlast``.
 * A ``tlast`` before subcarrier 599, a beat beyond 600 or a fourteenth symbol
@@ -263,7 +265,8 @@ AXI4-Lite protocol
   writes to them or to read-only registers are ignored.
 * ``WSTRB`` selects the bytes written. A write with no strobe bit set changes
   nothing.
-* During a configuration reset every ready and valid output is low.
+* During a configuration reset every ready and valid output is low, from the
+  first ``cfg_clk`` edge of the reset on.
 
 Requests that meet
 ------------------
@@ -310,7 +313,15 @@ Resets
      - every register of the register file, ``cfg_irq``
      - all AXI4-Lite ready and valid outputs
 
-A reset must last at least 16 cycles of its clock. The first access after the
-release of either reset is served normally: the AXI4-Lite slave takes a
-request in the first ``cfg_clk`` cycle after the synchronized release, and the
-FFT port takes a beat in the first ``core_clk`` cycle after it.
+A reset must last at least 16 cycles of its clock. Each ready and valid in the
+table is a register, so it follows the synchronized reset one cycle late.
+
+* It falls at the first edge of its clock after the reset is asserted. A
+  transfer completed at that edge is lost with the rest of the state, as
+  every transfer in process is.
+* The readies rise one cycle after the synchronized release, that is at the
+  third edge after the reset pin rises. The first access after the release
+  of either reset is served normally. An FFT beat or an AXI4-Lite request
+  offered from the first cycle after the synchronized release is taken in
+  the second, one cycle later than a ready taken straight from the
+  synchronizer would allow.

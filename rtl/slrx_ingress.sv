@@ -34,6 +34,7 @@ module slrx_ingress
   localparam int SUM_W = 41;                          // 600 beats of at most 2^31 each
 
   // INPUT REGISTER
+  logic        ready;                                 // drives s_axis_tready
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_last;
@@ -83,23 +84,26 @@ module slrx_ingress
   logic [DONE_DELAY-2:0] close_delay;
   logic [3:0]            close_symbol [DONE_DELAY-1];
 
-  // The port is ready whenever the core is out of reset, so the first beat
-  // after the release is taken.
-  assign s_axis_tready = rst_n;
+  // The ready comes from a register, so no path runs from the reset
+  // synchronizer to the port. It rises one cycle after the release and falls
+  // at the first edge of a reset, and only beats it has shown are taken.
+  assign s_axis_tready = ready;
 
   assign mem_we = mem_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ready <= 1'b0;
       beat_valid <= 1'b0;
       beat_last <= 1'b0;
       beat_user <= 1'b0;
       subframe_start <= 1'b0;
     end else begin
-      beat_valid <= s_axis_tvalid;
+      ready <= 1'b1;
+      beat_valid <= s_axis_tvalid && ready;
       beat_last <= s_axis_tlast;
       beat_user <= s_axis_tuser;
-      subframe_start <= s_axis_tvalid && s_axis_tuser;
+      subframe_start <= s_axis_tvalid && ready && s_axis_tuser;
     end
   end
 

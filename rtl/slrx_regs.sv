@@ -72,6 +72,7 @@ module slrx_regs (
   localparam logic [31:0] BLOCK_ID = 32'h534C_5258;
 
   // AXI STATE
+  logic        released;               // low in the first cycle after a reset
   logic        awready;
   logic        wready;
   logic        bvalid;
@@ -97,15 +98,24 @@ module slrx_regs (
   logic        commit_pending;
 
   // HANDSHAKE OUTPUTS
-  // Every ready and valid is gated by the synchronized reset, so all are low
-  // during a reset and the readies are high in the first cycle after it.
-  assign s_axil_awready = rst_n && awready;
-  assign s_axil_wready = rst_n && wready;
-  assign s_axil_bvalid = rst_n && bvalid;
-  assign s_axil_arready = rst_n && arready;
-  assign s_axil_rvalid = rst_n && rvalid;
+  // Every ready and valid is a register of its own, so no path runs from the
+  // reset synchronizer to a port. All are low from the first edge of a reset,
+  // and the readies rise one cycle after its release.
+  assign s_axil_awready = awready;
+  assign s_axil_wready = wready;
+  assign s_axil_bvalid = bvalid;
+  assign s_axil_arready = arready;
+  assign s_axil_rvalid = rvalid;
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
 
   // WRITE CHANNELS
   // Address and data are held until both are in. The write takes effect at
@@ -115,11 +125,14 @@ module slrx_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      awready <= 1'b1;
-      wready <= 1'b1;
+      awready <= 1'b0;
+      wready <= 1'b0;
       bvalid <= 1'b0;
       address_held <= 1'b0;
       data_held <= 1'b0;
+    end else if (!released) begin
+      awready <= 1'b1;
+      wready <= 1'b1;
     end else begin
       if (s_axil_awvalid && s_axil_awready) begin
         awready <= 1'b0;
@@ -167,10 +180,12 @@ module slrx_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arready <= 1'b1;
+      arready <= 1'b0;
       rvalid <= 1'b0;
       read_held <= 1'b0;
       read_word <= '0;
+    end else if (!released) begin
+      arready <= 1'b1;
     end else begin
       if (s_axil_arvalid && s_axil_arready) begin
         arready <= 1'b0;

@@ -8,8 +8,10 @@ above. ``tuser`` marks the first beat of a subframe and ``tlast`` the last beat
 each antenna into one word and writes both words of a group as soon as the
 group is complete. Subcarrier ``n`` of symbol ``k`` goes to slot ``n mod 8`` of
 word ``(2k + a) 75 + n div 8`` for antenna ``a``. The ingress is never clock
-gated, and ``tready`` is the synchronized core reset itself, so the first beat
-after the release is taken.
+gated. ``tready`` is a register that the synchronized core reset clears and
+that is set in the first cycle after the release, so no logic lies between
+the reset synchronizer and the port. A beat is taken only when ``tready`` is
+high.
 
 The ingress also sums ``I^2 + Q^2`` of symbols 0 and 1 per antenna, ``P0`` and
 ``P1``. After symbol 1, ``slrx_agc_scale`` turns them into the symbol-0 gain of
@@ -34,7 +36,7 @@ it.
    * - ``s_axis_tready``
      - out
      - 1
-     - equal to ``rst_n``
+     - register, ``rst_n`` one cycle late
    * - ``mem_req``, ``mem_we``, ``mem_addr``, ``mem_wdata``
      - out
      - 1, 1, 11, 256

@@ -20,11 +20,11 @@ been accepted, so the slave has one write and one read in hand at most.
 
 * A write and a read accepted in the same cycle are made at the same edge, so
   the read returns the value before the write.
-* Every ready and valid output is its register ANDed with the synchronized
-  configuration reset. They are all low during the reset, and the three
-  readies are high in the first cycle after the release, so a request in that
-  cycle is taken. This AND is the one gate between a register and an
-  AXI4-Lite output.
+* Every ready and valid output is a register of its own, with no gate
+  between it and the port. The synchronized configuration reset clears them
+  all at its first edge. A flag that rises in the first cycle after the
+  release then sets the three readies, so a request offered in that cycle is
+  taken in the next.
 * ``BRESP`` and ``RRESP`` are tied to OKAY. Only ``AWADDR[11:2]`` and
   ``ARADDR[11:2]`` are decoded, and unmapped words read as zero.
 * A throughput of one write in three ``cfg_clk`` cycles and one read in three

@@ -90,8 +90,8 @@ def build(seed):
     # small powers over a zero symbol 0
     stream.subframe(kinds={0: "zero", 1: "small"})
 
-    # reset in the middle of a subframe, then a subframe start in the first
-    # cycle after the release
+    # reset in the middle of a subframe, then a subframe start offered from the
+    # first cycle after the release and held until the port takes it
     stream.symbol(first=True)
     stream.symbol(beats=200, last_at=-1)
     stream.reset()

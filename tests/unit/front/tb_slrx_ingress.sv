@@ -67,6 +67,7 @@ module tb_slrx_ingress;
   int     beat_at_cycle [longint];
   bit     last_at_cycle [longint];
   int     request_run = 0;
+  logic   rst_n_before = 1'b0;     // rst_n at the edge before, which tready follows
 
   task automatic fail(string message);
     errors++;
@@ -113,20 +114,18 @@ module tb_slrx_ingress;
   // MONITOR
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (tvalid && tready) begin
+    rst_n_before <= rst_n;
+    if (tvalid && tready && rst_n) begin
       beat_at_cycle[cycle] = beats_taken;
       last_at_cycle[cycle] = tlast;
       beats_taken++;
     end
 
-    if (!rst_n) begin
-      if (tready !== 1'b0) begin
-        fail("tready high during reset");
-      end
-    end else begin
-      if (tready !== 1'b1) begin
-        fail("tready low out of reset");
-      end
+    if (cycle != 0 && tready !== rst_n_before) begin
+      fail($sformatf("tready %b one cycle after rst_n %b", tready, rst_n_before));
+    end
+
+    if (rst_n) begin
       if (mem_we !== mem_req) begin
         fail("mem_we differs from mem_req");
       end
@@ -224,7 +223,9 @@ module tb_slrx_ingress;
         tdata <= data;
         tlast <= 1'(last);
         tuser <= 1'(user);
-        @(posedge clk);
+        do begin
+          @(posedge clk);
+        end while (!tready);
         tvalid <= 1'b0;
         tdata <= 'x;
         tlast <= 1'bx;

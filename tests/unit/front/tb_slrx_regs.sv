@@ -309,8 +309,13 @@ module tb_slrx_regs;
   end
 
   // HANDSHAKES DURING A RESET
+  // The readies and valids are registers, so they fall at the first edge of
+  // the reset and are judged from the second.
+  logic rst_n_before = 1'b0;
+
   always @(posedge cfg_clk) begin
-    if (!rst_n && (awready || wready || bvalid || arready || rvalid)) begin
+    rst_n_before <= rst_n;
+    if (!rst_n && !rst_n_before && (awready || wready || bvalid || arready || rvalid)) begin
       fail("a ready or valid is high during the configuration reset");
     end
   end
@@ -578,7 +583,8 @@ module tb_slrx_regs;
       fail("irq high after the configuration reset");
     end
 
-    // a write and a read in the first cycle after the release
+    // a write and a read offered from the first cycle after the release,
+    // taken in the second, once the readies have risen
     rst_n <= 1'b1;
     awaddr <= 12'h02C;
     awvalid <= 1'b1;
@@ -588,8 +594,12 @@ module tb_slrx_regs;
     araddr <= 12'h02C;
     arvalid <= 1'b1;
     @(posedge cfg_clk);
+    if (awready || wready || arready) begin
+      fail("a ready high in the first cycle after the configuration reset");
+    end
+    @(posedge cfg_clk);
     if (!awready || !wready || !arready) begin
-      fail("first request after the configuration reset not taken");
+      fail("first request after the configuration reset not taken in the second cycle");
     end
     awvalid <= 1'b0;
     wvalid <= 1'b0;
