@@ -507,12 +507,9 @@ module slrx_idft
   logic [15:0] lane_sine [LANE_COUNT];
   logic [31:0] lane_out [LANE_COUNT];
 
+  // The chunk register holds data only and is read under the lane valid bit, so it has no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      for (int i = 0; i < 4; i++) begin
-        chunk_sample[i] <= '0;
-      end
-    end else if (mem_rd_rvalid && arriving.valid) begin
+    if (mem_rd_rvalid && arriving.valid) begin
       for (int i = 0; i < 4; i++) begin
         logic [3:0] source_slot;
         source_slot = {1'b0, arriving.slot} + 4'(i);
@@ -655,6 +652,17 @@ module slrx_idft
 
   assign credit_give = fifo_pop;
 
+  // Queued samples have no reset, since only entries below the count are read.
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      for (int e = 0; e < FIFO_DEPTH; e++) begin
+        if (fifo_tail == POINTER_W'(e)) begin
+          fifo_data[e] <= fifo_push_data;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       fifo_head <= '0;
@@ -663,16 +671,12 @@ module slrx_idft
       credit <= '0;
       for (int e = 0; e < FIFO_DEPTH; e++) begin
         fifo_tag[e] <= '0;
-        for (int i = 0; i < 4; i++) begin
-          fifo_data[e][i] <= '0;
-        end
       end
     end else begin
       if (fifo_push) begin
         for (int e = 0; e < FIFO_DEPTH; e++) begin
           if (fifo_tail == POINTER_W'(e)) begin
             fifo_tag[e] <= rotated_tag;
-            fifo_data[e] <= fifo_push_data;
           end
         end
         fifo_tail <= (fifo_tail == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : fifo_tail + 1'b1;
@@ -728,23 +732,7 @@ module slrx_idft
       slice_full <= 1'b0;
       engine_layout <= 1'b0;
       engine_column <= '0;
-      for (int r = 0; r < ROWS; r++) begin
-        for (int c = 0; c < 4; c++) begin
-          matrix[r][c] <= '0;
-        end
-      end
     end else begin
-      if (fifo_pop && !last_stage) begin
-        for (int r = 0; r < ROWS; r++) begin
-          for (int c = 0; c < 4; c++) begin
-            if ((!head_tag.layout || r >= 4) && (head_tag.row == 3'(r))) begin
-              matrix[r][c] <= head_data[c];
-            end else if (head_tag.layout && r < 4 && (head_tag.row == 3'(c))) begin
-              matrix[r][c] <= head_data[r];
-            end
-          end
-        end
-      end
       if (engine_finishes) begin
         slice_full <= 1'b0;
         engine_column <= '0;
@@ -754,6 +742,22 @@ module slrx_idft
       if (fifo_pop && !last_stage && head_tag.closes) begin
         slice_full <= 1'b1;
         engine_layout <= head_tag.layout;
+      end
+    end
+  end
+
+  // The matrix has no reset. A slice is taken only once its closing row is in, and rows that its
+  // radix leaves out reach no output that is written.
+  always_ff @(posedge clk) begin
+    if (fifo_pop && !last_stage) begin
+      for (int r = 0; r < ROWS; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          if ((!head_tag.layout || r >= 4) && (head_tag.row == 3'(r))) begin
+            matrix[r][c] <= head_data[c];
+          end else if (head_tag.layout && r < 4 && (head_tag.row == 3'(c))) begin
+            matrix[r][c] <= head_data[r];
+          end
+        end
       end
     end
   end
@@ -970,7 +974,6 @@ module slrx_idft
       mem_wr_req <= 1'b0;
       mem_wr_we <= 1'b0;
       mem_wr_addr <= '0;
-      mem_wr_wdata <= '0;
       write_fill_row <= '0;
       for (int s = 0; s < RETURN_STAGES; s++) begin
         fill_pipe[s] <= '0;
@@ -980,7 +983,6 @@ module slrx_idft
         mem_wr_req <= 1'b1;
         mem_wr_we <= !write_is_fill;
         mem_wr_addr <= tail_word[write_row];
-        mem_wr_wdata <= row_word[write_row];
         write_fill_row <= write_row;
       end else if (write_free) begin
         mem_wr_req <= 1'b0;
@@ -989,6 +991,13 @@ module slrx_idft
       for (int s = 1; s < RETURN_STAGES; s++) begin
         fill_pipe[s] <= fill_pipe[s-1];
       end
+    end
+  end
+
+  // The write word is read by the crossbar only under a grant, so it has no reset.
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      mem_wr_wdata <= row_word[write_row];
     end
   end
 
@@ -1003,9 +1012,6 @@ module slrx_idft
         word_turn[m] <= '0;
         filling[m] <= 1'b0;
         filled[m] <= 1'b0;
-        for (int s = 0; s < ring_slots(m); s++) begin
-          slots[m][s] <= '0;
-        end
       end
     end else if (entering_run) begin
       for (int m = 0; m < ROWS; m++) begin
@@ -1021,19 +1027,8 @@ module slrx_idft
       end
     end else begin
       for (int m = 0; m < ROWS; m++) begin
-        // butterfly output. A pair starts on the parity of the stream's first slot, so the slots of
-        // the other parity take its second sample.
+        // butterfly output
         if (delivered && row_space && row_active[m]) begin
-          for (int s = 0; s < ring_slots(m); s++) begin
-            if (next_slot[m] == 4'(s)
-                || (delivered_count == 2'd2 && ring_wrap(5'(next_slot[m]) + 5'd1, m) == 4'(s))) begin
-              if (m < 3 && engine_pair && (s % 2 != 0) != next_slot[m][0]) begin
-                slots[m][s] <= delivered_sample[(m + 3) % ROWS];
-              end else begin
-                slots[m][s] <= delivered_sample[m];
-              end
-            end
-          end
           next_slot[m] <= ring_wrap(5'(next_slot[m]) + 5'(delivered_count), m);
           next_address[m] <= next_address[m] + 14'(delivered_count);
         end
@@ -1048,17 +1043,42 @@ module slrx_idft
           filling[m] <= 1'b1;
         end
 
-        // read of a partial word returns: take the samples outside this stream
+        // read of a partial word returns
         if (mem_wr_rvalid && fill_arriving.valid && (fill_arriving.row == 3'(m))) begin
-          for (int j = 0; j < 8; j++) begin
-            for (int k = 0; k < ring_turns(m); k++) begin
-              if (foreign[m][j] && word_turn[m] == 2'(k)) begin
-                slots[m][(turn_start(k, m) + j) % ring_slots(m)] <= mem_wr_rdata[32 * j +: 32];
-              end
-            end
-          end
           filling[m] <= 1'b0;
           filled[m] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Slots have no reset. A word is written only once the pass has delivered or filled every sample
+  // of it.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < ROWS; m++) begin
+      // butterfly output. A pair starts on the parity of the stream's first slot, so the slots of
+      // the other parity take its second sample.
+      if (delivered && row_space && row_active[m]) begin
+        for (int s = 0; s < ring_slots(m); s++) begin
+          if (next_slot[m] == 4'(s)
+              || (delivered_count == 2'd2 && ring_wrap(5'(next_slot[m]) + 5'd1, m) == 4'(s))) begin
+            if (m < 3 && engine_pair && (s % 2 != 0) != next_slot[m][0]) begin
+              slots[m][s] <= delivered_sample[(m + 3) % ROWS];
+            end else begin
+              slots[m][s] <= delivered_sample[m];
+            end
+          end
+        end
+      end
+
+      // read of a partial word returns: take the samples outside this stream
+      if (mem_wr_rvalid && fill_arriving.valid && (fill_arriving.row == 3'(m))) begin
+        for (int j = 0; j < 8; j++) begin
+          for (int k = 0; k < ring_turns(m); k++) begin
+            if (foreign[m][j] && word_turn[m] == 2'(k)) begin
+              slots[m][(turn_start(k, m) + j) % ring_slots(m)] <= mem_wr_rdata[32 * j +: 32];
+            end
+          end
         end
       end
     end

@@ -163,14 +163,16 @@ module slrx_idft_butterfly (
       valid_1 <= 1'b0;
       radix_1 <= '0;
       shift_1 <= '0;
-      for (int i = 0; i < 6; i++) begin
-        g_re_1[i] <= '0;
-        g_im_1[i] <= '0;
-      end
     end else if (!hold) begin
       valid_1 <= in_valid;
       radix_1 <= radix;
       shift_1 <= shift;
+    end
+  end
+
+  // Samples have no reset, since an output is taken only under its valid bit.
+  always_ff @(posedge clk) begin
+    if (!hold) begin
       for (int i = 0; i < 6; i++) begin
         g_re_1[i] <= g_re[i];
         g_im_1[i] <= g_im[i];
@@ -269,22 +271,15 @@ module slrx_idft_butterfly (
       valid_2 <= 1'b0;
       radix_2 <= '0;
       shift_2 <= '0;
-      h0_re_2 <= '0;
-      h0_im_2 <= '0;
-      h1_re_2 <= '0;
-      h1_im_2 <= '0;
-      h2_re_2 <= '0;
-      h2_im_2 <= '0;
-      h3_re_2 <= '0;
-      h3_im_2 <= '0;
-      h4_re_2 <= '0;
-      h4_im_2 <= '0;
-      h5_re_2 <= '0;
-      h5_im_2 <= '0;
     end else if (!hold) begin
       valid_2 <= valid_1;
       radix_2 <= radix_1;
       shift_2 <= shift_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
       h0_re_2 <= narrow_re[0];
       h0_im_2 <= narrow_im[0];
       h1_re_2 <= h_re[1];

@@ -1,7 +1,7 @@
 // One twiddle lane: a sample times a Q1.15 phasor, both sums of products in one register stage.
 module slrx_idft_rotate (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,       // unused: the sums are data only
   input  logic [31:0] in_sample,
   input  logic [15:0] cosine,
   input  logic [15:0] sine,
@@ -23,13 +23,8 @@ module slrx_idft_rotate (
   assign sin_wide = bypass ? 17'sd0 : 17'(signed'(sine));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      real_sum <= '0;
-      imag_sum <= '0;
-    end else begin
-      real_sum <= 33'(real_in) * 33'(cos_wide) - 33'(imag_in) * 33'(sin_wide) + 33'sd16384;
-      imag_sum <= 33'(real_in) * 33'(sin_wide) + 33'(imag_in) * 33'(cos_wide) + 33'sd16384;
-    end
+    real_sum <= 33'(real_in) * 33'(cos_wide) - 33'(imag_in) * 33'(sin_wide) + 33'sd16384;
+    imag_sum <= 33'(real_in) * 33'(sin_wide) + 33'(imag_in) * 33'(cos_wide) + 33'sd16384;
   end
 
   assign out_sample = {narrow(imag_sum), narrow(real_sum)};

@@ -242,9 +242,11 @@ a cycle: the four twiddle lanes with four 16 by 17 bit products each (about
 8,600 cells), the three sine generators (about 6,300) and the butterfly unit
 (about 11,000 in place). The rest is storage and its selection. The output
 rows hold 2,048 bits, the chunk queue 1,330, the matrix 768 and the write
-port's data register 256. Every register, the stored samples included, takes
-the synchronous reset. A trial synthesis without it on the stored samples came
-out no smaller, since those words share their input buses.
+port's data register 256. Only control state takes the synchronous reset.
+The stored samples, the chunk register and the data stages of the lanes and
+the butterfly unit are always loaded before they are read, so they have none.
+In the synthesis of the whole block this saves about 2,500 cells, mostly in the
+selection into the output rows and the matrix.
 
 Sine and cosine generator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
