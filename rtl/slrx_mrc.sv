@@ -380,32 +380,16 @@ module slrx_mrc
     end
   end
 
-  // Words of the group in use
-  logic [255:0] current_a [3];
-  logic [255:0] current_b [3];
-  logic [255:0] received_word;
+  // The head load comes with the first group, which is always in buffer 0.
+  logic [127:0] received_word;
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      current_a[k] = '0;
-      current_b[k] = '0;
-      for (int g = 0; g < BUFFERS; g++) begin
-        current_a[k] = current_a[k] | ({256{buffer_select[g]}} & buffer_a[g][k]);
-        current_b[k] = current_b[k] | ({256{buffer_select[g]}} & buffer_b[g][k]);
-      end
-    end
-  end
-
-  assign received_word = current_a[0];
+  assign received_word = buffer_a[0][0][127:0];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [2:0]  index;
-    logic [31:0] received_ant0;
-    logic [31:0] received_ant1;
-    logic [31:0] near_ant0;
-    logic [31:0] near_ant1;
-    logic [31:0] far_ant0;
-    logic [31:0] far_ant1;
+    logic [2:0]              index;
+    logic [BUFFERS-1:0][7:0] pick;          // one-hot buffer and slot of the lane's sample
+    logic [31:0]             lane_a [3];
+    logic [31:0]             lane_b [3];
 
     // With two lanes every chunk starts on an even slot.
     if (LANES == 2) begin : g_even
@@ -414,26 +398,39 @@ module slrx_mrc
       assign index = 3'(slot + 4'(l));
     end
 
-    assign received_ant0 = current_a[0][32*index +: 32];
-    assign received_ant1 = current_b[0][32*index +: 32];
-    assign near_ant0 = current_a[1][32*index +: 32];
-    assign near_ant1 = current_b[1][32*index +: 32];
-    assign far_ant0 = interpolated ? current_a[2][32*index +: 32] : near_ant0;
-    assign far_ant1 = interpolated ? current_b[2][32*index +: 32] : near_ant1;
+    // One AND-OR over every buffer and slot, so that no whole word is selected first.
+    always_comb begin
+      for (int g = 0; g < BUFFERS; g++) begin
+        for (int j = 0; j < 8; j++) begin
+          pick[g][j] = buffer_select[g] && (index == 3'(j));
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        lane_a[k] = '0;
+        lane_b[k] = '0;
+        for (int g = 0; g < BUFFERS; g++) begin
+          for (int j = 0; j < 8; j++) begin
+            lane_a[k] = lane_a[k] | ({32{pick[g][j]}} & buffer_a[g][k][32*j +: 32]);
+            lane_b[k] = lane_b[k] | ({32{pick[g][j]}} & buffer_b[g][k][32*j +: 32]);
+          end
+        end
+      end
+    end
 
     slrx_mrc_lane u_lane (
       .clk           (clk),
       .advance       (advance),
       .symbol0       (symbol0),
+      .interpolated  (interpolated),
       .mrc_shift     (held_shift),
       .factor_ant0   (factor_ant0),
       .factor_ant1   (factor_ant1),
-      .received_ant0 (received_ant0),
-      .received_ant1 (received_ant1),
-      .near_ant0     (near_ant0),
-      .near_ant1     (near_ant1),
-      .far_ant0      (far_ant0),
-      .far_ant1      (far_ant1),
+      .received_ant0 (lane_a[0]),
+      .received_ant1 (lane_b[0]),
+      .near_ant0     (lane_a[1]),
+      .near_ant1     (lane_b[1]),
+      .far_ant0      (lane_a[2]),
+      .far_ant1      (lane_b[2]),
       .combined      (combined[l]),
       .channel_gain  (channel_gain[l])
     );

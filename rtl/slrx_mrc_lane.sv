@@ -3,6 +3,7 @@ module slrx_mrc_lane (
   input  logic        clk,
   input  logic        advance,              // every stage moves on together
   input  logic        symbol0,              // the first multipliers scale the received samples
+  input  logic        interpolated,         // a farther DMRS symbol exists
   input  logic [3:0]  mrc_shift,
   input  logic [15:0] factor_ant0,          // gain of antenna 0 in symbol 0, else 10923
   input  logic [15:0] factor_ant1,
@@ -10,7 +11,7 @@ module slrx_mrc_lane (
   input  logic [31:0] received_ant1,
   input  logic [31:0] near_ant0,            // estimate of the nearer DMRS symbol
   input  logic [31:0] near_ant1,
-  input  logic [31:0] far_ant0,             // the other DMRS symbol, or the nearer one again
+  input  logic [31:0] far_ant0,             // the other DMRS symbol, unknown where there is none
   input  logic [31:0] far_ant1,
   output logic [31:0] combined,             // Q in [31:16], I in [15:0]
   output logic [15:0] channel_gain
@@ -18,7 +19,7 @@ module slrx_mrc_lane (
 
   // STAGE 1: SAMPLES AND ESTIMATE DIFFERENCES
   // Components are ant0 I, ant0 Q, ant1 I, ant1 Q. The multiplier operand is the received
-  // sample in symbol 0 and far - near elsewhere, which is 0 where there is no farther symbol.
+  // sample in symbol 0, far - near where there is a farther symbol and 0 elsewhere.
   logic signed [15:0] y_sample [4];
   logic signed [15:0] near_sample [4];
   logic signed [16:0] operand [4];
@@ -46,8 +47,10 @@ module slrx_mrc_lane (
         near_sample[c] <= near[c];
         if (symbol0) begin
           operand[c] <= 17'(received[c]);
-        end else begin
+        end else if (interpolated) begin
           operand[c] <= 17'(far[c]) - 17'(near[c]);
+        end else begin
+          operand[c] <= '0;
         end
       end
     end

@@ -172,8 +172,13 @@ Pipeline
 Each lane has four register stages.
 
 #. The selected samples: the received sample, the nearer estimate, and the
-   multiplier operand, which is the received sample in symbol 0 and
-   ``e_far - e_near`` elsewhere.
+   multiplier operand, which is the received sample in symbol 0,
+   ``e_far - e_near`` where there is a farther DMRS symbol and zero elsewhere.
+   Each lane takes its six samples straight from the buffered words with one
+   AND-OR over the three buffers and the slots of the word, under a one-hot
+   select of buffer and slot. A whole word is never selected first, which
+   saves about 1,300 cells against selecting the group's words and then the
+   slot.
 #. The scaled received samples and the estimates, from the one multiplier per
    component.
 #. The sums of products over both antennas, at full width, one for I, one for
