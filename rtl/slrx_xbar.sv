@@ -73,7 +73,10 @@ module slrx_xbar
   // UNIT-SIDE REQUEST STAGE
   // Each port's granted request is held here for one cycle, since the unit
   // moves on to its next request right after the grant. The stage is read
-  // only under a write select, so it has no reset.
+  // only under a write select, so it has no reset. Row and data are kept
+  // inverted, so that the inverting output of the unit's port register
+  // drives their inputs and the AND-OR into the channel takes the true value
+  // from their own inverting outputs.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_request
     slrx_clock_gate u_request_gate (
       .clk         (clk),
@@ -82,13 +85,13 @@ module slrx_xbar
       .gated_clk   (request_clk[p])
     );
 
-    logic [7:0] row_held;
+    logic [7:0] row_held_n;
 
     always_ff @(posedge request_clk[p]) begin
-      row_held <= row_of(port_addr[p]);
+      row_held_n <= ~row_of(port_addr[p]);
     end
 
-    assign request_row[p] = row_held;
+    assign request_row[p] = ~row_held_n;
 
     if (WRITERS[p] && READERS[p]) begin : g_direction
       logic write_held;
@@ -103,13 +106,13 @@ module slrx_xbar
     end
 
     if (WRITERS[p]) begin : g_data
-      logic [WORD_W-1:0] data_held;
+      logic [WORD_W-1:0] data_held_n;
 
       always_ff @(posedge request_clk[p]) begin
-        data_held <= port_wdata[p];
+        data_held_n <= ~port_wdata[p];
       end
 
-      assign request_data[p] = data_held;
+      assign request_data[p] = ~data_held_n;
     end else begin : g_no_data
       assign request_data[p] = '0;
     end

@@ -17,7 +17,9 @@ module slrx_xbar_channel
   logic              channel_clk;
   logic              bank_access;
   logic              bank_clk;
+  logic              bank_write_n;
   logic              bank_write;
+  logic [7:0]        bank_row_n;
   logic [7:0]        bank_row;
   logic [WORD_W-1:0] bank_write_data_n;
   logic [WORD_W-1:0] bank_write_data;
@@ -38,14 +40,17 @@ module slrx_xbar_channel
   );
 
   // WRITE ASSEMBLY
-  // The word is kept inverted, so that the inverting flop output drives the
-  // bank pins and the inverted multiplexer output needs no inverter.
+  // Direction, row and word are kept inverted, so that the inverting flop
+  // output drives the bank pins and the inverted multiplexer output needs no
+  // inverter.
   always_ff @(posedge channel_clk) begin
-    bank_write <= write;
-    bank_row <= row;
+    bank_write_n <= ~write;
+    bank_row_n <= ~row;
     bank_write_data_n <= ~write_data;
   end
 
+  assign bank_write = ~bank_write_n;
+  assign bank_row = ~bank_row_n;
   assign bank_write_data = ~bank_write_data_n;
 
   // BANK CLOCK
