@@ -12,6 +12,15 @@ create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_per
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The SoC may deliver the two clock pins up to 20 ps apart, either way, and
+# nothing in the block can absorb that. Every path between the two clocks
+# therefore carries the port skew on top of its setup and hold uncertainty.
+set port_skew 20
+foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+  set_clock_uncertainty -setup [expr {28 + $port_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # MODE
 # Functional mode holds both test inputs low. scan_mode keeps the reset bypass
 # of both synchronizers off, so that only the synchronized resets reach the

@@ -13,6 +13,11 @@ Clocks and resets
   related clocks and has no synchronizer between them, so a phase error
   between the two pins comes straight out of the slack of every crossing.
   The block's own tree balances both clocks to one insertion delay.
+* The skew between the ``core_clk`` and ``cfg_clk`` pins must stay within
+  20 ps either way, at every corner and in every mode. The block's
+  constraints add these 20 ps to the setup and hold uncertainty of every path
+  between the two clocks, in both directions, so a block that signs off holds
+  for any skew up to that figure.
 * Both resets may be asserted at any time without a clock. Each is released
   through a two-stage synchronizer of its own domain, and must be held for at
   least 16 cycles of its clock.
