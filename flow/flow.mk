@@ -17,12 +17,20 @@ SHIFT_SDC := constraints/slrx_shift.sdc
 RTL_SOURCES = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_FILE_LIST))
 LAYOUT_COMMON = flow/settings.tcl flow/setup.tcl flow/scan_cells.tcl tools/tools.mk $(FUNC_SDC)
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_SDC=$(abspath $(FUNC_SDC))
+# From the clock tree on, both corners are loaded and shift hold is repaired.
+ROUTE_ENV = $(LAYOUT_ENV) FLOW_CORNERS="slow fast" FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC))
+ROUTE_COMMON = $(LAYOUT_COMMON) $(SHIFT_SDC)
 
-.PHONY: synth floorplan place ci-flow flow-checks flow-checks-bad equivalence early-signoff FORCE
+.PHONY: synth floorplan place cts groute route final gds ci-flow flow-checks flow-checks-bad equivalence early-signoff FORCE
 
 synth: $(SYNTH_DIR)/slrx.v
 floorplan: $(FLOW_DIR)/2_scan.odb
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
+cts: $(FLOW_DIR)/4_cts.odb
+groute: $(FLOW_DIR)/5_1_groute.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # CONTENT STAMPS
 # A stage's stamp holds the checksums of its inputs and is rewritten only when
@@ -82,6 +90,66 @@ $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
 
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	$(call run_logged,PICTURE_DEF=$(abspath $(FLOW_DIR)/3_place.def) PICTURE_PNG=$(abspath $@) $(VIEWER) flow/picture.tcl,$(FLOW_DIR)/3_place_picture.log)
+
+# CLOCK TREE
+$(STAMP_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
+	rm -f $@
+	$(call run_logged,$(ROUTE_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/3_place.odb) $(LAYOUT) flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
+
+# SHIFT HOLD
+$(STAMP_DIR)/shift.sum: $(FLOW_DIR)/4_cts.odb flow/shift_hold.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_shift.odb: $(STAMP_DIR)/shift.sum
+	rm -f $@
+	$(call run_logged,$(ROUTE_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/4_cts.odb) $(LAYOUT) flow/shift_hold.tcl,$(FLOW_DIR)/4_shift.log)
+
+# GLOBAL ROUTE
+$(STAMP_DIR)/groute.sum: $(FLOW_DIR)/4_shift.odb flow/groute.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_1_groute.odb: $(STAMP_DIR)/groute.sum
+	rm -f $@
+	$(call run_logged,$(ROUTE_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/4_shift.odb) $(LAYOUT) flow/groute.tcl,$(FLOW_DIR)/5_1_groute.log)
+
+# DETAILED ROUTE
+$(STAMP_DIR)/route.sum: $(FLOW_DIR)/5_1_groute.odb flow/droute.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
+	rm -f $@
+	$(call run_logged,$(ROUTE_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/5_1_groute.odb) $(LAYOUT) flow/droute.tcl,$(FLOW_DIR)/5_route.log)
+
+# DECAP, FILL AND RESULTS
+$(STAMP_DIR)/final.sum: $(FLOW_DIR)/5_route.odb flow/final.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.sum
+	rm -f $@
+	$(call run_logged,$(ROUTE_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/5_route.odb) $(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
+
+# GDS
+# KLayout streams the DEF and puts the kit's cell layouts under it. The
+# memories have only abstracts in the kit, so their cells stay empty.
+KLAYOUT ?= klayout
+GDS_TECH := $(FLOW_DIR)/gds/slrx.lyt
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	rm -f $@
+	mkdir -p $(FLOW_DIR)/gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(GDS_TECH) --lef-files $(GDS_LEFS) --reference-dir $(abspath $(FLOW_DIR))
+	$(call run_logged,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=slrx -rd in_def=$(abspath $(FLOW_DIR)/final.def) \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(GDS_TECH)) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(FLOW_DIR)/final_gds.log)
+	! grep -q "ERROR" $(FLOW_DIR)/final_gds.log
 
 # CI CHECKS
 # The placed design fails on an unconstrained endpoint, a constraint that

@@ -34,3 +34,33 @@ set scan_lockup_master DLLx1_ASAP7_75t_L
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
+
+# CLOCK TREE
+set clock_estimate_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 70                  ;# ps, the tree's own skew plus what routing may add
+set clock_max_slew 45                  ;# ps at the slow corner, under 60 at the typical one
+set clock_max_sink_slew 60             ;# ps, a hard limit at the register pins
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 10              ;# ps, about half of one delay buffer at the slow corner
+set cts_setup_margin 15                ;# ps, for routed and extracted wires
+set cts_hold_margin 10                 ;# ps, at both corners
+set shift_hold_margin 15               ;# ps, shift paths are repaired once, before routing
+
+# ROUTING
+set route_layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
+set route_setup_margin 10              ;# ps, on global routes
+set route_hold_margin 8                ;# ps, at both corners
+set routed_setup_margin 0              ;# ps, on extracted wires
+set routed_hold_margin 3
+
+# DECAP AND FILL
+# A gap takes cells of the Vt of its neighbours, so both flavours are listed.
+set decap_cells {}
+set filler_cells {}
+foreach vt {L SL} {
+  foreach size {10 6 4 2 1} { lappend decap_cells DECAPx${size}_ASAP7_75t_$vt }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -10,21 +10,37 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/$bank_master.lef
 read_lef $platform/lef/$survivor_master.lef
 
-foreach vt {LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Placement reads the slow corner alone. From the clock tree on, both corners
+# are loaded so that repair sees setup at the slow one and hold at both. The
+# memories have one typical view, which serves both corners.
+proc read_corner_libraries {process args} {
+  global platform bank_master survivor_master
+  set dir $platform/lib/NLDM
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$args $dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$args $dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$args $dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$args $dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$args $dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty {*}$args $dir/$bank_master.lib
+  read_liberty {*}$args $dir/$survivor_master.lib
 }
-read_liberty $platform/lib/NLDM/$bank_master.lib
-read_liberty $platform/lib/NLDM/$survivor_master.lib
+
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+if {$flow_corners eq "slow"} {
+  read_corner_libraries SS
+} else {
+  define_corners slow fast
+  read_corner_libraries SS -corner slow
+  read_corner_libraries FF -corner fast
+}
 
 # Repair may pick any size and both Vt, but no cell that synthesis kept out.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 
 # DESIGN
-proc load_design {} {
+proc load_design {{sdc ""}} {
   global out_dir
   if {[info exists ::env(FLOW_DB)]} {
     read_db $::env(FLOW_DB)
@@ -32,8 +48,13 @@ proc load_design {} {
     read_verilog $::env(FLOW_NETLIST)
     link_design slrx
   }
-  read_sdc $::env(FLOW_SDC)
+  read_constraints $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} { set sdc $::env(FLOW_SDC) }
+  read_sdc $sdc
 }
 
 # RESULTS

@@ -2,10 +2,13 @@ include = "signoff/slrx.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]   # cfg_clk is core_clk divided by two, edges aligned
 
+[vars]
+layout = "build/flow"          # -D layout=FOLDER judges another layout run
+
 [files]
 synth = "build/synth/slrx.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -32,7 +35,18 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets from the SoC, released through the reset synchronizers"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "shift mode takes both resets straight from their pins around the synchronizers, so the tester controls them"
+
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's flops to the other's"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK TREE
+# The platform's clock wire estimate is M1-like. The tree is routed on M4 to
+# M7, so it is estimated on M5, which is closer to what extraction finds.
+set_wire_rc -clock -layer $clock_estimate_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew \
+  -max_sink_slew $clock_max_sink_slew
+set_propagated_clock [all_clocks]
+
+# PORT BUDGETS
+# The port delays count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BANK CLOCKS
+# The tree builder hangs each bank's gate deep in the tree and buffers the
+# memory pin behind it, so the bank was clocked about 100 ps after its channel
+# registers and every write input needed a chain of hold buffers. Each bank
+# gate is fed instead from the clock net of its channel's own gate, and drives
+# the memory pin directly, so that the bank is clocked a little ahead of the
+# channel registers, as planned.
+proc remove_clock_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach load [$output_net getITerms] {
+    if {[$load isOutputSignal]} continue
+    $load disconnect
+    $load connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  return $input_net
+}
+
+proc unloaded_clock_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+for {set channel 0} {$channel < 8} {incr channel} {
+  set prefix "u_xbar.g_channel\[$channel\].u_channel"
+  set memory [[block] findInst "$prefix.u_bank.u_macro"]
+  set bank_gate [[block] findInst "$prefix.u_bank_gate.u_icg"]
+  set channel_gate [[block] findInst "$prefix.u_channel_gate.u_icg"]
+  set net [[$memory findITerm clk] getNet]
+  while {[[$net getFirstOutput] getInst] ne $bank_gate} {
+    set net [remove_clock_buffer [[$net getFirstOutput] getInst]]
+  }
+  set gate_clock [$bank_gate findITerm CLK]
+  set old_net [$gate_clock getNet]
+  $gate_clock disconnect
+  $gate_clock connect [[$channel_gate findITerm CLK] getNet]
+  unloaded_clock_buffers $old_net
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK BALANCE
+# cfg_clk has 160 registers and a short tree, core_clk 32,000 and a deep one.
+# Every crossing between them is a synchronous path, so cfg_clk's root gets a
+# delay chain that brings its registers' mean arrival to core_clk's, at the
+# slow corner. Without it, hold repair pads each crossing by the difference.
+proc clock_gap {} {
+  expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}
+}
+set root_net [get_nets -of_objects [get_ports cfg_clk]]
+set delay_count 0
+while {[clock_gap] > $clock_balance_step && $delay_count < 24} {
+  set delay_cell [insert_buffer -buffer_cell $clock_delay_buffer -net $root_net \
+    -buffer_name cfg_clk_delay_$delay_count -net_name cfg_clk_delay_net_$delay_count]
+  incr delay_count
+  estimate_parasitics -placement
+}
+puts [format "cfg_clk delay chain: %d buffers, mean arrival gap %.1f ps" $delay_count [clock_gap]]
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $out_dir/4_cts_skew_before_repair.rpt
+
+# REPAIR
+# Setup first at the slow corner, then hold at both corners. The hold margin
+# covers the difference between estimated and extracted wires.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+
+check_placement
+global_connect
+
+# TIMING
+estimate_parasitics -placement
+report_clock_skew > $out_dir/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $out_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out_dir/4_cts_hold.rpt
+set summary [open $out_dir/4_cts_timing.rpt w]
+puts $summary [format "wns_ps %.1f" [worst_slack -max]]
+puts $summary [format "tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+puts $summary [format "cells %d" [llength [[block] getInsts]]]
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/4_cts_electrical.rpt
+
+save_stage 4_cts
