@@ -1,5 +1,3 @@
-"""Reading the flat netlist and preparing its cell models for gate-level simulation."""
-
 import os
 import pathlib
 import re
