@@ -590,16 +590,21 @@ module slrx_mrc
   end
 
   // GAIN SUM
-  // The sum is at most 576 x 65535, below 2^26, so it needs no saturation.
+  // The sum is at most 576 x 65535, below 2^26, so it needs no saturation. It is kept
+  // inverted, so that the inverting flop outputs drive the sequencer's registers straight.
+  logic [31:0] gain_sum_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gain_sum <= '0;
+      gain_sum_n <= '1;
     end else if (start) begin
-      gain_sum <= '0;
+      gain_sum_n <= '1;
     end else if (output_take) begin
-      gain_sum <= gain_sum + lane_gain_total;
+      gain_sum_n <= ~(gain_sum + lane_gain_total);
     end
   end
+
+  assign gain_sum = ~gain_sum_n;
 
   // BUSY
   always_ff @(posedge clk) begin

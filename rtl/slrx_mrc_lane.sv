@@ -19,7 +19,12 @@ module slrx_mrc_lane (
 
   // STAGE 1: SAMPLES AND ESTIMATE DIFFERENCES
   // Components are ant0 I, ant0 Q, ant1 I, ant1 Q. The multiplier operand is the received
-  // sample in symbol 0, far - near where there is a farther symbol and 0 elsewhere.
+  // sample in symbol 0, far - near where there is a farther symbol and 0 elsewhere. These
+  // registers are kept inverted, since the buffer selection gives inverted samples and the
+  // inverting flop outputs then feed stage 2 straight.
+  logic signed [15:0] y_sample_n [4];
+  logic signed [15:0] near_sample_n [4];
+  logic signed [16:0] operand_n [4];
   logic signed [15:0] y_sample [4];
   logic signed [15:0] near_sample [4];
   logic signed [16:0] operand [4];
@@ -43,16 +48,24 @@ module slrx_mrc_lane (
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int c = 0; c < 4; c++) begin
-        y_sample[c] <= received[c];
-        near_sample[c] <= near[c];
+        y_sample_n[c] <= ~received[c];
+        near_sample_n[c] <= ~near[c];
         if (symbol0) begin
-          operand[c] <= 17'(received[c]);
+          operand_n[c] <= ~17'(received[c]);
         end else if (interpolated) begin
-          operand[c] <= 17'(far[c]) - 17'(near[c]);
+          operand_n[c] <= ~(17'(far[c]) - 17'(near[c]));
         end else begin
-          operand[c] <= '0;
+          operand_n[c] <= '1;
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      y_sample[c] = ~y_sample_n[c];
+      near_sample[c] = ~near_sample_n[c];
+      operand[c] = ~operand_n[c];
     end
   end
 
