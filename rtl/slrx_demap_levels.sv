@@ -115,14 +115,16 @@ module slrx_demap_levels (
   end
 
   // COLUMN RING
-  // Filled in column order, then turned by one column at every read arrival.
-  logic [17:0] ring [9];
+  // Filled in column order, then turned by one column at every read arrival. Odd entries are
+  // kept inverted, so that every move along the ring runs from the inverting output of one flop
+  // straight into the next.
+  logic [17:0] ring [9];                    // inverted where the entry is odd
 
   // The ring has no reset: every job fills it before its first read.
   always_ff @(posedge clk) begin
     if (push || rotate) begin
       for (int c = 0; c < 8; c++) begin
-        ring[c] <= ring[c + 1];
+        ring[c] <= ~ring[c + 1];
       end
       ring[8] <= push ? clipped : ring[0];
     end

@@ -104,8 +104,9 @@ module slrx_demap_scramble (
   // COLUMN RING
   // Reads arrive column by column, 0 to 8 and again, so the head always holds the column of
   // the next arrival. It leaves the head, steps on by the bits that its read used and
-  // re-enters at the tail.
-  logic [30:0] ring_x1 [9];
+  // re-enters at the tail. Odd entries are kept inverted, so that every move along the ring
+  // runs from the inverting output of one flop straight into the next.
+  logic [30:0] ring_x1 [9];                 // inverted where the entry is odd
   logic [30:0] ring_x2 [9];
   logic [30:0] tail_x1;
   logic [30:0] tail_x2;
@@ -127,8 +128,8 @@ module slrx_demap_scramble (
   always_ff @(posedge clk) begin
     if (push || rotate) begin
       for (int c = 0; c < 8; c++) begin
-        ring_x1[c] <= ring_x1[c + 1];
-        ring_x2[c] <= ring_x2[c + 1];
+        ring_x1[c] <= ~ring_x1[c + 1];
+        ring_x2[c] <= ~ring_x2[c + 1];
       end
       ring_x1[8] <= tail_x1;
       ring_x2[8] <= tail_x2;

@@ -133,6 +133,10 @@ sequence at once.
   of the ring always belongs to the column of the next arriving word. The
   arrival takes the next twelve bits of the head, and the head steps on by
   the bits that the word covers, eight or twelve, and goes to the tail.
+* The odd entries of this ring and of the threshold ring are kept inverted.
+  Each move along a ring then runs from the inverting output of one flop
+  straight into the next, which takes about 450 cells of inverters out of the
+  block.
 
 Data flow
 ~~~~~~~~~
