@@ -350,7 +350,13 @@ module slrx_viterbi
 
   // RESULT DATA
   // The address, the result words and the beat are read only with their
-  // request, valid or beat, so they have no reset.
+  // request, valid or beat, so they have no reset. Result words and beat are
+  // kept inverted, so that the inverting flop outputs drive the sequencer's
+  // registers and the stream port without inverters.
+  logic [31:0] result_sci_n;
+  logic [15:0] result_n_id_n;
+  logic [63:0] m_axis_tdata_n;
+
   always_ff @(posedge clk) begin
     if (phase == IDLE && begin_job) begin
       mem_addr <= access_address(candidate, 3'd0);
@@ -365,11 +371,15 @@ module slrx_viterbi
 
   always_ff @(posedge clk) begin
     if (phase == TRELLIS && trace_complete && !abort) begin
-      result_sci <= decoded_bits[47:16];
-      result_n_id <= decoded_bits[15:0];
-      m_axis_tdata <= {12'd0, candidate, decoded_bits[15:0], decoded_bits[47:16]};
+      result_sci_n <= ~decoded_bits[47:16];
+      result_n_id_n <= ~decoded_bits[15:0];
+      m_axis_tdata_n <= ~{12'd0, candidate, decoded_bits[15:0], decoded_bits[47:16]};
     end
   end
+
+  assign result_sci = ~result_sci_n;
+  assign result_n_id = ~result_n_id_n;
+  assign m_axis_tdata = ~m_axis_tdata_n;
 
   assign m_axis_tlast = 1'b1;
 

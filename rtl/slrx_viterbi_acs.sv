@@ -82,7 +82,10 @@ module slrx_viterbi_acs
   // ADD COMPARE SELECT
   // Path metrics wrap modulo 2^13. Their spread stays below 2^12, so the sign
   // of a wrapped difference orders two candidates correctly. A clear selects
-  // neither candidate, which zeroes every path metric.
+  // neither candidate, which zeroes every path metric. The metrics are kept
+  // inverted, so that the inverting flop outputs feed the adders and the
+  // select ends in an inverting gate.
+  logic [STATES-1:0][METRIC_BITS-1:0] path_metric_n;
   logic [STATES-1:0][METRIC_BITS-1:0] path_metric;
   logic [STATES-1:0][METRIC_BITS-1:0] path_metric_next;
   logic [STATES-1:0]                  decision_next;
@@ -107,9 +110,11 @@ module slrx_viterbi_acs
     assign path_metric_next[s] = (from_even & {METRIC_BITS{take_even}}) | (from_odd & {METRIC_BITS{take_odd}});
   end
 
+  assign path_metric = ~path_metric_n;
+
   always_ff @(posedge clk) begin
     if (branch_valid || clear) begin
-      path_metric <= path_metric_next;
+      path_metric_n <= ~path_metric_next;
     end
   end
 

@@ -309,7 +309,11 @@ layout estimate. The add-compare-select array takes about half of the cells,
 and its 832 path-metric bits and the 1,152 sum bits are most of the
 registers. Only control state has a reset. The path metrics are zeroed by the
 start of a DECODE through the select of each state, which picks neither
-candidate, so they need no reset either.
+candidate, so they need no reset either. The path metrics are kept inverted,
+so that the inverting flop outputs feed the adders and each select ends in an
+inverting gate. ``result_sci``, ``result_n_id`` and the SCI beat are kept
+inverted as well, so that their flop outputs drive the sequencer's registers
+and the stream port without inverters.
 
 The sums must stay in registers during a DECODE. Every trellis step reads
 one sum of each stream in the order of the sub-block interleaver, which
