@@ -39,7 +39,7 @@ set place_seed 1
 set clock_estimate_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_cluster_size 24
+set clock_cluster_size 24              ;# 16 with a 25 um diameter and 40 ps of useful skew lost 15 ps
 set clock_max_skew 70                  ;# ps, the tree's own skew plus what routing may add
 set clock_max_slew 45                  ;# ps at the slow corner, under 60 at the typical one
 set clock_max_sink_slew 60             ;# ps, a hard limit at the register pins
