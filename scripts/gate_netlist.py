@@ -77,6 +77,10 @@ class Netlist:
             cell, name, connections = match.groups()
             pins = {pin: self.net(net) for pin, net in
                     re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s|[^(){}])*?)\s*\)", connections)}
+            for pin, bits in re.findall(r"\.(\w+)\s*\(\s*\{((?:\\\S+\s|[^(){}])*)\}\s*\)", connections):
+                nets = [self.net(net) for net in re.findall(r"\\\S+\s|[^\s,]+", bits)]
+                for index, net in enumerate(reversed(nets)):
+                    pins[f"{pin}[{index}]"] = net
             name = unescape(name)
             self.instances[name] = (cell, pins)
             for pin, net in pins.items():

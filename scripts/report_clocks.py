@@ -163,7 +163,7 @@ def main():
     for failure in failures:
         print(failure)
     if failures:
-        print(f"CLOCK REPORT FAIL: {len(failures)} misses at the slow and fast corners")
+        print(f"CLOCK REPORT FAIL: {len(failures)} {'miss' if len(failures) == 1 else 'misses'} at the slow and fast corners")
         return 1
     print(f"CLOCK REPORT PASS: skew within {max_skew:.0f} ps and every memory clocked ahead of its registers "
           f"at the slow and fast corners")
