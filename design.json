@@ -86,7 +86,8 @@
       "+test=overrun",
       "+test=commit",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=large_and_small",
+      "+test=overlap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,7 @@ module slrx_tb;
   localparam int SYMBOL_GAP = 600;        // idle cycles between symbols, 1,200 from start to start
   localparam int SUBFRAME_GAP = 1800;     // the gap symbol and some margin
   localparam int RESET_CYCLES = 20;       // of the reset's own clock, at least 16
-  localparam int RELEASE_EDGES = 3;       // synchronizer and the first cycle after it
+  localparam int RELEASE_EDGES = 4;       // synchronizer, ready register, first cycle with ready high
 
   // CLOCKS
   // Both clocks change in one process, so their rising edges fall in the same
@@ -1324,6 +1324,36 @@ module slrx_tb;
     check_idle_status(number[3:0], "after backpressure");
     check_counters(32'd2, framing_errors_sent);
     check_and_clear_interrupts(IRQ_DONE | IRQ_SCI, IRQ_ALL);
+
+    // the same subframe with the LLR stream held most of the time and the SCI stream rarely
+    configure(0);
+    expect_case_outputs(2);
+    u_llr.stall_percent = 85;
+    u_sci.stall_percent = 10;
+    u_axil.response_stall_percent = 20;
+    send_case_subframe(SUBFRAME_GAP);
+    wait_outputs(60000, "subframe under a held LLR stream");
+    u_axil.response_stall_percent = 0;
+    wait_core(SYMBOL_GAP);
+
+    check_idle_status(number[3:0], "after the held LLR stream");
+    reg_check(SUBFRAMES, 32'd3);
+    reg_check(CFAR_PASSES, 2 * case_counter(CFAR_PASSES));
+    reg_check(SCI_OK, 2 * case_counter(SCI_OK));
+    reg_check(SCI_FAILED, 2 * case_counter(SCI_FAILED));
+    reg_check(ABORTS, 32'd0);
+    reg_check(FRAMING_ERRORS, framing_errors_sent);
+    check_and_clear_interrupts(IRQ_DONE | IRQ_SCI, IRQ_ALL);
+  endtask
+
+  // Another case after a core reset, so that its counters start from zero.
+  task automatic play_after_core_reset(input string name);
+    assert_core_reset();
+    wait_core(RESET_CYCLES);
+    release_core_reset();
+    wait_core(RELEASE_EDGES);
+    load_case(name);
+    play_case();
   endtask
 
   // RUN
@@ -1342,9 +1372,11 @@ module slrx_tb;
     $display("test %s, core_clk period %0.6f ns", test, period_ns);
 
     case (test)
-      "heaviest": watchdog_edges = 300000;
-      "core_reset", "commit", "overrun": watchdog_edges = 140000;
-      "zeros_over_ones", "backpressure": watchdog_edges = 110000;
+      "heaviest": watchdog_edges = 400000;
+      "core_reset", "commit", "overrun", "zeros_over_ones": watchdog_edges = 160000;
+      "backpressure": watchdog_edges = 150000;
+      "two_ues": watchdog_edges = 110000;
+      "large_and_small": watchdog_edges = 100000;
       default: watchdog_edges = 80000;
     endcase
 
@@ -1358,21 +1390,23 @@ module slrx_tb;
         load_case("two_ues");
         u_fft.send(int'(case_symbols[5][39:20]), BEATS / 2, 1'b0);
         play_case();
+        play_after_core_reset("weak_ue");
       end
       "overrun": test_overrun();
       "heaviest": begin
         load_case("heaviest");
         play_case();
-        assert_core_reset();
-        wait_core(RESET_CYCLES);
-        release_core_reset();
-        wait_core(RELEASE_EDGES);
-        load_case("lengths");
-        play_case();
+        play_after_core_reset("lengths");
+        play_after_core_reset("low_snr");
       end
-      "false_alarm", "zeros_over_ones": begin
+      "false_alarm": begin
         load_case(test);
         play_case();
+      end
+      "zeros_over_ones": begin
+        load_case(test);
+        play_case();
+        play_after_core_reset("stale_words");
       end
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();

@@ -1,5 +1,5 @@
 module slrx_tb_fft #(
-  parameter int SAMPLE_LINES = 124800 // sixteen subframes of 7,800 beats
+  parameter int SAMPLE_LINES = 156000 // twenty subframes of 7,800 beats
 ) (
   input  logic        clk,
   input  int          edge_count,
