@@ -96,9 +96,19 @@ report_clock_skew > $out_dir/4_cts_skew_before_repair.rpt
 # Setup first at the slow corner, then hold at both corners. The hold margin
 # covers the difference between estimated and extracted wires.
 repair_design
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en constant, so repair leaves its net alone, yet
+# sign-off holds its slew to the library's limit. It is repaired once with
+# the pin free, for slew and load only.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
+set_effort $repair_effort
 repair_timing -setup -setup_margin $cts_setup_margin
+set_effort normal
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin

@@ -14,7 +14,9 @@ global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_1_con
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
+set_effort $repair_effort
 repair_timing -setup -setup_margin $route_setup_margin
+set_effort normal
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement

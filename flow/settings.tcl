@@ -46,6 +46,7 @@ set clock_max_sink_slew 60             ;# ps, a hard limit at the register pins
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 10              ;# ps, about half of one delay buffer at the slow corner
 set cts_setup_margin 15                ;# ps, for routed and extracted wires
+set repair_effort high                 ;# setup repair after the tree and on global routes
 set cts_hold_margin 10                 ;# ps, at both corners
 set shift_hold_margin 15               ;# ps, shift paths are repaired once, before routing
 

@@ -1,5 +1,6 @@
 include = "signoff/slrx.limits.toml"
 design = "design.json"
+patience = 4                   # 230,000 cells: every tool gets four times its time
 related_clocks = [["core_clk", "cfg_clk"]]   # cfg_clk is core_clk divided by two, edges aligned
 
 [vars]
@@ -40,6 +41,29 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "shift mode takes both resets straight from their pins around the synchronizers, so the tester controls them"
+
+# PORTS THAT THE INTERFACE FIXES
+[[allow]]
+what = "constant_output"
+names = ["m_axis_sci_tlast"]
+reason = "each SCI is a packet of one beat, so tlast is always high"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access to the register file is answered OKAY, unmapped addresses too"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers sit at word addresses, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]",
+         "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+         "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no register has a writable bit above bit 19, so the top byte lane and its strobe are never stored"
 
 # SCAN
 [[allow]]
