@@ -131,6 +131,9 @@ $(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.sum
 	rm -f $@
 	$(call run_logged,$(ROUTE_ENV) FLOW_DB=$(abspath $(FLOW_DIR)/5_route.odb) $(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
 
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	$(call run_logged,PICTURE_ROUTED=1 PICTURE_DEF=$(abspath $(FLOW_DIR)/final.def) PICTURE_PNG=$(abspath $@) $(VIEWER) flow/picture.tcl,$(FLOW_DIR)/final_picture.log)
+
 # GDS
 # KLayout streams the DEF and puts the kit's cell layouts under it. The
 # memories have only abstracts in the kit, so their cells stay empty.

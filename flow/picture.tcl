@@ -6,5 +6,10 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-# The supply grid would hide the cells, so no net is drawn.
-save_image -width 1600 -display_option {Nets/* false} $::env(PICTURE_PNG)
+# The supply grid would hide everything below it, so it is never drawn. A
+# placed block shows its cells alone, a routed one its signal wires too.
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+} else {
+  save_image -width 1600 -display_option {Nets/* false} $::env(PICTURE_PNG)
+}
