@@ -20,6 +20,7 @@
     "rtl/slrx_sram_256x256.sv",
     "rtl/slrx_sram_256x64.sv",
     "rtl/slrx_seq.sv",
+    "rtl/slrx_llr_port.sv",
     "rtl/slrx.sv",
     "rtl/slrx_demap_scale.sv",
     "rtl/slrx_demap_scramble.sv",

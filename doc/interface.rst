@@ -70,7 +70,7 @@ Ports
      - out
      - 1
      - core
-     - last beat of a PSSCH
+     - last beat of a packet
    * - ``m_axis_llr_tuser``
      - out
      - 8
@@ -134,8 +134,18 @@ FFT stream
 LLR stream
 ----------
 
-* One packet a PSSCH, in candidate order, with ``tuser[0]`` on its first beat
-  and ``tlast`` on its last. A 48-PRB 64QAM PSSCH is 4,320 beats.
+* One packet a PSSCH, with ``tuser[0]`` on its first beat and ``tlast`` on its
+  last. A 48-PRB 64QAM PSSCH is 4,320 beats.
+* The packets of a subframe come in order of decreasing PSCCH strength, the
+  lower candidate first among equal strengths. The strength is ``E(n*)`` of
+  the candidate's cyclic-shift test (see the specification's Subframe
+  schedule).
+* A PSSCH whose subcarriers overlap those of a PSSCH processed in full before
+  it in the same subframe is not processed. Its packet is one beat of zero data with
+  ``tlast``, ``tuser[0]`` and ``tuser[1]`` set and its candidate and
+  modulation in ``tuser[5:2]`` and ``tuser[7:6]``, and it counts in
+  ``PSSCH_OVERLAPS``. Such a beat is told apart from the closing beat of an
+  aborted packet by ``tuser[0]``.
 * LLRs are in the deinterleaved order of the specification. A positive LLR
   means bit 0. The gap column carries LLRs of zero.
 * ``tvalid`` stays high until ``tready``, and data and sideband hold while
@@ -146,8 +156,10 @@ LLR stream
 SCI stream
 ----------
 
-* One beat for every candidate whose SCI passes its CRC, in candidate order,
-  before the LLR packet of that SCI's PSSCH.
+* One beat for every candidate whose SCI passes its CRC, in candidate order.
+  Every SCI of a subframe is decoded before its first PSSCH starts, so each
+  beat comes before the LLR packet of its PSSCH, also when the packets follow
+  another order.
 * ``tvalid`` stays high until ``tready``, and the beat holds while waiting.
 
 Registers
@@ -249,8 +261,17 @@ register returns the value written, not the value in use.
      - RO
      - 0
      - framing errors
+   * - 0x058
+     - ``PSSCH_OVERLAPS``
+     - RO
+     - 0
+     - PSSCHs left out because they overlap a PSSCH processed before them in
+       the subframe
 
 * Counters are 16 bits, stop at 0xFFFF and clear on a core reset.
+* ``PSSCH_OVERLAPS`` counts a PSSCH when the sequencer reaches it in the order
+  of strengths, so a subframe that is aborted counts only those reached
+  before the abort.
 * The subframe number in use increments modulo 10 at every subframe start and
   is loaded from ``SUBFRAME`` by a commit.
 * ``cfg_irq`` is a register of ``cfg_clk`` and follows ``IRQ_STATUS`` one
@@ -295,6 +316,9 @@ Requests that meet
    * - a new subframe while the LLR stream is held off
      - the open packet is closed with the abort beat once ``tready`` returns,
        and the new subframe's outputs follow it
+   * - a new subframe while an overlap packet is due
+     - a beat already presented is held until taken, one not yet presented
+       is dropped
 
 Resets
 ------

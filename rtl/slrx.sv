@@ -137,6 +137,7 @@ module slrx
   logic        chest_result_valid;
   logic        chest_result_pass;
   logic [1:0]  chest_result_shift;
+  logic [31:0] chest_result_energy;
 
   logic        mrc_pscch;
   logic [3:0]  mrc_symbol;
@@ -159,6 +160,14 @@ module slrx
   logic [3:0]  llr_shift;
   logic [3:0]  symbol0_weight;
   logic [31:0] demap_gain_sum [0:8];
+
+  logic        overlap_start;
+  logic        overlap_busy;
+  logic [47:0] demap_tdata;
+  logic        demap_tvalid;
+  logic        demap_tready;
+  logic        demap_tlast;
+  logic [7:0]  demap_tuser;
 
   logic [1:0]  viterbi_job;
   logic [3:0]  viterbi_candidate;
@@ -193,6 +202,7 @@ module slrx
   logic [15:0] count_sci_failed;
   logic [15:0] count_aborts;
   logic [15:0] count_framing_errors;
+  logic [15:0] count_pssch_overlaps;
 
   // UNIT CLOCK GATES
   slrx_clock_gate u_agc_gate (
@@ -296,6 +306,7 @@ module slrx
     .result_valid     (chest_result_valid),
     .result_pass      (chest_result_pass),
     .result_shift     (chest_result_shift),
+    .result_energy    (chest_result_energy),
     .mem_req          (port_req[PORT_CHEST]),
     .mem_we           (port_we[PORT_CHEST]),
     .mem_addr         (port_addr[PORT_CHEST]),
@@ -380,11 +391,11 @@ module slrx
     .llr_shift        (llr_shift),
     .symbol0_weight   (symbol0_weight),
     .gain_sum         (demap_gain_sum),
-    .m_axis_tdata     (m_axis_llr_tdata),
-    .m_axis_tvalid    (m_axis_llr_tvalid),
-    .m_axis_tready    (m_axis_llr_tready),
-    .m_axis_tlast     (m_axis_llr_tlast),
-    .m_axis_tuser     (m_axis_llr_tuser),
+    .m_axis_tdata     (demap_tdata),
+    .m_axis_tvalid    (demap_tvalid),
+    .m_axis_tready    (demap_tready),
+    .m_axis_tlast     (demap_tlast),
+    .m_axis_tuser     (demap_tuser),
     .mem_req          (port_req[PORT_DEMAP]),
     .mem_we           (port_we[PORT_DEMAP]),
     .mem_addr         (port_addr[PORT_DEMAP]),
@@ -392,6 +403,28 @@ module slrx
     .mem_gnt          (port_gnt[PORT_DEMAP]),
     .mem_rvalid       (port_rvalid[PORT_DEMAP]),
     .mem_rdata        (port_rdata[PORT_DEMAP])
+  );
+
+  // LLR PORT
+  slrx_llr_port u_llr_port (
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .abort         (abort),
+    .demap_busy    (demap_busy),
+    .start         (overlap_start),
+    .busy          (overlap_busy),
+    .candidate     (demap_candidate),
+    .modulation    (demap_modulation),
+    .s_axis_tdata  (demap_tdata),
+    .s_axis_tvalid (demap_tvalid),
+    .s_axis_tready (demap_tready),
+    .s_axis_tlast  (demap_tlast),
+    .s_axis_tuser  (demap_tuser),
+    .m_axis_tdata  (m_axis_llr_tdata),
+    .m_axis_tvalid (m_axis_llr_tvalid),
+    .m_axis_tready (m_axis_llr_tready),
+    .m_axis_tlast  (m_axis_llr_tlast),
+    .m_axis_tuser  (m_axis_llr_tuser)
   );
 
   // SCI DECODER
@@ -449,6 +482,7 @@ module slrx
     .count_sci_failed       (count_sci_failed),
     .count_aborts           (count_aborts),
     .count_framing_errors   (count_framing_errors),
+    .count_pssch_overlaps   (count_pssch_overlaps),
     .subframe_start         (subframe_start),
     .symbol_done            (symbol_done),
     .symbol_index           (symbol_index),
@@ -467,6 +501,8 @@ module slrx
     .demap_busy             (demap_busy),
     .viterbi_start          (viterbi_start),
     .viterbi_busy           (viterbi_busy),
+    .overlap_start          (overlap_start),
+    .overlap_busy           (overlap_busy),
     .agc_clock_enable       (agc_clock_enable),
     .chest_clock_enable     (chest_clock_enable),
     .mrc_clock_enable       (mrc_clock_enable),
@@ -485,6 +521,7 @@ module slrx
     .chest_result_valid     (chest_result_valid),
     .chest_result_pass      (chest_result_pass),
     .chest_result_shift     (chest_result_shift),
+    .chest_result_energy    (chest_result_energy),
     .mrc_pscch              (mrc_pscch),
     .mrc_symbol             (mrc_symbol),
     .mrc_first_subcarrier   (mrc_first_subcarrier),
@@ -573,7 +610,8 @@ module slrx
     .count_sci_ok           (count_sci_ok),
     .count_sci_failed       (count_sci_failed),
     .count_aborts           (count_aborts),
-    .count_framing_errors   (count_framing_errors)
+    .count_framing_errors   (count_framing_errors),
+    .count_pssch_overlaps   (count_pssch_overlaps)
   );
 
 endmodule

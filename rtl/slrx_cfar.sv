@@ -25,7 +25,8 @@ module slrx_cfar
   output logic             done,
   output logic             result_valid,
   output logic             result_pass,
-  output logic [1:0]       result_shift
+  output logic [1:0]       result_shift,
+  output logic [31:0]      result_energy    // E(n*), the candidate's strength
 );
 
   localparam int ACC_W = 34;                       // a sum of six products; bins take one bit more
@@ -301,6 +302,10 @@ module slrx_cfar
       result_shift <= 2'(best_bin / 4'd3);
     end
   end
+
+  // The best energy holds from the selection until the next test selects, so it is
+  // valid with result_valid and needs no register of its own.
+  assign result_energy = best_energy;
 
   // the first of equal energies is kept
   always_ff @(posedge clk) begin

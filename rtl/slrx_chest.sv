@@ -19,6 +19,7 @@ module slrx_chest
   output logic         result_valid,
   output logic         result_pass,
   output logic [1:0]   result_shift,
+  output logic [31:0]  result_energy,
   output logic         mem_req,
   output logic         mem_we,
   output logic [10:0]  mem_addr,
@@ -385,7 +386,8 @@ module slrx_chest
     .done            (profile_done),
     .result_valid    (result_valid),
     .result_pass     (result_pass),
-    .result_shift    (result_shift)
+    .result_shift    (result_shift),
+    .result_energy   (result_energy)
   );
 
   // PORT SELECTION

@@ -48,7 +48,8 @@ module slrx_regs (
   input  logic [15:0] count_sci_ok,
   input  logic [15:0] count_sci_failed,
   input  logic [15:0] count_aborts,
-  input  logic [15:0] count_framing_errors
+  input  logic [15:0] count_framing_errors,
+  input  logic [15:0] count_pssch_overlaps
 );
 
   // REGISTER MAP
@@ -68,6 +69,7 @@ module slrx_regs (
   localparam logic [9:0] WORD_SCI_FAILED = 10'h013;
   localparam logic [9:0] WORD_ABORTS = 10'h014;
   localparam logic [9:0] WORD_FRAMING_ERRORS = 10'h015;
+  localparam logic [9:0] WORD_PSSCH_OVERLAPS = 10'h016;
 
   localparam logic [31:0] BLOCK_ID = 32'h534C_5258;
 
@@ -261,6 +263,9 @@ module slrx_regs (
       end
       WORD_FRAMING_ERRORS: begin
         read_value[15:0] = count_framing_errors;
+      end
+      WORD_PSSCH_OVERLAPS: begin
+        read_value[15:0] = count_pssch_overlaps;
       end
       default: begin
         read_value = '0;

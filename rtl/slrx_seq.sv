@@ -28,6 +28,7 @@ module slrx_seq
   output logic [15:0] count_sci_failed,
   output logic [15:0] count_aborts,
   output logic [15:0] count_framing_errors,
+  output logic [15:0] count_pssch_overlaps,
 
   // INGRESS
   input  logic        subframe_start,
@@ -50,6 +51,8 @@ module slrx_seq
   input  logic        demap_busy,
   output logic        viterbi_start,
   input  logic        viterbi_busy,
+  output logic        overlap_start,
+  input  logic        overlap_busy,
 
   // CLOCK GATE ENABLES
   output logic        agc_clock_enable,
@@ -72,6 +75,7 @@ module slrx_seq
   input  logic        chest_result_valid,
   input  logic        chest_result_pass,
   input  logic [1:0]  chest_result_shift,
+  input  logic [31:0] chest_result_energy,
 
   // COMBINING JOB
   output logic        mrc_pscch,
@@ -137,6 +141,13 @@ module slrx_seq
     DECODE_WAIT,
     DECODE_DIVIDE,
     DECODE_STORE,
+    ORDER_SCAN,
+    ORDER_WAIT,
+    ORDER_PICK,
+    OVERLAP_SCAN,
+    OVERLAP_WAIT,
+    OVERLAP_DECIDE,
+    OVERLAP_PACKET_WAIT,
     PSSCH_NEXT,
     PSSCH_EST_WAIT,
     PSSCH_STEP,
@@ -174,6 +185,23 @@ module slrx_seq
   logic [9:0]  pssch_first_subcarrier [0:9];
   logic [9:0]  pssch_length [0:9];
   logic [1:0]  pssch_modulation [0:9];
+  logic [31:0] strength [0:9];     // E(n*) of the cyclic-shift test
+
+  // PSSCH ORDER AND OVERLAP
+  logic [9:0]  taken;              // PSSCH processed or left out
+  logic [9:0]  processed;
+  logic        order_valid;        // scan stage: a candidate still to take
+  logic [3:0]  order_index;
+  logic [31:0] order_strength;
+  logic        found;
+  logic [3:0]  chosen;
+  logic [31:0] best_strength;
+  logic        overlap_valid;      // scan stage: a PSSCH processed before
+  logic [9:0]  overlap_first;
+  logic [10:0] overlap_end;
+  logic [9:0]  chosen_first;
+  logic [10:0] chosen_end;
+  logic        overlapped;
 
   // LOOP COUNTERS
   logic [3:0]  candidate;
@@ -276,7 +304,8 @@ module slrx_seq
   assign sci_modulation = (sci_mcs <= 5'd10) ? 2'd0 : (sci_mcs <= 5'd20) ? 2'd1 : 2'd2;
   assign allocation_fits = (5'(candidate) + 5'(sci_subchannels) <= 5'(subchannels)) && (usable_prbs != 6'd0) && sci_mcs_valid;
 
-  assign job_done = !start_pending && !chest_busy && !mrc_busy && !idft_busy && !viterbi_busy && !demap_busy;
+  assign job_done = !start_pending && !chest_busy && !mrc_busy && !idft_busy && !viterbi_busy && !demap_busy
+                    && !overlap_busy;
 
   // CLOCK GATE ENABLES
   assign agc_clock_enable = agc_start | agc_busy | abort | !rst_n;
@@ -371,11 +400,18 @@ module slrx_seq
       start_pending <= 1'b0;
       pass <= '0;
       sci_ok <= '0;
+      taken <= '0;
+      processed <= '0;
+      order_valid <= 1'b0;
+      found <= 1'b0;
+      overlap_valid <= 1'b0;
+      overlapped <= 1'b0;
       chest_start <= 1'b0;
       mrc_start <= 1'b0;
       idft_start <= 1'b0;
       demap_start <= 1'b0;
       viterbi_start <= 1'b0;
+      overlap_start <= 1'b0;
       // Job parameters, candidate tables and gain sums are data that is set
       // before it is read, so they have no reset.
     end else begin
@@ -384,10 +420,24 @@ module slrx_seq
       idft_start <= 1'b0;
       demap_start <= 1'b0;
       viterbi_start <= 1'b0;
+      overlap_start <= 1'b0;
       start_pending <= 1'b0;
+      order_valid <= 1'b0;
+      overlap_valid <= 1'b0;
 
       if (mrc_gain_valid && !mrc_pscch) begin
         demap_gain_sum[data_index - 4'd1] <= mrc_gain_sum;
+      end
+
+      // Second stage of both scans: the strongest candidate still to take, the
+      // lower one among equals, and any overlap with a PSSCH processed before.
+      if (order_valid && (!found || order_strength > best_strength)) begin
+        found <= 1'b1;
+        chosen <= order_index;
+        best_strength <= order_strength;
+      end
+      if (overlap_valid && 11'(overlap_first) < chosen_end && 11'(chosen_first) < overlap_end) begin
+        overlapped <= 1'b1;
       end
 
       if (subframe_start) begin
@@ -438,6 +488,7 @@ module slrx_seq
             if (chest_result_valid) begin
               pass[candidate] <= chest_result_pass;
               best_shift[candidate] <= chest_result_shift;
+              strength[candidate] <= chest_result_energy;
             end
             if (job_done) begin
               candidate <= candidate + 4'd1;
@@ -549,11 +600,17 @@ module slrx_seq
             end
           end
 
-          // SCI decodes, all before the first PSSCH takes the working plane
+          // SCI decodes of every candidate that passed CFAR. Only the end of this
+          // loop leads on to the PSSCHs, so every decode has finished and its
+          // result is held in the candidate tables before the first PSSCH job
+          // writes the working plane over the PSCCH sums.
           DECODE_NEXT: begin
             if (candidate == 4'd10) begin
               candidate <= '0;
-              state <= PSSCH_NEXT;
+              taken <= '0;
+              processed <= '0;
+              found <= 1'b0;
+              state <= ORDER_SCAN;
             end else if (pass[candidate]) begin
               viterbi_job <= VITERBI_DECODE;
               viterbi_candidate <= candidate;
@@ -591,22 +648,89 @@ module slrx_seq
             state <= DECODE_NEXT;
           end
 
-          // PSSCH of every SCI that passed: estimates, combining beside the IDFT, LLR stream
-          PSSCH_NEXT: begin
-            if (candidate == 4'd10) begin
-              state <= FINISH;
-            end else if (sci_ok[candidate]) begin
-              chest_job <= CHEST_PSSCH_EST;
-              chest_first_subcarrier <= pssch_first_subcarrier[candidate];
-              chest_length <= pssch_length[candidate];
-              chest_n_id <= sci_n_id[candidate];
-              chest_start <= 1'b1;
-              start_pending <= 1'b1;
-              data_index <= '0;
-              state <= PSSCH_EST_WAIT;
+          // Next PSSCH: the strongest SCI that passed and is not yet taken
+          ORDER_SCAN: begin
+            order_valid <= sci_ok[candidate] && !taken[candidate];
+            order_index <= candidate;
+            order_strength <= strength[candidate];
+            if (candidate == 4'd9) begin
+              state <= ORDER_WAIT;
             end else begin
               candidate <= candidate + 4'd1;
             end
+          end
+
+          ORDER_WAIT: begin
+            state <= ORDER_PICK;
+          end
+
+          ORDER_PICK: begin
+            if (!found) begin
+              state <= FINISH;
+            end else begin
+              candidate <= '0;
+              overlapped <= 1'b0;
+              chosen_first <= pssch_first_subcarrier[chosen];
+              chosen_end <= 11'(pssch_first_subcarrier[chosen]) + 11'(pssch_length[chosen]);
+              state <= OVERLAP_SCAN;
+            end
+          end
+
+          // Its subcarriers against those of every PSSCH processed before
+          OVERLAP_SCAN: begin
+            overlap_valid <= processed[candidate];
+            overlap_first <= pssch_first_subcarrier[candidate];
+            overlap_end <= 11'(pssch_first_subcarrier[candidate]) + 11'(pssch_length[candidate]);
+            if (candidate == 4'd9) begin
+              state <= OVERLAP_WAIT;
+            end else begin
+              candidate <= candidate + 4'd1;
+            end
+          end
+
+          OVERLAP_WAIT: begin
+            state <= OVERLAP_DECIDE;
+          end
+
+          // A PSSCH on overwritten samples would give wrong LLRs, so an
+          // overlapping one gets the one-beat overlap packet instead.
+          OVERLAP_DECIDE: begin
+            candidate <= chosen;
+            for (int c = 0; c < 10; c++) begin
+              if (chosen == 4'(c)) begin
+                taken[c] <= 1'b1;
+                processed[c] <= !overlapped;
+              end
+            end
+            if (overlapped) begin
+              demap_candidate <= chosen;
+              demap_modulation <= pssch_modulation[chosen];
+              overlap_start <= 1'b1;
+              start_pending <= 1'b1;
+              state <= OVERLAP_PACKET_WAIT;
+            end else begin
+              state <= PSSCH_NEXT;
+            end
+          end
+
+          OVERLAP_PACKET_WAIT: begin
+            if (job_done) begin
+              candidate <= '0;
+              found <= 1'b0;
+              state <= ORDER_SCAN;
+            end
+          end
+
+          // PSSCH: estimates, combining beside the IDFT, LLR stream
+          PSSCH_NEXT: begin
+            chest_job <= CHEST_PSSCH_EST;
+            chest_first_subcarrier <= pssch_first_subcarrier[candidate];
+            chest_length <= pssch_length[candidate];
+            chest_n_id <= sci_n_id[candidate];
+            chest_start <= 1'b1;
+            start_pending <= 1'b1;
+            data_index <= '0;
+            state <= PSSCH_EST_WAIT;
           end
 
           PSSCH_EST_WAIT: begin
@@ -655,8 +779,9 @@ module slrx_seq
 
           DEMAP_WAIT: begin
             if (job_done) begin
-              candidate <= candidate + 4'd1;
-              state <= PSSCH_NEXT;
+              candidate <= '0;
+              found <= 1'b0;
+              state <= ORDER_SCAN;
             end
           end
 
@@ -703,6 +828,7 @@ module slrx_seq
       count_sci_failed <= '0;
       count_aborts <= '0;
       count_framing_errors <= '0;
+      count_pssch_overlaps <= '0;
     end else begin
       if (state == FINISH) begin
         event_toggle[0] <= !event_toggle[0];
@@ -737,6 +863,9 @@ module slrx_seq
       end
       if (framing_error && count_framing_errors != 16'hFFFF) begin
         count_framing_errors <= count_framing_errors + 16'd1;
+      end
+      if (state == OVERLAP_DECIDE && overlapped && count_pssch_overlaps != 16'hFFFF) begin
+        count_pssch_overlaps <= count_pssch_overlaps + 16'd1;
       end
     end
   end

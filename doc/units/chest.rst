@@ -51,6 +51,11 @@ the test.
      - out
      - 1, 2
      - test outcome and best shift index, held until the next test
+   * - ``result_energy``
+     - out
+     - 32
+     - ``E(n*)``, the candidate's PSCCH strength, valid with ``result_valid``
+       and held until the next test selects its test cell
    * - ``mem_*``
      - both
      - port bundle
@@ -120,6 +125,12 @@ compares the test cell with it scaled.
      - ``16 E(n*) > OS cfar_scale``, compared exactly, without rounding ``T``
    * - ``result_shift``
      - ``n* / 3``
+   * - ``result_energy``
+     - ``E(n*)``
+
+The sequencer keeps ``E(n*)`` of every candidate as its PSCCH strength and
+processes the PSSCHs strongest first (see Subframe schedule). The register
+that selects the test cell already holds it, so the output costs no register.
 
 We measured the ratio ``E(n*) / OS`` at rank 5 on received subframes of the
 transmitter and channel models at -18 dBFS (30 subframes). A PSCCH at 3 dB

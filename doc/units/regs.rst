@@ -92,10 +92,10 @@ Interface to the sequencer
      - in
      - 1, 4
      - ``STATUS`` bits 1 and 7 to 4
-   * - ``count_subframes`` to ``count_framing_errors``
+   * - ``count_subframes`` to ``count_pssch_overlaps``
      - in
      - 16 each
-     - the six counters in register order
+     - the seven counters in register order
 
 Every output comes from a ``cfg_clk`` register, and the sequencer reads them
 as they are. The configuration outputs go into the shadow registers at a

@@ -47,7 +47,8 @@ def ls_products(y_real, y_imag, r_real, r_imag):
 # JOBS
 
 def pscch_test(memory, first, rank, scale):
-    """PSCCH_TEST: (pass, best cyclic shift index) of the candidate at subcarrier first."""
+    """PSCCH_TEST: pass, best cyclic shift index and its energy E(n*) for the candidate at
+    subcarrier first."""
     r_real, r_imag = dmrs.pscch_reference(0)
     rows = []
     for symbol in (2, 5):
@@ -55,8 +56,9 @@ def pscch_test(memory, first, rank, scale):
             y_real, y_imag = read_samples(memory, sample_address(symbol, antenna, first),
                                           dmrs.PSCCH_LENGTH)
             rows.append(ls_products(y_real, y_imag, r_real, r_imag))
-    passed, shift, _ = cfar.os_cfar(cfar.delay_profile(rows), rank, scale)
-    return passed, shift
+    energy = cfar.delay_profile(rows)
+    passed, shift, _ = cfar.os_cfar(energy, rank, scale)
+    return passed, shift, energy[3 * shift]
 
 
 def pscch_estimate(memory, first, symbol, shift):

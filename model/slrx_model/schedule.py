@@ -17,6 +17,9 @@ PSCCH_LENGTH = 24
 JOB_OVERHEAD = 2                     # the state that starts a job and the one that sees busy fall
 SCAN = 1                             # a candidate that a loop passes over, or the end of a loop
 DECODE_STORE = 2                     # frequency field division and allocation store
+ORDER_SCAN = CANDIDATES + 2          # one candidate a cycle, the last comparison, the pick
+OVERLAP_SCAN = CANDIDATES + 2        # one PSSCH a cycle, the last comparison, the decision
+PORT_REGISTER = 1                    # LLR port register behind the demapper
 SYMBOL_DONE_LATENCY = 4              # last beat of a symbol to its symbol_done
 PHASE_COLUMNS = ((0, 1, 2, 3), (4, 5), (6, 7), (8,))
 PHASE_SYMBOLS = (5, 8, 11, 12)
@@ -199,13 +202,18 @@ def budget(case, lanes, spacing=MINIMUM_SPACING):
 
     pssch = [pssch_rows(case, lanes, index) for index in range(case.passing)]
     decode = candidate_loop(case.passing, lambda c: job(decode_cycles()) + DECODE_STORE)
+    # Every PSSCH waits for the scan that picks it and for its overlap scan.
+    # The last scan, which finds nothing left, comes after the last beat.
+    choice = case.passing * (ORDER_SCAN + OVERLAP_SCAN)
     rows = [("symbol_done of symbol 12 and its wait", SYMBOL_DONE_LATENCY + 2),
             ("PSCCH work carried past symbol 12", carried),
             ("symbol 12 of each passing candidate", phase_cycles(case, lanes, 3)),
             ("SCI decodes", decode),
+            ("PSSCH order and overlap scans", choice),
             ("PSSCH estimates of the DMRS symbols", sum(row[0] for row in pssch)),
             ("PSSCH combining beside the inverse DFT", sum(row[1] for row in pssch)),
-            ("LLR streams to the last beat", sum(row[2] for row in pssch) - JOB_OVERHEAD)]
+            ("LLR streams to the last beat",
+             sum(row[2] for row in pssch) - JOB_OVERHEAD + PORT_REGISTER)]
     return rows
 
 

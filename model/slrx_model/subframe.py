@@ -36,6 +36,7 @@ ADDRESS_SCI_OK = 0x048
 ADDRESS_SCI_FAILED = 0x04C
 ADDRESS_ABORTS = 0x050
 ADDRESS_FRAMING_ERRORS = 0x054
+ADDRESS_PSSCH_OVERLAPS = 0x058
 
 
 def data_word(symbol, antenna, word):
@@ -84,11 +85,13 @@ class SubframeResult:
     registers: Registers
     passes: list = field(default_factory=list)
     best_shift: dict = field(default_factory=dict)
+    strength: dict = field(default_factory=dict)     # candidate: E(n*) of its cyclic-shift test
     decoded: dict = field(default_factory=dict)      # candidate: (crc_ok, sci, n_id)
     sci_beats: list = field(default_factory=list)
     packets: list = field(default_factory=list)
     gains: tuple = (16384, 16384)
     pssch: dict = field(default_factory=dict)        # candidate: (first, length, modulation)
+    overlaps: list = field(default_factory=list)     # candidates whose PSSCH was left out
 
     def llr_beats(self):
         return [beat for packet in self.packets for beat in packet.beats]
@@ -105,7 +108,8 @@ class Block:
         self.commit_pending = False
         self.subframe_number = 0
         self.counters = {ADDRESS_SUBFRAMES: 0, ADDRESS_CFAR_PASSES: 0, ADDRESS_SCI_OK: 0,
-                         ADDRESS_SCI_FAILED: 0, ADDRESS_ABORTS: 0, ADDRESS_FRAMING_ERRORS: 0}
+                         ADDRESS_SCI_FAILED: 0, ADDRESS_ABORTS: 0, ADDRESS_FRAMING_ERRORS: 0,
+                         ADDRESS_PSSCH_OVERLAPS: 0}
 
     # REGISTER WRITES
     def write(self, address, value):
@@ -164,6 +168,7 @@ class Block:
         ok = sum(1 for crc_ok, _, _ in result.decoded.values() if crc_ok)
         self.count(ADDRESS_SCI_OK, ok)
         self.count(ADDRESS_SCI_FAILED, len(result.decoded) - ok)
+        self.count(ADDRESS_PSSCH_OVERLAPS, len(result.overlaps))
         return result
 
 
@@ -179,11 +184,13 @@ def run_subframe(memory, gains, registers, subframe_number):
     for phase, (_, estimate_symbols, columns) in enumerate(PSCCH_PHASES):
         if phase == 0:
             for candidate in enabled:
-                passed, shift = chest.pscch_test(memory, candidate_subcarrier(registers, candidate),
-                                                 registers.cfar_rank, registers.cfar_scale)
+                passed, shift, strength = chest.pscch_test(
+                    memory, candidate_subcarrier(registers, candidate), registers.cfar_rank,
+                    registers.cfar_scale)
                 if passed:
                     result.passes.append(candidate)
                     result.best_shift[candidate] = shift
+                    result.strength[candidate] = strength
         for candidate in result.passes:
             for symbol in estimate_symbols:
                 chest.pscch_estimate(memory, candidate_subcarrier(registers, candidate), symbol,
@@ -197,6 +204,8 @@ def run_subframe(memory, gains, registers, subframe_number):
                                    registers.pscch_llr_shift)
 
     # SCI DECODES
+    # All of them before the first PSSCH, whose transforms take the working
+    # plane that holds the rate-recovery sums.
     allocations = {}
     for candidate in result.passes:
         crc_ok, sci, n_id = viterbi.decode(memory, candidate)
@@ -210,8 +219,19 @@ def run_subframe(memory, gains, registers, subframe_number):
                 allocations[candidate] = (12 * first_prb, 12 * prbs, modulation, n_id)
 
     # PSSCH OF EVERY PASSING SCI
-    for candidate, (first, length, modulation, n_id) in allocations.items():
+    # Strongest PSCCH first, the lower candidate first among equals. A PSSCH that
+    # shares a PRB with one processed before it would read overwritten samples,
+    # so it gets the one-beat overlap packet instead.
+    processed = []
+    for candidate in pssch_order(allocations, result.strength):
+        first, length, modulation, n_id = allocations[candidate]
         result.pssch[candidate] = (first, length, modulation)
+        if any(first < end and start < first + length for start, end in processed):
+            result.overlaps.append(candidate)
+            result.packets.append(LlrPacket(candidate=candidate,
+                                            beats=[overlap_beat(candidate, modulation)]))
+            continue
+        processed.append((first, first + length))
         chest.pssch_estimate(memory, first, length, n_id, subframe_number)
         gain_sums = []
         for step in range(len(DATA_SYMBOLS) + 1):
@@ -229,9 +249,19 @@ def run_subframe(memory, gains, registers, subframe_number):
     return result
 
 
+def pssch_order(candidates, strength):
+    """Candidates by decreasing PSCCH strength, the lower candidate first among equals."""
+    return sorted(candidates, key=lambda candidate: (-strength[candidate], candidate))
+
+
 def abort_beat(candidate, modulation):
     data, last, user = demapper.abort_beat(candidate, modulation)
     return data, int(last), user
+
+
+def overlap_beat(candidate, modulation):
+    """The one-beat packet of a PSSCH left out: first beat, abort flag and tlast, zero data."""
+    return 0, 1, 3 | (candidate << 2) | (modulation << 6)
 
 
 # INVERSE DFT ON THE BUFFER

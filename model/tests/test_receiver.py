@@ -42,10 +42,16 @@ def test_every_sci_decodes(round_trip):
     assert result.sci_beats == beats
 
 
+def by_candidate(result, signals):
+    """Each LLR packet with the signal of its UE, in the order the packets were sent."""
+    sent = {signal.ue.subchannel: signal for signal in signals}
+    return [(packet, sent[packet.candidate]) for packet in result.packets]
+
+
 def test_llr_signs_match_the_sent_bits(round_trip):
     _, result, signals = round_trip
-    assert [packet.candidate for packet in result.packets] == [0, 2, 5]
-    for packet, signal in zip(result.packets, signals):
+    assert sorted(packet.candidate for packet in result.packets) == [0, 2, 5]
+    for packet, signal in by_candidate(result, signals):
         order = 2 * (signal.modulation + 1)
         values = llr_values(packet.beats).reshape(-1, 10, order)
         bits = signal.pssch_coded.reshape(-1, 10, order)
@@ -58,7 +64,7 @@ def test_llr_signs_match_the_sent_bits(round_trip):
 
 def test_llr_packet_framing(round_trip):
     _, result, signals = round_trip
-    for packet, signal in zip(result.packets, signals):
+    for packet, signal in by_candidate(result, signals):
         users = [user for _, _, user in packet.beats]
         lasts = [last for _, last, _ in packet.beats]
         assert len(packet.beats) == 12 * signal.prbs * 10 * 2 * (signal.modulation + 1) // 8

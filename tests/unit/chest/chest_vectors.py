@@ -73,9 +73,11 @@ def run(memory, jobs):
     images = []
     for job in jobs:
         if job["job"] == JOB_TEST:
-            passed, shift = chest.pscch_test(memory, job["first"], job["rank"], job["scale"])
+            passed, shift, energy = chest.pscch_test(memory, job["first"], job["rank"],
+                                                     job["scale"])
             job["pass"] = int(passed)
             job["result_shift"] = shift
+            job["energy"] = energy
         elif job["job"] == JOB_PSCCH:
             chest.pscch_estimate(memory, job["first"], job["symbol"], job["shift"])
             images.append(list(memory))
@@ -88,7 +90,8 @@ def run(memory, jobs):
 def job_line(job):
     fields = (job["job"], job["first"], job["length"], job.get("symbol", 0), job.get("shift", 0),
               job.get("n_id", 0), job.get("subframe", 0), job.get("rank", 0), job.get("scale", 0),
-              job.get("pass", 0), job.get("result_shift", 0))
+              job.get("pass", 0), job.get("result_shift", 0), job.get("energy", 0) >> 16,
+              job.get("energy", 0) & 0xFFFF)
     return " ".join(f"{value:04x}" for value in fields)
 
 

@@ -46,20 +46,28 @@ for lanes in 1 3; do
 done
 
 # A WRONG EXPECTATION MUST FAIL
-mkdir -p "$BUILD/vectors/wrong"
-cp "$BUILD/vectors/received/"* "$BUILD/vectors/wrong/"
-sed -i '2s/^0000 0000 0018 \(.*\) 0001 0002$/0000 0000 0018 \1 0001 0003/' "$BUILD/vectors/wrong/jobs.hex"
-if cmp -s "$BUILD/vectors/received/jobs.hex" "$BUILD/vectors/wrong/jobs.hex"; then
-  echo "FAIL the wrong expectation was not made"
-  exit 1
-fi
-$SIMULATE -f tests/unit/chest/chest.f --top tb_slrx_chest --seed 1 +vectors="$BUILD/vectors/wrong" \
-  +refuse=0 > "$BUILD/wrong.log" 2>&1 || true
-if ! grep -q "BENCH FAIL" "$BUILD/wrong.log"; then
-  echo "FAIL the bench passed a wrong expectation"
-  exit 1
-fi
-echo "pass wrong.log (fails as it should)"
+# The first test of the received set is given a wrong shift, then a wrong energy.
+wrong() {
+  name=$1
+  edit=$2
+  mkdir -p "$BUILD/vectors/$name"
+  cp "$BUILD/vectors/received/"* "$BUILD/vectors/$name/"
+  sed -i "$edit" "$BUILD/vectors/$name/jobs.hex"
+  if cmp -s "$BUILD/vectors/received/jobs.hex" "$BUILD/vectors/$name/jobs.hex"; then
+    echo "FAIL the wrong expectation $name was not made"
+    exit 1
+  fi
+  $SIMULATE -f tests/unit/chest/chest.f --top tb_slrx_chest --seed 1 +vectors="$BUILD/vectors/$name" \
+    +refuse=0 > "$BUILD/$name.log" 2>&1 || true
+  if ! grep -q "BENCH FAIL" "$BUILD/$name.log"; then
+    echo "FAIL the bench passed the wrong expectation $name"
+    exit 1
+  fi
+  echo "pass $name.log (fails as it should)"
+}
+
+wrong wrong '2s/^0000 0000 0018 \(.*\) 0001 0002 \([0-9a-f]* [0-9a-f]*\)$/0000 0000 0018 \1 0001 0003 \2/'
+wrong wrong_energy '2s/^\(0000 0000 0018 .* 0001 0002 [0-9a-f]*\) [0-9a-f]*$/\1 0000/'
 
 # SAME BENCH BUILT BY VERILATOR
 $VERILATE --binary --timing -Wno-fatal -j 2 --top-module tb_slrx_chest \

@@ -27,6 +27,7 @@ module tb_slrx_chest;
   logic         result_valid;
   logic         result_pass;
   logic [1:0]   result_shift;
+  logic [31:0]  result_energy;
   logic         mem_req;
   logic         mem_we;
   logic [10:0]  mem_addr;
@@ -55,6 +56,7 @@ module tb_slrx_chest;
     .result_valid     (result_valid),
     .result_pass      (result_pass),
     .result_shift     (result_shift),
+    .result_energy    (result_energy),
     .mem_req          (mem_req),
     .mem_we           (mem_we),
     .mem_addr         (mem_addr),
@@ -124,20 +126,22 @@ module tb_slrx_chest;
 
   // JOBS
   string        folder;
-  logic [15:0]  jobs [MAX_JOBS][11];
-  logic [15:0]  job_words [MAX_JOBS * 11];
+  logic [15:0]  jobs [MAX_JOBS][13];
+  logic [15:0]  job_words [MAX_JOBS * 13];
   int           job_count;
   int           image_count;
   int           result_pulses;
   bit           aborted_estimate;
   logic         seen_pass;
   logic [1:0]   seen_shift;
+  logic [31:0]  seen_energy;
 
   always @(posedge clk) begin
     if (result_valid) begin
       result_pulses++;
       seen_pass = result_pass;
       seen_shift = result_shift;
+      seen_energy = result_energy;
     end
   end
 
@@ -179,6 +183,9 @@ module tb_slrx_chest;
       end else if (seen_pass !== jobs[index][9][0] || seen_shift !== jobs[index][10][1:0]) begin
         $error("job %0d: pass %0d shift %0d, model pass %0d shift %0d", index, seen_pass, seen_shift,
                jobs[index][9][0], jobs[index][10][1:0]);
+        errors++;
+      end else if (seen_energy !== {jobs[index][11], jobs[index][12]}) begin
+        $error("job %0d: energy %h, model %h", index, seen_energy, {jobs[index][11], jobs[index][12]});
         errors++;
       end
     end else begin
@@ -256,8 +263,8 @@ module tb_slrx_chest;
     $readmemh({folder, "/jobs.hex"}, job_words);
     $readmemh({folder, "/images.hex"}, images);
     for (int j = 0; j < job_count; j++) begin
-      for (int f = 0; f < 11; f++) begin
-        jobs[j][f] = job_words[11 * j + f];
+      for (int f = 0; f < 13; f++) begin
+        jobs[j][f] = job_words[13 * j + f];
       end
     end
     for (int w = 0; w < WORDS_TOTAL; w++) begin

@@ -116,10 +116,10 @@ def test_clean_pscch_peaks_at_its_shift(shift):
 def test_cfar_passes_a_pscch_and_fails_inside_a_pssch(seed):
     ue = tx.Ue(subchannel=0, length=10, cyclic_shift=seed % 4, seed=seed)
     memory, _ = buffer_of([ue], 3.0, seed)
-    passed, shift = chest.pscch_test(memory, 0, RANK, PASSING_SCALE)
+    passed, shift, _ = chest.pscch_test(memory, 0, RANK, PASSING_SCALE)
     assert passed and shift == seed % 4
     for candidate in range(1, 10):
-        passed, _ = chest.pscch_test(memory, 60 * candidate, RANK, PASSING_SCALE)
+        passed, _, _ = chest.pscch_test(memory, 60 * candidate, RANK, PASSING_SCALE)
         assert not passed
 
 
@@ -127,5 +127,5 @@ def test_cfar_passes_a_pscch_and_fails_inside_a_pssch(seed):
 def test_cfar_fails_on_noise(seed):
     memory, _ = buffer_of([], 3.0, 100 + seed)
     for candidate in range(10):
-        passed, _ = chest.pscch_test(memory, 60 * candidate, RANK, PASSING_SCALE)
+        passed, _, _ = chest.pscch_test(memory, 60 * candidate, RANK, PASSING_SCALE)
         assert not passed

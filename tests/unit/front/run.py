@@ -14,6 +14,7 @@ BENCHES = [
     ("tb_slrx_ingress", "ingress.f", "ingress_vectors.py", (1, 2)),
     ("tb_slrx_regs", "regs.f", None, (1, 2, 3)),
     ("tb_slrx_agc_scale", "agc_scale.f", "agc_vectors.py", (1, 2)),
+    ("tb_slrx_llr_port", "llr_port.f", None, (1, 2, 3)),
 ]
 
 

@@ -53,7 +53,7 @@ module tb_slrx_regs;
   logic [3:0]  event_toggle = '0;
   logic        status_busy = 1'b0;
   logic [3:0]  status_subframe_number = '0;
-  logic [15:0] counters [6];
+  logic [15:0] counters [7];
 
   slrx_regs dut (
     .clk                    (cfg_clk),
@@ -98,7 +98,8 @@ module tb_slrx_regs;
     .count_sci_ok           (counters[2]),
     .count_sci_failed       (counters[3]),
     .count_aborts           (counters[4]),
-    .count_framing_errors   (counters[5])
+    .count_framing_errors   (counters[5]),
+    .count_pssch_overlaps   (counters[6])
   );
 
   // REGISTER IMAGE
@@ -263,7 +264,7 @@ module tb_slrx_regs;
       'h01: return {31'd0, commit_toggle != commit_done_toggle};
       'h02: return {24'd0, status_subframe_number, 2'd0, status_busy, commit_toggle != commit_done_toggle};
       'h03: return {28'd0, dut.irq_status};
-      'h10, 'h11, 'h12, 'h13, 'h14, 'h15: return {16'd0, counters[word - 'h10]};
+      'h10, 'h11, 'h12, 'h13, 'h14, 'h15, 'h16: return {16'd0, counters[word - 'h10]};
       default: return image[word];
     endcase
   endfunction
@@ -398,7 +399,7 @@ module tb_slrx_regs;
     writable['h0A] = 32'h0000_FF0F;
     writable['h0B] = 32'h0000_FFFF;
     writable['h0C] = 32'h0000_000F;
-    for (int c = 0; c < 6; c++) begin
+    for (int c = 0; c < 7; c++) begin
       counters[c] = 16'($urandom);
     end
     image_reset();
@@ -435,12 +436,12 @@ module tb_slrx_regs;
 
     // counters and status from the core
     for (int pass = 0; pass < 8; pass++) begin
-      for (int c = 0; c < 6; c++) begin
+      for (int c = 0; c < 7; c++) begin
         counters[c] = 16'($urandom);
       end
       status_busy = 1'($urandom);
       status_subframe_number = 4'($urandom_range(0, 9));
-      for (word = 'h10; word <= 'h15; word++) begin
+      for (word = 'h10; word <= 'h16; word++) begin
         check_read(12'(word * 4), "counters");
       end
       check_read(12'h008, "status");
