@@ -107,6 +107,29 @@ module tb_slrx_idft;
     end
   end
 
+  // PORT DIGEST
+  // Every request of both ports, with its address and write data, folds into one digest a cycle.
+  // Two versions of the unit that make the same accesses in the same cycles print the same digest.
+  logic [63:0] digest;
+
+  function automatic logic [63:0] fold(input logic [63:0] state, input logic [31:0] value);
+    return (state ^ {32'd0, value}) * 64'h0000_0100_0000_01b3;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [63:0] next;
+    next = fold(digest, {6'd0, busy, rd_req, rd_req ? rd_addr : 11'd0, wr_req, wr_req && wr_we,
+                         wr_req ? wr_addr : 11'd0});
+    if (wr_req && wr_we) begin
+      for (int j = 0; j < 8; j++) begin
+        next = fold(next, wr_wdata[32 * j +: 32]);
+      end
+    end
+    if (rst_n) begin
+      digest <= next;
+    end
+  end
+
   assign rd_rvalid = rd_valid_pipe[XBAR_READ_LATENCY-1];
   assign rd_rdata = rd_rvalid ? rd_pipe[XBAR_READ_LATENCY-1] : 'x;
   assign wr_rvalid = wr_valid_pipe[XBAR_READ_LATENCY-1];
@@ -136,6 +159,7 @@ module tb_slrx_idft;
     end
     errors = 0;
     collisions = 0;
+    digest = 64'hcbf2_9ce4_8422_2325;
     rst_n = 1'b0;
     abort = 1'b0;
     start = 1'b0;
@@ -235,6 +259,7 @@ module tb_slrx_idft;
       $error("no jobs in %s", folder);
       errors++;
     end
+    $display("idft: port digest %016h", digest);
     if (errors == 0) begin
       $display("idft: %0d jobs bit-exact at LANES = %0d", jobs, LANES);
     end
