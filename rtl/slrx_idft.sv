@@ -38,7 +38,7 @@ module slrx_idft
   localparam int ENGINE_STAGES = 2;
 
   // Slots of the ring of output stream m. Streams 4 and 5 serve radix 5 and 6 only, whose slices
-  // leave more time to write a finished word, and the finished words go from the highest stream down.
+  // leave more time to write a finished word.
   function automatic int ring_slots(input int m);
     return (m < 4) ? 12 : 8;
   endfunction
@@ -279,12 +279,12 @@ module slrx_idft
 
   // READ PORT
   logic        read_free;
+  logic        write_free;
   logic        read_load;
+  logic        read_ask;
   logic        read_new_chunk;
-  logic        write_hold;
   logic [10:0] read_candidate;
-  logic        read_req_next;
-  logic [10:0] read_addr_next;
+  logic [2:0]  read_bank;              // bank of read_candidate
   logic [3:0]  credit;                 // chunks issued and not yet taken from the queue
   logic        credit_take;
   logic        credit_give;
@@ -298,19 +298,19 @@ module slrx_idft
   logic        read_bypass;
   logic [15:0] read_angle [3];
   logic        read_completes;         // grant of the read that completes a chunk
-  logic        urgent_bank;            // a word that blocks the butterflies takes the write port
-  logic [2:0]  urgent_word_bank;
+  logic        chunk_blocked;          // an urgent word takes the bank of the chunk read
+  logic [2:0]  chunk_bank;             // bank of chunk_address, from a register
+  logic [2:0]  step_bank;              // bank of the chunk after this one
 
   assign read_free = !mem_rd_req || mem_rd_gnt;
-  assign write_hold = mem_wr_req && !mem_wr_gnt;
+  assign write_free = !mem_wr_req || mem_wr_gnt;
   assign read_candidate = issue_second ? (mem_rd_addr + 11'd1) : chunk_address[13:3];
+  assign read_bank = issue_second ? (mem_rd_addr[2:0] + 3'd1) : chunk_bank;
   assign read_new_chunk = (state == RUN) && !issue_second && !issue_done && (credit < 4'(FIFO_DEPTH))
                           && (LANES != 1 || !mem_rd_req);
-  assign read_load = read_free && (issue_second || read_new_chunk)
-                     && !(write_hold && (read_candidate[2:0] == mem_wr_addr[2:0]))
-                     && !(urgent_bank && (read_candidate[2:0] == urgent_word_bank));
-  assign read_req_next = read_load || (mem_rd_req && !mem_rd_gnt);
-  assign read_addr_next = read_load ? read_candidate : mem_rd_addr;
+  assign read_ask = issue_second || read_new_chunk;
+  assign read_load = read_free && read_ask
+                     && (write_free ? !chunk_blocked : (read_bank != mem_wr_addr[2:0]));
   assign credit_take = read_load && !issue_second;
   assign read_completes = mem_rd_req && mem_rd_gnt && (!read_split || read_second);
 
@@ -351,6 +351,34 @@ module slrx_idft
   end
 
   // GENERATOR STEP
+  // The bank of the next chunk follows the generator in a register of its own, so that the write
+  // port compares banks without waiting for the address sum.
+  always_comb begin
+    logic [5:0] step_address;
+    if (last_stage) begin
+      step_address = group_base[5:0] + 6'd4;
+    end else if (row == radix - 3'd1) begin
+      if (offset + 10'd4 == span) begin
+        step_address = group_base[5:0] + remaining[5:0];
+      end else begin
+        step_address = group_base[5:0] + offset[5:0] + 6'd4;
+      end
+    end else begin
+      step_address = group_base[5:0] + row_offset[5:0] + span[5:0] + offset[5:0];
+    end
+    step_bank = step_address[5:3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      chunk_bank <= '0;
+    end else if (entering_run) begin
+      chunk_bank <= in_base[5:3];
+    end else if (read_load && !issue_second) begin
+      chunk_bank <= step_bank;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       issue_done <= 1'b1;
@@ -836,25 +864,27 @@ module slrx_idft
 
   // OUTPUT ROWS
   // Row m collects output stream m, which runs from out_base + m M / R, in a ring of slots that
-  // holds the samples from the start of its oldest unwritten word on. A finished word thus waits
-  // while the next one fills. Slot 0 is the first sample of the stream's first word.
+  // holds the samples from the start of its oldest unwritten word (the tail word) on. A finished
+  // word thus waits while the next one fills. Slot 0 is the first sample of the stream's first word.
+  // The row counts its stream end and its delivered samples from the start of the tail word, so the
+  // choice of the word to write compares a few bits and no addresses.
   logic [31:0]  slots [ROWS][RING_MAX];
-  logic [13:0]  next_address [ROWS];
-  logic [13:0]  tail_address [ROWS];
-  logic [13:0]  end_address [ROWS];
+  logic [10:0]  tail_word [ROWS];
+  logic [2:0]   tail_offset [ROWS];     // first sample of the tail word in the stream
+  logic [7:0]   stream_left [ROWS];     // stream end from the tail word, at most 180 + 7 (540 points)
+  logic [3:0]   occupied [ROWS];        // samples delivered from the tail word on, at most 12
   logic [3:0]   next_slot [ROWS];
-  logic [1:0]   word_turn [ROWS];       // position of the oldest unwritten word in the ring
+  logic [1:0]   word_turn [ROWS];       // position of the tail word in the ring
   logic         filling [ROWS];         // read of a partial word outstanding
   logic         filled [ROWS];          // partial word completed from the buffer
-  logic [10:0]  tail_word [ROWS];
-  logic [13:0]  word_limit [ROWS];
   logic         row_active [ROWS];
+  logic         last_word [ROWS];       // the stream ends inside the tail word
   logic         row_pending [ROWS];     // samples of the tail word not yet written
   logic         word_complete [ROWS];
   logic         word_partial [ROWS];
+  logic         row_crowded [ROWS];     // no room for the butterfly outputs of this cycle
   logic         can_write [ROWS];
   logic         can_fill [ROWS];
-  logic [4:0]   row_free [ROWS];
   logic [255:0] row_word [ROWS];
   logic [7:0]   foreign [ROWS];         // samples of the tail word outside the stream
   logic         rows_done;
@@ -863,21 +893,20 @@ module slrx_idft
     row_space = 1'b1;
     rows_done = 1'b1;
     for (int m = 0; m < ROWS; m++) begin
-      logic [13:0] word_end;
-      logic [13:0] occupied;
       row_active[m] = (3'(m) < radix);
-      tail_word[m] = tail_address[m][13:3];
-      word_end = {tail_word[m], 3'b000} + 14'd8;
-      word_limit[m] = (word_end < end_address[m]) ? word_end : end_address[m];
-      row_pending[m] = row_active[m] && (tail_address[m] < end_address[m]);
-      word_partial[m] = (tail_address[m][2:0] != 3'd0) || (word_limit[m] != word_end);
+      last_word[m] = (stream_left[m] < 8'd8);
+      row_pending[m] = row_active[m] && (stream_left[m] > 8'(tail_offset[m]));
+      word_partial[m] = (tail_offset[m] != 3'd0) || last_word[m];
       for (int j = 0; j < 8; j++) begin
-        foreign[m][j] = (3'(j) < tail_address[m][2:0]) || ((word_limit[m] != word_end) && (3'(j) >= word_limit[m][2:0]));
+        foreign[m][j] = (3'(j) < tail_offset[m]) || (last_word[m] && (3'(j) >= stream_left[m][2:0]));
       end
-      word_complete[m] = row_pending[m] && (next_address[m] >= word_limit[m]);
-      occupied = next_address[m] - {tail_word[m], 3'b000};
-      row_free[m] = 5'(ring_slots(m)) - 5'(occupied);
-      if (row_active[m] && (row_free[m] < 5'(delivered_count))) begin
+      if (last_word[m]) begin
+        word_complete[m] = row_pending[m] && (occupied[m] >= {1'b0, stream_left[m][2:0]});
+      end else begin
+        word_complete[m] = row_pending[m] && (occupied[m] >= 4'd8);
+      end
+      row_crowded[m] = row_active[m] && (5'(ring_slots(m)) - 5'(occupied[m]) < 5'(delivered_count));
+      if (row_crowded[m]) begin
         row_space = 1'b0;
       end
       if (row_pending[m] || filling[m]) begin
@@ -915,54 +944,88 @@ module slrx_idft
     logic [2:0] row;
   } fill_tag_t;
 
-  logic        write_free;
-  logic        write_load;
-  logic        write_found;
-  logic [2:0]  write_row;
-  logic        write_is_fill;
-  fill_tag_t   fill_pipe [RETURN_STAGES];
-  fill_tag_t   fill_arriving;
-  logic [2:0]  write_fill_row;         // row of the request in the port register
+  logic            write_load;
+  logic            write_found;
+  logic            write_is_fill;
+  logic [ROWS-1:0] write_pick;         // one-hot row of the request that loads
+  logic [2:0]      write_row;
+  logic [10:0]     write_address;
+  logic [255:0]    write_word;
+  fill_tag_t       fill_pipe [RETURN_STAGES];
+  fill_tag_t       fill_arriving;
+  logic [2:0]      write_fill_row;     // row of the request in the port register
 
-  assign write_free = !mem_wr_req || mem_wr_gnt;
   assign fill_arriving = fill_pipe[RETURN_STAGES-1];
+
+  // The lowest wanted row, one-hot.
+  function automatic logic [ROWS-1:0] lowest(input logic [ROWS-1:0] wanted);
+    logic [ROWS-1:0] pick;
+    logic            taken;
+    pick = '0;
+    taken = 1'b0;
+    for (int m = 0; m < ROWS; m++) begin
+      pick[m] = wanted[m] && !taken;
+      taken = taken || wanted[m];
+    end
+    return pick;
+  endfunction
 
   // A finished word that keeps the butterflies waiting goes first and keeps its bank from a new
   // read, though not from a read the crossbar holds. Otherwise a row whose word sits in the bank the
-  // read port asks for next cycle waits, and another goes.
-  logic        urgent_found;
-  logic [2:0]  urgent_row;
-  logic        read_hold;
-
-  assign read_hold = mem_rd_req && !mem_rd_gnt;
+  // read port asks for next cycle waits, and another goes. Of several rows the lowest goes.
+  // The row is chosen twice, once for a read port that is free this cycle and once for a read that
+  // the crossbar holds, and the read grant takes one of the two at the end. The grants of this
+  // cycle thus reach the write word through a single selection and not through the priority.
+  logic [ROWS-1:0] ready;              // word to write or to fill
+  logic [ROWS-1:0] writable;
+  logic [ROWS-1:0] urgent;
+  logic [ROWS-1:0] held_clash;         // tail word in the bank of the read in the port register
+  logic [ROWS-1:0] chunk_clash;        // tail word in the bank of the next read
+  logic [ROWS-1:0] urgent_pick;
+  logic [ROWS-1:0] free_pick;          // read port free
+  logic [ROWS-1:0] held_urgent;
+  logic [ROWS-1:0] held_pick;          // read held by the crossbar
 
   always_comb begin
-    urgent_found = 1'b0;
-    urgent_row = '0;
-    for (int m = ROWS - 1; m >= 0; m--) begin
-      if (can_write[m] && row_active[m] && (row_free[m] < 5'(delivered_count))
-          && !(read_hold && (mem_rd_addr[2:0] == tail_word[m][2:0]))) begin
-        urgent_found = 1'b1;
-        urgent_row = 3'(m);
-      end
+    for (int m = 0; m < ROWS; m++) begin
+      writable[m] = can_write[m];
+      ready[m] = can_write[m] || can_fill[m];
+      urgent[m] = can_write[m] && row_crowded[m];
+      held_clash[m] = (mem_rd_addr[2:0] == tail_word[m][2:0]);
+      chunk_clash[m] = (read_bank == tail_word[m][2:0]);
+    end
+
+    // Read port free. Only an urgent word blocks the chunk read, so without one the read goes
+    // whenever it is asked for.
+    urgent_pick = lowest(urgent);
+    chunk_blocked = (state == RUN) && ((urgent_pick & chunk_clash) != '0);
+    if (urgent != '0) begin
+      free_pick = urgent_pick;
+    end else begin
+      free_pick = lowest(ready & ~(read_ask ? chunk_clash : '0));
+    end
+
+    // read held
+    held_urgent = urgent & ~held_clash;
+    if (held_urgent != '0) begin
+      held_pick = lowest(held_urgent);
+    end else begin
+      held_pick = lowest(ready & ~held_clash);
     end
   end
 
-  assign urgent_bank = (state == RUN) && urgent_found && write_free;
-  assign urgent_word_bank = tail_word[urgent_row][2:0];
+  assign write_pick = read_free ? free_pick : held_pick;
+  assign write_found = read_free ? (free_pick != '0) : (held_pick != '0);
+  assign write_is_fill = ((write_pick & ~writable) != '0);
 
   always_comb begin
-    write_found = urgent_found;
-    write_row = urgent_row;
-    write_is_fill = 1'b0;
-    if (!urgent_found) begin
-      for (int m = ROWS - 1; m >= 0; m--) begin
-        if ((can_write[m] || can_fill[m]) && !(read_req_next && (read_addr_next[2:0] == tail_word[m][2:0]))) begin
-          write_found = 1'b1;
-          write_row = 3'(m);
-          write_is_fill = !can_write[m];
-        end
-      end
+    write_row = '0;
+    write_address = '0;
+    write_word = '0;
+    for (int m = 0; m < ROWS; m++) begin
+      write_row = write_row | (write_pick[m] ? 3'(m) : 3'd0);
+      write_address = write_address | (write_pick[m] ? tail_word[m] : 11'd0);
+      write_word = write_word | (write_pick[m] ? row_word[m] : 256'd0);
     end
   end
 
@@ -982,7 +1045,7 @@ module slrx_idft
       if (write_load) begin
         mem_wr_req <= 1'b1;
         mem_wr_we <= !write_is_fill;
-        mem_wr_addr <= tail_word[write_row];
+        mem_wr_addr <= write_address;
         write_fill_row <= write_row;
       end else if (write_free) begin
         mem_wr_req <= 1'b0;
@@ -997,17 +1060,20 @@ module slrx_idft
   // The write word is read by the crossbar only under a grant, so it has no reset.
   always_ff @(posedge clk) begin
     if (write_load) begin
-      mem_wr_wdata <= row_word[write_row];
+      mem_wr_wdata <= write_word;
     end
   end
 
   // ROW UPDATES
+  // A written word moves the tail to the next word, or for the last word of the stream to its end,
+  // which stays in the same word.
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       for (int m = 0; m < ROWS; m++) begin
-        next_address[m] <= '0;
-        tail_address[m] <= '0;
-        end_address[m] <= '0;
+        tail_word[m] <= '0;
+        tail_offset[m] <= '0;
+        stream_left[m] <= '0;
+        occupied[m] <= '0;
         next_slot[m] <= '0;
         word_turn[m] <= '0;
         filling[m] <= 1'b0;
@@ -1017,9 +1083,10 @@ module slrx_idft
       for (int m = 0; m < ROWS; m++) begin
         logic [13:0] stream_start;
         stream_start = out_base + 14'(part) * 14'(m);
-        next_address[m] <= stream_start;
-        tail_address[m] <= stream_start;
-        end_address[m] <= stream_start + 14'(part);
+        tail_word[m] <= stream_start[13:3];
+        tail_offset[m] <= stream_start[2:0];
+        stream_left[m] <= 8'(stream_start[2:0]) + 8'(part);
+        occupied[m] <= {1'b0, stream_start[2:0]};
         next_slot[m] <= {1'b0, stream_start[2:0]};
         word_turn[m] <= '0;
         filling[m] <= 1'b0;
@@ -1027,19 +1094,32 @@ module slrx_idft
       end
     end else begin
       for (int m = 0; m < ROWS; m++) begin
+        logic arrives;
+        logic leaves;
+        logic advances;
+        arrives = delivered && row_space && row_active[m];
+        leaves = write_load && write_pick[m] && writable[m];
+        advances = leaves && !last_word[m];
+
         // butterfly output
-        if (delivered && row_space && row_active[m]) begin
+        if (arrives) begin
           next_slot[m] <= ring_wrap(5'(next_slot[m]) + 5'(delivered_count), m);
-          next_address[m] <= next_address[m] + 14'(delivered_count);
         end
+        occupied[m] <= occupied[m] + (arrives ? 4'(delivered_count) : 4'd0) - (advances ? 4'd8 : 4'd0);
 
         // completed word leaves
-        if (write_load && !write_is_fill && (write_row == 3'(m))) begin
-          tail_address[m] <= word_limit[m];
+        if (leaves) begin
           word_turn[m] <= (word_turn[m] == 2'(ring_turns(m) - 1)) ? 2'd0 : word_turn[m] + 2'd1;
           filled[m] <= 1'b0;
         end
-        if (write_load && write_is_fill && (write_row == 3'(m))) begin
+        if (advances) begin
+          tail_word[m] <= tail_word[m] + 11'd1;
+          tail_offset[m] <= '0;
+          stream_left[m] <= stream_left[m] - 8'd8;
+        end else if (leaves) begin
+          tail_offset[m] <= stream_left[m][2:0];
+        end
+        if (write_load && write_pick[m] && !writable[m]) begin
           filling[m] <= 1'b1;
         end
 

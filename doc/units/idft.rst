@@ -139,10 +139,11 @@ The samples of a stage stream through the unit in chunks of four.
    of 8 for streams 4 and 5 on output stream ``m``. A row holds samples from
    the start of its oldest unwritten word on, so a finished word can wait
    while the next one fills.
-#. The write port writes finished words, from the highest stream down, which
-   is why streams 4 and 5 can do with smaller rings. A finished word whose
-   row keeps the butterfly unit waiting goes first and keeps its bank from a
-   new read. A word that the stream only partly covers is first read on the
+#. The write port writes finished words, the lowest stream first. A finished
+   word whose row keeps the butterfly unit waiting goes before all others and
+   keeps its bank from a new read. Streams 4 and 5 serve radix 5 and 6 only,
+   whose slices take five or six chunk reads for four samples a stream, so
+   their words fill more slowly and smaller rings are enough. A word that the stream only partly covers is first read on the
    write port, as soon as it is the oldest unwritten word of its stream, its
    foreign samples copied into the row, and then written whole. Words shared
    by several streams are completed from the highest stream down, so no merge
@@ -154,6 +155,26 @@ The write port never asks for the bank that the read port asks for in the
 same cycle. A row in another bank is written instead, or the read waits when
 the word keeps the butterfly unit waiting. The bench checks this in every
 cycle. All writes of a stage are granted before the next stage reads.
+
+The choice of the word to write is the deepest control logic of the unit,
+and the crossbar's grants of the same cycle enter it. We keep it short in
+three ways, none of which moves an access by a cycle.
+
+* Each row counts its stream end (8 bits) and its delivered samples (4 bits)
+  from the start of its oldest unwritten word. Whether that word is finished,
+  partial or the last of its stream then takes a few gates and no address
+  compare.
+* The bank of the next chunk read is kept in a register beside the chunk
+  generator, so the bank compares do not wait for the address sum.
+* The row is chosen twice from registers alone, once for a read port that is
+  free in this cycle and once for a read that the crossbar holds. The read
+  grant selects one of the two one-hot choices, which select the word. The
+  write grant reaches the write word register only through the enable of its
+  clock gate.
+
+The unit bench prints a digest of every request of both ports with its
+address and write data, so a change that must keep the cycles can be
+compared run by run against the unit before it.
 
 Rate and cycles
 ~~~~~~~~~~~~~~~
