@@ -211,6 +211,7 @@ module slrx_seq
 
   logic        job_done;
   logic        start_pending;
+  logic        decode_result;
 
   // PSSCH ALLOCATION FROM THE SCI
   logic [31:0] decoded_sci;
@@ -303,6 +304,11 @@ module slrx_seq
   assign sci_mcs_valid = sci_mcs <= 5'd28;
   assign sci_modulation = (sci_mcs <= 5'd10) ? 2'd0 : (sci_mcs <= 5'd20) ? 2'd1 : 2'd2;
   assign allocation_fits = (5'(candidate) + 5'(sci_subchannels) <= 5'(subchannels)) && (usable_prbs != 6'd0) && sci_mcs_valid;
+
+  // A failed CRC drops the decoder's busy with its result, and its clock gate
+  // then holds result_valid high until the next start. The first cycle of a
+  // decode is therefore never taken as a result.
+  assign decode_result = state == DECODE_WAIT && viterbi_result_valid && !start_pending;
 
   assign job_done = !start_pending && !chest_busy && !mrc_busy && !idft_busy && !viterbi_busy && !demap_busy
                     && !overlap_busy;
@@ -623,7 +629,7 @@ module slrx_seq
           end
 
           DECODE_WAIT: begin
-            if (viterbi_result_valid) begin
+            if (decode_result) begin
               decoded_sci <= viterbi_result_sci;
               decoded_crc_ok <= viterbi_result_crc_ok;
               sci_n_id[candidate] <= viterbi_result_n_id;
@@ -833,7 +839,7 @@ module slrx_seq
       if (state == FINISH) begin
         event_toggle[0] <= !event_toggle[0];
       end
-      if (state == DECODE_WAIT && viterbi_result_valid && viterbi_result_crc_ok) begin
+      if (decode_result && viterbi_result_crc_ok) begin
         event_toggle[1] <= !event_toggle[1];
       end
       if (subframe_start && in_process) begin
@@ -852,10 +858,10 @@ module slrx_seq
       if (state == TEST_WAIT && chest_result_valid && chest_result_pass && count_cfar_passes != 16'hFFFF) begin
         count_cfar_passes <= count_cfar_passes + 16'd1;
       end
-      if (state == DECODE_WAIT && viterbi_result_valid && viterbi_result_crc_ok && count_sci_ok != 16'hFFFF) begin
+      if (decode_result && viterbi_result_crc_ok && count_sci_ok != 16'hFFFF) begin
         count_sci_ok <= count_sci_ok + 16'd1;
       end
-      if (state == DECODE_WAIT && viterbi_result_valid && !viterbi_result_crc_ok && count_sci_failed != 16'hFFFF) begin
+      if (decode_result && !viterbi_result_crc_ok && count_sci_failed != 16'hFFFF) begin
         count_sci_failed <= count_sci_failed + 16'd1;
       end
       if (subframe_start && in_process && count_aborts != 16'hFFFF) begin
