@@ -230,7 +230,7 @@ which is rare while a PSSCH is processed.
 
 The sine generator gives one reference a cycle, so PSSCH_EST over ``N``
 resource blocks takes at least ``48 N`` cycles, 2,304 for 48. The sequencer's
-workload run measures 14,311 cycles against the bound of 17,000.
+workload run measures 14,336 cycles against the bound of 17,000.
 
 ``busy`` falls once the last write is granted and no read is outstanding.
 ``abort`` clears every request, flag and counter at once, and read data that

@@ -9,7 +9,7 @@ from slrx_model import idft, schedule
 REPOSITORY = Path(__file__).resolve().parents[2]
 
 # FIGURE subframe_cycles of the bench's workload run, with the package's LANES set to 1, 2 and 3
-BENCH_WORKLOAD = {1: 19448, 2: 14311, 3: 14112}
+BENCH_WORKLOAD = {1: 19473, 2: 14336, 3: 14137}
 
 
 def test_workload_follows_the_bench():
