@@ -246,17 +246,18 @@ meets the 941 ps clock by the estimate of the layout.
      - registers
      - area (um2)
    * - 1
-     - 36,329
-     - 6,038
-     - 5,467
+     - 35,899
+     - 5,945
+     - 5,385
    * - 2 and 3
-     - 44,430
-     - 6,844
-     - 6,606
+     - 43,704
+     - 6,752
+     - 6,523
 
-The worst paths, with a picosecond or two to spare, run from the row state
-through the choice of the word to write, and through the constant products
-of the butterfly unit.
+The worst paths, with a picosecond or two to spare, run through the twiddle
+lanes and the constant products of the butterfly unit. In a placement of the
+whole block the paths into the write word register keep about 110 ps to
+spare and the enables of its clock gates about 250 ps.
 
 More than half of the cells are arithmetic that the rate needs at four samples
 a cycle: the four twiddle lanes with four 16 by 17 bit products each (about
