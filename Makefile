@@ -8,7 +8,7 @@ include tools/sim.mk
 RTL_FILES := $(shell cat rtl/files.f)
 SIM_MODELS := sim/fakeram7_256x256.v sim/fakeram_256x64.v sim/ICGx2_ASAP7_75t_L.v
 
-.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants ci signoff picture
+.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants coverage ci signoff picture
 
 # CI ENTRY
 test: ci
@@ -48,6 +48,9 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-mutants -j $(SIGNOFF_JOBS)
+
+coverage:
+	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-coverage -j $(SIGNOFF_JOBS)
 
 signoff:
 	$(SIGNOFF) run signoff/slrx.toml

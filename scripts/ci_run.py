@@ -1,4 +1,4 @@
-"""Runs the CI steps in two lanes side by side and prints a closing count of passed and failed steps."""
+"""Runs the CI steps in lanes side by side and prints a closing count of passed and failed steps."""
 
 import pathlib
 import subprocess
@@ -7,7 +7,9 @@ import threading
 import time
 
 # Lane one holds the simulations and sign-off's function checks, lane two the
-# flow through global placement, so that both keep the cores busy.
+# flow through global placement, so that both keep the cores busy. Coverage
+# builds the bench once more with its own instrumentation, so it runs in a
+# lane of its own on three cores beside the mutants.
 LANES = [
     [
         ("model tests", ["make", "model-test"]),
@@ -18,6 +20,9 @@ LANES = [
     ],
     [
         ("flow through global placement", ["make", "ci-flow"]),
+    ],
+    [
+        ("sign-off lock, design, bench, coverage", ["make", "coverage", "SIGNOFF_JOBS=3"]),
     ],
 ]
 

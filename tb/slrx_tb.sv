@@ -17,6 +17,7 @@ module slrx_tb;
   localparam logic [11:0] SCI_FAILED     = 12'h04C;
   localparam logic [11:0] ABORTS         = 12'h050;
   localparam logic [11:0] FRAMING_ERRORS = 12'h054;
+  localparam logic [11:0] PSSCH_OVERLAPS = 12'h058;
 
   localparam logic [31:0] IRQ_DONE    = 32'h1;
   localparam logic [31:0] IRQ_SCI     = 32'h2;
@@ -376,7 +377,7 @@ module slrx_tb;
     reg_check(SUBFRAME, 32'h0);
     if (with_core) begin
       reg_check(STATUS, 32'h0);
-      for (logic [11:0] address = SUBFRAMES; address <= FRAMING_ERRORS; address += 12'h4) begin
+      for (logic [11:0] address = SUBFRAMES; address <= PSSCH_OVERLAPS; address += 12'h4) begin
         reg_check(address, 32'h0);
       end
     end
@@ -550,6 +551,7 @@ module slrx_tb;
     reg_check(SCI_FAILED, case_counter(SCI_FAILED));
     reg_check(ABORTS, case_counter(ABORTS));
     reg_check(FRAMING_ERRORS, framing_errors);
+    reg_check(PSSCH_OVERLAPS, case_counter(PSSCH_OVERLAPS));
   endtask
 
   // Reads IRQ_STATUS, checks cfg_irq against the enables, clears the bits
