@@ -51,20 +51,24 @@ build folder in which one flop in the middle of chain ``K`` takes its ``SI``
 from the net ahead of the flop before it, so the chain skips one flop. That
 copy must fail, both in the trace and in the simulation.
 
-.. list-table:: Placed netlist (``3_place.v``, 195,759 instances)
+.. list-table:: Placed netlist (``3_place.v``, 185,721 cells)
    :header-rows: 1
 
    * - run
      - result
      - time
    * - as placed
-     - ``SCAN FLUSH PASS``, 8 chains of 4,049 flops, output inverted on every
-       chain, 8,226 shift cycles
-     - 31 s (build 23 s, run 1 s), 1.8 GB
+     - ``SCAN FLUSH PASS``, chains of 4,105 flops (0 to 5) and 4,104 flops
+       (6 and 7), output inverted on chains 0 to 5 and direct on 6 and 7 as
+       their inversion counts give, 8,338 shift cycles
+     - 49 s on two threads (build 35 s, run 2 s), 1.8 GB
    * - chain 3 broken
-     - ``SCAN FLUSH FAIL``, chain 3 shifts through 4,048 flops and parts from
-       the report at cell 2,023
-     - 38 s
+     - ``SCAN FLUSH FAIL``, chain 3 shifts through 4,104 flops and parts from
+       the report at cell 2,051
+     - 54 s
+
+A trial routed netlist with its clock tree and hold buffers passed the same
+way, in 43 s.
 
 The simulation holds ``scan_en`` at a constant, so the simulator folds away
 the functional logic behind every ``D`` pin. The flush therefore proves the
@@ -108,12 +112,42 @@ functional constraints and stretches the late delay of bank 3's clock gate
 forty times, so that bank 3 is clocked after its channel.
 
 On the placed database there is no clock tree yet, so the clocks reach the
-registers over unbuffered nets and the report fails on skew (18.7 ns for
-``core_clk`` at the slow corner). It shows that every memory is already
-clocked ahead of its registers there, and the bad input turns bank 3 to
-17.4 ns after its channel at the slow corner and 3.5 ns at the fast one. Both
-corners take 8 s together from placement estimates, and about 110 s each when
-they extract a routed database.
+registers over unbuffered nets and the report fails on skew (18.5 ns for
+``core_clk`` at the slow corner). Every memory is already clocked ahead of its
+registers there, and the bad input turns bank 3 to 23.5 ns after its channel
+at the slow corner and 4.7 ns at the fast one. Both corners take 16 s side by
+side from placement estimates.
+
+On a trial routed database the report read the figures below, in about
+140 s for each corner including extraction. It fails on ``core_clk`` skew.
+
+.. list-table:: Trial routed database, extracted wires
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - ``core_clk`` insertion, min, mean and max (ps)
+     - 348, 395, 435
+     - 212, 246, 292
+   * - ``core_clk`` skew (ps), limit 70
+     - 87.5
+     - 80.3
+   * - ``cfg_clk`` insertion mean and skew (ps)
+     - 383, 8.1
+     - 238, 6.9
+   * - port groups, largest spread (ps)
+     - 41.5 (scan), 33.9 (east), 33.0 (west), 3.5 (north)
+     - 50.5 (scan), 28.3 (west), 16.6 (east), 3.0 (north)
+   * - banks ahead of their channel registers (ps)
+     - 24 to 47
+     - 20 to 46
+   * - survivor memory ahead of the traceback (ps)
+     - 26
+     - 16
+   * - buffers on the memories' 2,202 inputs
+     - 2,568, of which 2,523 from hold repair
+     - the same
 
 Idle power
 ----------

@@ -50,8 +50,12 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   read_spef $::env(REPORT_SPEF)
   set parasitics "extracted, $::env(REPORT_SPEF)"
 } elseif {[routed]} {
+  # The extraction reaches timing and power only through a SPEF read back.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $report_out.spef
+  read_spef $report_out.spef
+  file delete $report_out.spef
   set parasitics "extracted from the routed wires"
 } else {
   source $platform/setRC.tcl

@@ -247,6 +247,8 @@ def report_power(arguments, saifs, folder):
 
     def session(window):
         out = folder / f"{window}_power"
+        for stale in (out, pathlib.Path(f"{out}.power"), pathlib.Path(f"{out}.annotation")):
+            stale.unlink(missing_ok=True)
         environment = dict(os.environ, PLATFORM_DIR=platform, REPORT_CORNER=arguments.corner, REPORT_OUT=str(out),
                            REPORT_DB=str(pathlib.Path(arguments.db).resolve()),
                            REPORT_SDC=" ".join(str(pathlib.Path(s).resolve()) for s in arguments.sdc),
