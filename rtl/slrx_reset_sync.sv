@@ -20,6 +20,9 @@ module slrx_reset_sync (
   end
 
   // Scan takes the reset straight from the pin, so that the tester controls it.
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  // Written as an OR, not a multiplexer: stage2 is clear whenever the pin is
+  // low, so both agree, and synthesis can no longer add the consensus term
+  // that let the raw pin through with scan_mode low.
+  assign rst_sync_n = stage2 | (scan_mode & rst_n);
 
 endmodule
