@@ -8,7 +8,7 @@ include tools/sim.mk
 RTL_FILES := $(shell cat rtl/files.f)
 SIM_MODELS := sim/fakeram7_256x256.v sim/fakeram_256x64.v sim/ICGx2_ASAP7_75t_L.v
 
-.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants coverage ci signoff picture
+.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants coverage ci signoff signoff-scripts picture
 
 # CI ENTRY
 test: ci
@@ -52,9 +52,29 @@ mutants:
 coverage:
 	$(SIGNOFF) run signoff/slrx.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-coverage -j $(SIGNOFF_JOBS)
 
-signoff:
-	$(SIGNOFF) run signoff/slrx.toml
+# The whole run: the layout to GDS, the sign-off command, then the project's
+# own checks on the final netlist and database. Each step runs even when one
+# before it fails, and the target fails if any did.
+SIGNOFF_FULL_JOBS ?= 2
+FINAL_DIR := $(BUILD)/flow
+
+signoff: gds $(FINAL_DIR)/final.png
+	@status=0; \
+	$(SIGNOFF) run signoff/slrx.toml -j $(SIGNOFF_FULL_JOBS) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts:
+	@status=0; \
+	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_DIR)/final.v --chains $(FINAL_DIR)/scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --floorplan-def $(FINAL_DIR)/2_scan.def \
+	  --chains $(FINAL_DIR)/scan_chains.rpt --settings flow/settings.tcl || status=1; \
+	$(PYTHON) scripts/check_cells.py $(FINAL_DIR)/final.v || status=1; \
+	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/report_clocks.py --db $(FINAL_DIR)/final.odb || status=1; \
+	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/idle_power.py --netlist $(FINAL_DIR)/final.v --db $(FINAL_DIR)/final.odb || status=1; \
+	exit $$status
 
 # README PICTURE
-picture: $(BUILD)/flow/3_place.png
-	convert $< -resize 640x doc/images/slrx_placed.png
+picture: $(BUILD)/flow/final.png
+	convert $< -resize 800x doc/images/slrx_routed.png
