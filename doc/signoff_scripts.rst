@@ -181,7 +181,7 @@ exceeds 15%, when fewer than 95% of the pins have simulated activity, or when
 the idle window is not idle.
 
 The idle window is checked from its own activity: ``s_axis_fft_tvalid`` must
-be high for part of it, and the gated clocks of the processing units (symbol-0
+rise and fall at least twice (two bursts of samples), and the gated clocks of the processing units (symbol-0
 gain, channel estimation, combining, inverse DFT, demapper and SCI decoder)
 must not toggle. The script also prints the share of the window in which the
 sequencer holds a subframe in process. It is about 100%, because the first
@@ -211,7 +211,19 @@ The bad input takes the full-load activity for the idle window as well. The
 processing units then run in the idle window, only one beat of samples
 arrives, and the ratio is 100%.
 
-.. list-table:: Placed netlist, typical corner, placement estimates, no clock tree
+On the placed netlist the clocks have no tree yet. Their nets carry slews of
+several nanoseconds, which put the clock pins' internal power far above what
+a built tree gives, so the placed figure shows only that the script runs. It
+read 57.5 mW idle over 131.9 mW at full load (43.6%), 33.7 mW of the idle
+power in the clock group.
+
+On a trial routed database, with extracted wires, the ratio was 15.5%, just
+over the limit. Every pin was annotated, the idle window had samples on 50% of
+its cycles, and no processing clock toggled in it. The testbench sends symbols
+1,200 cycles apart, so its samples arrive on half the cycles where the FFT's
+real rate fills under 1% of them, and the idle figure is on the safe side.
+
+.. list-table:: Trial routed netlist, typical corner
    :header-rows: 1
 
    * - window
@@ -221,30 +233,26 @@ arrives, and the ratio is 100%.
      - standard cells (mW)
      - memories (mW)
    * - idle, 11,304 ns
-     - 14.0
-     - 1.8
-     - 19.0
-     - 34.9
-     - 1.5
+     - 1.04
+     - 2.31
+     - 1.60
+     - 4.95
+     - 1.52
    * - full load, 13,482 ns
-     - 75.1
-     - 15.3
-     - 51.5
-     - 141.9
-     - 4.5
+     - 8.63
+     - 17.30
+     - 5.99
+     - 31.93
+     - 4.48
 
-The ratio is 24.6%, so the placed netlist fails the 15% limit. Every pin is
-annotated, the idle window has samples on 50% of its cycles and no processing
-clock toggles in it. Of the 34.9 mW in idle, 16.4 mW are the 206 clock gates
-that synthesis placed straight on ``core_clk``. Each costs 57 uW or more at
-its clock pin even when it never opens, as 144 of them do not in the idle
-window, and each gates only about ten registers of the ingress, the sequencer
-or the crossbar (``u_seq.demap_gain_sum`` alone takes 27 gates and 2.2 mW).
-The 1,495 gates behind the unit gates cost almost nothing while their unit is
-stopped.
+Of the 4.95 mW in idle, the leaf buffers of the ungated ``core_clk`` tree take
+1.0 mW, the flops that stay clocked 1.0 mW, repair and hold buffers 1.0 mW,
+and logic whose first register downstream lies in the eight bank channels
+0.7 mW. These are where the last points of the ratio can be found.
 
-The run takes 22 minutes and 2.4 GB on three threads: 80 s to build, 3 minutes
-for the whole workload, 11 and 13 minutes for the two windows side by side
-(the activity trace slows the simulation about fivefold), and 40 s for the two
-power sessions. The figures rest on the memories' typical-only views, which
-the memory column shows but the ratio leaves out.
+A run takes 24 minutes and 2.3 GB on three threads: a minute to build, 3.5
+minutes for the whole workload, 13 and 18 minutes for the two windows side by
+side (the activity trace slows the simulation about fivefold), and the two
+power sessions, 40 s from placement estimates or about 3 minutes with
+extraction. The memories' typical-only views give the memory column, which
+the ratio leaves out.
