@@ -69,6 +69,13 @@ Power
   full load. The sign-off run feeds each rail at points on the M9 straps that
   stand for the SoC's bumps, listed in ``signoff/slrx.toml``. The drop of the
   SoC's grid and bumps comes on top and must fit the remainder.
+* The SoC places each rail's bumps on every second M9 strap of that rail, so
+  43.2 um apart across the straps, and 50.4 um apart along them, with the
+  ``VSS`` rows offset by half a step. Each bump has a 16 um pad on its strap.
+  The sign-off run takes three points 6 um apart along the strap under each
+  pad (``scripts/power_sources.py`` writes them from the layout's grid). A
+  sparser bump plan raises the drop inside the block and must be checked
+  again.
 * The block is busy for under 3% of a subframe. The idle ratio (standard-cell
   power with samples arriving and no subframe in process, over full-load
   power) is measured on the final netlist, see ``runs/``.
