@@ -8,7 +8,7 @@ include tools/sim.mk
 RTL_FILES := $(shell cat rtl/files.f)
 SIM_MODELS := sim/fakeram7_256x256.v sim/fakeram_256x64.v sim/ICGx2_ASAP7_75t_L.v
 
-.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants coverage ci signoff signoff-scripts picture
+.PHONY: test model-test unit-test xcheck xcheck-bad bench mutants coverage ci signoff signoff-scripts signoff-scripts-bad picture
 
 # CI ENTRY
 test: ci
@@ -74,6 +74,23 @@ signoff-scripts:
 	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/report_clocks.py --db $(FINAL_DIR)/final.odb || status=1; \
 	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/idle_power.py --netlist $(FINAL_DIR)/final.v --db $(FINAL_DIR)/final.odb || status=1; \
 	exit $$status
+
+# Each project check of the sign-off run fails on its bad input. The idle
+# power's bad input reuses the full-load activity of the last idle-power run.
+SCRIPTS_DIR := $(BUILD)/scripts
+
+signoff-scripts-bad:
+	mkdir -p $(SCRIPTS_DIR)
+	! $(PYTHON) scripts/scan_flush.py --netlist $(FINAL_DIR)/final.v --chains $(FINAL_DIR)/scan_chains.rpt \
+	  --work $(SCRIPTS_DIR)/scan_flush_broken --break-chain 3 > $(SCRIPTS_DIR)/scan_flush_broken.log
+	grep -q "^SCAN FLUSH FAIL" $(SCRIPTS_DIR)/scan_flush_broken.log
+	! LAYOUT="$(LAYOUT)" $(PYTHON) scripts/report_clocks.py --db $(FINAL_DIR)/final.odb \
+	  --sdc $(FUNC_SDC) tests/cases/clocks_bad/late_bank.sdc --work $(SCRIPTS_DIR)/clocks_bad > $(SCRIPTS_DIR)/clocks_bad.log
+	grep -q "u_xbar.g_channel\[3\].u_channel.u_bank.u_macro clocked" $(SCRIPTS_DIR)/clocks_bad.log
+	! LAYOUT="$(LAYOUT)" $(PYTHON) scripts/idle_power.py --netlist $(FINAL_DIR)/final.v --db $(FINAL_DIR)/final.odb \
+	  --idle-saif $(SCRIPTS_DIR)/idle_power/load.saif --load-saif $(SCRIPTS_DIR)/idle_power/load.saif \
+	  --work $(SCRIPTS_DIR)/idle_power_bad > $(SCRIPTS_DIR)/idle_power_bad.log
+	grep -q "processing units clocked in the idle window" $(SCRIPTS_DIR)/idle_power_bad.log
 
 # README PICTURE
 picture: $(BUILD)/flow/final.png
