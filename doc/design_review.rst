@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below was shown with a concrete
+requirements and the plan. A second review of the plan gave findings 11 to 13
+while the block was being laid out. Each finding below was shown with a concrete
 failing case, and the plan was changed to carry the fix. The last column names
 the test or run that covers the finding. A run named ``test=NAME`` is a run of
 the top-level bench (see ``tb/README.rst``).
@@ -110,3 +111,35 @@ the top-level bench (see ``tb/README.rst``).
      - Each bank's gate enable is the arbiter's grant to that bank in that
        cycle.
      - idle-ratio script on the final netlist's idle and full-load windows
+   * - 11
+     - Two passing SCIs whose PSSCHs overlap (subchannels 0 to 5 and 4 to 9).
+       The first PSSCH wrote its estimates and transformed symbols over the
+       shared PRBs, so the second read them as samples and sent a
+       normal-looking packet of wrong LLRs. Two PSSCHs near full size also ran
+       past the subframe bound.
+     - high
+     - PSSCHs run in order of decreasing PSCCH strength. A PSSCH that overlaps
+       one processed before it gets a one-beat packet with the abort flag
+       instead of LLRs and counts in ``PSSCH_OVERLAPS``.
+     - ``test=overlap``, bit-exact against the model, and the model's order
+       tests
+   * - 12
+     - A 40-PRB PSSCH needs 60 words of the working plane, which holds the
+       PSCCH rate-recovery sums. Started before another candidate's SCI was
+       decoded, its transform would overwrite those sums and the SCI would
+       fail its CRC without notice.
+     - medium
+     - Already so in the design: every SCI decode ends, with its results in
+       registers, before the first PSSCH uses the working plane. The
+       specification states the rule.
+     - ``test=large_and_small`` (subchannels 0 to 8 and 9)
+   * - 13
+     - ``core_clk`` and ``cfg_clk`` come from the SoC on separate pins and
+       cross without synchronizers. A skew of 25 ps between the pins would
+       break hold on crossing paths that the block signed off with 5 ps to
+       spare.
+     - medium
+     - The integration notes limit the skew between the two pins to 20 ps.
+       The constraints add it to the setup and hold uncertainty of every path
+       between the clocks, in both directions and both modes.
+     - sign-off timing of both modes at both corners
