@@ -43,3 +43,30 @@ table.
      - not routed
      - 109,675 core, 48.0% used
      - ``place_second.rst``
+   * - trial route of the placement of ``2cdc70b``
+     - detailed route, fill
+     - -22.5
+     - -4.1
+     - +3.7
+     - none
+     - 0 router markers
+     - 109,675 core, 228,508 cells
+     - ``route_first.rst``
+   * - clean checkout of ``b554d62``, normal repair effort
+     - GDS
+     - -29.6
+     - -7.1
+     - +5.9
+     - none
+     - 0 router markers
+     - 109,404 core, 221,580 cells
+     - ``route_first.rst``
+   * - clean checkout of ``529cbfd``, high repair effort
+     - GDS
+     - +24.9
+     - 0
+     - +4.9
+     - none
+     - 0 router markers
+     - 108,335 core, 219,713 cells
+     - ``route_first.rst``
