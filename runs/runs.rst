@@ -59,7 +59,7 @@ table.
      - +5.9
      - none
      - 0 router markers
-     - 109,404 core, 221,580 cells
+     - 108,501 core, 221,580 cells
      - ``route_first.rst``
    * - clean checkout of ``529cbfd``, high repair effort
      - GDS
