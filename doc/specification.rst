@@ -196,6 +196,10 @@ in one cycle.
    * - demapper
      - ``slrx_demap``
      - max-log LLRs, descrambling, deinterleaving, symbol-0 weight, LLR stream
+   * - LLR port
+     - ``slrx_llr_port``
+     - register stage in front of the LLR stream, the one-beat packet of an
+       overlapping PSSCH and the closing beat of an aborted packet
    * - SCI decoder
      - ``slrx_viterbi``
      - PSCCH LLRs into the rate-recovery sums, tail-biting Viterbi, CRC-16, SCI
