@@ -47,6 +47,10 @@ What stays uncovered (``coverage/uncovered.txt``, 102 points):
 * ``default`` arms of state machines and the scan bypass of the reset
   synchronizer, which functional mode never takes.
 
+A repeat on ``fa79963`` with the overlap rule, with ``signoff run
+signoff/slrx.toml --only lock,design,bench,coverage,mutants --out
+build/verif/cov -j 4``, gave 94.6% of lines and 93.3% of branches.
+
 CI runs the check as ``make coverage`` in a lane of its own on three cores,
 beside the mutant check, so that the coverage build does not lengthen the
 lane of the simulations.

@@ -60,6 +60,12 @@ on it.
      - 16 of 20 (80%)
      - 14 (70%)
 
+Three survivors of the first run are caught now. The ``low_snr`` case
+catches the soft bit of ``slrx_viterbi_sums.sv:75`` and the search steps that
+keep their soft bits (``slrx_viterbi.sv:198``), both in the ``heaviest`` run,
+and the ``weak_ue`` case catches the rounding constant of
+``slrx_idft_rotate.sv`` in the ``two_ues`` run.
+
 The RTL changed between the two runs (registers kept inverted in the decoder,
 combining and crossbar, resets taken off data registers of the inverse DFT),
 so some mutants of the draw moved. The control draw now meets its bar. The
@@ -99,5 +105,13 @@ difference.
 
 What the new cases did find is the double count of ``SCI_FAILED`` above, a
 fault of the RTL rather than a mutant. Neither bar is relaxed. The general
-draw stays in ``signoff/pending``. The check was not repeated on ``43d26d9``,
-whose draw may differ in the sequencer.
+draw stays in ``signoff/pending``.
+
+We repeated the check on ``fa79963``, the RTL with the fix and the overlap
+rule, with ``signoff run signoff/slrx.toml --only
+lock,design,bench,coverage,mutants --out build/verif/cov -j 4`` (1,752 s for
+the mutants). Every run passes. The general draw gives 24 of 30 again and the
+control draw 18 of 20 (90%). The survivors are those above, less
+``slrx_chest_lane.sv:57`` and the inverse DFT's lines 875 and 960, plus
+one new one in the LLR port, ``slrx_llr_port.sv:69`` (``free`` stuck at 0 in
+the load of ``m_axis_tvalid``), which we have not yet read.
