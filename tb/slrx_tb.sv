@@ -1009,6 +1009,105 @@ module slrx_tb;
     check_and_clear_interrupts(IRQ_DONE | IRQ_SCI | IRQ_ABORT, IRQ_ALL);
   endtask
 
+  // ABORTS WHILE OUTPUTS FLOW
+  // Subframe D is cut in the decode that follows its first SCI beat. E, the
+  // biased_start case, then decodes one candidate whose CRC only just passes,
+  // from the path metrics that the aborted decode left, so every metric must
+  // be cleared at its start. F holds the last beat of its first packet with
+  // tready low, and G's first beat aborts F in the cycle that tready returns:
+  // that beat must come exactly once and no abort beat may follow it, since
+  // the packet closed with it. Subframe G is exact.
+  localparam int DECODE_OFFSET = 60;      // core cycles from D's first SCI beat to E's first beat
+  // tready must return in the abort's own cycle, which comes STREAM_RELEASE
+  // edges after the call that offers G's first beat. One edge earlier or later
+  // the held beat is taken outside that cycle, and the case still passes but
+  // no longer tests the port's abort with a beat taken.
+  localparam int STREAM_RELEASE = 2;
+
+  task automatic test_aborts_in_flight();
+    logic [31:0] subframes;
+    logic [31:0] aborts;
+    logic [31:0] failed;
+    int          llr_before;
+    int          sci_before;
+    int          dropped;
+    int          first_packet;
+
+    reg_read(SUBFRAMES, subframes);
+    reg_read(ABORTS, aborts);
+
+    // D
+    load_case("two_ues");
+    configure(0);
+    expect_case_outputs(23);
+    u_llr.abort_tag = 23;
+    u_sci.abort_tag = 23;
+    sci_before = u_sci.received;
+    llr_before = u_llr.received;
+    send_case_subframe(SYMBOL_GAP);
+    load_case("biased_start");
+    configure(0);
+    wait (u_sci.received > sci_before);
+
+    // E, whose first beat aborts D
+    expect_case_outputs(24);
+    send_case_symbol(0, DECODE_OFFSET, 1'b1);
+    reg_read(SCI_FAILED, failed);
+    dropped = u_llr.end_abort() + u_sci.end_abort();
+    $display("abort in a decode: %0d SCI and %0d LLR beats came, %0d expected beats cut",
+             u_sci.received - sci_before, u_llr.received - llr_before, dropped);
+    if (u_llr.received != llr_before) begin
+      fail("LLR beats came before the abort in a decode");
+    end
+    send_case_subframe(SYMBOL_GAP, 1, 12);
+    wait_outputs(30000, "decode after the abort in a decode");
+    wait_core(SYMBOL_GAP);
+    reg_check(SCI_FAILED, failed);
+    check_idle_status(case_register(SUBFRAME), "after the decode after an abort");
+
+    // F, the last beat of its first packet held
+    load_case("two_ues");
+    first_packet = 1;
+    while (case_llr[first_packet - 1][59:56] == 4'h0) begin
+      first_packet++;
+    end
+    configure(0);
+    expect_case_outputs(25);
+    u_llr.abort_tag = 25;
+    u_sci.abort_tag = 25;
+    sci_before = u_sci.received;
+    llr_before = u_llr.received;
+    send_case_subframe(0);
+    configure(0);
+    wait (u_llr.received >= llr_before + first_packet - 1);
+    u_llr.level = 1'b0;
+
+    // G, whose first beat aborts F in the cycle that tready returns
+    expect_case_outputs(26);
+    fork
+      begin
+        wait_core(STREAM_RELEASE);
+        u_llr.level = 1'b1;
+      end
+    join_none
+    send_case_symbol(0, 0, 1'b1);
+    dropped = u_llr.end_abort() + u_sci.end_abort();
+    $display("abort on a held last beat: %0d SCI and %0d LLR beats came, %0d expected beats cut",
+             u_sci.received - sci_before, u_llr.received - llr_before, dropped);
+    if (u_llr.received != llr_before + first_packet) begin
+      fail($sformatf("%0d LLR beats came before the abort on a held last beat, expected %0d",
+                     u_llr.received - llr_before, first_packet));
+    end
+    send_case_subframe(SYMBOL_GAP, 1, 12);
+    wait_outputs(60000, "subframe after the aborts in flight");
+    wait_core(SYMBOL_GAP);
+
+    check_idle_status(case_register(SUBFRAME), "after the aborts in flight");
+    reg_check(SUBFRAMES, subframes + 4);
+    reg_check(ABORTS, aborts + 2);
+    check_and_clear_interrupts(IRQ_DONE | IRQ_SCI | IRQ_ABORT, IRQ_ALL);
+  endtask
+
   // COMMIT
   // A configuration is written in two parts around a subframe start, loads
   // only at the start after its commit, two commits give one load, and a
@@ -1375,7 +1474,8 @@ module slrx_tb;
 
     case (test)
       "heaviest": watchdog_edges = 400000;
-      "core_reset", "commit", "overrun", "zeros_over_ones": watchdog_edges = 160000;
+      "overrun": watchdog_edges = 240000;
+      "core_reset", "commit", "zeros_over_ones": watchdog_edges = 160000;
       "backpressure": watchdog_edges = 150000;
       "two_ues": watchdog_edges = 110000;
       "large_and_small": watchdog_edges = 100000;
@@ -1394,7 +1494,10 @@ module slrx_tb;
         play_case();
         play_after_core_reset("weak_ue");
       end
-      "overrun": test_overrun();
+      "overrun": begin
+        test_overrun();
+        test_aborts_in_flight();
+      end
       "heaviest": begin
         load_case("heaviest");
         play_case();

@@ -232,6 +232,13 @@ def cases(false_alarm_scale):
              "pass CFAR and the CRC decides. Some decodes only just pass or fail.",
              [Step(f"low_snr_{seed}", settings(f"low_snr_{seed}", cfar_scale=0x30))
               for seed in LOW_SNR_SEEDS]),
+        Case("biased_start",
+             "Candidate 9 of the first low-SNR subframe alone, whose CRC only just passes. The bench "
+             "plays it after a subframe aborted in the middle of a decode, so that its decode "
+             "starts from path metrics that the aborted one left, which the start of a decode "
+             "must clear. Every start that favours state 15 by 250 to 4,000 that we tried makes the "
+             "CRC fail.",
+             [Step("low_snr_5", settings("low_snr_5", cfar_scale=0x30, candidates=0x200))]),
         Case("weak_ue",
              "A UE 24 dB below its neighbour, with the combining shift at 15, the PSCCH LLR shift "
              "at 1 and the PSSCH LLR shift at 0, so that its LLRs carry the last bit of the inverse "
