@@ -154,6 +154,40 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(FLOW_DIR)/final_gds.log)
 	! grep -q "ERROR" $(FLOW_DIR)/final_gds.log
 
+# HAND-OFF VIEWS
+# The chip gets the GDS, a LEF abstract, a timing view and parasitics of each
+# corner, the final netlist and the constraints of both modes. The views are
+# written from a copy of the functional constraints without the boundary's
+# driving cell.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF_DIR)/slrx.gds $(HANDOFF_DIR)/slrx.v $(HANDOFF_DIR)/slrx.lef \
+  $(HANDOFF_DIR)/slrx_slow.lib $(HANDOFF_DIR)/slrx_fast.lib $(HANDOFF_DIR)/slrx_func.sdc $(HANDOFF_DIR)/slrx_shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/view.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/slrx_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/view.sdc flow/handoff.tcl flow/settings.tcl
+	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(abspath $(FLOW_DIR)/final.odb) HANDOFF_CORNER=$* \
+	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/view.sdc) $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/$*.log)
+
+$(HANDOFF_DIR)/slrx.lef: $(HANDOFF_DIR)/slrx_slow.lib
+
+$(HANDOFF_DIR)/slrx.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/slrx.v: $(FLOW_DIR)/final.odb
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/slrx_%.sdc: constraints/slrx_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
 # CI CHECKS
 # The placed design fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an open supply pin, and then on any miss
