@@ -9,51 +9,73 @@ flat ASAP7 block at 1.0625 GHz with eight 256x256 buffer banks and a 256x64
 survivor memory. The specification is in `doc/`, the bit-exact reference
 model in `model/`.
 
-![placed block](doc/images/slrx_placed.png)
+![routed block](doc/images/slrx_routed.png)
 
-The picture is the placed block (the banks in facing pairs at the corners,
-the survivor memory in the east band). `make picture` draws it again from the
-placed database.
+The picture is the routed block with its signal wires (the banks in facing
+pairs at the corners, the survivor memory in the east band, the supply grid
+left out). `make picture` draws it again from the final database.
 
-**The block is not signed off.** This is the trial netlist: RTL, bench,
-constraints and the flow through timing-driven placement. Clock tree,
-routing, GDS and the whole sign-off run come next.
+**The block is not signed off.** The RTL is frozen, and the first whole
+sign-off run has been made from `make signoff` on a clean checkout (see
+`runs/signoff_first.rst`). Its misses stand in `signoff/pending` and under
+Open items below.
+
+## RTL freeze
+
+The RTL is frozen at commit `b7bc4ac`. The scan netlist of that commit has
+26,697.7 um2 of standard cells (every flop at the area of its scan twin) and
+23,046.2 um2 of memories. At 46% starting utilization and 1.4:1 this gives a
+core of 389.12 x 278.64 um (1.396:1, 45.9%, on whole sites and the 2.16 um
+row and track step) and a die of 393.44 x 282.96 um, 111,327.8 um2
+(`build/flow/1_floorplan.log`, line `OUTLINE`). The outline is fixed at these
+figures.
 
 ## Targets and results
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps | placed WNS +5.6 ps, TNS 0 (scan flops, clock gates, 5% OCV in; ideal clocks) | placement run of `2cdc70b`, `runs/place_second.rst` |
-| hold, slow corner | uncertainty 8 ps | placed WNS +8.9 ps | placement run of `2cdc70b` |
-| hold, fast corner | met | not run yet | open |
-| subframe bound at `LANES` = 2 | at most 17,000 cycles | 14,311 cycles | bench `+test=workload`, sign-off bench check |
-| cells | about 52,000 (estimate) | 158,159 after synthesis, 184,953 standard cells placed | `runs/synth_first.rst`, placement run of `2cdc70b` |
-| outline | 1.4:1 at 46% starting utilization | 390.6 x 280.8 um core, 1.391, 45.7% | `scripts/check_floorplan.py` on the placed DEF of `2cdc70b` |
-| SLVT share | at most 28% of cells | 20.8% | `scripts/check_cells.py` on the placed netlist of `2cdc70b` |
-| gated flops | at least 85% | 98.8% (32,019 of 32,396) | `scripts/check_cells.py` on the placed netlist of `2cdc70b` |
-| scan | 8 balanced chains | 8 chains of 4,049 flops, 2 lockup latches | `build/flow/scan_chains.rpt` |
-| routing layers | signals M1 to M7, M8 and M9 power | grid M1 to M9 built, signals not routed yet | open |
-| static IR drop | at most 3% per rail | not run yet | open |
-| idle power | at most 15% of full load | not measured yet | open |
-| DRC and LVS | clean | not run yet | open |
+| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +41.0 ps in `func` | sign-off timing of the first whole run, `runs/signoff_first.rst` |
+| hold | uncertainty 8 ps, slow and fast corners | +19.4 ps slow, +2.2 ps fast in `func` | sign-off timing of the first whole run |
+| scan shift | 200 MHz, both corners | SHIFT_TIMING | sign-off timing of the first whole run |
+| port budgets | 425 ps west, 375 ps east, 940 ps north | met in the slack above; CLOCKS_CHECK | sign-off timing and clocks checks |
+| subframe bound at `LANES` = 2 | at most 17,000 cycles | 14,336 cycles | bench `+test=workload`, sign-off bench and goals checks |
+| cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 149,811 after synthesis, 209,987 standard cells routed | sign-off size check, `scripts/check_cells.py` on the final netlist |
+| outline | 1.4:1 at 46% starting utilization | core 389.12 x 278.64 um (1.396:1) at 45.9%, die 393.44 x 282.96 um | floorplan of the first whole run, `scripts/check_floorplan.py` |
+| SLVT share | at most 28% of cells | 17.7% | `scripts/check_cells.py` on the final netlist |
+| gated flops | at least 85% | 98.8% (32,436 of 32,842) | `scripts/check_cells.py` on the final netlist |
+| idle power | at most 15% of full load | 16.5% (5.14 of 31.16 mW, typical corner), missed | `scripts/idle_power.py` on the final netlist, `signoff/pending` |
+| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | IR_DROP | sign-off ir check |
+| routing | signals on M1 to M7, M8 and M9 for the grid | no router marker, no wiring fault; ROUTING_CHECK | sign-off routing check |
+| DRC and LVS | clean | DRC_CHECK; LVS passed | sign-off drc and lvs checks |
+| scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist |
+| coverage | 90% of lines and branches | COVERAGE | sign-off coverage check |
+| mutants | 26 of 30, 14 of 20 in control logic | MUTANTS | sign-off mutants check |
 
 ## Running it
 
 The tools are those of the chip machine: `signoff` (the project's sign-off,
 which the configuration in `signoff/` drives), the synthesis, placement,
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD and
-ImageMagick for pictures, and Python 3 with numpy and pytest.
+KLayout (pictures, GDS merge), ImageMagick, and Python 3 with numpy and
+pytest.
 
     make test          # what CI runs (.ci/run): model, unit benches, reset check,
-                       # sign-off lock/design/bench/mutants, flow to placement
+                       # sign-off lock/design/bench/mutants and coverage,
+                       # flow to placement with its checks, equivalence, early sign-off
     make model-test    # model tests only
     make unit-test     # unit benches only
     make bench         # sign-off lock, design and bench checks
     make place         # synthesis, floorplan, scan, placement
-    make signoff       # the whole sign-off run
+    make gds           # on to clock tree, routes, fill and the GDS
+    make signoff       # the layout, the whole sign-off run and the project's checks
+    make signoff-scripts-bad   # each project check failing on its bad input
+    make handoff       # GDS, netlist, LEF abstract, Liberty and SPEF of each corner, SDC
 
 `build/` holds every result. Make it a link to a folder outside the checkout
-(for example under /var/cache) before a long run.
+(for example under /var/cache) before a long run. A stage runs again only
+when the content of its inputs changes. From a clean checkout the flow
+reaches the GDS in about 17 minutes on eight threads, and the whole sign-off
+run takes about SIGNOFF_HOURS more.
 
 ## Repository
 
@@ -65,7 +87,8 @@ ImageMagick for pictures, and Python 3 with numpy and pytest.
 | `model/` | the Python reference model and its tests |
 | `tests/` | generated test cases, unit benches, the four-state reset check |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement and check scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, fill and report scripts, `flow.mk` |
+| `scripts/` | the project's checks (floorplan, cells, scan flush, clocks, idle power), the supply feed points, the CI runner |
 | `tools/` | tool-specific scripts and includes, tool versions |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, floorplan, integration notes, review table |
@@ -73,19 +96,17 @@ ImageMagick for pictures, and Python 3 with numpy and pytest.
 
 ## Open items
 
-* Mutants: the bench catches 22 of 30 mutants of the general draw (bar 26)
-  and 13 of 20 in control logic (bar 14). The check stands in
-  `signoff/pending`, and `runs/mutants_first.rst` reads each survivor.
-* The raw resets reach about 17,000 registers through the scan bypass of
-  their synchronizers in functional mode, because `s_axis_fft_tready` and the
-  AXI4-Lite readies take the synchronized reset combinationally. Sign-off's
-  crossings check will fail on it until those outputs come from registers.
-* Sign-off's checks other than lock, design, bench and mutants have not been
-  run on a routed database: there is none yet. CI runs the early sign-off on
-  the placed DEF, which passes its constraint and tap checks.
-* Cell count: the design is three times the planned 52,000 cells. `LANES`
-  cannot be lowered, since the bound needs `LANES` = 2 (`runs/synth_first.rst`).
+* Idle power is 16.5% of full load on the final netlist, against 15%
+  (`signoff/pending`, `runs/signoff_first.rst`). The clock tree from the root
+  to the unit gates and the always-on branches of the ingress, the sequencer
+  and the crossbar carry most of the idle power.
+* core_clk skew is 125.7 ps at the slow corner and 86.8 ps at the fast one,
+  over the tree's own target of 70 ps (`scripts/report_clocks.py`). The depth
+  of gating differs between branches, and the tree builder does not balance
+  it. Timing is met with it.
+* Mutants: MUTANTS_OPEN
+OPEN_SIGNOFF
 * The heaviest decode case (ten UEs) exceeds the subframe bound at the bench's
   minimum symbol spacing (see the specification's subframe bound section).
-* Clock tree, routing, fast-corner timing, IR drop, idle power, DRC and LVS
-  follow in the first full pass.
+* The cell count is three times the planned 52,000. `LANES` cannot be lowered,
+  since the bound needs `LANES` = 2 (`runs/synth_first.rst`).
