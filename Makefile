@@ -56,11 +56,12 @@ coverage:
 # own checks on the final netlist and database. Each step runs even when one
 # before it fails, and the target fails if any did.
 SIGNOFF_FULL_JOBS ?= 2
+SIGNOFF_ARGS ?=                        # --record renews runs/signoff.csv
 FINAL_DIR := $(BUILD)/flow
 
 signoff: gds $(FINAL_DIR)/final.png
 	@status=0; \
-	$(SIGNOFF) run signoff/slrx.toml -j $(SIGNOFF_FULL_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/slrx.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
