@@ -70,3 +70,12 @@ table.
      - 0 router markers
      - 108,335 core, 219,713 cells
      - ``route_first.rst``
+   * - first whole sign-off run, frozen RTL ``b7bc4ac`` from a clean checkout
+     - GDS, sign-off
+     - +41.0 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
+     - none
+     - router 0; kit deck has rules beyond stock
+     - 108,424 core, 209,987 standard cells
+     - ``signoff_first.rst``

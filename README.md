@@ -37,7 +37,7 @@ figures.
 | core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +41.0 ps in `func` | sign-off timing of the first whole run, `runs/signoff_first.rst` |
 | hold | uncertainty 8 ps, slow and fast corners | +19.4 ps slow, +2.2 ps fast in `func` | sign-off timing of the first whole run |
 | scan shift | 200 MHz, both corners | setup +2,017.6 ps slow, hold +19.4 ps slow and +2.2 ps fast in `shift` | sign-off timing of the first whole run |
-| port budgets | 425 ps west, 375 ps east, 940 ps north | met in the slack above; CLOCKS_CHECK | sign-off timing and clocks checks |
+| port budgets | 425 ps west, 375 ps east, 940 ps north | met in the slack above; 23 ports have no buffer at the boundary (electrical check failed) | sign-off slack and electrical checks |
 | subframe bound at `LANES` = 2 | at most 17,000 cycles | 14,336 cycles | bench `+test=workload`, sign-off bench and goals checks |
 | cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 149,811 after synthesis, 209,987 standard cells routed | sign-off size check, `scripts/check_cells.py` on the final netlist |
 | outline | 1.4:1 at 46% starting utilization | core 389.12 x 278.64 um (1.396:1) at 45.9%, die 393.44 x 282.96 um | floorplan of the first whole run, `scripts/check_floorplan.py` |
@@ -45,8 +45,8 @@ figures.
 | gated flops | at least 85% | 98.8% (32,436 of 32,842) | `scripts/check_cells.py` on the final netlist |
 | idle power | at most 15% of full load | 16.5% (5.14 of 31.16 mW, typical corner), missed | `scripts/idle_power.py` on the final netlist, `signoff/pending` |
 | static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 0.96% (6.7 mV), VSS 1.05% (7.4 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check |
-| routing | signals on M1 to M7, M8 and M9 for the grid | no router marker, no wiring fault; ROUTING_CHECK | sign-off routing check |
-| DRC and LVS | clean | DRC_CHECK; LVS passed | sign-off drc and lvs checks |
+| routing | signals on M1 to M7, M8 and M9 for the grid | no router marker and no wiring fault in the flow; sign-off routing check ROUTING_STATE | flow's detailed route, sign-off routing check |
+| DRC and LVS | clean, no rule beyond a stock block's | LVS passed; DRC_STATE | sign-off drc and lvs checks |
 | scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist |
 | coverage | 90% of lines and branches | passed (94.6% of lines, 93.3% of branches on `fa79963`) | sign-off coverage check, `runs/coverage_first.rst` |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 on `cafd08c` | `make mutants`, `runs/mutants_third.rst` |
@@ -75,7 +75,8 @@ pytest.
 (for example under /var/cache) before a long run. A stage runs again only
 when the content of its inputs changes. From a clean checkout the flow
 reaches the GDS in about 17 minutes on eight threads, and the whole sign-off
-run takes about SIGNOFF_HOURS more.
+run takes over three hours more at three jobs, most of it gate-level
+simulation, DRC windows and mutants.
 
 ## Repository
 
@@ -104,7 +105,14 @@ run takes about SIGNOFF_HOURS more.
   over the tree's own target of 70 ps (`scripts/report_clocks.py`). The depth
   of gating differs between branches, and the tree builder does not balance
   it. Timing is met with it.
-OPEN_SIGNOFF
+* Sign-off's electrical check fails on 23 ports that meet logic with no
+  buffer between; the flow has to buffer its ports before repair.
+* Sign-off's drc check finds rules beyond those that stock blocks break
+  (GCUT.AUX.1, M4.W.5, V1.S.3, M5.W.5, M2.A.1, V1.M2.EN.2 in the first 43 of
+  232 windows); their causes are not read yet.
+* The record check needs `runs/signoff.csv`, which a whole run with
+  `make signoff SIGNOFF_ARGS=--record` writes; the first run was made without
+  it.
 * The heaviest decode case (ten UEs) exceeds the subframe bound at the bench's
   minimum symbol spacing (see the specification's subframe bound section).
 * The cell count is three times the planned 52,000. `LANES` cannot be lowered,
