@@ -449,3 +449,15 @@ Abort, resets and limitations
   PRBs of that PSSCH's DMRS before its SCI is decoded. The PSSCH's estimates
   on those PRBs are then made from them, which degrades its LLRs. The bench's
   false-alarm run shows the effect, bit-exact against the model.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b7bc4ac``. Its scan netlist has 26,697.7 um2 of
+standard cells, every flop counted at the area of its scan twin, and
+23,046.2 um2 of memories. At 46% starting utilization and an aspect of 1.4:1
+the core is 389.12 x 278.64 um (1.396:1, 45.9%), on whole sites and on the
+2.16 um step of rows and M4 tracks, and the die is 393.44 x 282.96 um, or
+111,327.8 um2, with 2.16 um from core to die on every side. The outline is
+fixed at these figures. Later changes to the design go in as ECOs on the
+frozen database.
