@@ -136,11 +136,23 @@ their state.
      - +2,284.6
      - +2.2
 
-The drc check takes the flow's KLayout deck over 232 windows of 10 um. The
-first 43 windows showed, besides the rules that stock blocks break too,
-markers of GCUT.AUX.1 (146), M4.W.5 (76), V1.S.3 (71), M5.W.5 (26), M2.A.1
-(11) and V1.M2.EN.2 (7). Their causes have not been read yet, marker by
-marker; they are the next work on the layout.
+The drc check takes the flow's KLayout deck over 232 of the die's 1,160
+windows of 10 um. Since the whole run reads one window at a time beside its
+other checks, we also ran it alone on the same GDS, with the same windows::
+
+    signoff run signoff/slrx.toml --only drc --out build/signoff-drc -j 11
+
+It failed on one rule that stock blocks do not break, in 31 minutes::
+
+    FAIL  drc          3 of 4 items passed, 1860 s
+      fail rule/V1.S.3: 259 of 'Min. corner-to-corner spacing between two V1
+        instances, both without a 5 nm M2 end-cap : 30nm' at (83.41, 164.18),
+        (180.61, 165.80), (170.00, 198.97) and 256 more; stock blocks have none
+      note: 194262 markers lie in 14 rules that stock blocks break too, and are
+        not judged
+
+The markers are V1 cuts that the router put corner to corner. Their cause is
+not read yet; they are the next work on the layout.
 
 Project checks
 --------------

@@ -46,7 +46,7 @@ figures.
 | idle power | at most 15% of full load | 16.5% (5.14 of 31.16 mW, typical corner), missed | `scripts/idle_power.py` on the final netlist, `signoff/pending` |
 | static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 0.96% (6.7 mV), VSS 1.05% (7.4 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check |
 | routing | signals on M1 to M7, M8 and M9 for the grid | no router marker and no wiring fault in the flow; sign-off routing check ROUTING_STATE | flow's detailed route, sign-off routing check |
-| DRC and LVS | clean, no rule beyond a stock block's | LVS passed; DRC_STATE | sign-off drc and lvs checks |
+| DRC and LVS | clean, no rule beyond a stock block's | LVS passed; DRC failed on one rule beyond stock, V1.S.3, 259 markers in 232 of 1,160 windows | sign-off drc (`--only drc` on the same GDS) and lvs checks |
 | scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist |
 | coverage | 90% of lines and branches | passed (94.6% of lines, 93.3% of branches on `fa79963`) | sign-off coverage check, `runs/coverage_first.rst` |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 on `cafd08c` | `make mutants`, `runs/mutants_third.rst` |
@@ -107,9 +107,10 @@ simulation, DRC windows and mutants.
   it. Timing is met with it.
 * Sign-off's electrical check fails on 23 ports that meet logic with no
   buffer between; the flow has to buffer its ports before repair.
-* Sign-off's drc check finds rules beyond those that stock blocks break
-  (GCUT.AUX.1, M4.W.5, V1.S.3, M5.W.5, M2.A.1, V1.M2.EN.2 in the first 43 of
-  232 windows); their causes are not read yet.
+* Sign-off's drc check fails on one rule that stock blocks do not break,
+  V1.S.3 (corner-to-corner spacing of two V1 cuts without an M2 end-cap), with
+  259 markers in the 232 windows it reads. The router's vias have to be read
+  marker by marker.
 * The record check needs `runs/signoff.csv`, which a whole run with
   `make signoff SIGNOFF_ARGS=--record` writes; the first run was made without
   it.
