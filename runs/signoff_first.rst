@@ -94,6 +94,12 @@ their state.
    * - slack, corners, parasitics
      - PASS
      - 45 items: both modes at SS, TT and FF with extracted wires
+   * - clocks, sdc, constrained, exceptions
+     - PASS
+     - 16, 21, 19 and 3 items: a built tree with sharp edges and port
+       registers near their mean arrival, the limits' periods, uncertainty,
+       derates and port budgets, no unconstrained path, every exception with
+       its reason
    * - power, ir
      - PASS
      - 35.06 mW at the typical corner in the full-load window, 4.47 mW of it
