@@ -94,6 +94,10 @@ their state.
    * - slack, corners, parasitics
      - PASS
      - 45 items: both modes at SS, TT and FF with extracted wires
+   * - gatesim
+     - PASS
+     - 24 items: every bench run on the synthesized and the final netlist,
+       from three random starts and from all ones
    * - clocks, sdc, constrained, exceptions
      - PASS
      - 16, 21, 19 and 3 items: a built tree with sharp edges and port
