@@ -61,9 +61,14 @@ The router left no marker and ``check_wiring`` found no fault. The core is
 Sign-off command
 ----------------
 
-Results as the run printed them (``build/signoff/slrx/``). Checks listed as
-still running had not reported when this record was written; the README gives
-their state.
+Results as the run printed them (``build/signoff/slrx/``). When this record
+was written, after four hours, the run had reported every check but drc,
+mutants, goals and record: its drc reads the 232 windows one at a time beside
+the other checks. We ran drc alone on the same GDS (below), and the mutant
+check by ``make mutants`` on the later bench of ``cafd08c`` (26 of 30 and 18
+of 20, ``runs/mutants_third.rst``). The record check has no
+``runs/signoff.csv`` to compare with, and fails. The run's own verdict is
+therefore not recorded here.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +99,10 @@ their state.
    * - slack, corners, parasitics
      - PASS
      - 45 items: both modes at SS, TT and FF with extracted wires
+   * - routing
+     - PASS
+     - 6 items: the router's checker finds no marker, no open, short or wire
+       outside the die, signals on M1 to M7
    * - gatesim
      - PASS
      - 24 items: every bench run on the synthesized and the final netlist,

@@ -16,8 +16,11 @@ pairs at the corners, the survivor memory in the east band, the supply grid
 left out). `make picture` draws it again from the final database.
 
 **The block is not signed off.** The RTL is frozen, and the first whole
-sign-off run has been made from `make signoff` on a clean checkout (see
-`runs/signoff_first.rst`). Its misses stand in `signoff/pending` and under
+sign-off run has been made from `make signoff` on a clean checkout of the
+frozen design (`runs/signoff_first.rst`). Timing is met in both modes at
+every corner, and equivalence, crossings, LVS, routing, IR drop, gate-level
+simulation and coverage pass. It misses on DRC (one rule), port buffers,
+idle power and the run record; these stand in `signoff/pending` and under
 Open items below.
 
 ## RTL freeze
@@ -45,7 +48,7 @@ figures.
 | gated flops | at least 85% | 98.8% (32,436 of 32,842) | `scripts/check_cells.py` on the final netlist |
 | idle power | at most 15% of full load | 16.5% (5.14 of 31.16 mW, typical corner), missed | `scripts/idle_power.py` on the final netlist, `signoff/pending` |
 | static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 0.96% (6.7 mV), VSS 1.05% (7.4 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check |
-| routing | signals on M1 to M7, M8 and M9 for the grid | no router marker and no wiring fault in the flow; sign-off routing check ROUTING_STATE | flow's detailed route, sign-off routing check |
+| routing | signals on M1 to M7, M8 and M9 for the grid | passed: no marker, open or short, signals on M1 to M7 | sign-off routing check of the whole run |
 | DRC and LVS | clean, no rule beyond a stock block's | LVS passed; DRC failed on one rule beyond stock, V1.S.3, 259 markers in 232 of 1,160 windows | sign-off drc (`--only drc` on the same GDS) and lvs checks |
 | scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist |
 | coverage | 90% of lines and branches | passed (94.6% of lines, 93.3% of branches on `fa79963`) | sign-off coverage check, `runs/coverage_first.rst` |
