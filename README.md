@@ -41,7 +41,7 @@ figures.
 | hold | uncertainty 8 ps, slow and fast corners | +19.4 ps slow, +2.2 ps fast in `func` | sign-off timing of the first whole run |
 | scan shift | 200 MHz, both corners | setup +2,017.6 ps slow, hold +19.4 ps slow and +2.2 ps fast in `shift` | sign-off timing of the first whole run |
 | port budgets | 425 ps west, 375 ps east, 940 ps north | met, and port registers near their mean clock arrival (clocks, sdc and constrained checks passed); 23 ports have no buffer at the boundary (electrical check failed) | sign-off slack, clocks, sdc and electrical checks |
-| subframe bound at `LANES` = 2 | at most 17,000 cycles | 14,336 cycles | bench `+test=workload`, sign-off bench and goals checks |
+| subframe bound at `LANES` = 2 | at most 17,000 cycles | 14,336 cycles | bench `+test=workload`, sign-off bench check of the whole run |
 | cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 149,811 after synthesis, 209,987 standard cells routed | sign-off size check, `scripts/check_cells.py` on the final netlist |
 | outline | 1.4:1 at 46% starting utilization | core 389.12 x 278.64 um (1.396:1) at 45.9%, die 393.44 x 282.96 um | floorplan of the first whole run, `scripts/check_floorplan.py` |
 | SLVT share | at most 28% of cells | 17.7% | `scripts/check_cells.py` on the final netlist |
