@@ -67,7 +67,7 @@ mutants, goals and record: its drc reads the 232 windows one at a time beside
 the other checks. We ran drc alone on the same GDS (below), and the mutant
 check by ``make mutants`` on the later bench of ``cafd08c`` (26 of 30 and 18
 of 20, ``runs/mutants_third.rst``). The record check has no
-``runs/signoff.csv`` to compare with, and fails. The run's closing line was
+``runs/signoff.csv`` to compare with, and stands in ``signoff/pending``. The run's closing line was
 not printed by then. Its verdict cannot be better than SIGNOFF FAIL, since its
 electrical check failed and was not yet in ``signoff/pending`` in that
 checkout.
