@@ -79,3 +79,12 @@ table.
      - router 0; kit deck has rules beyond stock
      - 108,424 core, 209,987 standard cells
      - ``signoff_first.rst``
+   * - synthesis of the frozen RTL ``b7bc4ac`` at ``LANES`` = 1 and 3, on copies
+     - synthesis
+     - -279 and -241 (estimate)
+     - -337 and -335
+     - not timed
+     - not routed
+     - not routed
+     - 43,853 and 49,796 with macros, 129,363 and 168,128 cells
+     - ``synth_lanes.rst``

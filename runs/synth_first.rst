@@ -58,9 +58,12 @@ and rate, but each one kept the 256-bit words that the crossbar returns in
 buffers of its own, and every data register carried a synchronous reset and a
 hold multiplexer. About 5.2 cells stand behind each register.
 
-``LANES`` cannot go down to shrink it: at ``LANES`` = 1 the model's budget
-for the workload is about 20,000 cycles against the bound of 17,000, so the
-bound fixes ``LANES`` = 2.
+We first concluded here that ``LANES`` could not go down, reading the bound
+of 17,000 cycles as holding at every value. That was wrong. The bound is
+stated for each value, and at ``LANES`` = 1 it is about 28,000 cycles, which
+the model's budget of about 20,000 meets. The frozen RTL's workload and cell
+counts at ``LANES`` = 1, 2 and 3, and the reasons for keeping 2, are in
+``synth_lanes.rst`` and in the specification's Subframe bound section.
 
 Fix
 ---
