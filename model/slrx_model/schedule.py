@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 from . import idft
 
-BOUND = 17000
+BOUND = {1: 28000, 2: 17000, 3: 13000}  # subframe bound by LANES, about at 1 and 3
 MINIMUM_SPACING = 1200               # first beat to first beat
 FFT_SPACING = 76000                  # the FFT's real rate, 1 ms over 14 symbols (75,893)
 SUBCARRIERS = 600
@@ -226,6 +226,10 @@ def phase_load(case, lanes):
     return {PHASE_SYMBOLS[phase]: phase_cycles(case, lanes, phase) for phase in range(3)}
 
 
+def verdict(cycles, bound):
+    return "met" if cycles <= bound else f"+{cycles - bound:,d}"
+
+
 def report(lanes_values=(1, 2, 3), spacing=MINIMUM_SPACING):
     lines = []
     for case in (WORKLOAD, HEAVIEST):
@@ -235,8 +239,12 @@ def report(lanes_values=(1, 2, 3), spacing=MINIMUM_SPACING):
         for index, (label, _) in enumerate(tables[0]):
             lines.append(f"  {label:46s}" + "".join(f"{table[index][1]:>10,d}" for table in tables))
         totals = [sum(cycles for _, cycles in table) for table in tables]
-        lines.append(f"  {'total after symbol 12, against ' + format(BOUND, ',d'):46s}"
-                     + "".join(f"{value:>10,d}" for value in totals))
+        lines.append(f"  {'total after symbol 12':46s}" + "".join(f"{value:>10,d}" for value in totals))
+        lines.append(f"  {'subframe bound at this LANES value':46s}"
+                     + "".join(f"{BOUND[lanes]:>10,d}" for lanes in lanes_values))
+        lines.append(f"  {'met, or cycles over that bound':46s}"
+                     + "".join(f"{verdict(value, BOUND[lanes]):>10s}"
+                               for value, lanes in zip(totals, lanes_values)))
         if spacing < FFT_SPACING:
             label = f"total at {FFT_SPACING:,d} cycles a symbol"
             lines.append(f"  {label:46s}"
@@ -276,7 +284,7 @@ def rst_table(lanes_values=(1, 2, 3)):
 
 def main():
     parser = argparse.ArgumentParser(description="Cycle budget of the subframe schedule")
-    parser.add_argument("--lanes", type=int, nargs="*", default=[1, 2, 3])
+    parser.add_argument("--lanes", type=int, nargs="*", choices=sorted(BOUND), default=[1, 2, 3])
     parser.add_argument("--spacing", type=int, default=MINIMUM_SPACING,
                         help="core cycles from the first beat of one symbol to the next")
     parser.add_argument("--rst", action="store_true",

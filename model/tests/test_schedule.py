@@ -17,18 +17,26 @@ def test_workload_follows_the_bench():
         assert abs(schedule.total(schedule.WORKLOAD, lanes) - measured) <= 0.03 * measured
 
 
-def test_workload_meets_the_bound_at_two_and_three_lanes():
-    assert schedule.total(schedule.WORKLOAD, 2) <= schedule.BOUND
-    assert schedule.total(schedule.WORKLOAD, 3) <= schedule.BOUND
-    assert schedule.total(schedule.WORKLOAD, 1) > schedule.BOUND
+def test_workload_meets_the_bound_at_one_and_two_lanes():
+    for lanes in (1, 2):
+        assert schedule.total(schedule.WORKLOAD, lanes) <= schedule.BOUND[lanes]
 
 
-def test_heaviest_case_misses_the_bound_at_either_spacing():
+def test_workload_misses_the_bound_at_three_lanes():
+    # Known miss, stated by the specification. The inverse DFT runs at LANES 3 as at 2,
+    # so a third lane saves little against a bound about 4,000 cycles lower.
+    assert schedule.total(schedule.WORKLOAD, 3) > schedule.BOUND[3]
+
+
+def test_heaviest_case_against_the_bound_of_each_lanes_value():
+    within = {}
     for lanes in (1, 2, 3):
-        assert schedule.total(schedule.HEAVIEST, lanes) > schedule.BOUND
+        assert schedule.total(schedule.HEAVIEST, lanes) > schedule.BOUND[lanes]
         rows = dict(schedule.budget(schedule.HEAVIEST, lanes, schedule.FFT_SPACING))
         assert rows["PSCCH work carried past symbol 12"] == 0
-        assert sum(rows.values()) > schedule.BOUND
+        within[lanes] = sum(rows.values()) <= schedule.BOUND[lanes]
+    # at the FFT's spacing only the larger bound of LANES 1 holds the case
+    assert within == {1: True, 2: False, 3: False}
 
 
 def test_budget_falls_with_more_lanes():
@@ -76,6 +84,7 @@ def test_report_prints_every_lane_count():
     output = run_schedule()
     assert "LANES=1" in output and "LANES=3" in output
     assert output.count("total after symbol 12") == 2
+    assert "17,000" in output and "28,000" in output and "13,000" in output
 
 
 def test_specification_holds_the_generated_table():
