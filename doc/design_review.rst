@@ -64,9 +64,17 @@ the top-level bench (see ``tb/README.rst``).
        design twice the planned 52,000 cells.
      - not adopted
      - The 52,000 is an estimate and the ceiling allows for synthesis
-       settings. ``LANES`` is chosen at the first synthesis to come nearest
-       52,000 cells, and placed cells are reported against it.
-     - first synthesis record in ``runs/``
+       settings, and placed cells are reported against it. ``LANES`` stays at
+       the planned 2, although ``LANES`` = 1 comes nearer 52,000 with 129,363
+       synthesized cells against 149,811 and meets its own bound. The idle
+       ratio is a hard target, already 16.5% against at most 15% in the first
+       whole sign-off run, and at ``LANES`` = 1 its full-load denominator
+       falls while the idle power does not. We have not measured it at
+       ``LANES`` = 1. The layout at ``LANES`` = 2 is closing on the outline
+       fixed at the RTL freeze.
+     - first synthesis record in ``runs/``, the syntheses and workload runs at
+       each ``LANES`` value in the record Synthesis at LANES = 1 and 3, and
+       the specification's Subframe bound section
    * - 6
      - The kit's simulation models of both memories OR each write into the
        old word. A second subframe then reads the OR of two subframes, and
