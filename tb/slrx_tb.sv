@@ -250,6 +250,7 @@ module slrx_tb;
   // ERRORS AND WATCHDOG
   int errors = 0;
   int watchdog_edges = 200000;
+  int lanes = 2;
   string test = "";
 
   function automatic void fail(input string message);
@@ -284,8 +285,8 @@ module slrx_tb;
 
   always @(posedge core_clk) begin
     if (edge_count > watchdog_edges) begin
-      $display("ERROR %0t: watchdog, %s still running after %0d core cycles with %0d LLR and %0d SCI beats to come",
-               $realtime, test, watchdog_edges, u_llr.pending(), u_sci.pending());
+      $display("ERROR %0t: watchdog, %s still running after %0d core cycles (limit for LANES %0d) with %0d LLR and %0d SCI beats to come",
+               $realtime, test, watchdog_edges, lanes, u_llr.pending(), u_sci.pending());
       $display("BENCH FAIL");
       $finish;
       forever begin
@@ -1481,6 +1482,19 @@ module slrx_tb;
       "large_and_small": watchdog_edges = 100000;
       default: watchdog_edges = 80000;
     endcase
+
+    // The limits above hold at LANES = 2. The bench also runs on netlists, which carry
+    // no package, so a build at another LANES value names it with +lanes=N. One lane
+    // stretches each limit by its subframe bound of about 28,000 cycles against 17,000.
+    // Three lanes keep the limits of two, since their workload is about that of two.
+    if ($value$plusargs("lanes=%d", lanes) && (lanes < 1 || lanes > 3)) begin
+      fail($sformatf("+lanes=%0d is outside 1 to 3", lanes));
+      finish_run();
+    end
+    if (lanes == 1) begin
+      watchdog_edges = int'(longint'(watchdog_edges) * 28000 / 17000);
+    end
+    $display("watchdog %0d core cycles, the limit for LANES %0d", watchdog_edges, lanes);
 
     power_on_reset();
     check_reset_values(1'b1);
