@@ -155,38 +155,106 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	! grep -q "ERROR" $(FLOW_DIR)/final_gds.log
 
 # HAND-OFF VIEWS
-# The chip gets the GDS, a LEF abstract, a timing view and parasitics of each
-# corner, the final netlist and the constraints of both modes. The views are
-# written from a copy of the functional constraints without the boundary's
-# driving cell.
+# The chip gets the GDS, a LEF abstract, the final netlist with and without
+# supplies, and for each corner a timing view, the extracted parasitics and
+# both modes' constraints with every value a number. Each view comes from a
+# session of its own on the final database, one corner at a time.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := $(HANDOFF_DIR)/slrx.gds $(HANDOFF_DIR)/slrx.v $(HANDOFF_DIR)/slrx.lef \
-  $(HANDOFF_DIR)/slrx_slow.lib $(HANDOFF_DIR)/slrx_fast.lib $(HANDOFF_DIR)/slrx_func.sdc $(HANDOFF_DIR)/slrx_shift.sdc
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,slrx.gds slrx.lef slrx.v slrx_supplies.v \
+  $(foreach corner,$(HANDOFF_CORNERS),slrx_$(corner).lib slrx_$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),slrx_$(mode)_$(corner).sdc)))
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).pass \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_$(corner).pass))
+HANDOFF_DB := $(FLOW_DIR)/final.odb
+HANDOFF_COMMON := flow/handoff.tcl flow/settings.tcl
+HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  HANDOFF_WORK=$(abspath $(HANDOFF_WORK))
+# The read-back reads the views alone, in a session of the same timer that
+# wrote them unless another is named.
+HANDOFF_TIMER ?= $(LAYOUT)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-bad
+.PRECIOUS: $(HANDOFF_WORK)/model_%.sdc
 handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF_DIR)/view.sdc: $(FUNC_SDC)
-	mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
-
-$(HANDOFF_DIR)/slrx_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/view.sdc flow/handoff.tcl flow/settings.tcl
-	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(abspath $(FLOW_DIR)/final.odb) HANDOFF_CORNER=$* \
-	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/view.sdc) $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/$*.log)
-
-$(HANDOFF_DIR)/slrx.lef: $(HANDOFF_DIR)/slrx_slow.lib
+handoff-check: $(HANDOFF_CHECKS)
 
 $(HANDOFF_DIR)/slrx.gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/slrx.v: $(FLOW_DIR)/final.odb
-	mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+$(HANDOFF_DIR)/slrx.lef $(HANDOFF_DIR)/slrx.v $(HANDOFF_DIR)/slrx_supplies.v &: $(HANDOFF_DB) flow/handoff_abstract.tcl $(HANDOFF_COMMON)
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_logged,$(HANDOFF_ENV) $(LAYOUT) flow/handoff_abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 
-$(HANDOFF_DIR)/slrx_%.sdc: constraints/slrx_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/slrx_%.spef: $(HANDOFF_DB) flow/handoff_parasitics.tcl $(HANDOFF_COMMON)
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_logged,$(HANDOFF_ENV) HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_parasitics.tcl,$(HANDOFF_WORK)/parasitics_$*.log)
+
+# Each mode's constraints are read with the sign-off helper in force, and
+# written back with its values as numbers, beside the slacks they give.
+HANDOFF_SDC_INPUTS = $(HANDOFF_DB) $(HANDOFF_DIR)/slrx_%.spef flow/handoff_constraints.tcl flow/handoff_sdc.tcl $(HANDOFF_COMMON)
+
+$(HANDOFF_DIR)/slrx_func_%.sdc: $(FUNC_SDC) $(HANDOFF_SDC_INPUTS)
+	$(call run_logged,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(abspath $<) \
+	  $(LAYOUT) flow/handoff_constraints.tcl,$(HANDOFF_WORK)/func_$*.log)
+
+$(HANDOFF_DIR)/slrx_shift_%.sdc: $(SHIFT_SDC) $(HANDOFF_SDC_INPUTS)
+	$(call run_logged,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(abspath $<) \
+	  $(LAYOUT) flow/handoff_constraints.tcl,$(HANDOFF_WORK)/shift_$*.log)
+
+# The timing view is written from the functional constraints without the
+# boundary's driving cell, which would otherwise be counted into every arc.
+$(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/slrx_func_%.sdc
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/slrx_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/slrx_%.spef $(HANDOFF_WORK)/model_%.sdc flow/handoff_liberty.tcl $(HANDOFF_COMMON)
+	$(call run_logged,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/model_$*.sdc) \
+	  $(LAYOUT) flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_$*.log)
+
+# READ-BACK
+# The netlist, parasitics and standalone constraints of each mode and corner
+# give the same slacks as the database with the project's constraints, and
+# the timing view gives each port the slack of the flat block.
+HANDOFF_READBACK_INPUTS = $(HANDOFF_DIR)/slrx.v $(HANDOFF_DIR)/slrx_%.spef flow/handoff_readback.tcl $(HANDOFF_COMMON)
+
+$(HANDOFF_WORK)/func_%.pass: $(HANDOFF_DIR)/slrx_func_%.sdc $(HANDOFF_READBACK_INPUTS)
+	rm -f $@
+	$(call run_logged,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(abspath $<) \
+	  $(HANDOFF_TIMER) flow/handoff_readback.tcl,$(HANDOFF_WORK)/func_$*_readback.log)
+	touch $@
+
+$(HANDOFF_WORK)/shift_%.pass: $(HANDOFF_DIR)/slrx_shift_%.sdc $(HANDOFF_READBACK_INPUTS)
+	rm -f $@
+	$(call run_logged,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(abspath $<) \
+	  $(HANDOFF_TIMER) flow/handoff_readback.tcl,$(HANDOFF_WORK)/shift_$*_readback.log)
+	touch $@
+
+$(HANDOFF_WORK)/model_%.pass: $(HANDOFF_DIR)/slrx_%.lib $(HANDOFF_DIR)/slrx.lef $(HANDOFF_DIR)/slrx.v $(HANDOFF_WORK)/model_%.sdc flow/handoff_model.tcl $(HANDOFF_COMMON)
+	rm -f $@
+	$(call run_logged,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/model_$*.sdc) \
+	  $(HANDOFF_TIMER) flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$*_readback.log)
+	touch $@
+
+# Both checks must fail on a bad input: functional constraints of the slow
+# corner without their case analysis and with one port budget 30 ps off, and
+# the slow timing view read against the fast corner's flat slacks.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+handoff-check-bad: $(HANDOFF_WORK)/func_slow.pass $(HANDOFF_WORK)/model_fast.pass
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^set_case_analysis/ { next } /^set_input_delay .* -max / && !done { $$5 += 30; done = 1 } { print }' \
+	  $(HANDOFF_DIR)/slrx_func_slow.sdc > $(HANDOFF_BAD)/slrx_func_slow.sdc
+	! $(HANDOFF_ENV) HANDOFF_RESULT=$(abspath $(HANDOFF_BAD)) HANDOFF_CORNER=slow HANDOFF_MODE=func \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_BAD)/slrx_func_slow.sdc) $(HANDOFF_TIMER) flow/handoff_readback.tcl > $(HANDOFF_BAD)/readback.log 2>&1
+	grep -q "^missing: set_case_analysis" $(HANDOFF_BAD)/func_slow_constraints.rpt
+	grep -q "^differs: port " $(HANDOFF_BAD)/func_slow_slack.rpt
+	! $(HANDOFF_ENV) HANDOFF_RESULT=$(abspath $(HANDOFF_BAD)) HANDOFF_CORNER=fast HANDOFF_MODEL_LIB=$(abspath $(HANDOFF_DIR)/slrx_slow.lib) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/model_fast.sdc) $(HANDOFF_TIMER) flow/handoff_model.tcl > $(HANDOFF_BAD)/model.log 2>&1
+	grep -q "^HANDOFF MODEL fast FAIL" $(HANDOFF_BAD)/model_fast.rpt
 
 # CI CHECKS
 # The placed design fails on an unconstrained endpoint, a constraint that
