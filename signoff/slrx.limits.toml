@@ -71,3 +71,21 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_subframe_cycles"   # FIGURE subframe_cycles, workload run, LANES = 2
 max = 17000
+
+# OUTLINE
+# Fixed at the RTL freeze: 46% starting utilization of the scan netlist and
+# the memories at 1.4:1 gives a die of 393.44 x 282.96 um.
+[[goal]]
+figure = "die_area_um2"
+min = 111300
+max = 111330
+
+[[goal]]
+figure = "die_width_um"
+min = 393.4
+max = 393.5
+
+[[goal]]
+figure = "die_height_um"
+min = 282.9
+max = 283.0
