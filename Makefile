@@ -67,10 +67,10 @@ signoff: gds $(FINAL_DIR)/final.png
 
 signoff-scripts:
 	@status=0; \
-	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_DIR)/final.v --chains $(FINAL_DIR)/scan_chains.rpt || status=1; \
+	$(PYTHON) scripts/scan_flush.py --netlist $(FINAL_DIR)/final.v --chains $(FINAL_DIR)/4_scan_chains.rpt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --floorplan-def $(FINAL_DIR)/2_scan.def \
-	  --chains $(FINAL_DIR)/scan_chains.rpt --settings flow/settings.tcl || status=1; \
+	  --chains $(FINAL_DIR)/4_scan_chains.rpt --settings flow/settings.tcl || status=1; \
 	$(PYTHON) scripts/check_cells.py $(FINAL_DIR)/final.v || status=1; \
 	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/report_clocks.py --db $(FINAL_DIR)/final.odb || status=1; \
 	LAYOUT="$(LAYOUT)" $(PYTHON) scripts/idle_power.py --netlist $(FINAL_DIR)/final.v --db $(FINAL_DIR)/final.odb || status=1; \
@@ -82,7 +82,7 @@ SCRIPTS_DIR := $(BUILD)/scripts
 
 signoff-scripts-bad:
 	mkdir -p $(SCRIPTS_DIR)
-	! $(PYTHON) scripts/scan_flush.py --netlist $(FINAL_DIR)/final.v --chains $(FINAL_DIR)/scan_chains.rpt \
+	! $(PYTHON) scripts/scan_flush.py --netlist $(FINAL_DIR)/final.v --chains $(FINAL_DIR)/4_scan_chains.rpt \
 	  --work $(SCRIPTS_DIR)/scan_flush_broken --break-chain 3 > $(SCRIPTS_DIR)/scan_flush_broken.log
 	grep -q "^SCAN FLUSH FAIL" $(SCRIPTS_DIR)/scan_flush_broken.log
 	! LAYOUT="$(LAYOUT)" $(PYTHON) scripts/report_clocks.py --db $(FINAL_DIR)/final.odb \

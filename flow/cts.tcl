@@ -92,6 +92,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $out_dir/4_cts_skew_before_repair.rpt
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # REPAIR
 # Setup first at the slow corner, then hold at both corners. The hold margin
 # covers the difference between estimated and extracted wires.

@@ -92,7 +92,7 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
 	$(call run_logged,PICTURE_DEF=$(abspath $(FLOW_DIR)/3_place.def) PICTURE_PNG=$(abspath $@) $(VIEWER) flow/picture.tcl,$(FLOW_DIR)/3_place_picture.log)
 
 # CLOCK TREE
-$(STAMP_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(ROUTE_COMMON) FORCE
+$(STAMP_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/scan_order.tcl $(ROUTE_COMMON) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
