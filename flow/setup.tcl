@@ -39,6 +39,10 @@ if {$flow_corners eq "slow"} {
 # Repair may pick any size and both Vt, but no cell that synthesis kept out.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 
+# The kit's delay cells stay free for hold repair, where one of them stands in
+# for a chain of the smallest buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+
 # DESIGN
 proc load_design {{sdc ""}} {
   global out_dir
