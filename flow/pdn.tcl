@@ -32,3 +32,43 @@ define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo {0.0 
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# M2 END CAPS
+# The core grid has no M2 rails, so each stack from an M1 rail up to M5 takes
+# the kit's generated M1 to M2 array, whose M2 covers its end cuts by 2 nm
+# only. The end cuts then count as cuts without an M2 end cap and break the
+# 30 nm corner spacing (V1.S.3) to a signal via or a flop's own V1 on the next
+# track. Each array's M2 is lengthened to 10 nm past its end cuts, as a rail
+# would give.
+set end_cap [dbu 0.010]
+set m2 [[ord::get_db_tech] findLayer M2]
+set capped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    set patches {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || ![string match via1_* [$via getName]]} continue
+      lassign [$sbox getViaXY] x y
+      set cut_low ""
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "V1"} continue
+        set low [$box xMin]
+        set high [$box xMax]
+        if {$cut_low eq "" || $low < $cut_low} { set cut_low $low }
+        if {![info exists cut_high] || $high > $cut_high} { set cut_high $high }
+        set y_low [$box yMin]
+        set y_high [$box yMax]
+      }
+      lappend patches [list [expr {$x + $cut_low - $end_cap}] [expr {$y + $y_low}] \
+        [expr {$x + $cut_high + $end_cap}] [expr {$y + $y_high}]]
+      unset cut_high
+    }
+    foreach patch $patches {
+      odb::dbSBox_create $swire $m2 {*}$patch STRIPE
+      incr capped
+    }
+  }
+}
+puts "PDN M2 end caps on $capped M1 to M2 arrays"
