@@ -125,6 +125,9 @@ module slrx
   logic idft_clk;
   logic demap_clk;
   logic viterbi_clk;
+  logic process_clock_enable;
+  logic process_clk;
+  logic xbar_unit_pending;
 
   logic [1:0]  chest_job;
   logic [9:0]  chest_first_subcarrier;
@@ -245,6 +248,17 @@ module slrx
     .enable      (viterbi_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (viterbi_clk)
+  );
+
+  // PROCESSING CLOCK GATE
+  // Job side of the sequencer and unit side of the crossbar. It sits beside
+  // the unit gates at the same depth rather than above them, to keep skew
+  // between the branches down.
+  slrx_clock_gate u_process_gate (
+    .clk         (core_clk),
+    .enable      (process_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (process_clk)
   );
 
   // INGRESS
@@ -459,6 +473,7 @@ module slrx
   // SEQUENCER
   slrx_seq u_seq (
     .clk                    (core_clk),
+    .process_clk            (process_clk),
     .rst_n                  (core_rst_sync_n),
     .cfg_first_prb          (cfg_first_prb),
     .cfg_subchannel_size    (cfg_subchannel_size),
@@ -509,6 +524,8 @@ module slrx
     .idft_clock_enable      (idft_clock_enable),
     .demap_clock_enable     (demap_clock_enable),
     .viterbi_clock_enable   (viterbi_clock_enable),
+    .process_clock_enable   (process_clock_enable),
+    .xbar_unit_pending      (xbar_unit_pending),
     .chest_job              (chest_job),
     .chest_first_subcarrier (chest_first_subcarrier),
     .chest_length           (chest_length),
@@ -554,16 +571,18 @@ module slrx
 
   // CROSSBAR AND BANKS
   slrx_xbar u_xbar (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .scan_en     (scan_en),
-    .port_req    (port_req),
-    .port_we     (port_we),
-    .port_addr   (port_addr),
-    .port_wdata  (port_wdata),
-    .port_gnt    (port_gnt),
-    .port_rvalid (port_rvalid),
-    .port_rdata  (port_rdata)
+    .clk          (core_clk),
+    .process_clk  (process_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .port_req     (port_req),
+    .port_we      (port_we),
+    .port_addr    (port_addr),
+    .port_wdata   (port_wdata),
+    .port_gnt     (port_gnt),
+    .port_rvalid  (port_rvalid),
+    .port_rdata   (port_rdata),
+    .unit_pending (xbar_unit_pending)
   );
 
   // REGISTER FILE

@@ -3,6 +3,7 @@ module slrx_seq
   import slrx_pkg::*;
 (
   input  logic        clk,
+  input  logic        process_clk,        // job side, gated by process_clock_enable
   input  logic        rst_n,
 
   // REGISTER FILE
@@ -61,6 +62,8 @@ module slrx_seq
   output logic        idft_clock_enable,
   output logic        demap_clock_enable,
   output logic        viterbi_clock_enable,
+  output logic        process_clock_enable,
+  input  logic        xbar_unit_pending,  // unit-side crossbar access or read in flight
 
   // CHANNEL ESTIMATION JOB
   output logic [1:0]  chest_job,
@@ -212,6 +215,8 @@ module slrx_seq
   logic        job_done;
   logic        start_pending;
   logic        decode_result;
+  logic        job_waiting;
+  logic        units_busy;
 
   // PSSCH ALLOCATION FROM THE SCI
   logic [31:0] decoded_sci;
@@ -321,6 +326,14 @@ module slrx_seq
   assign demap_clock_enable = demap_start | demap_busy | abort | !rst_n;
   assign viterbi_clock_enable = viterbi_start | viterbi_busy | abort | !rst_n;
 
+  // In its two waiting states the job side changes only at a subframe start,
+  // when the awaited symbol is done, or with a unit's result (an aborted unit
+  // can still raise one). Every term is a register or decoded from registers,
+  // so the gate's latch sees it settled a full cycle before the edge.
+  assign job_waiting = state == IDLE || (state == WAIT_SYMBOL && !needed_symbol_done);
+  assign units_busy = chest_busy | mrc_busy | idft_busy | demap_busy | viterbi_busy | overlap_busy;
+  assign process_clock_enable = !job_waiting | subframe_start | units_busy | xbar_unit_pending | !rst_n;
+
   // A commit seen in the subframe start's own cycle stays pending for the next start.
   assign commit_done_toggle = commit_seen ^ commit_pending;
 
@@ -393,11 +406,21 @@ module slrx_seq
     end
   end
 
-  // SCHEDULE
+  // SUBFRAME IN PROCESS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
       in_process <= 1'b0;
+    end else if (subframe_start) begin
+      in_process <= 1'b1;
+    end else if (state == IDLE || state == FINISH) begin
+      in_process <= 1'b0;
+    end
+  end
+
+  // SCHEDULE
+  always_ff @(posedge process_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
       phase <= '0;
       candidate <= '0;
       step <= '0;
@@ -448,15 +471,12 @@ module slrx_seq
 
       if (subframe_start) begin
         state <= WAIT_SYMBOL;
-        in_process <= 1'b1;
         phase <= '0;
         pass <= '0;
         sci_ok <= '0;
       end else begin
         case (state)
-          IDLE: begin
-            in_process <= 1'b0;
-          end
+          IDLE: ;
 
           WAIT_SYMBOL: begin
             if (needed_symbol_done) begin
@@ -792,7 +812,6 @@ module slrx_seq
           end
 
           FINISH: begin
-            in_process <= 1'b0;
             state <= IDLE;
           end
 

@@ -3,6 +3,7 @@ module slrx_xbar
   import slrx_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             process_clk,    // unit-side stages, gated while no job runs
   input  logic                             rst_n,
   input  logic                             scan_en,
   input  logic [NUM_PORTS-1:0]             port_req,
@@ -11,7 +12,8 @@ module slrx_xbar
   input  logic [NUM_PORTS-1:0][WORD_W-1:0] port_wdata,
   output logic [NUM_PORTS-1:0]             port_gnt,
   output logic [NUM_PORTS-1:0]             port_rvalid,
-  output logic [NUM_PORTS-1:0][WORD_W-1:0] port_rdata
+  output logic [NUM_PORTS-1:0][WORD_W-1:0] port_rdata,
+  output logic                             unit_pending
 );
 
   // Ingress only writes and the demapper only reads. Every other port does both.
@@ -27,11 +29,14 @@ module slrx_xbar
   logic [NUM_PORTS-1:0]             blocked;
   logic [NUM_PORTS-1:0]             win [NUM_BANKS];
 
+  logic [NUM_PORTS-1:0]             port_clk;
   logic [NUM_PORTS-1:0]             request_clk;
   logic [7:0]                       request_row [NUM_PORTS];
   logic                             request_write [NUM_PORTS];
   logic [WORD_W-1:0]                request_data [NUM_PORTS];
 
+  logic                             ingress_select [NUM_BANKS];
+  logic [NUM_PORTS-1:FIRST_READER]  unit_select [NUM_BANKS];
   logic [NUM_PORTS-1:0]             write_select [NUM_BANKS];
   logic [NUM_PORTS-1:FIRST_READER]  read_select [SELECT_STAGES][NUM_BANKS];
   logic [NUM_PORTS-1:FIRST_READER]  request_read;
@@ -70,6 +75,13 @@ module slrx_xbar
     end
   end
 
+  // PORT CLOCKS
+  // Ingress writes while no job runs, so its stages keep the free-running
+  // clock. The stages of every other port run on the processing clock.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_clock
+    assign port_clk[p] = (p == PORT_INGRESS) ? clk : process_clk;
+  end
+
   // UNIT-SIDE REQUEST STAGE
   // Each port's granted request is held here for one cycle, since the unit
   // moves on to its next request right after the grant. The stage is read
@@ -79,7 +91,7 @@ module slrx_xbar
   // from their own inverting outputs.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_request
     slrx_clock_gate u_request_gate (
-      .clk         (clk),
+      .clk         (port_clk[p]),
       .enable      (port_gnt[p]),
       .test_enable (scan_en),
       .gated_clk   (request_clk[p])
@@ -129,18 +141,28 @@ module slrx_xbar
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_select
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_select[b] <= '0;
-      end else if (|win[b] || |write_select[b]) begin
-        write_select[b] <= win[b];
+        ingress_select[b] <= 1'b0;
+      end else begin
+        ingress_select[b] <= win[b][PORT_INGRESS];
       end
     end
+
+    always_ff @(posedge process_clk) begin
+      if (!rst_n) begin
+        unit_select[b] <= '0;
+      end else if (|win[b][NUM_PORTS-1:FIRST_READER] || |unit_select[b]) begin
+        unit_select[b] <= win[b][NUM_PORTS-1:FIRST_READER];
+      end
+    end
+
+    assign write_select[b] = {unit_select[b], ingress_select[b]};
 
     // The first read select is the write select of the reading ports, so it
     // needs no register of its own.
     assign read_select[0][b] = write_select[b][NUM_PORTS-1:FIRST_READER] & request_read;
 
     for (genvar s = 1; s < SELECT_STAGES; s++) begin : g_stage
-      always_ff @(posedge clk) begin
+      always_ff @(posedge process_clk) begin
         if (!rst_n) begin
           read_select[s][b] <= '0;
         end else if (|read_select[s-1][b] || |read_select[s][b]) begin
@@ -205,7 +227,7 @@ module slrx_xbar
       logic [WORD_W-1:0] read_data_n;
 
       slrx_clock_gate u_read_gate (
-        .clk         (clk),
+        .clk         (process_clk),
         .enable      (return_hit[p]),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
@@ -217,7 +239,7 @@ module slrx_xbar
         read_data_n <= ~return_data[p];
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge process_clk) begin
         if (!rst_n) begin
           read_valid <= 1'b0;
         end else begin
@@ -230,6 +252,20 @@ module slrx_xbar
     end else begin : g_writer
       assign port_rvalid[p] = 1'b0;
       assign port_rdata[p] = '0;
+    end
+  end
+
+  // UNIT-SIDE WORK IN FLIGHT
+  // The processing clock must run while a unit asks for a bank and until its
+  // selects and read registers are empty. After an abort the units are idle
+  // but their last reads still travel, so busy alone does not cover this.
+  always_comb begin
+    unit_pending = |port_req[NUM_PORTS-1:FIRST_READER] | |port_rvalid[NUM_PORTS-1:FIRST_READER];
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      unit_pending = unit_pending | (|unit_select[b]);
+      for (int s = 1; s < SELECT_STAGES; s++) begin
+        unit_pending = unit_pending | (|read_select[s][b]);
+      end
     end
   end
 

@@ -14,17 +14,31 @@ module tb_slrx_xbar;
   logic [NUM_PORTS-1:0]             port_rvalid;
   logic [NUM_PORTS-1:0][WORD_W-1:0] port_rdata;
 
-  slrx_xbar dut (
+  logic                             unit_pending;
+  logic                             process_clk;
+
+  // The unit-side clock opens only on the crossbar's own pending flag here,
+  // so every access of the bench also checks that the flag covers it.
+  slrx_clock_gate u_process_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .port_req    (port_req),
-    .port_we     (port_we),
-    .port_addr   (port_addr),
-    .port_wdata  (port_wdata),
-    .port_gnt    (port_gnt),
-    .port_rvalid (port_rvalid),
-    .port_rdata  (port_rdata)
+    .enable      (unit_pending | !rst_n),
+    .test_enable (1'b0),
+    .gated_clk   (process_clk)
+  );
+
+  slrx_xbar dut (
+    .clk          (clk),
+    .process_clk  (process_clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .port_req     (port_req),
+    .port_we      (port_we),
+    .port_addr    (port_addr),
+    .port_wdata   (port_wdata),
+    .port_gnt     (port_gnt),
+    .port_rvalid  (port_rvalid),
+    .port_rdata   (port_rdata),
+    .unit_pending (unit_pending)
   );
 
   always #1 clk = ~clk;
