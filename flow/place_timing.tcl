@@ -6,6 +6,40 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 save_stage 3_3_global_timing
 
+# UNIT GATES AT THE CLOCK ROOT
+# Each unit-level gate (u_NAME_gate at the top) closes a whole branch of the
+# tree. Placed beside the core_clk pin, the branch's own tree starts at the
+# root, so that when the gate is closed nothing of it toggles, and only the
+# short trunk to the gates runs in every cycle. They stay put from here on.
+set clock_pin [[[block] findBTerm core_clk] getBBox]
+set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set root_y [expr {[[[block] getCoreArea] yMin] + [dbu 1.08]}]
+set root_gates {}
+foreach inst [[block] getInsts] {
+  if {[regexp {^u_[a-z]+_gate\.u_icg$} [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+if {[llength $root_gates] < 6} {
+  error "placement: [llength $root_gates] unit gates found, at least 6 expected"
+}
+set offset [expr {-[llength $root_gates] / 2}]
+foreach inst [lsort $root_gates] {
+  $inst setLocation [expr {$root_x + $offset * [dbu 1.296]}] $root_y
+  $inst setPlacementStatus PLACED
+  incr offset
+}
+detailed_placement
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
+}
+puts "placement: [llength $root_gates] unit gates beside the clock root"
+
+# PORT BUFFERS
+# Each port meets exactly one buffer, placed beside its pin, so that the SoC's
+# driver and load see one known cell. Repair leaves these buffers in place.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # REPAIR AND LEGALIZATION
 # Ports, resets and scan_en fan out to thousands of pins, so their trees are
 # built here, ahead of the clock tree. Timing is repaired on legal places:
