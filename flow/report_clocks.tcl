@@ -37,6 +37,8 @@ proc plain {name} {
   return [string map {\\ ""} $name]
 }
 
+# The skew of a clock counts its flops and latches. The memories are clocked
+# ahead of their registers on purpose and are judged on their own below.
 set register_arrival [dict create]
 set register_clock [dict create]
 foreach clock {core_clk cfg_clk} {
@@ -47,6 +49,7 @@ foreach clock {core_clk cfg_clk} {
     set name [plain [get_full_name [get_cells -of_objects $pin]]]
     dict set register_arrival $name $value
     dict set register_clock $name $clock
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [list $bank_master $survivor_master]} continue
     lappend values $value
   }
   puts $report "clock $clock [statistics $values]"
@@ -188,6 +191,41 @@ foreach inst [[block] getInsts] {
   }
   puts $report "hold_buffers [plain [$inst getName]] inputs $pins buffers $buffers hold_named $hold_named longest $longest"
 }
+
+# HOLD BUFFERS BY CLASS
+# Each cell that hold repair named is followed forward through the others to
+# the pins it serves: a scan input, a memory input, or functional logic.
+proc hold_class {inst} {
+  set net [[$inst findITerm Y] getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match -nocase {hold*} [$load getName]]} {
+        set next [[$load findITerm Y] getNet]
+        continue
+      }
+      if {[[$load getMaster] isBlock]} {
+        return memory
+      }
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        return scan
+      }
+      return functional
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  return functional
+}
+
+set classes [dict create scan 0 memory 0 functional 0]
+foreach inst [[block] getInsts] {
+  if {![string match -nocase {hold*} [$inst getName]]} continue
+  dict incr classes [hold_class $inst]
+}
+puts $report "hold_classes scan [dict get $classes scan] memory [dict get $classes memory] functional [dict get $classes functional]"
 
 puts $report "end"
 close $report

@@ -53,6 +53,8 @@ def read_report(path):
         elif match := re.fullmatch(r"hold_buffers (\S+) inputs (\d+) buffers (\d+) hold_named (\d+) longest (\d+)", line):
             report["hold_buffers"][match.group(1)] = dict(zip(["inputs", "buffers", "hold_named", "longest"],
                                                               map(int, match.groups()[1:])))
+        elif match := re.fullmatch(r"hold_classes scan (\d+) memory (\d+) functional (\d+)", line):
+            report["hold_classes"] = dict(zip(["scan", "memory", "functional"], map(int, match.groups())))
         else:
             raise Unreadable(f"{path}: unparsed line '{line[:80]}'")
     return report
@@ -156,6 +158,11 @@ def main():
             named = sum(entry["hold_named"] for entry in report["hold_buffers"].values())
             inputs = sum(entry["inputs"] for entry in report["hold_buffers"].values())
             print(f"  buffers on the memories' {inputs} inputs: {total}, of them {named} named by hold repair")
+            if "hold_classes" not in report:
+                raise Unreadable(f"{corner} corner: no hold buffer classes in the report")
+            classes = report["hold_classes"]
+            print(f"  hold buffers by the pins they serve: scan {classes['scan']}, memory {classes['memory']}, "
+                  f"functional {classes['functional']}, all {sum(classes.values())}")
     except (Unreadable, OSError) as error:
         print(f"CLOCK REPORT FAIL: cannot run: {error}")
         return 2
