@@ -189,9 +189,14 @@ $(HANDOFF_DIR)/slrx.lef $(HANDOFF_DIR)/slrx.v $(HANDOFF_DIR)/slrx_supplies.v &: 
 	mkdir -p $(HANDOFF_WORK)
 	$(call run_logged,$(HANDOFF_ENV) $(LAYOUT) flow/handoff_abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 
+# The parasitics come from the sign-off extraction, which OpenROAD runs on the
+# final DEF, written beside the database.
+HANDOFF_EXTRACTOR ?= openroad -exit -no_splash
+
 $(HANDOFF_DIR)/slrx_%.spef: $(HANDOFF_DB) flow/handoff_parasitics.tcl $(HANDOFF_COMMON)
 	mkdir -p $(HANDOFF_WORK)
-	$(call run_logged,$(HANDOFF_ENV) HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_parasitics.tcl,$(HANDOFF_WORK)/parasitics_$*.log)
+	$(call run_logged,$(HANDOFF_ENV) FLOW_DEF=$(abspath $(FLOW_DIR)/final.def) HANDOFF_CORNER=$* \
+	  $(HANDOFF_EXTRACTOR) flow/handoff_parasitics.tcl,$(HANDOFF_WORK)/parasitics_$*.log)
 
 # Each mode's constraints are read with the sign-off helper in force, and
 # written back with its values as numbers, beside the slacks they give.

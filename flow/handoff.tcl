@@ -62,7 +62,8 @@ proc write_slack_figures {path} {
   foreach port [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
     if {$port in $clock_ports} continue
     set object [get_ports $port]
-    puts $figures "port $port [slack_value [get_property $object slack_max]] [slack_value [get_property $object slack_min]]"
+    puts $figures "port $port [get_property $object direction] [slack_value [get_property $object slack_max]]\
+      [slack_value [get_property $object slack_min]]"
   }
   close $figures
 }
@@ -73,7 +74,7 @@ proc read_slack_figures {path} {
   foreach line [split [read $in] "\n"] {
     switch -- [lindex $line 0] {
       setup - hold { dict set figures [lindex $line 0] [lindex $line 1] }
-      port { dict set figures port [lindex $line 1] [lrange $line 2 3] }
+      port { dict set figures port [lindex $line 1] [lrange $line 2 4] }
     }
   }
   close $in
@@ -90,10 +91,11 @@ proc slack_difference {a b} {
 
 # Both sets must hold the same ports. The totals and each port's slacks must
 # agree within the tolerance, except that the read-back may read worse than
-# the reference by up to the allowance. Exempt ports are reported alone. The
-# report ends in
-# PASS or FAIL, and a failure stops the session.
-proc compare_slack_figures {reference_path readback_path report_path title tolerance {allowance 0.0} {totals {setup hold}} {exempt {}}} {
+# the reference by up to the allowance of the port's direction, or of either
+# direction for the totals. Exempt ports are reported alone. The report ends
+# in PASS or FAIL, and a failure stops the session.
+proc compare_slack_figures {reference_path readback_path report_path title tolerance allowances {totals {setup hold}} {exempt {}}} {
+  set allowance [tcl::mathfunc::max {*}[dict values $allowances]]
   set reference [read_slack_figures $reference_path]
   set readback [read_slack_figures $readback_path]
   set report [open $report_path w]
@@ -125,7 +127,13 @@ proc compare_slack_figures {reference_path readback_path report_path title toler
       lappend faults "port $port missing from the read-back"
       continue
     }
-    foreach a $values b [dict get $readback_ports $port] side {setup hold} {
+    set direction [lindex $values 0]
+    if {$direction ne [lindex [dict get $readback_ports $port] 0]} {
+      lappend faults "port $port changes direction"
+      continue
+    }
+    set port_allowance [expr {[dict exists $allowances $direction] ? [dict get $allowances $direction] : 0.0}]
+    foreach a [lrange $values 1 2] b [lrange [dict get $readback_ports $port] 1 2] side {setup hold} {
       if {$port in $exempt} {
         puts $report "exempt: port $port $side $a against $b"
         continue
@@ -137,7 +145,7 @@ proc compare_slack_figures {reference_path readback_path report_path title toler
       }
       if {$gap == 0.0} continue
       set worse [expr {$a - $b}]
-      if {$worse < -$tolerance || $worse > $allowance + $tolerance} {
+      if {$worse < -$tolerance || $worse > $port_allowance + $tolerance} {
         lappend faults "port $port $side $a against $b"
       } elseif {abs($worse) > abs($widest)} {
         set widest $worse
@@ -151,8 +159,9 @@ proc compare_slack_figures {reference_path readback_path report_path title toler
     }
   }
 
-  puts $report [format "ports %d, allowance %.2f ps, widest agreeing gap %.2f ps worse at %s" \
-    [dict size $reference_ports] $allowance $widest $widest_at]
+  set allowed [join [lmap {direction value} $allowances { format "%s %.2f" $direction $value }] ", "]
+  puts $report [format "ports %d, allowed worse by %s ps, widest agreeing gap %.2f ps worse at %s" \
+    [dict size $reference_ports] $allowed $widest $widest_at]
   foreach fault $faults {
     puts $report "differs: $fault"
   }

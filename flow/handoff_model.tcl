@@ -47,4 +47,4 @@ read_sdc $::env(HANDOFF_SDC)
 # reported.
 write_slack_figures $result_dir/model_${corner}_model.slack
 compare_slack_figures $work_dir/model_${corner}_flat.slack $result_dir/model_${corner}_model.slack \
-  $result_dir/model_${corner}.rpt "MODEL $corner" 1.0 4.0 {} {core_rst_n cfg_rst_n}
+  $result_dir/model_${corner}.rpt "MODEL $corner" 1.0 [dict create input 4.0 output 4.0] {} {core_rst_n cfg_rst_n}

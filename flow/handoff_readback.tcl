@@ -54,19 +54,20 @@ puts $report "HANDOFF CONSTRAINTS $mode $corner $verdict"
 close $report
 
 # SLACKS
-# A port delay counted from a reference pin earns the common part of the two
-# clock paths back, which a plain number cannot. A read-back port may therefore
-# read worse than the reference by up to the early-to-late spread of the
-# reference pin's clock arrival, never better.
-set allowance 0.0
+# An output delay counted from a reference pin earns back the clock path that
+# the pin shares with the output's own registers, which a plain number cannot.
+# An output may therefore read worse than the reference by up to the
+# early-to-late spread of the reference pin's clock arrival, never better.
+# Inputs earn no such credit and must agree.
+set spread 0.0
 set in [open $work_dir/${mode}_${corner}_references.txt]
 foreach line [split [string trim [read $in]] "\n"] {
-  set allowance [expr {max($allowance, [lindex $line 2] - [lindex $line 1])}]
+  set spread [expr {max($spread, [lindex $line 2] - [lindex $line 1])}]
 }
 close $in
 
 compare_slack_figures $work_dir/${mode}_${corner}_reference.slack $result_dir/${mode}_${corner}_readback.slack \
-  $result_dir/${mode}_${corner}_slack.rpt "READBACK $mode $corner" 0.5 $allowance
+  $result_dir/${mode}_${corner}_slack.rpt "READBACK $mode $corner" 0.5 [dict create input 0.0 output $spread]
 if {$verdict eq "FAIL"} {
   error "HANDOFF CONSTRAINTS $mode $corner FAIL, see $result_dir/${mode}_${corner}_constraints.rpt"
 }
