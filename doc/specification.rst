@@ -161,6 +161,51 @@ gate, open from ``start`` until ``busy`` falls and whenever the core reset is
 asserted, so the synchronous reset reaches it. ``abort`` returns a unit to idle
 in one cycle.
 
+The job side of the sequencer and the unit side of the crossbar run on a
+processing clock with a gate of its own (``u_process_gate``). It sits on
+``core_clk`` beside the unit gates rather than above them, so every gated
+branch has the same depth. The gate is closed while the sequencer waits for a
+symbol, which is most of a tracked subframe. Its enable
+(``process_clock_enable``) is the OR of the terms below.
+
+.. list-table:: Terms of the processing clock enable
+   :header-rows: 1
+
+   * - term
+     - needed for
+   * - the sequencer is neither in ``IDLE`` nor in ``WAIT_SYMBOL`` with its
+       awaited symbol still to come
+     - every step of the schedule, and the clearing of each one-cycle start
+       at the edge after it
+   * - ``subframe_start``
+     - the schedule restarts and the candidate results clear
+   * - ``busy`` of a unit that the job side starts (channel estimation,
+       combining, inverse DFT, demapper, SCI decoder, the LLR port's overlap
+       packet)
+     - results that a unit can still raise in the abort cycle
+   * - a request from a unit port, or a unit port's write select, read
+       select or ``rvalid`` still set in the crossbar
+     - accesses in flight, which outlast the units' ``busy`` after an abort
+   * - the synchronized core reset
+     - the synchronous reset of the flops behind the gate
+
+Every term is a register or is decoded from registers, so it is settled a
+whole cycle before the edge that the gate's latch passes. In the waiting
+states the job side changes only at a subframe start, when the awaited symbol
+is done or with a result of a busy unit, so with the gate closed no job-side
+register would have changed. The simulation check in ``tests/unit/gating`` compares the gated
+sequencer with an ungated copy in every bench run and fails on an enable
+that wakes one cycle late.
+
+The ingress, its request stage and write selects, the arbiter, the bank
+channels with their channel and bank gates, the LLR port and the reset
+synchronizers stay on ``core_clk``. So do the sequencer's subframe tracking
+(subframe in process, symbol progress, ``abort``, the start of the symbol-0
+gain), its shadow registers and commit, the status, the events and the
+counters. The LLR port stays because it holds a beat until
+``m_axis_llr_tready`` and closes an aborted packet, which the enable above
+does not follow.
+
 .. list-table:: Units
    :header-rows: 1
 
@@ -525,7 +570,8 @@ Abort, resets and limitations
   reset value and holds the AXI4-Lite channels idle. The core keeps its shadow
   registers and goes on with the subframe in process.
 * Each reset must be held for at least 16 cycles of its own clock, so that
-  every unit clock gate opens and every register behind it sees the reset.
+  every unit clock gate and the processing clock gate open and every register
+  behind them sees the reset.
 * Control registers (states, counters, valid bits, requests) take the
   synchronous reset. Data registers, which are always loaded before they are
   read, take none, so their first contents after power-up are unknown.
@@ -637,3 +683,50 @@ the core is 389.12 x 278.64 um (1.396:1, 45.9%), on whole sites and on the
 111,327.8 um2, with 2.16 um from core to die on every side. The outline is
 fixed at these figures. Later changes to the design go in as ECOs on the
 frozen database.
+
+RTL change after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle ratio of the final netlist of the first whole sign-off run was 16.5%
+(5.137 of 31.159 mW at the typical corner, ``runs/signoff_first.rst``, Idle
+power), above the specification's 15%. In its idle window a subframe is
+tracked but no unit runs, yet the free-running ``core_clk`` tree still reached
+every sink outside the unit gates, among them the sequencer's job side and the
+unit side of the crossbar. We therefore changed the RTL after the freeze
+(``1f3e972``).
+
+* A processing clock gate (``u_process_gate``) at the top level, beside the
+  six unit gates on ``core_clk``, clocks the sequencer's job side and the
+  crossbar's unit side (see Units and their jobs for its enable).
+* The sequencer's state machine, job registers and starts, candidate results,
+  PSSCH order and overlap scans, loop counters and SCI allocation moved to
+  the processing clock. The subframe tracking, shadow registers, commit,
+  status, events and counters stayed on ``core_clk``.
+* The request and read stage gates of crossbar ports 1 to 7, their write
+  select bits, the read select stages and ``rvalid`` moved to the processing
+  clock. The ingress port, the arbiter and the bank channels stayed.
+
+The ports, the registers and every output beat are unchanged, and so is the
+minimum reset length. We ran the following on ``1f3e972``.
+
+.. list-table:: Checks of the changed RTL
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench through the sign-off (lock, design, bench)
+     - passed, ``FIGURE subframe_cycles`` 14,336 as before
+   * - unit benches, including the gating check of every bench run
+     - passed
+   * - four-state reset check
+     - passed
+   * - coverage of all bench runs
+     - 94.6% of lines and 93.4% of branches (at least 90% each)
+   * - synthesis
+     - 151,285 cells (149,811 frozen), 32,842 registers (unchanged), area
+       47,106.8 um2 (47,006.9 frozen), the gate kept as instantiated
+
+The 1,474 more cells are spread over many cell types of the whole netlist
+(full adders, AND-OR gates, inverters) rather than at the new gate and its
+enable, and we have not attributed them further. The idle ratio of the
+changed RTL needs a new layout and has not been measured.

@@ -17,6 +17,10 @@ and write-assembly register, its read register and two clock gates.
      - in
      - 1
      - core clock and synchronized core reset
+   * - ``process_clk``
+     - in
+     - 1
+     - processing clock for the stages of ports 1 to 7
    * - ``scan_en``
      - in
      - 1
@@ -45,6 +49,11 @@ and write-assembly register, its read register and two clock gates.
      - out
      - 8 x 256
      - read word, held until the next read of the port returns
+   * - ``unit_pending``
+     - out
+     - 1
+     - a unit port asks for a bank, or one of its selects, read stages or
+       ``rvalid`` is still set
 
 Port 0 (ingress) always writes and port 6 (demapper) always reads, whatever
 their ``we`` says. Port 0 returns no read data and port 6 has no write data
@@ -133,6 +142,17 @@ port's grant and by its returning read. An idle bank is not clocked, and a
 write from ingress clocks one request stage, one channel and one bank for one
 cycle each.
 
+Ingress writes while no job runs, so its request stage and its write select
+bits stay on ``clk``, with the arbiter and the channels. The request and read
+stage gates of ports 1 to 7, their write select bits, the read select stages
+and ``rvalid`` run on ``process_clk``, which the sequencer stops while it
+waits for a symbol. ``unit_pending`` keeps that clock running while a unit
+asks for a bank and until its last access has left the crossbar. After an
+abort the units are idle within a cycle, but their reads already granted
+still travel for five. Nothing in a channel moves without an access, since
+its gate opens only on the bank's write select or its read select, and in
+the idle window the only accesses are the ingress writes.
+
 Testbench
 ~~~~~~~~~
 
@@ -143,7 +163,10 @@ asking for it and no other, that ingress is never refused, and that every read
 returns exactly five cycles after its grant with the reference word. The runs
 cover every port at a high rate, a two-row spread where reads meet writes on
 one word, ingress at every cycle, ones overwritten by zeros in every bank, and
-a reset in mid-traffic followed by requests from all ports at once. The
+a reset in mid-traffic followed by requests from all ports at once. Its
+``process_clk`` is gated by ``unit_pending`` and the reset alone, so every
+access also checks that the flag covers it. A copy whose flag leaves out
+``rvalid`` fails it with 2,617 errors at seed 1. The
 runner ``tests/unit/front/run.py`` takes it and the other front-end benches
 through the four-state simulator and through Verilator.
 
