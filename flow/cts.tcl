@@ -70,6 +70,76 @@ for {set channel 0} {$channel < 8} {incr channel} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# GATE BALANCE
+# The tree builder hangs some gates one buffer deeper than others, so whole
+# gated branches come late. A gate whose registers' mean arrival lies more
+# than two balance steps past the mean of all registers is moved up one level,
+# onto the input net of the buffer that drives it, with every other gate on
+# its clock net (a bank gate shares its channel gate's).
+proc branch_clock_pins {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins -of_objects [get_cells [string map {\\ \\\\} [$inst getName]]] -filter "name == CLK"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} continue
+    set total [expr {$total + $value}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set flop_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in [list $bank_master $survivor_master]} continue
+  lappend flop_pins $pin
+}
+set clock_mean [mean_arrival $flop_pins]
+set lifted 0
+foreach gate [[block] getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set pins [branch_clock_pins $gate]
+  if {[llength $pins] < 64} continue
+  set mean [mean_arrival $pins]
+  if {$mean eq "" || $mean - $clock_mean <= 2 * $clock_balance_step} continue
+  set net [[$gate findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  set upper [[$buffer findITerm A] getNet]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [llength [$upper getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    $iterm disconnect
+    $iterm connect $upper
+  }
+  puts [format "gate balance: %s moved above %s, branch mean %.1f ps against %.1f" \
+    [$gate getName] [$buffer getName] $mean $clock_mean]
+  incr lifted
+}
+puts "gate balance: $lifted gates moved up one level"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # CLOCK BALANCE
 # cfg_clk has 160 registers and a short tree, core_clk 32,000 and a deep one.
 # Every crossing between them is a synchronous path, so cfg_clk's root gets a
