@@ -55,7 +55,9 @@ coverage:
 # The whole run: the layout to GDS, the sign-off command, then the project's
 # own checks on the final netlist and database. Each step runs even when one
 # before it fails, and the target fails if any did.
-SIGNOFF_FULL_JOBS ?= 2
+# Eight jobs: each timing session of the whole run holds about 4.6 GB, and the
+# drc windows, gate-level runs and mutants share the cores.
+SIGNOFF_FULL_JOBS ?= 8
 SIGNOFF_ARGS ?=                        # --record renews runs/signoff.csv
 FINAL_DIR := $(BUILD)/flow
 
