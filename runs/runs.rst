@@ -88,3 +88,14 @@ table.
      - not routed
      - 43,853 and 49,796 with macros, 129,363 and 168,128 cells
      - ``synth_lanes.rst``
+   * - first hand-off views and read-back, final database of the frozen RTL
+       with the working tree at ``0dceb8a``, and the drop at a bump plan twice
+       as sparse
+     - GDS, hand-off views
+     - +29.73 (SS, sign-off extraction)
+     - 0
+     - +4.83 (FF, shift)
+     - not read
+     - not run
+     - 201,809 cells
+     - ``handoff_first.rst``
