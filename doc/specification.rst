@@ -722,9 +722,18 @@ minimum reset length. We ran the following on ``1f3e972``.
      - passed
    * - coverage of all bench runs
      - 94.6% of lines and 93.4% of branches (at least 90% each)
+   * - mutants
+     - 26 of 30 caught in the general draw (at least 26) and 18 of 20 in the
+       control draw (at least 14)
    * - synthesis
      - 151,285 cells (149,811 frozen), 32,842 registers (unchanged), area
        47,106.8 um2 (47,006.9 frozen), the gate kept as instantiated
+
+One survivor of the general draw is new. It holds the crossbar's pending
+flag high for a bank's unit write selects (``slrx_xbar.sv`` line 265), which
+keeps the processing clock running and changes no output, so no bench at the
+ports can catch it. The other three are those of the third mutant run
+(``runs/mutants_third.rst``).
 
 The 1,474 more cells are spread over many cell types of the whole netlist
 (full adders, AND-OR gates, inverters) rather than at the new gate and its
