@@ -728,6 +728,8 @@ minimum reset length. We ran the following on ``1f3e972``.
    * - synthesis
      - 151,285 cells (149,811 frozen), 32,842 registers (unchanged), area
        47,106.8 um2 (47,006.9 frozen), the gate kept as instantiated
+   * - equivalence of that synthesized netlist and the RTL
+     - equivalent
 
 One survivor of the general draw is new. It holds the crossbar's pending
 flag high for a bank's unit write selects (``slrx_xbar.sv`` line 265), which
