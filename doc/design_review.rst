@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second review of the plan gave findings 11 to 13
-while the block was being laid out. Each finding below was shown with a concrete
+while the block was being laid out. The processing clock gate, a change of
+the clock architecture after the RTL freeze, had a review of its own (below
+the table). Each finding below was shown with a concrete
 failing case, and the plan was changed to carry the fix. The last column names
 the test or run that covers the finding. A run named ``test=NAME`` is a run of
 the top-level bench (see ``tb/README.rst``).
@@ -151,3 +153,37 @@ the top-level bench (see ``tb/README.rst``).
        The constraints add it to the setup and hold uncertainty of every path
        between the clocks, in both directions and both modes.
      - sign-off timing of both modes at both corners
+
+Review of the processing clock
+------------------------------
+
+The change of commits ``1f3e972`` and ``141c3df`` (the sequencer's job side
+and the crossbar's unit-side stages behind ``u_process_gate``) and the
+placement of the top-level gates beside the clock root (``cd27fbd``) were
+reviewed by a reviewer with no part in them. No failing case was found. The
+reviewer worked through the following and ran each against the bench or a
+directed probe.
+
+* The gate's enable and the latch of the integrated gate: the first and the
+  last edge that the job side needs are taken, and no one-cycle start pulse
+  can be frozen, since every start is set in a state where the gate is open.
+  In the workload's idle window ``core_clk`` had 12,000 edges and
+  ``process_clk`` one.
+* A core reset of 16 cycles asserted while the gate was closed, with the
+  sequencer waiting for a symbol: after release the state was idle and no
+  crossbar request was pending. The bench's own reset run resets only with
+  the gate open.
+* Abort with a job running and with the gate closed, crossbar reads from
+  grant to ``rvalid``, ingress writes with the gate closed, back-pressure on
+  the LLR stream, scan (``scan_en`` on every test pin), and the crossings to
+  ``cfg_clk``.
+* The enable's timing with the gates at the root, after the clock tree at the
+  slow corner: the worst path into ``u_process_gate`` starts at a crossbar
+  select register clocked 315.6 ps after the gate and meets setup by 70.2 ps;
+  the unit gates meet it by 64.5 ps or more.
+
+Two statements of the specification did not hold and were corrected: the
+enable settles 139.5 ps before the gate's edge on its worst path, not a whole
+cycle, and the crossbar's request and read stages sit behind two gates in a
+row, not at the same depth as the other branches.
+

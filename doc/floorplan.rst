@@ -229,8 +229,13 @@ Clocks
 aligned, so both are timed as related clocks. Both pins enter at the south
 centre, so the roots of both trees start at the middle of the core.
 
-Behind each root the RTL places one clock gate per processing unit, one per
-bank channel and one per bank, and synthesis adds leaf gates. Each bank has a
+Behind each root the RTL places one clock gate per processing unit, one for
+the job side of the sequencer and the unit side of the crossbar, one per bank
+channel and one per bank, and synthesis adds leaf gates. The seven top-level
+gates stand beside the ``core_clk`` pin, so that each gated branch starts at
+the root and stops whole when its gate is closed. Only the ingress, its write
+path into the banks, the sequencer's subframe tracking and the LLR port hang
+on the free-running tree. Each bank has a
 gate of its own so that the clock tree can run the bank ahead of its channel
 registers, which meets the bank's 50 ps of hold on its typical-only view
 without a hold buffer at each of its inputs.

@@ -163,8 +163,9 @@ in one cycle.
 
 The job side of the sequencer and the unit side of the crossbar run on a
 processing clock with a gate of its own (``u_process_gate``). It sits on
-``core_clk`` beside the unit gates rather than above them, so every gated
-branch has the same depth. The gate is closed while the sequencer waits for a
+``core_clk`` beside the unit gates rather than above them, so the job side
+of the sequencer is no deeper than a unit. The crossbar's request and read
+stages have gates of their own behind it, two gates in a row. The gate is closed while the sequencer waits for a
 symbol, which is most of a tracked subframe. Its enable
 (``process_clock_enable``) is the OR of the terms below.
 
@@ -189,8 +190,11 @@ symbol, which is most of a tracked subframe. Its enable
    * - the synchronized core reset
      - the synchronous reset of the flops behind the gate
 
-Every term is a register or is decoded from registers, so it is settled a
-whole cycle before the edge that the gate's latch passes. In the waiting
+Every term is a register or is decoded from registers. The gate stands beside
+the clock root and its enable comes from registers clocked about 316 ps
+later, so the enable has a cycle less that skew: on the worst path, from a
+crossbar select register, it settles 139.5 ps before the gate's edge (slow
+corner, after the clock tree). In the waiting
 states the job side changes only at a subframe start, when the awaited symbol
 is done or with a result of a busy unit, so with the gate closed no job-side
 register would have changed. The simulation check in ``tests/unit/gating`` compares the gated
@@ -681,8 +685,9 @@ standard cells, every flop counted at the area of its scan twin, and
 the core is 389.12 x 278.64 um (1.396:1, 45.9%), on whole sites and on the
 2.16 um step of rows and M4 tracks, and the die is 393.44 x 282.96 um, or
 111,327.8 um2, with 2.16 um from core to die on every side. The outline is
-fixed at these figures. Later changes to the design go in as ECOs on the
-frozen database.
+fixed at these figures. A change that the sign-off results call for goes
+into the RTL with the report that calls for it named, as below, and the flow
+rebuilds the database from it; the outline stays.
 
 RTL change after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -739,5 +744,7 @@ ports can catch it. The other three are those of the third mutant run
 
 The 1,474 more cells are spread over many cell types of the whole netlist
 (full adders, AND-OR gates, inverters) rather than at the new gate and its
-enable, and we have not attributed them further. The idle ratio of the
-changed RTL needs a new layout and has not been measured.
+enable, and we have not attributed them further. On the layout of the
+changed RTL, with the top-level gates beside the clock root, the idle ratio
+is 13.5% (4.244 of 31.395 mW, typical corner, ``runs/closure_layouts.rst``,
+trial T3).
