@@ -20,8 +20,9 @@ foreach inst [[block] getInsts] {
     lappend root_gates $inst
   }
 }
-if {[llength $root_gates] < 6} {
-  error "placement: [llength $root_gates] unit gates found, at least 6 expected"
+# Six unit gates and the processing gate.
+if {[llength $root_gates] != 7} {
+  error "placement: [llength $root_gates] top-level gates found, 7 expected"
 }
 set offset [expr {-[llength $root_gates] / 2}]
 foreach inst [lsort $root_gates] {

@@ -66,7 +66,8 @@ proc output_net {inst pin} {
 
 # Connects one chain's members, each a {domain instance} pair, from the net
 # that feeds the chain. A lockup latch on the launching flop's clock goes in
-# wherever the domain changes. Returns the chain's last net, its report lines
+# wherever the domain changes, beside that flop, so that its clock wire stays
+# short. Returns the chain's last net, its report lines
 # and its lockup count.
 proc connect_chain {chain members net} {
   global scan_lockup_master
@@ -82,7 +83,7 @@ proc connect_chain {chain members net} {
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       set net [output_net $latch Q]
-      $latch setLocation {*}[$inst getLocation]
+      $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
       lappend lines "  lockup [$latch getName] $previous_domain"
       incr lockups
