@@ -148,7 +148,8 @@ With the bench of ``ad9271f`` we also ran every run of the bench list at
 eleven pass, and ``+test=zeros_over_ones`` stops at its watchdog of 160,000
 core cycles with no LLR or SCI beat left to come. With the watchdog raised to
 400,000 in the copy the run passes, so the limit is the bench's time for two
-subframes at one lane and not a wrong result. The bench was not changed,
-since the design stays at ``LANES`` = 2.
+subframes at one lane and not a wrong result. The bench of ``ea46539`` and
+later stretches its limits by 28,000 over 17,000 cycles when it runs with
+``+lanes=1``, and all twelve runs then pass at one lane.
 
 Not run: the layout, sign-off and the idle ratio at ``LANES`` = 1 and 3.
