@@ -55,9 +55,11 @@ coverage:
 # The whole run: the layout to GDS, the sign-off command, then the project's
 # own checks on the final netlist and database. Each step runs even when one
 # before it fails, and the target fails if any did.
-# Eight jobs: each timing session of the whole run holds about 4.6 GB, and the
-# drc windows, gate-level runs and mutants share the cores.
-SIGNOFF_FULL_JOBS ?= 8
+# Memory bounds the whole run, not the cores. The sign-off command itself
+# holds about 15 GB of layout, and each timing session about 4.6 GB. At eight
+# jobs, with other work beside it, the machine's 48 GB ran out and the command
+# was killed; five jobs keep it under about 40 GB.
+SIGNOFF_FULL_JOBS ?= 5
 SIGNOFF_ARGS ?=                        # --record renews runs/signoff.csv
 FINAL_DIR := $(BUILD)/flow
 
