@@ -53,7 +53,12 @@ module slrx_gating_check
   input logic         demap_clock_enable,
   input logic         viterbi_clock_enable,
   input logic         process_clock_enable,
+  input logic         process_clk,
   input logic         xbar_unit_pending,
+  input logic         fft_tvalid,
+  input logic         fft_tready,
+  input logic         fft_tlast,
+  input logic         fft_tuser,
   input logic [1:0]   chest_job,
   input logic [9:0]   chest_first_subcarrier,
   input logic [9:0]   chest_length,
@@ -275,9 +280,11 @@ module slrx_gating_check
   );
 
   // SEQUENCER OUTPUTS
-  // Control outputs are compared in every cycle. Job parameters have no reset
-  // and are compared when a start hands them to a unit, as far as that job
-  // reads them.
+  // Outputs and job parameters are compared in every cycle, so a result
+  // that only the ungated copy took shows even when a later job writes over
+  // it. The gain sums are such a case: the combining can return one in the
+  // cycle of an abort. Job parameters have no reset, so both copies hold the
+  // same unknown value until their first job.
   always @(posedge core_clk) begin
     if (judged) begin
       if (sequencer_state !== u_ungated.state) begin
@@ -310,47 +317,32 @@ module slrx_gating_check
         report("shadow registers differ from the ungated sequencer");
       end
 
-      if (ungated_chest_start === 1'b1) begin
-        if ({chest_job, chest_first_subcarrier, chest_length}
-            !== {ungated_chest_job, ungated_chest_first_subcarrier, ungated_chest_length}
-            || (ungated_chest_job == 2'd1 && {chest_symbol, chest_cyclic_shift}
-                                             !== {ungated_chest_symbol, ungated_chest_cyclic_shift})
-            || (ungated_chest_job == 2'd2 && chest_n_id !== ungated_chest_n_id)) begin
-          report("channel estimation job differs from the ungated sequencer");
-        end
+      if ({chest_job, chest_first_subcarrier, chest_length, chest_symbol, chest_cyclic_shift, chest_n_id}
+          !== {ungated_chest_job, ungated_chest_first_subcarrier, ungated_chest_length, ungated_chest_symbol,
+               ungated_chest_cyclic_shift, ungated_chest_n_id}) begin
+        report("channel estimation job differs from the ungated sequencer");
       end
-      if (ungated_mrc_start === 1'b1
-          && {mrc_pscch, mrc_symbol, mrc_first_subcarrier, mrc_length}
-             !== {ungated_mrc_pscch, ungated_mrc_symbol, ungated_mrc_first_subcarrier, ungated_mrc_length}) begin
+      if ({mrc_pscch, mrc_symbol, mrc_first_subcarrier, mrc_length}
+          !== {ungated_mrc_pscch, ungated_mrc_symbol, ungated_mrc_first_subcarrier, ungated_mrc_length}) begin
         report("combining job differs from the ungated sequencer");
       end
-      if (ungated_idft_start === 1'b1
-          && {idft_length, idft_source, idft_destination, idft_work_base}
-             !== {ungated_idft_length, ungated_idft_source, ungated_idft_destination, ungated_idft_work_base}) begin
+      if ({idft_length, idft_source, idft_destination, idft_work_base}
+          !== {ungated_idft_length, ungated_idft_source, ungated_idft_destination, ungated_idft_work_base}) begin
         report("inverse DFT job differs from the ungated sequencer");
       end
-      if (ungated_demap_start === 1'b1) begin
-        if ({demap_first_subcarrier, demap_length, demap_modulation, demap_n_id, demap_candidate}
-            !== {ungated_demap_first_subcarrier, ungated_demap_length, ungated_demap_modulation,
-                 ungated_demap_n_id, ungated_demap_candidate}) begin
-          report("demapper job differs from the ungated sequencer");
-        end
-        for (int i = 0; i < 9; i++) begin
-          if (demap_gain_sum[i] !== ungated_demap_gain_sum[i]) begin
-            report($sformatf("demapper gain sum %0d differs from the ungated sequencer", i));
-          end
+      if ({demap_first_subcarrier, demap_length, demap_modulation, demap_n_id, demap_candidate}
+          !== {ungated_demap_first_subcarrier, ungated_demap_length, ungated_demap_modulation,
+               ungated_demap_n_id, ungated_demap_candidate}) begin
+        report("demapper job or overlap packet differs from the ungated sequencer");
+      end
+      for (int i = 0; i < 9; i++) begin
+        if (demap_gain_sum[i] !== ungated_demap_gain_sum[i]) begin
+          report($sformatf("demapper gain sum %0d differs from the ungated sequencer", i));
         end
       end
-      if (ungated_overlap_start === 1'b1
-          && {demap_candidate, demap_modulation} !== {ungated_demap_candidate, ungated_demap_modulation}) begin
-        report("overlap packet differs from the ungated sequencer");
-      end
-      if (ungated_viterbi_start === 1'b1) begin
-        if ({viterbi_job, viterbi_candidate} !== {ungated_viterbi_job, ungated_viterbi_candidate}
-            || (ungated_viterbi_job == 2'd0 && {viterbi_column, viterbi_first}
-                                               !== {ungated_viterbi_column, ungated_viterbi_first})) begin
-          report("SCI decoder job differs from the ungated sequencer");
-        end
+      if ({viterbi_job, viterbi_candidate, viterbi_column, viterbi_first}
+          !== {ungated_viterbi_job, ungated_viterbi_candidate, ungated_viterbi_column, ungated_viterbi_first}) begin
+        report("SCI decoder job differs from the ungated sequencer");
       end
     end
     if (core_rst_sync_n === 1'b0) begin
@@ -383,9 +375,100 @@ module slrx_gating_check
     end
   end
 
+  // ABORTS THAT THE LATER ENABLE TERMS COVER
+  // Counted for the runs aimed at them: an abort in the cycle that the
+  // combining returns its gain sum with no unit-side access in flight, and
+  // an abort after which accesses still travel once every unit is idle.
+  int result_cuts = 0;
+  int travelling_cuts = 0;
+  int since_abort = -1;
+  logic units_busy;
+
+  assign units_busy = chest_busy | mrc_busy | idft_busy | demap_busy | viterbi_busy | overlap_busy;
+
+  always @(posedge core_clk) begin
+    if (judged && core_rst_sync_n === 1'b1) begin
+      if (abort === 1'b1 && mrc_gain_valid === 1'b1 && mrc_pscch === 1'b0 && xbar_unit_pending === 1'b0) begin
+        result_cuts++;
+      end
+      if (abort === 1'b1) begin
+        since_abort = 0;
+      end else if (since_abort >= 0 && since_abort < XBAR_READ_LATENCY + 2) begin
+        since_abort++;
+        if (units_busy === 1'b0 && xbar_unit_pending === 1'b1) begin
+          travelling_cuts++;
+          since_abort = -1;
+        end
+      end else begin
+        since_abort = -1;
+      end
+    end
+  end
+
+  // IDLE WINDOW OF THE WORKLOAD
+  // From the first beat of symbol 2 to the first beat of symbol 12 of the
+  // workload's first subframe, which enables no candidate, the job side only
+  // wakes for the symbols that it awaits. The real RTL gives one processing
+  // clock edge there, when symbol 5 is done and the job side, with no
+  // candidate to test, turns to wait for symbol 12. The limit leaves three
+  // edges of margin. A processing clock that never stops gives 12,000.
+  localparam int IDLE_WINDOW_LIMIT = 4;
+
+  bit idle_window_judged = 1'b0;
+  bit idle_window_open = 1'b0;
+  bit idle_window_closed = 1'b0;
+  bit first_beat = 1'b1;
+  int subframe_index = -1;
+  int symbol_index_seen = 0;
+  int idle_window_edges = 0;
+
+  initial begin
+    string test;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    idle_window_judged = test == "workload";
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n === 1'b1 && fft_tvalid === 1'b1 && fft_tready === 1'b1) begin
+      if (fft_tuser === 1'b1) begin
+        subframe_index++;
+        symbol_index_seen = 0;
+      end else if (first_beat) begin
+        symbol_index_seen++;
+      end
+      if (subframe_index == 0 && first_beat && symbol_index_seen == 2) begin
+        idle_window_open = 1'b1;
+      end
+      if (subframe_index == 0 && first_beat && symbol_index_seen == 12 && idle_window_open) begin
+        idle_window_open = 1'b0;
+        idle_window_closed = 1'b1;
+      end
+      first_beat = fft_tlast === 1'b1;
+    end
+  end
+
+  always @(posedge process_clk) begin
+    if (idle_window_open) begin
+      idle_window_edges++;
+    end
+  end
+
   final begin
+    $display("gating check: %0d aborts with a gain sum and no access in flight, %0d with accesses still travelling",
+             result_cuts, travelling_cuts);
+    if (idle_window_judged) begin
+      $display("gating check: %0d processing clock edges in the idle window, at most %0d",
+               idle_window_edges, IDLE_WINDOW_LIMIT);
+    end
     if (!judged) begin
       $display("GATING CHECK FAIL: no core reset was seen");
+    end else if (idle_window_judged && !idle_window_closed) begin
+      $display("GATING CHECK FAIL: the idle window was not seen");
+    end else if (idle_window_judged && idle_window_edges > IDLE_WINDOW_LIMIT) begin
+      $display("GATING CHECK FAIL: %0d processing clock edges in the idle window", idle_window_edges);
     end else if (errors != 0) begin
       $display("GATING CHECK FAIL: %0d errors", errors);
     end else begin

@@ -1109,6 +1109,107 @@ module slrx_tb;
     check_and_clear_interrupts(IRQ_DONE | IRQ_SCI | IRQ_ABORT, IRQ_ALL);
   endtask
 
+  // ABORTS WITH UNITS BUSY
+  // Subframe H is cut halfway through the packet of its second PSSCH, while
+  // the demapper reads the banks, so reads are still on their way when every
+  // unit has gone idle. Subframe I is cut in the cycle that the combining of
+  // its first PSSCH's first data symbol returns its gain sum, with no bank
+  // access of a unit in flight, so only the unit's busy keeps the processing
+  // clock running for that result. Subframe J is exact. Whether the
+  // processing clock ran where it had to is judged by the gating check,
+  // which also counts both kinds of cut.
+  //
+  // I's cut is dated from its last beat of symbol 12 by the schedule at
+  // LANES = 2. A change of that schedule, or another LANES value, moves the
+  // result away from the cut, and the run still passes but no longer holds a
+  // result in the abort's cycle, which the gating check's count then shows.
+  localparam int GAIN_CUT_OFFSET = 1460;    // core cycles from I's last beat of symbol 12 to J's first beat
+
+  task automatic test_aborts_with_units_busy();
+    logic [31:0] subframes;
+    logic [31:0] passes;
+    logic [31:0] decoded;
+    logic [31:0] failed;
+    logic [31:0] aborts;
+    int          llr_before;
+    int          sci_before;
+    int          dropped;
+    int          first_packet;
+    int          symbol_end;
+
+    reg_write(IRQ_ENABLE, IRQ_ALL);
+    reg_read(SUBFRAMES, subframes);
+    reg_read(CFAR_PASSES, passes);
+    reg_read(SCI_OK, decoded);
+    reg_read(SCI_FAILED, failed);
+    reg_read(ABORTS, aborts);
+
+    // H, cut in the demapper
+    load_case("two_ues");
+    first_packet = 1;
+    while (case_llr[first_packet - 1][59:56] == 4'h0) begin
+      first_packet++;
+    end
+    configure(0);
+    expect_case_outputs(27);
+    u_llr.abort_tag = 27;
+    u_sci.abort_tag = 27;
+    sci_before = u_sci.received;
+    llr_before = u_llr.received;
+    send_case_subframe(SUBFRAME_GAP);
+    configure(0);
+    wait (u_llr.received >= llr_before + (first_packet + llr_count) / 2);
+
+    // I, whose first beat aborts H
+    expect_case_outputs(28);
+    send_case_symbol(0, 0, 1'b1);
+    if (!u_llr.aborted) begin
+      fail("no abort beat closed the packet cut in the demapper");
+    end
+    dropped = u_llr.end_abort() + u_sci.end_abort();
+    $display("abort in the demapper: %0d SCI and %0d LLR beats came, %0d expected beats cut",
+             u_sci.received - sci_before, u_llr.received - llr_before, dropped);
+    check_status(32'h2, 32'h3, "after the abort in the demapper");
+    reg_check(ABORTS, aborts + 1);
+    check_and_clear_interrupts(IRQ_SCI | IRQ_ABORT, IRQ_ALL);
+    configure(0);
+    u_llr.abort_tag = 28;
+    u_sci.abort_tag = 28;
+    sci_before = u_sci.received;
+    llr_before = u_llr.received;
+    send_case_subframe(SYMBOL_GAP, 1, 12);
+    symbol_end = u_fft.last_taken_edge;
+
+    // J, whose first beat aborts I as its first gain sum returns
+    wait_core(GAIN_CUT_OFFSET - 1);
+    expect_case_outputs(29);
+    send_case_symbol(0, 0, 1'b1);
+    if (u_fft.first_taken_edge - symbol_end != GAIN_CUT_OFFSET) begin
+      fail($sformatf("J's first beat came %0d cycles after I's last, expected %0d",
+                     u_fft.first_taken_edge - symbol_end, GAIN_CUT_OFFSET));
+    end
+    dropped = u_llr.end_abort() + u_sci.end_abort();
+    $display("abort at a gain sum: %0d SCI and %0d LLR beats came, %0d expected beats cut",
+             u_sci.received - sci_before, u_llr.received - llr_before, dropped);
+    if (u_llr.received != llr_before) begin
+      fail("LLR beats came before the abort at a gain sum");
+    end
+    check_status(32'h2, 32'h3, "after the abort at a gain sum");
+    reg_check(ABORTS, aborts + 2);
+    check_and_clear_interrupts(IRQ_SCI | IRQ_ABORT, IRQ_ALL);
+    send_case_subframe(SYMBOL_GAP, 1, 12);
+    wait_outputs(60000, "subframe after the aborts with units busy");
+    wait_core(SYMBOL_GAP);
+
+    check_idle_status(case_register(SUBFRAME), "after the aborts with units busy");
+    reg_check(SUBFRAMES, subframes + 3);
+    reg_check(CFAR_PASSES, passes + 3 * case_counter(CFAR_PASSES));
+    reg_check(SCI_OK, decoded + 3 * case_counter(SCI_OK));
+    reg_check(SCI_FAILED, failed + 3 * case_counter(SCI_FAILED));
+    reg_check(ABORTS, aborts + 2);
+    check_and_clear_interrupts(IRQ_DONE | IRQ_SCI, IRQ_ALL);
+  endtask
+
   // COMMIT
   // A configuration is written in two parts around a subframe start, loads
   // only at the start after its commit, two commits give one load, and a
@@ -1475,11 +1576,11 @@ module slrx_tb;
 
     case (test)
       "heaviest": watchdog_edges = 400000;
-      "overrun": watchdog_edges = 240000;
+      "overrun": watchdog_edges = 340000;
       "core_reset", "commit", "zeros_over_ones": watchdog_edges = 160000;
       "backpressure": watchdog_edges = 150000;
       "two_ues": watchdog_edges = 110000;
-      "large_and_small": watchdog_edges = 100000;
+      "large_and_small", "abort_busy": watchdog_edges = 100000;
       default: watchdog_edges = 80000;
     endcase
 
@@ -1511,7 +1612,9 @@ module slrx_tb;
       "overrun": begin
         test_overrun();
         test_aborts_in_flight();
+        test_aborts_with_units_busy();
       end
+      "abort_busy": test_aborts_with_units_busy();
       "heaviest": begin
         load_case("heaviest");
         play_case();
