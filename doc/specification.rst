@@ -739,7 +739,9 @@ minimum reset length. We ran the following on ``1f3e972``.
 One survivor of the general draw is new. It holds the crossbar's pending
 flag high for a bank's unit write selects (``slrx_xbar.sv`` line 265), which
 keeps the processing clock running and changes no output, so no bench at the
-ports can catch it. The other three are those of the third mutant run
+ports can catch it. The gating check of ``tests/unit/gating`` catches it: it
+allows the processing clock at most four edges in the workload's idle window,
+the design gives one, and the mutant 12,000. The other three are those of the third mutant run
 (``runs/mutants_third.rst``).
 
 The 1,474 more cells are spread over many cell types of the whole netlist
