@@ -6,12 +6,13 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$ROOT"
 BUILD=${BUILD:-build}/mrc/demap
 mkdir -p "$BUILD"
+BUILD=$(cd "$BUILD" && pwd)
 
 # MODEL AGAINST A SMALL TRANSMITTER
 python3 -m pytest -q tests/unit/demap/test_demap_model.py
 
 # THE COMMITTED SCALE TABLE IS THE GENERATOR'S
-(cd model && python3 -m slrx_model.demap "../$BUILD/slrx_demap_scale.sv")
+(cd model && python3 -m slrx_model.demap "$BUILD/slrx_demap_scale.sv")
 cmp "$BUILD/slrx_demap_scale.sv" rtl/slrx_demap_scale.sv
 
 # EVERY EXPONENT OF THE TABLE IS AT LEAST 18
