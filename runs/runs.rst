@@ -99,3 +99,51 @@ table.
      - not run
      - 201,809 cells
      - ``handoff_first.rst``
+   * - first whole run's layout rebuilt (flow of ``383887c``, RTL ``b7bc4ac``),
+       read for the causes of its misses
+     - GDS
+     - +33.9 (flow, extracted)
+     - 0
+     - +3.0 (flow)
+     - none
+     - V1.S.3 on the grid's rail stacks
+     - 220,717 cells, 30,244 hold cells
+     - ``closure_causes.rst``
+   * - trial T1: scan order by leaf net, delay cells, M2 end caps, port buffers
+     - GDS, sign-off slack and electrical
+     - +30.8 (flow), slack passed
+     - 0
+     - +9.3 (flow)
+     - none
+     - V1.S.3: none on the whole die (the kit's rule alone)
+     - 198,801 cells, 8,477 hold cells
+     - ``closure_layouts.rst``
+   * - trial T2: unit gates at the clock root, ``BUFx2`` port buffers
+     - GDS, idle power
+     - +28.6 (flow)
+     - 0
+     - +9.1 (flow)
+     - none
+     - not run
+     - 200,348 cells, idle 16.2%
+     - ``closure_layouts.rst``
+   * - trial T3: processing clock gate (RTL ``1f3e972``), gate balance, scan
+       enable repair on global routes
+     - GDS, idle power, clock report
+     - +24.2 (flow)
+     - 0
+     - +8.9 (flow)
+     - none
+     - not run
+     - 202,952 cells, idle 13.5%
+     - ``closure_layouts.rst``
+   * - second whole sign-off run, ``ce9b6bb`` from a clean checkout (the T3
+       layout)
+     - GDS, sign-off (still running at landing)
+     - +31.7 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - none
+     - drc not reported at landing
+     - 202,952 cells, 192,222 standard cells in the netlist check
+     - ``signoff_second.rst``

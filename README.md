@@ -11,17 +11,22 @@ model in `model/`.
 
 ![routed block](doc/images/slrx_routed.png)
 
-The picture is the routed block with its signal wires (the banks in facing
-pairs at the corners, the survivor memory in the east band, the supply grid
-left out). `make picture` draws it again from the final database.
+The picture is the routed block of the second whole run with its signal wires
+(the banks in facing pairs at the corners, the survivor memory in the east
+band, the supply grid left out). `make picture` draws it again from the final
+database.
 
-**The block is not signed off.** The RTL is frozen, and the first whole
-sign-off run has been made from `make signoff` on a clean checkout of the
-frozen design (`runs/signoff_first.rst`). Timing is met in both modes at
-every corner, and equivalence, crossings, LVS, routing, IR drop, gate-level
-simulation and coverage pass. It misses on DRC (one rule), port buffers,
-idle power and the run record; these stand in `signoff/pending` and under
-Open items below.
+**The block is not signed off.** The second whole sign-off run, `make
+signoff SIGNOFF_ARGS=--record` on a clean checkout of `ce9b6bb`
+(`runs/signoff_second.rst`), had passed design, size, structure, bench, coverage, placement, grid,
+equivalence, LVS, crossings, parasitics, corners and slack (45 items) when
+this was written, and failed electrical on 35 slews of the scan enable tree.
+Its other checks (drc, gate-level simulation, power, IR drop, routing,
+mutants, goals and the record) were still running; the record names what
+they gave. The project's clock report still
+fails on `core_clk` skew (116.9 ps against the tree's own target of 70 ps),
+which stands in `signoff/pending` with its three attempts. The idle ratio is
+met at 13.5%.
 
 ## RTL freeze
 
@@ -33,26 +38,40 @@ row and track step) and a die of 393.44 x 282.96 um, 111,327.8 um2
 (`build/flow/1_floorplan.log`, line `OUTLINE`). The outline is fixed at these
 figures.
 
+After the freeze the RTL changed once, for the idle ratio of 16.5% that the
+first whole run measured (`runs/signoff_first.rst`): a processing clock gate
+takes the sequencer's job side and the crossbar's unit-side stages off the
+free-running clock (`1f3e972`, the specification's RTL freeze section). A
+reviewer with no part in it found no failing case (`doc/design_review.rst`).
+The outline did not move.
+
 ## Targets and results
+
+Sign-off figures come from the second whole run (`runs/signoff_second.rst`,
+commit `ce9b6bb`), whose layout is trial T3 of `runs/closure_layouts.rst` to
+the last cell. The project's own checks ran on the same final netlist and
+database.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +41.0 ps in `func` | sign-off timing of the first whole run, `runs/signoff_first.rst` |
-| hold | uncertainty 8 ps, slow and fast corners | +19.4 ps slow, +2.2 ps fast in `func` | sign-off timing of the first whole run |
-| scan shift | 200 MHz, both corners | setup +2,017.6 ps slow, hold +19.4 ps slow and +2.2 ps fast in `shift` | sign-off timing of the first whole run |
-| port budgets | 425 ps west, 375 ps east, 940 ps north | met, and port registers near their mean clock arrival (clocks, sdc and constrained checks passed); 23 ports have no buffer at the boundary (electrical check failed) | sign-off slack, clocks, sdc and electrical checks |
-| subframe bound at `LANES` = 2 | at most 17,000 cycles | 14,336 cycles | bench `+test=workload`, sign-off bench check of the whole run |
-| cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 149,811 after synthesis, 209,987 standard cells routed | sign-off size check, `scripts/check_cells.py` on the final netlist |
-| outline | 1.4:1 at 46% starting utilization | core 389.12 x 278.64 um (1.396:1) at 45.9%, die 393.44 x 282.96 um | floorplan of the first whole run, `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | 17.7% | `scripts/check_cells.py` on the final netlist |
-| gated flops | at least 85% | 98.8% (32,436 of 32,842) | `scripts/check_cells.py` on the final netlist |
-| idle power | at most 15% of full load | 16.5% (5.14 of 31.16 mW, typical corner), missed | `scripts/idle_power.py` on the final netlist, `signoff/pending` |
-| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 0.96% (6.7 mV), VSS 1.05% (7.4 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check |
-| routing | signals on M1 to M7, M8 and M9 for the grid | passed: no marker, open or short, signals on M1 to M7 | sign-off routing check of the whole run |
-| DRC and LVS | clean, no rule beyond a stock block's | LVS passed; DRC failed on one rule beyond stock, V1.S.3, 259 markers in 232 of 1,160 windows | sign-off drc (`--only drc` on the same GDS) and lvs checks |
-| scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist |
-| coverage | 90% of lines and branches | passed (94.6% of lines, 93.3% of branches on `fa79963`) | sign-off coverage check, `runs/coverage_first.rst` |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 on `cafd08c` | `make mutants`, `runs/mutants_third.rst` |
+| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +31.7 ps in `func` (TT +213.8, FF +284.0) | sign-off slack, second whole run |
+| hold | uncertainty 8 ps, slow and fast corners | +30.2 ps slow, +19.9 typical, +8.1 fast in `func` | sign-off slack, second whole run |
+| scan shift | 200 MHz, both corners | setup +1,699.4 ps slow, hold +30.2 slow and +8.1 fast in `shift` | sign-off slack, second whole run |
+| port budgets | 425 ps west, 375 ps east, 940 ps north | met in both modes (slack passed); every port meets one buffer; 35 pins of the scan enable tree over the slew limit (electrical failed, `signoff/pending`) | sign-off slack, clocks, sdc and electrical checks, second whole run |
+| subframe bound at `LANES` = 2 | at most 17,000 cycles (about 28,000 at 1, 13,000 at 3) | 14,336 cycles | bench `+test=workload`, sign-off bench check of the second whole run |
+| cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 151,285 after synthesis, 202,952 standard cells routed | sign-off size check of the second whole run, `scripts/check_cells.py` on its final netlist |
+| outline | 1.4:1 at 46% starting utilization, fixed at the RTL freeze | core 389.12 x 278.64 um (1.396:1) at 45.9%, die 393.44 x 282.96 um | goals of the second whole run, `scripts/check_floorplan.py` |
+| SLVT share | at most 28% of cells | 24.3% (46,706 of 192,222) | `scripts/check_cells.py` on the final netlist of the second whole run |
+| gated flops | at least 85% | 99.3% (32,611 of 32,842) | `scripts/check_cells.py` on the final netlist of the second whole run |
+| idle power | at most 15% of full load | 13.5% (4.244 of 31.395 mW, typical corner) | `scripts/idle_power.py` on the final netlist of the second whole run |
+| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | not reported when this was written (first run: VDD 0.96%, VSS 1.05%, estimate) | sign-off ir check, second whole run |
+| routing | signals on M1 to M7, M8 and M9 for the grid | no wiring fault in the flow (`check_wiring`); the sign-off check had not reported when this was written | sign-off routing check, second whole run |
+| DRC and LVS | clean, no rule beyond a stock block's | LVS passed; no V1.S.3 marker on the whole die (the kit's rule run alone, trial T1 and on); sign-off drc had not reported when this was written | sign-off drc and lvs checks, second whole run |
+| scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist of the second whole run |
+| coverage | 90% of lines and branches | passed | sign-off coverage check, second whole run |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 on `1f3e972` (`make mutants`); CI's draw passed on `49e39e7` | sign-off mutants check, second whole run |
+| hold buffers | (no target) | 9,673: 2,712 on scan inputs, 1,481 at memory inputs, 5,480 functional (30,244 in the first run's layout) | `scripts/report_clocks.py`, trial T3 |
+| clock skew | the tree's own target, 70 ps | `core_clk` 116.9 ps slow, 75.5 ps fast, missed | `scripts/report_clocks.py`, trial T3, `signoff/pending` |
 
 ## Running it
 
@@ -73,13 +92,17 @@ pytest.
     make signoff       # the layout, the whole sign-off run and the project's checks
     make signoff-scripts-bad   # each project check failing on its bad input
     make handoff       # GDS, netlist, LEF abstract, Liberty and SPEF of each corner, SDC
+    make handoff-check # each hand-off view read back against the database
 
 `build/` holds every result. Make it a link to a folder outside the checkout
 (for example under /var/cache) before a long run. A stage runs again only
 when the content of its inputs changes. From a clean checkout the flow
-reaches the GDS in about 17 minutes on eight threads, and the whole sign-off
-run takes over three hours more at three jobs, most of it gate-level
-simulation, DRC windows and mutants.
+reaches the GDS in about 20 minutes on eight threads. The whole sign-off run
+is bound by memory: the sign-off command holds about 15 GB of layout and each
+of its timing sessions up to 4.6 GB, so it runs at five jobs (eight ran out of
+the machine's 48 GB beside other work). At five jobs it takes well over two
+hours more, most of it the timing sessions, the 232 drc windows, the
+gate-level runs and the mutants; start it with nothing heavy beside it.
 
 ## Repository
 
@@ -100,24 +123,39 @@ simulation, DRC windows and mutants.
 
 ## Open items
 
-* Idle power is 16.5% of full load on the final netlist, against 15%
-  (`signoff/pending`, `runs/signoff_first.rst`). The clock tree from the root
-  to the unit gates and the always-on branches of the ingress, the sequencer
-  and the crossbar carry most of the idle power.
-* core_clk skew is 125.7 ps at the slow corner and 86.8 ps at the fast one,
-  over the tree's own target of 70 ps (`scripts/report_clocks.py`). The depth
-  of gating differs between branches, and the tree builder does not balance
-  it. Timing is met with it.
-* Sign-off's electrical check fails on 23 ports that meet logic with no
-  buffer between; the flow has to buffer its ports before repair.
-* Sign-off's drc check fails on one rule that stock blocks do not break,
-  V1.S.3 (corner-to-corner spacing of two V1 cuts without an M2 end-cap), with
-  259 markers in the 232 windows it reads. The router's vias have to be read
-  marker by marker.
-* The record check needs `runs/signoff.csv`, which a whole run with
-  `make signoff SIGNOFF_ARGS=--record` writes; the first run was made without
-  it.
-* The heaviest decode case (ten UEs) exceeds the subframe bound at the bench's
-  minimum symbol spacing (see the specification's subframe bound section).
-* The cell count is three times the planned 52,000. `LANES` cannot be lowered,
-  since the bound needs `LANES` = 2 (`runs/synth_first.rst`).
+* `core_clk` skew is 116.9 ps at the slow corner and 75.5 ps at the fast one
+  (flops only) against the tree's own target of 70 ps (`signoff/pending`).
+  The spread lies inside a few gated branches whose leaves the tree builder
+  leaves unbalanced. Three attempts missed it: repairing the built tree, the
+  top-level gates at the clock root, and lifting late gated branches one
+  level (`runs/closure_layouts.rst`). Timing is met with it. In the same run
+  `cfg_clk` read 95.2 ps because of the scan lockup latch's place, which
+  later commits move beside its launching flop (not yet in a whole run).
+* Sign-off's electrical check fails on 35 slews over the slow library's
+  0.32 ns limit in both modes (worst 0.365 ns), almost all on the scan enable
+  tree, which is built on estimated wires (`signoff/pending`). The next
+  attempt repairs it on the routed and extracted database.
+* The second whole run had not ended when this was written; its remaining
+  checks are listed in `runs/signoff_second.rst`, and `runs/signoff.csv` comes
+  with its end.
+* The heaviest decode case (ten UEs) takes 29,266 cycles at the 1,200-cycle
+  symbol spacing and 21,383 at the FFT's real spacing (model, `LANES` = 2).
+  Both are over 17,000 but within the turbo decoder's 30 us (31,875 cycles),
+  and the case is not part of the bound (the specification's Subframe bound
+  section).
+* The block synthesizes to 151,285 cells at `LANES` = 2, about three times
+  the planned 52,000 (an estimate). `LANES` = 1 meets its own bound of about
+  28,000 cycles (19,473) with 129,363 cells, and `LANES` = 3 misses its bound
+  of about 13,000 (14,137) with 168,128 cells (`runs/synth_lanes.rst`, on the
+  frozen RTL). `LANES` stays 2: the idle ratio is a hard target whose
+  full-load denominator falls at `LANES` = 1 while idle power does not, and
+  the layout at 2 closes.
+* One mutant of the general draw survives the sign-off bench: the crossbar's
+  pending flag held high keeps the processing clock running and changes no
+  output. The project's gating check (`tests/unit/gating`) catches it.
+* The hand-off views were built and read back on an earlier final database
+  (`runs/handoff_first.rst`); they are not yet rebuilt from the second whole
+  run's database, and release 1.0 is not made.
+* A bump plan twice as sparse in each direction drops 4.30% on VSS, over the
+  3% limit (`runs/handoff_first.rst`, estimate); the SoC must keep the bump
+  pitch of the integration notes.
