@@ -18,9 +18,9 @@ database.
 
 **The block is not signed off.** The second whole sign-off run, `make
 signoff SIGNOFF_ARGS=--record` on a clean checkout of `ce9b6bb`
-(`runs/signoff_second.rst`), had passed design, size, structure, bench, coverage, placement, grid,
-equivalence, LVS, crossings, parasitics, corners and slack (45 items) when
-this was written, and failed electrical on 35 slews of the scan enable tree.
+(`runs/signoff_second.rst`), had passed design, size, structure, bench,
+coverage, placement, grid, equivalence, LVS, crossings, parasitics, corners
+and slack (45 items) when this was written, and failed electrical on 35 slews of the scan enable tree.
 Its other checks (drc, gate-level simulation, power, IR drop, routing,
 mutants, goals and the record) were still running; the record names what
 they gave. The project's clock report still
@@ -57,7 +57,7 @@ database.
 | core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +31.7 ps in `func` (TT +213.8, FF +284.0) | sign-off slack, second whole run |
 | hold | uncertainty 8 ps, slow and fast corners | +30.2 ps slow, +19.9 typical, +8.1 fast in `func` | sign-off slack, second whole run |
 | scan shift | 200 MHz, both corners | setup +1,699.4 ps slow, hold +30.2 slow and +8.1 fast in `shift` | sign-off slack, second whole run |
-| port budgets | 425 ps west, 375 ps east, 940 ps north | met in both modes (slack passed); every port meets one buffer; 35 pins of the scan enable tree over the slew limit (electrical failed, `signoff/pending`) | sign-off slack, clocks, sdc and electrical checks, second whole run |
+| port budgets | 425 ps west, 375 ps east, 940 ps north | met in both modes (slack passed); every port meets one buffer; 35 pins of the scan enable tree over the slew limit (electrical failed, `signoff/pending`) | sign-off slack and electrical checks, second whole run |
 | subframe bound at `LANES` = 2 | at most 17,000 cycles (about 28,000 at 1, 13,000 at 3) | 14,336 cycles | bench `+test=workload`, sign-off bench check of the second whole run |
 | cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 151,285 after synthesis, 202,952 standard cells routed | sign-off size check of the second whole run, `scripts/check_cells.py` on its final netlist |
 | outline | 1.4:1 at 46% starting utilization, fixed at the RTL freeze | core 389.12 x 278.64 um (1.396:1) at 45.9%, die 393.44 x 282.96 um | goals of the second whole run, `scripts/check_floorplan.py` |
