@@ -49,10 +49,23 @@ command had printed these lines (``build/signoff/slrx/`` of that checkout)::
     PASS  parasitics   3 of 3 items passed, 6155 s
     PASS  slack        45 of 45 items passed, 6166 s
     PASS  corners      11 of 11 items passed, 6166 s
+    PASS  power        4 of 4 items passed, 7337 s
+    PASS  macros       11 of 11 items passed, 7508 s
+    PASS  ir           2 of 2 items passed, 7634 s
+            note: static, with ideal supplies: VDD at the 135 points of power.sources; VSS at the 135 points of power.sources
+    PASS  gatesim      24 of 24 items passed, 7702 s
 
-The drc check had read 64 of its 232 windows, and rtl, clocks, sdc,
-constrained, exceptions, power, ir, gatesim, routing, mutants, goals and record
-had not reported. Its verdict cannot be better than SIGNOFF FAIL: electrical
+At that point the drc check had read 78 of its 232 windows, and rtl, clocks,
+sdc, constrained, exceptions, routing, mutants, goals and record had not
+reported.
+
+The power check's instance table (``power/instances.tsv``) sums to 35.28 mW
+at the typical corner in the full-load window, 4.47 mW of it the memories'
+Liberty figures (estimates), against 35.06 mW in the first run. The IR check
+gave a worst drop of 7.69 mV (1.10%) on VDD and 8.01 mV (1.14%) on VSS
+(``ir/VDD.log``, ``ir/VSS.log``; estimates, since they rest on the memories'
+stated 4 mW a bank and 1 mW for the survivor memory), against 0.96% and 1.05%
+in the first run. Its verdict cannot be better than SIGNOFF FAIL: electrical
 failed and, in that checkout, was not in ``signoff/pending``, which was
 written before the check had run on this layout.
 

@@ -19,12 +19,12 @@ database.
 **The block is not signed off.** The second whole sign-off run, `make
 signoff SIGNOFF_ARGS=--record` on a clean checkout of `ce9b6bb`
 (`runs/signoff_second.rst`), had passed design, size, structure, bench,
-coverage, placement, grid, equivalence, LVS, crossings, parasitics, corners
-and slack (45 items) when this was written, and failed electrical on 35 slews of the scan enable tree.
-Its other checks (drc, gate-level simulation, power, IR drop, routing,
-mutants, goals and the record) were still running; the record names what
-they gave. The project's clock report still
-fails on `core_clk` skew (116.9 ps against the tree's own target of 70 ps),
+coverage, placement, grid, equivalence, LVS, crossings, parasitics, corners,
+slack (45 items), power, macros, IR drop and gate-level simulation (24 items)
+when this was written, and failed electrical on 35 slews of the scan enable
+tree. Its other checks (drc, rtl, clocks, sdc, constrained, exceptions,
+routing, mutants, goals and the record) were still running when this work
+landed. The project's clock report still fails on `core_clk` skew (116.9 ps against the tree's own target of 70 ps),
 which stands in `signoff/pending` with its three attempts. The idle ratio is
 met at 13.5%.
 
@@ -64,7 +64,7 @@ database.
 | SLVT share | at most 28% of cells | 24.3% (46,706 of 192,222) | `scripts/check_cells.py` on the final netlist of the second whole run |
 | gated flops | at least 85% | 99.3% (32,611 of 32,842) | `scripts/check_cells.py` on the final netlist of the second whole run |
 | idle power | at most 15% of full load | 13.5% (4.244 of 31.395 mW, typical corner) | `scripts/idle_power.py` on the final netlist of the second whole run |
-| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | not reported when this was written (first run: VDD 0.96%, VSS 1.05%, estimate) | sign-off ir check, second whole run |
+| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 1.10% (7.69 mV), VSS 1.14% (8.01 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check, second whole run |
 | routing | signals on M1 to M7, M8 and M9 for the grid | no wiring fault in the flow (`check_wiring`); the sign-off check had not reported when this was written | sign-off routing check, second whole run |
 | DRC and LVS | clean, no rule beyond a stock block's | LVS passed; no V1.S.3 marker on the whole die (the kit's rule run alone, trial T1 and on); sign-off drc had not reported when this was written | sign-off drc and lvs checks, second whole run |
 | scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist of the second whole run |
