@@ -55,9 +55,29 @@ command had printed these lines (``build/signoff/slrx/`` of that checkout)::
             note: static, with ideal supplies: VDD at the 135 points of power.sources; VSS at the 135 points of power.sources
     PASS  gatesim      24 of 24 items passed, 7702 s
 
-At that point the drc check had read 78 of its 232 windows, and rtl, clocks,
-sdc, constrained, exceptions, routing, mutants, goals and record had not
-reported.
+    PASS  exceptions   3 of 3 items passed, 8704 s
+    PASS  constrained  19 of 19 items passed, 8706 s
+    FAIL  clocks       13 of 16 items passed, 8707 s
+            fail port_skew/func/SS/core_clk: 0.048462 ns (at most 0.047059), u_llr_port.m_axis_tuser[4]$_DFFE_PP_/CLK
+              at 0.4326, mean 0.3841; 6 of 265 port registers over
+            fail slew/func/TT: 268.53 ps (at most 60), scan_lockup_7_0/CLK; 1 of 32843 pins over
+            fail slew/shift/TT: 268.53 ps (at most 60), scan_lockup_7_0/CLK; 1 of 32843 pins over
+    PASS  sdc          21 of 21 items passed, 8708 s
+    PASS  rtl          7 of 7 items passed, 8730 s
+
+When the work landed the drc check had read 123 of its 232 windows, and
+routing, mutants, goals and record had not reported. The stop ends the run,
+so ``runs/signoff.csv`` does not exist yet.
+
+The clocks check fails on two causes. The scan lockup latch's clock pin
+slews 268.5 ps at the typical corner: the chain order after the tree placed
+the latch beside the ``core_clk`` flop that it feeds, far from the ``cfg_clk``
+leaf that clocks it (the same latch made the project's clock report read 95 ps
+of ``cfg_clk`` skew). Commit ``dd2e9c3`` places it beside its launching flop.
+And six registers of the LLR port lie up to 48.5 ps after ``core_clk``'s mean
+at the slow corner, against 5% of the period (47.1 ps): the LLR port stays on
+the free-running tree, which after the change reaches the east edge late.
+Both stand in ``signoff/pending`` as ``slrx:clocks``.
 
 The power check's instance table (``power/instances.tsv``) sums to 35.28 mW
 at the typical corner in the full-load window, 4.47 mW of it the memories'

@@ -20,11 +20,11 @@ database.
 signoff SIGNOFF_ARGS=--record` on a clean checkout of `ce9b6bb`
 (`runs/signoff_second.rst`), had passed design, size, structure, bench,
 coverage, placement, grid, equivalence, LVS, crossings, parasitics, corners,
-slack (45 items), power, macros, IR drop and gate-level simulation (24 items)
-when this was written, and failed electrical on 35 slews of the scan enable
-tree. Its other checks (drc, rtl, clocks, sdc, constrained, exceptions,
-routing, mutants, goals and the record) were still running when this work
-landed. The project's clock report still fails on `core_clk` skew (116.9 ps against the tree's own target of 70 ps),
+slack (45 items), power, macros, IR drop, gate-level simulation (24 items),
+rtl, sdc, constrained and exceptions when this work landed. It failed
+electrical on 35 slews of the scan enable tree, and clocks on the scan lockup
+latch's clock slew and six LLR port registers 1.4 ps past the port skew
+limit. Its drc, routing, mutants, goals and record were still running. The project's clock report still fails on `core_clk` skew (116.9 ps against the tree's own target of 70 ps),
 which stands in `signoff/pending` with its three attempts. The idle ratio is
 met at 13.5%.
 
@@ -135,6 +135,10 @@ gate-level runs and the mutants; start it with nothing heavy beside it.
   0.32 ns limit in both modes (worst 0.365 ns), almost all on the scan enable
   tree, which is built on estimated wires (`signoff/pending`). The next
   attempt repairs it on the routed and extracted database.
+* Sign-off's clocks check fails on the scan lockup latch's clock slew
+  (268.5 ps, limit 60; its place is fixed in later commits, not yet in a
+  whole run) and on six LLR port registers up to 48.5 ps after `core_clk`'s
+  mean, against 47.1 ps (`signoff/pending`).
 * The second whole run had not ended when this was written; its remaining
   checks are listed in `runs/signoff_second.rst`, and `runs/signoff.csv` comes
   with its end.
