@@ -145,8 +145,10 @@ estimate_parasitics -placement
 # holds every register on a port path within 5% of the period of it. The
 # free-running tree reaches the ports at the east edge late, so a port
 # register clocked more than half that window after the mean is moved up one
-# level, onto the input net of the clock buffer that drives it; at most two
-# levels. Registers behind a clock gate stay where they are.
+# level, onto the input net of the clock buffer that drives it. Registers
+# behind a clock gate stay where they are. One level only: a register moved
+# up twice sat on a trunk net, and its clock slew reached 98 ps at the
+# typical corner against 60.
 proc port_registers {} {
   set registers {}
   foreach port [all_inputs] {
@@ -169,31 +171,27 @@ proc port_registers {} {
 
 set port_window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 set port_clock_pins [port_registers]
-set port_moves 0
-for {set level 0} {$level < 2} {incr level} {
-  set clock_mean [mean_arrival $flop_pins]
-  set moved 0
-  foreach pin $port_clock_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival - $clock_mean <= $port_window / 2} continue
-    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    set upper [[$buffer findITerm A] getNet]
-    if {[llength [$upper getBTerms]]} continue
-    $iterm disconnect
-    $iterm connect $upper
-    incr moved
-  }
-  incr port_moves $moved
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  if {$moved == 0} break
+set clock_mean [mean_arrival $flop_pins]
+set port_moves {}
+foreach pin $port_clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival - $clock_mean <= $port_window / 2} continue
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set upper [[$buffer findITerm A] getNet]
+  if {[llength [$upper getBTerms]]} continue
+  $iterm disconnect
+  $iterm connect $upper
+  lappend port_moves [list $pin $iterm $net]
 }
-puts [format "port registers: %d of %d moved up, window %.1f ps" $port_moves [llength $port_clock_pins] $port_window]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "port registers: %d of %d moved up, window %.1f ps" [llength $port_moves] [llength $port_clock_pins] $port_window]
+  [llength $port_moves] [llength $port_clock_pins] $port_returns $port_window]
 
 # CLOCK BALANCE
 # cfg_clk has 160 registers and a short tree, core_clk 32,000 and a deep one.
