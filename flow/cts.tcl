@@ -191,7 +191,6 @@ foreach pin $port_clock_pins {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "port registers: %d of %d moved up, window %.1f ps" [llength $port_moves] [llength $port_clock_pins] $port_window]
-  [llength $port_moves] [llength $port_clock_pins] $port_returns $port_window]
 
 # CLOCK BALANCE
 # cfg_clk has 160 registers and a short tree, core_clk 32,000 and a deep one.
