@@ -190,7 +190,24 @@ foreach pin $port_clock_pins {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [format "port registers: %d of %d moved up, window %.1f ps" [llength $port_moves] [llength $port_clock_pins] $port_window]
+
+# A register far from the driver of its new net gets a slow clock edge: one
+# read 238 ps here (estimated, slow corner) and 98 ps at sign-off's typical
+# corner, against 60. The estimate reads the other registers' clock pins at up
+# to about 120 ps, all of which meet the limit once extracted, so a moved
+# register above twice the tree's sink slew limit goes back to its leaf net.
+set port_returns 0
+foreach move $port_moves {
+  lassign $move pin iterm net
+  if {[get_property $pin slew_max] <= 2 * $clock_max_sink_slew} continue
+  $iterm disconnect
+  $iterm connect $net
+  incr port_returns
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "port registers: %d of %d moved up, %d of them back for slew, window %.1f ps" \
+  [llength $port_moves] [llength $port_clock_pins] $port_returns $port_window]
 
 # CLOCK BALANCE
 # cfg_clk has 160 registers and a short tree, core_clk 32,000 and a deep one.
