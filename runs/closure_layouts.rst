@@ -1,5 +1,5 @@
-Closure: three trial layouts
-============================
+Closure: trial layouts
+=====================
 
 Each trial was built from a clean checkout at eight threads, to GDS, and read
 with the project's clock report and, where named, the idle-power check or a
@@ -28,6 +28,23 @@ the changes answer. H0 is the first whole run's layout, rebuilt.
      - processing clock gate (RTL), gated branches lifted one level where the
        tree builder hung them late, scan enable repaired again on global
        routes
+   * - T4
+     - ``1f3e972``
+     - the flow of ``487dde7``: lockup latch beside its launching flop, port
+       registers clocked late moved up the tree (up to two levels), routed
+       repair with the platform's via resistances, the scan enable tree
+       repaired on extracted wires with the pin free
+   * - T5
+     - ``1f3e972``
+     - port registers moved up one level, and back where the estimated clock
+       slew would exceed the tree's 45 ps target
+   * - T6
+     - ``1f3e972``
+     - port registers moved up one level, no guard (``08a9348``)
+   * - T7
+     - ``1f3e972``
+     - one level, and back where the estimated clock slew would exceed twice
+       the sink limit (``df6133a``); the layout of the third whole run
 
 .. list-table:: Stages (flow's own timing at the slow corner, ps; hold at both corners)
    :header-rows: 1
@@ -67,6 +84,34 @@ the changes answer. H0 is the first whole run's layout, rebuilt.
      - +17.8 / +5.1
      - +24.2 / +8.9
      - 202,952
+   * - T4
+     - +26.0 / +21.2
+     - +2.6 / +10.0
+     - +15.0
+     - +20.8 / +8.0
+     - +26.3 / +3.7
+     - 202,601
+   * - T5
+     - +26.0 / +21.2
+     - +16.6 / +10.0
+     - +15.0
+     - +19.6 / +4.9
+     - +27.0 / +11.5
+     - 199,463
+   * - T6
+     - +26.0 / +21.2
+     - not kept
+     - not kept
+     - not kept
+     - +27.2 / +9.0
+     - 198,680
+   * - T7
+     - +26.0 / +21.2
+     - +22.2 / +10.0
+     - +15.0
+     - +22.9 / +5.9
+     - +25.7 / +8.0
+     - 199,219
 
 Every trial routed with no wiring fault.
 
@@ -93,6 +138,18 @@ Every trial routed with no wiring fault.
      - 116.9 / 75.5
      - 2,712, 1,481, 5,480, 9,673
      - 13.5% (4.244 of 31.395 mW), passed
+   * - T4
+     - 133.3 / 75.2
+     - 2,457, 1,283, 5,185, 8,925
+     - not run on the trial (see the third whole run)
+   * - T5, T6
+     - not run
+     - not run
+     - not run
+   * - T7
+     - 115.7 / 72.1
+     - 2,465, 1,221, 4,691, 8,377
+     - see the third whole run
 
 T1
 --
@@ -145,3 +202,115 @@ while the timer reads the registers up to 155 ps apart after the tree
 skew, ``repair_clock_tree -max_skew 70 -no_timing -rounds 4`` on T1's tree
 right after it was built, moved the estimated skew from 145.7 to 145.4 ps,
 and was not kept.
+
+T4
+--
+
+T4 was built in a checkout of ``cd3b763`` with the three flow files of
+``487dde7`` copied in, the scan enable step last: its route stage was run
+again from the same global route once that step was added.
+
+Two misses of the second whole run were left: 35 slews of the scan enable
+tree over the slow library's 0.32 ns after extraction, and six LLR port
+registers up to 48.5 ps after the mean clock arrival (limit 47.1 ps, 5% of
+the period), beside the lockup latch's clock slew that ``dd2e9c3`` had already
+moved.
+
+Port registers. After the gate balance, each register on a port path whose
+estimated clock arrival lies more than half the port window (23.5 ps) after
+the mean of all flops is moved onto the input net of the clock buffer that
+drives it, at most twice. 127 of 367 registers moved (``4_cts.log``, line
+``port registers``). The tree's setup slack fell from +17.4 to +2.6 ps, since
+the input ports now capture earlier, and came back to +26.3 ps after routing.
+
+Scan enable. The routed repair's extraction gave every cut zero resistance,
+since the technology LEF gives none, while sign-off's extraction gives each
+cut the platform's via resistance; the routed stage now sets the same
+resistances first, and passes ``-case_ports`` and a 5% slew margin to its
+design repair. With only that (and the port registers), the sign-off
+electrical check run alone (``signoff run signoff/slrx.toml --only
+electrical,clocks -j 5``, 43 minutes to the electrical verdict) found 3 pins
+over, worst ``load_slew112522/A`` at 0.3428 ns, on a net that a 1x delay cell
+drove over about 110 um. Read in the layout tool, the same net showed 0.027
+ns: both modes hold ``scan_en`` by case analysis, so the timer gives its nets
+no slew at all, and no repair on the routed design had ever seen them. With
+the pin free, the layout tool's own extraction read 0.364 ns there (4 pins
+over), and the sign-off extraction 0.342. The routed stage now frees the pin,
+extracts, repairs slew and load with the 5% margin (2 cells resized), routes
+the changes incrementally (no router violation) and holds the pin again
+(``5_3_scan_enable.rpt``, ``5_3_scan_enable_repaired.rpt``, empty after the
+repair). On that final layout the sign-off extraction, written by the
+hand-off's parasitics script and read with ``scan_en`` free, showed no slew or
+load over its limit; the worst scan enable pin was 0.297 ns.
+
+Clocks. On the layout before the scan enable step (the clock tree is the same
+in both), the sign-off timing sessions gave the lockup latch a clock slew of
+12.7 ps at the typical corner (268.5 ps in the second whole run), the largest
+register clock slew there 28.5 ps, and the port registers' clock arrivals, read
+from ``timing/func/CORNER/sta.tsv``, lay within 32.8 ps before and 30.0 ps
+after the mean at the slow corner, 25.7 and 24.7 ps at the typical one, and
+19.5 and 31.5 ps at the fast one (the reset synchronizers aside). The clocks check
+(88 minutes, after the timing sessions' constraint audits) passed the port
+skew at every corner and failed on one clock pin: the register
+``u_xbar.g_channel[0].u_channel.read_data[13]`` (a chain end, so on a port
+path) slewed 98.0 ps at the typical corner against 60. It is the earliest
+sink of the tree (0.340 ns against 0.355 for the next), which points to a
+second move onto a trunk net (the step's log counts moves, not levels). A session of the layout tool with the typical
+libraries and the sign-off extraction read 98.0 ps there too, and serves as a
+quick stand-in between layouts (not a sign-off check).
+
+The project's clock report gives ``core_clk`` 133.3 ps of skew at the slow
+corner (116.9 in T3) and ``cfg_clk`` 3.2 ps (95.2, the latch). The whole
+spread came about 12 ps later (median sink 0.395 ns against 0.384 in the
+sign-off sessions of T3); the port registers now load the upper tree nets,
+which is the likely cause, but it was not tested.
+
+T5
+--
+
+T5 moved each late port register up one level only, and sent it back where
+its estimated clock slew at the slow corner would exceed the tree's own 45 ps
+target: 124 of 367 moved and 64 of them went back (``4_cts.log``). Read with
+the sign-off extraction (the hand-off's parasitics script on the final DEF)
+in sessions of the layout tool with each corner's libraries, the port
+registers of the ingress came 50.2 ps after the mean at the slow corner,
+over the 47.1 ps window, while the scan enable tree showed no slew over its
+limit (worst 0.275 ns). The guard was too strict: a slow-corner estimate of 45
+ps lies well under the typical corner's limit of 60 ps (the memories' clock
+pins read 125 ps slow and 82 ps typical in T4's sign-off sessions). The flow
+of ``4c712ec`` kept the single level and dropped the guard.
+
+T6
+--
+
+T6 is the layout of ``08a9348`` (the flow of ``4c712ec`` with a stray line
+removed), built in the folder of the third whole run before that run was
+stopped. One level without the guard did not help the register of T4: the
+step moves it once, and the typical-corner session on the sign-off
+extraction read its clock slew at 98.6 ps again, while the port registers lay
+within 31.8 ps after the mean at the slow corner and 31.6 ps at the typical
+one. On the tree's own estimate (``4_cts.odb``, slow corner) that register
+read 237.6 ps, the memories' clock pins up to 127 ps, the registers of a bank
+channel 117 ps and the moved ingress registers 93 ps, all of which met the
+limit once extracted. The flow of ``df6133a`` therefore sends a moved
+register back to its leaf net when its estimated clock slew exceeds twice the
+sink limit (120 ps): 1 of the 124 moves went back. The third whole run was
+started again on that commit; its layout is T7.
+
+T7
+--
+
+T7 is the layout of ``df6133a``, built in the folder of the third whole run,
+whose sign-off command then ran on it. The step moved 124 port registers and
+sent one back (the register of T4 and T6). Read before the whole run in the
+same way as T5 and T6, the port registers lay between 34.1 ps before and 32.2 ps
+after the mean at the slow corner, 26.3 and 28.8 ps at the typical one, and
+19.2 and 37.2 ps at the fast one (the reset synchronizers and clock gates
+aside), and
+the scan enable tree's worst slew was 0.294 ns. But the clock pins of bank
+channel 0's read registers, the leaf that the register went back to, read
+65.2 ps at the typical corner, over the 60 ps limit; in T4 they read 56.9 ps
+in sign-off's own session. The row ``slrx:clocks:slew/*`` in
+``signoff/pending`` holds the miss with the four ways tried. The project's
+clock report gives ``core_clk`` 115.7 ps of skew at the slow corner and 72.1
+ps at the fast one, ``cfg_clk`` 2.4 and 4.0 ps, and 8,377 hold cells.
