@@ -240,9 +240,33 @@ gate of its own so that the clock tree can run the bank ahead of its channel
 registers, which meets the bank's 50 ps of hold on its typical-only view
 without a hold buffer at each of its inputs.
 
+The tree builder makes the first tree; ``flow/cts.tcl`` then reshapes it in
+four steps, each on the estimated wires of the built tree:
+
+#. Each bank gate is fed from its channel gate's clock net and drives the
+   memory pin directly.
+#. A gated branch of 64 registers or more whose mean arrival lies more than
+   two balance steps (20 ps) after the mean of all flops is moved up one
+   level, with the gates that share its clock net.
+#. Each register on a port path whose arrival lies more than half the port
+   skew window (23.5 ps of 47.1) after the mean is moved up one level, onto
+   the input net of its leaf buffer, unless its estimated clock slew there
+   exceeds twice the sink limit (120 ps).
+#. ``cfg_clk``'s root gets a chain of delay buffers that brings its mean
+   arrival to ``core_clk``'s at the slow corner, so that the crossings need
+   no hold padding.
+
+The scan chains are then ordered by leaf clock net (see Scan).
+
 The functional constraints hold ``scan_mode`` and ``scan_en`` low. In shift
 mode both clocks run at 5 ns with both held high, every clock gate is open
 through its test pin, and the resets go straight from their pins to the logic.
+Since both modes hold ``scan_en`` constant, the timer gives its buffer tree no
+slew, yet sign-off holds that tree to the library's slew limit. The flow
+therefore repairs that tree three times: after the clock tree with the pin
+free, on global routes with the repair's option for ports under case analysis,
+and on the routed and extracted design with the pin free, where the changes
+are routed again incrementally.
 
 Scan
 ----
@@ -254,6 +278,9 @@ runs whose lengths differ by at most one flop. Within a run the flops go
 domain by domain, and a DLLx1 lockup latch on the launching flop's clock sits
 where the chain changes from ``cfg_clk`` to ``core_clk``. ``scan_in[k]`` feeds
 chain ``k``, and its last flop drives ``scan_out[k]``, which the RTL ties low.
+After the clock tree each chain is ordered again by leaf clock net, so that
+consecutive flops share a leaf and shift paths need few hold buffers; the
+lockup latch then stands beside its launching flop.
 
 An SDFH has only the QN output, so each flop inverts the shifted bit. The
 chain report ``scan_chains.rpt`` lists every chain in order, and the floorplan
