@@ -311,6 +311,16 @@ the scan enable tree's worst slew was 0.294 ns. But the clock pins of bank
 channel 0's read registers, the leaf that the register went back to, read
 65.2 ps at the typical corner, over the 60 ps limit; in T4 they read 56.9 ps
 in sign-off's own session. The row ``slrx:clocks:slew/*`` in
-``signoff/pending`` holds the miss with the four ways tried. The project's
+``signoff/pending`` holds the miss with the four ways tried.
+
+Read in the final database, the cause lies in the leaves, not in the port
+step: ``read_data[79]`` of channel 0 stands at x = 37.9 um in its bank's
+channel, on a leaf net of 21 registers that spans x = 37.9 to 107.9 um, and
+its leaf buffer (``BUFx12``) stands at x = 107.9 um in the centre column, 50
+to 70 um from its registers. The leaf of ``read_data[13]`` is built the same
+way (register at x = 57.1 um, buffer at 107.0 um). The channels between facing
+banks hold 522 registers for each bank, which is the likely reason that the
+leaf buffers stand outside them (the channel's fill was not measured). A next attempt would keep room for the leaf buffers
+inside the channels; it was not tried. The project's
 clock report gives ``core_clk`` 115.7 ps of skew at the slow corner and 72.1
 ps at the fast one, ``cfg_clk`` 2.4 and 4.0 ps, and 8,377 hold cells.
