@@ -147,3 +147,41 @@ table.
      - drc not reported at landing
      - 202,952 cells, 192,222 standard cells in the netlist check
      - ``signoff_second.rst``
+   * - trial T4: port registers moved up the tree, routed repair with via
+       resistances, scan enable tree repaired on extracted wires
+     - GDS, sign-off electrical and clocks alone
+     - +26.3 (flow)
+     - 0
+     - +3.7 (flow)
+     - none
+     - not run
+     - 202,601 cells; electrical 3 pins (before the scan enable step), clocks
+       one register slew
+     - ``closure_layouts.rst``
+   * - trial T5: one level, 45 ps slew guard
+     - GDS, read on the sign-off extraction
+     - +27.0 (flow)
+     - 0
+     - +11.5 (flow)
+     - none
+     - not run
+     - 199,463 cells; ingress port registers 50.2 ps late
+     - ``closure_layouts.rst``
+   * - trial T6: one level, no guard (``08a9348``)
+     - GDS, read on the sign-off extraction
+     - +27.2 (flow)
+     - 0
+     - +9.0 (flow)
+     - none
+     - not run
+     - 198,680 cells; one register's clock slew 98.6 ps
+     - ``closure_layouts.rst``
+   * - third whole sign-off run, ``aed81fc`` (trial T7, flow of ``df6133a``)
+     - GDS, sign-off
+     - +34.7 (sign-off, SS)
+     - 0
+     - +5.7 (sign-off, FF)
+     - none
+     - passed (232 windows); verdict FAIL on the outline goals, clocks open
+     - 199,219 cells, 49.8% before fill
+     - ``signoff_third.rst``
