@@ -33,10 +33,18 @@ set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $sit
 # and the M4 pitch, so that banks flush with the north edge keep their M4 pins
 # on the tracks as those flush with the south edge do.
 set core_height [expr {ceil($core_area / $core_width / $macro_grid_y) * $macro_grid_y}]
+puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at the planned utilization" \
+        $cell_area $macro_area $core_width $core_height]
+
+# The outline is the one fixed at the RTL freeze, not the one computed above:
+# a later RTL change moved the computed core by 7 sites (0.38 um), and the
+# outline's goals failed in a whole run.
+set core_width [expr {$frozen_core_sites * $site_width}]
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-        $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "OUTLINE fixed at the freeze: core %.3f x %.2f um, die %.3f x %.2f um, utilization %.3f" \
+        $core_width $core_height $die_width $die_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

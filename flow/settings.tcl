@@ -2,6 +2,11 @@
 set core_utilization 0.46              ;# scan netlist cells plus macros over the core
 set core_aspect 1.4                    ;# width over height
 set core_margin 2.16                   ;# core to die, whole rows and sites
+# The outline was fixed at the RTL freeze (b7bc4ac): a core of 7,206 sites by
+# 278.64 um, a die of 393.444 x 282.96 um. The sizes above still give the
+# outline that the RTL would ask for now, which the floorplan reports beside it.
+set frozen_core_sites 7206
+set frozen_core_height 278.64
 set macro_grid_y 2.16                  ;# core height step: rows and M4 tracks
 set pin_pitch_m4 0.048                 ;# memory pins sit on M4 tracks at this step
 set bank_channel 36.0                  ;# between the two banks of a pair, pin edges facing
