@@ -174,7 +174,9 @@ Outline after the run
 was fixed at the freeze, and still reports the outline that the planned
 utilization would give. On the same netlist, the floorplan reports a core of
 389.124 x 278.64 um and a die of 393.444 x 282.96 um (111,329.9 um2) at 46.0%
-utilization, and placement with its checks passed (a checkout of the
-placement inputs of the landed commit, ``make place flow-checks``). The
+utilization, and placement with its checks passed: the floorplan check (89
+checks) and the cells check, with setup +40.0 ps and hold +21.2 ps at
+placement (``make place flow-checks`` in a checkout holding the placement
+inputs of the commit that made the change). The
 goals' figures come from the layout, so only a whole run on the new
 floorplan shows them passing; none was made.

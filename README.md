@@ -11,22 +11,24 @@ model in `model/`.
 
 ![routed block](doc/images/slrx_routed.png)
 
-The picture is the routed block of the second whole run with its signal wires
+The picture is the routed block of the third whole run with its signal wires
 (the banks in facing pairs at the corners, the survivor memory in the east
 band, the supply grid left out). `make picture` draws it again from the final
 database.
 
-**The block is not signed off.** The second whole sign-off run, `make
-signoff SIGNOFF_ARGS=--record` on a clean checkout of `ce9b6bb`
-(`runs/signoff_second.rst`), had passed design, size, structure, bench,
-coverage, placement, grid, equivalence, LVS, crossings, parasitics, corners,
-slack (45 items), power, macros, IR drop, gate-level simulation (24 items),
-rtl, sdc, constrained and exceptions when this work landed. It failed
-electrical on 35 slews of the scan enable tree, and clocks on the scan lockup
-latch's clock slew and six LLR port registers 1.4 ps past the port skew
-limit. Its drc, routing, mutants, goals and record were still running. The project's clock report still fails on `core_clk` skew (116.9 ps against the tree's own target of 70 ps),
-which stands in `signoff/pending` with its three attempts. The idle ratio is
-met at 13.5%.
+**The block is not signed off.** The third whole sign-off run, `make signoff
+SIGNOFF_ARGS=--record` on commit `aed81fc` (`runs/signoff_third.rst`), passed
+25 checks, among them slack at every mode and corner, electrical, drc, lvs,
+routing, equivalence, bench, gate-level simulation, coverage, mutants, power
+and IR drop. It failed the outline goals, since the floorplan computed the die
+from the netlist's area and came out 0.38 um wider than the outline fixed at
+the RTL freeze (393.82 against 393.44 um); the floorplan now builds the frozen
+outline, which no whole run has yet checked. The clocks check is open on 52
+register clock pins of one bank channel that slew 65.2 ps at the typical
+corner against 60 (`signoff/pending`). Release 1.0 is not made. The run's
+last line:
+
+    SIGNOFF FAIL slrx (not signed off): 25 passed; failed: goals; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ## RTL freeze
 
@@ -43,35 +45,35 @@ first whole run measured (`runs/signoff_first.rst`): a processing clock gate
 takes the sequencer's job side and the crossbar's unit-side stages off the
 free-running clock (`1f3e972`, the specification's RTL freeze section). A
 reviewer with no part in it found no failing case (`doc/design_review.rst`).
-The outline did not move.
+The floorplan script went on computing the outline from the netlist's area, so the outline moved by 0.38 um with that change (die 393.82 um wide in the second and third whole runs); the floorplan now builds the outline fixed at the freeze (`runs/signoff_third.rst`).
 
 ## Targets and results
 
-Sign-off figures come from the second whole run (`runs/signoff_second.rst`,
-commit `ce9b6bb`), whose layout is trial T3 of `runs/closure_layouts.rst` to
-the last cell. The project's own checks ran on the same final netlist and
-database.
+Sign-off figures come from the third whole run (`runs/signoff_third.rst`,
+commit `aed81fc`), whose layout is trial T7 of `runs/closure_layouts.rst`. The
+project's own checks ran on the same final netlist and database.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +31.7 ps in `func` (TT +213.8, FF +284.0) | sign-off slack, second whole run |
-| hold | uncertainty 8 ps, slow and fast corners | +30.2 ps slow, +19.9 typical, +8.1 fast in `func` | sign-off slack, second whole run |
-| scan shift | 200 MHz, both corners | setup +1,699.4 ps slow, hold +30.2 slow and +8.1 fast in `shift` | sign-off slack, second whole run |
-| port budgets | 425 ps west, 375 ps east, 940 ps north | met in both modes (slack passed); every port meets one buffer; 35 pins of the scan enable tree over the slew limit (electrical failed, `signoff/pending`) | sign-off slack and electrical checks, second whole run |
-| subframe bound at `LANES` = 2 | at most 17,000 cycles (about 28,000 at 1, 13,000 at 3) | 14,336 cycles | bench `+test=workload`, sign-off bench check of the second whole run |
-| cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 151,285 after synthesis, 202,952 standard cells routed | sign-off size check of the second whole run, `scripts/check_cells.py` on its final netlist |
-| outline | 1.4:1 at 46% starting utilization, fixed at the RTL freeze | core 389.12 x 278.64 um (1.396:1) at 45.9%, die 393.44 x 282.96 um | goals of the second whole run, `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | 24.3% (46,706 of 192,222) | `scripts/check_cells.py` on the final netlist of the second whole run |
-| gated flops | at least 85% | 99.3% (32,611 of 32,842) | `scripts/check_cells.py` on the final netlist of the second whole run |
-| idle power | at most 15% of full load | 13.5% (4.244 of 31.395 mW, typical corner) | `scripts/idle_power.py` on the final netlist of the second whole run |
-| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 1.10% (7.69 mV), VSS 1.14% (8.01 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check, second whole run |
-| routing | signals on M1 to M7, M8 and M9 for the grid | no wiring fault in the flow (`check_wiring`); the sign-off check had not reported when this was written | sign-off routing check, second whole run |
-| DRC and LVS | clean, no rule beyond a stock block's | LVS passed; no V1.S.3 marker on the whole die (the kit's rule run alone, trial T1 and on); sign-off drc had not reported when this was written | sign-off drc and lvs checks, second whole run |
-| scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist of the second whole run |
-| coverage | 90% of lines and branches | passed | sign-off coverage check, second whole run |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 18 of 20 on `1f3e972` (`make mutants`); CI's draw passed on `49e39e7` | sign-off mutants check, second whole run |
-| hold buffers | (no target) | 9,673: 2,712 on scan inputs, 1,481 at memory inputs, 5,480 functional (30,244 in the first run's layout) | `scripts/report_clocks.py`, trial T3 |
-| clock skew | the tree's own target, 70 ps | `core_clk` 116.9 ps slow, 75.5 ps fast, missed | `scripts/report_clocks.py`, trial T3, `signoff/pending` |
+| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +34.7 ps in `func` (TT +206.4, FF +267.4) | sign-off slack, third whole run |
+| hold | uncertainty 8 ps, slow and fast corners | +28.6 ps slow, +19.1 typical, +5.7 fast in `func` | sign-off slack, third whole run |
+| scan shift | 200 MHz, both corners | setup +1,948.4 ps slow, hold +28.6 slow and +5.7 fast in `shift` | sign-off slack, third whole run |
+| port budgets | 425 ps west, 375 ps east, 940 ps north | met in both modes (slack passed); every port meets one buffer and no slew is over its limit (electrical passed); port registers within the skew window at every corner | sign-off slack, electrical and clocks checks, third whole run |
+| subframe bound at `LANES` = 2 | at most 17,000 cycles (about 28,000 at 1, 13,000 at 3) | 14,336 cycles on the RTL and on the final netlist | bench `+test=workload`, sign-off bench and gate-level checks of the third whole run |
+| cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 151,285 after synthesis, 199,219 cells routed, 188,489 standard cells in the final netlist | sign-off size check of the third whole run, `scripts/check_cells.py` on its final netlist |
+| outline | 1.4:1 at 46% starting utilization, fixed at the RTL freeze: die 393.44 x 282.96 um | die 393.82 x 282.96 um, failed (the floorplan computed it from the netlist's area); the floorplan now builds 393.444 x 282.96 um (111,329.9 um2), seen at placement only | goals of the third whole run; `1_floorplan.log` of a placement run on the landed commit |
+| SLVT share | at most 28% of cells | 17.7% (33,383 of 188,489) | `scripts/check_cells.py` on the final netlist of the third whole run |
+| gated flops | at least 85% | 99.3% (32,611 of 32,842) | `scripts/check_cells.py` on the final netlist of the third whole run |
+| idle power | at most 15% of full load | 13.3% (4.061 of 30.629 mW, typical corner) | `scripts/idle_power.py` on the final netlist of the third whole run |
+| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 1.38% (9.66 mV), VSS 1.39% (9.75 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check, third whole run |
+| routing | signals on M1 to M7, M8 and M9 for the grid | no open, short or rule violation on 201,499 signal nets; none above M7 | sign-off routing check, third whole run |
+| DRC and LVS | clean, no rule beyond a stock block's | drc passed on 232 of 1,160 windows (no rule beyond those that stock blocks break); LVS passed | sign-off drc and lvs checks, third whole run |
+| scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist of the third whole run |
+| coverage | 90% of lines and branches | lines 94.7%, branches 93.4% | sign-off coverage check, third whole run |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off mutants check, third whole run |
+| clock slew at registers | 60 ps at the typical corner | 52 of 32,843 register clock pins over, worst 65.2 ps (bank channel 0), open in `signoff/pending` | sign-off clocks check, third whole run |
+| hold buffers | (no target) | 8,377: 2,465 on scan inputs, 1,221 at memory inputs, 4,691 functional (30,244 in the first run's layout) | `scripts/report_clocks.py` on the third whole run's database |
+| clock skew | the tree's own target, 70 ps | `core_clk` 115.7 ps slow, 72.1 ps fast, missed | `scripts/report_clocks.py` on the third whole run's database, `signoff/pending` |
 
 ## Running it
 
@@ -100,9 +102,10 @@ when the content of its inputs changes. From a clean checkout the flow
 reaches the GDS in about 20 minutes on eight threads. The whole sign-off run
 is bound by memory: the sign-off command holds about 15 GB of layout and each
 of its timing sessions up to 4.6 GB, so it runs at five jobs (eight ran out of
-the machine's 48 GB beside other work). At five jobs it takes well over two
-hours more, most of it the timing sessions, the 232 drc windows, the
-gate-level runs and the mutants; start it with nothing heavy beside it.
+the machine's 48 GB beside other work). At five jobs the third whole run took 2 hours
+51 minutes more, most of it the timing sessions, their constraint audits,
+the 232 drc windows, the gate-level runs and the mutants; start it with
+nothing heavy beside it.
 
 ## Repository
 
@@ -123,25 +126,27 @@ gate-level runs and the mutants; start it with nothing heavy beside it.
 
 ## Open items
 
-* `core_clk` skew is 116.9 ps at the slow corner and 75.5 ps at the fast one
+* The third whole run failed the outline goals: the die came out 393.82 um
+  wide against 393.44 fixed at the freeze, since the floorplan computed it
+  from the netlist's area. The floorplan now builds the frozen outline (seen
+  at placement, with its checks passing); no whole run has been made on it,
+  so its layout, timing and clocks are not yet known.
+* The hand-off views were rebuilt and read back from the third whole run's
+  database (`runs/handoff_second.rst`), whose outline is the wider one.
+  Release 1.0 is not made: it waits for a whole run on the frozen outline.
+* Sign-off's clocks check is open on the clock slew at the typical corner:
+  52 of 32,843 register clock pins over 60 ps, worst 65.2 ps, all of them bank
+  channel 0's read registers (`signoff/pending`, row `slrx:clocks:slew/*`).
+  The leaf buffers of that channel's gated branch stand in the centre column,
+  50 to 70 um from their registers. Four ways of moving late port registers
+  up the tree were tried (`runs/closure_layouts.rst`, T4 to T7); keeping room
+  for the leaf buffers inside the channels is not yet tried. The block is
+  therefore not signed off, and the release run went without `--release`.
+* `core_clk` skew is 115.7 ps at the slow corner and 72.1 ps at the fast one
   (flops only) against the tree's own target of 70 ps (`signoff/pending`).
-  The spread lies inside a few gated branches whose leaves the tree builder
-  leaves unbalanced. Three attempts missed it: repairing the built tree, the
-  top-level gates at the clock root, and lifting late gated branches one
-  level (`runs/closure_layouts.rst`). Timing is met with it. In the same run
-  `cfg_clk` read 95.2 ps because of the scan lockup latch's place, which
-  later commits move beside its launching flop (not yet in a whole run).
-* Sign-off's electrical check fails on 35 slews over the slow library's
-  0.32 ns limit in both modes (worst 0.365 ns), almost all on the scan enable
-  tree, which is built on estimated wires (`signoff/pending`). The next
-  attempt repairs it on the routed and extracted database.
-* Sign-off's clocks check fails on the scan lockup latch's clock slew
-  (268.5 ps, limit 60; its place is fixed in later commits, not yet in a
-  whole run) and on six LLR port registers up to 48.5 ps after `core_clk`'s
-  mean, against 47.1 ps (`signoff/pending`).
-* The second whole run had not ended when this was written; its remaining
-  checks are listed in `runs/signoff_second.rst`, and `runs/signoff.csv` comes
-  with its end.
+  Three attempts missed it: repairing the built tree, the top-level gates at
+  the clock root, and lifting late gated branches one level. Timing is met
+  with it.
 * The heaviest decode case (ten UEs) takes 29,266 cycles at the 1,200-cycle
   symbol spacing and 21,383 at the FFT's real spacing (model, `LANES` = 2).
   Both are over 17,000 but within the turbo decoder's 30 us (31,875 cycles),
@@ -157,9 +162,8 @@ gate-level runs and the mutants; start it with nothing heavy beside it.
 * One mutant of the general draw survives the sign-off bench: the crossbar's
   pending flag held high keeps the processing clock running and changes no
   output. The project's gating check (`tests/unit/gating`) catches it.
-* The hand-off views were built and read back on an earlier final database
-  (`runs/handoff_first.rst`); they are not yet rebuilt from the second whole
-  run's database, and release 1.0 is not made.
 * A bump plan twice as sparse in each direction drops 4.30% on VSS, over the
-  3% limit (`runs/handoff_first.rst`, estimate); the SoC must keep the bump
-  pitch of the integration notes.
+  3% limit (`runs/handoff_first.rst`, on the first hand-off's database,
+  estimate); the SoC must keep the bump pitch of the integration notes. It was
+  not run again on the third whole run's database.
+
