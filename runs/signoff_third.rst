@@ -118,7 +118,14 @@ Other figures of the run:
   24 of 24, the workload at 14,336 cycles on the final netlist in each of its
   four runs (``gatesim/final/run.test=workload.*.log``).
 * coverage: lines 94.7% (3,623 of 3,827), branches 93.4% (1,462 of 1,565).
-* mutants: 26 of 30 caught, and 18 of 20 in control logic.
+* mutants: 26 of 30 caught, and 18 of 20 in control logic. Survivors:
+  ``rtl/slrx_idft.sv:1036`` (``!rst_n`` stuck at 0 in ``!rst_n || abort``),
+  ``rtl/slrx_mrc.sv:582`` (bit 44 of ``write_data`` inverted),
+  ``rtl/slrx_xbar.sv:265`` (``|unit_select[b]`` stuck at 1, the pending flag
+  held high), ``rtl/slrx_viterbi_traceback.sv:51`` (``!rst_n || cancel``
+  stuck at 0), and in the control draw ``rtl/slrx_idft.sv:1144``
+  (``delivered_count == 2'd2`` inverted) and ``rtl/slrx_idft.sv:1072`` (a
+  loop value stuck at 1).
 * electrical: 13 of 13; no slew over the limit, the scan enable tree
   included.
 * power: 67.53 mW on the workload at the typical corner (the check's total);

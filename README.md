@@ -141,7 +141,7 @@ nothing heavy beside it.
   50 to 70 um from their registers. Four ways of moving late port registers
   up the tree were tried (`runs/closure_layouts.rst`, T4 to T7); keeping room
   for the leaf buffers inside the channels is not yet tried. The block is
-  therefore not signed off, and the release run went without `--release`.
+  therefore not signed off.
 * `core_clk` skew is 115.7 ps at the slow corner and 72.1 ps at the fast one
   (flops only) against the tree's own target of 70 ps (`signoff/pending`).
   Three attempts missed it: repairing the built tree, the top-level gates at
@@ -159,9 +159,12 @@ nothing heavy beside it.
   frozen RTL). `LANES` stays 2: the idle ratio is a hard target whose
   full-load denominator falls at `LANES` = 1 while idle power does not, and
   the layout at 2 closes.
-* One mutant of the general draw survives the sign-off bench: the crossbar's
-  pending flag held high keeps the processing clock running and changes no
-  output. The project's gating check (`tests/unit/gating`) catches it.
+* The sign-off mutants check passes at the bar, 26 of 30 and 18 of 20 in
+  control logic; four mutants of the general draw and two of the control
+  draw survive the bench (`runs/signoff_third.rst` lists them). One of them,
+  the crossbar's pending flag held high, keeps the processing clock running
+  and changes no output; the project's gating check (`tests/unit/gating`)
+  catches it. The others have no better test yet.
 * A bump plan twice as sparse in each direction drops 4.30% on VSS, over the
   3% limit (`runs/handoff_first.rst`, on the first hand-off's database,
   estimate); the SoC must keep the bump pitch of the integration notes. It was
