@@ -94,7 +94,12 @@ layers. A pair is then ``2 x 33.25 + 36 = 102.5`` um wide.
 
 The registers of both channels of a pair are held in the channel by an
 inclusive placement region, so that no path from a bank's pins reaches past
-its own channel. Other cells may use the free room there.
+its own channel. Although the region is inclusive, the legalizer keeps every
+other cell out of it: the third whole run's final layout had no cell but the
+region's own in any channel or in the ACS region, each about 15% full (24% in
+the ACS region), so the hold buffers at the banks' inputs stand outside the
+channel. The clock buffers of a channel's registers are made members of its
+region after the tree is built (see Clocks).
 
 Bands
 ~~~~~
@@ -241,8 +246,16 @@ registers, which meets the bank's 50 ps of hold on its typical-only view
 without a hold buffer at each of its inputs.
 
 The tree builder makes the first tree; ``flow/cts.tcl`` then reshapes it in
-four steps, each on the estimated wires of the built tree:
+five steps, each on the estimated wires of the built tree:
 
+#. Each leaf buffer whose registers all belong to one placement region (a
+   bank channel or the ACS region) joins that region, is put at its
+   registers' centre and is legalized there. The tree builder's buffers
+   belong to no region, and the legalizer had put the leaf buffers of bank
+   channel 0's gated branch east of bank 1 and above the banks, 50 to 70 um
+   from their registers, whose clock slew then reached 65 ps at the typical
+   corner against 60 (third whole run). The buffers above the leaves stay
+   where the tree builder put them, beside their gate.
 #. Each bank gate is fed from its channel gate's clock net and drives the
    memory pin directly.
 #. A gated branch of 64 registers or more whose mean arrival lies more than
@@ -251,7 +264,11 @@ four steps, each on the estimated wires of the built tree:
 #. Each register on a port path whose arrival lies more than half the port
    skew window (23.5 ps of 47.1) after the mean is moved up one level, onto
    the input net of its leaf buffer, unless its estimated clock slew there
-   exceeds twice the sink limit (120 ps).
+   exceeds twice the sink limit (120 ps) or it stands more than 30 um, about
+   a leaf cluster's span, from the new net's driver. A register behind a
+   leaf clock gate has its gate moved up instead, and the gate stays there:
+   the limit of 60 ps holds the registers' clock pins, and the gate's input
+   slew is held by the library's 320 ps.
 #. ``cfg_clk``'s root gets a chain of delay buffers that brings its mean
    arrival to ``core_clk``'s at the slow corner, so that the crossings need
    no hold padding.

@@ -9,6 +9,77 @@ set_wire_rc -clock -layer $clock_estimate_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -max_sink_slew $clock_max_sink_slew
+
+# CHANNEL LEAVES
+# Each bank channel's registers are held in a placement region. The tree
+# builder's buffers belong to no region, so the leaf buffers of a channel's
+# gated branch were placed outside it, in the centre column east of the right
+# bank or above the banks, 50 to 70 um from the registers they drive, although
+# the channel was under a third full. Their registers' clock slew reached
+# 65 ps at the typical corner against 60. A leaf buffer whose registers all
+# belong to one region joins it and is put at their centre, inside the
+# region, before it is legalized. Buffers above the leaves stay where the tree
+# builder put them: moved to the centre of their leaves as well, a branch's
+# first buffer stood 40 um from its gate, and a channel register on a port
+# path came 55 ps after the mean at the slow corner, over the port window.
+proc clock_buffer_loads {buffer} {
+  set output [$buffer findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc region_box {group} {
+  set boxes [[$group getRegion] getBoundaries]
+  if {[llength $boxes] != 1} {
+    error "channel leaves: region [$group getName] has [llength $boxes] boxes"
+  }
+  set box [lindex $boxes 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set clock_masters [concat $clock_buffers $clock_root_buffer]
+set joined_buffers 0
+foreach buffer [[block] getInsts] {
+  if {[$buffer getGroup] ne "NULL" || [[$buffer getMaster] getName] ni $clock_masters} continue
+  if {![string match clkbuf* [$buffer getName]]} continue
+  set loads [clock_buffer_loads $buffer]
+  if {![llength $loads]} continue
+  set group [[lindex $loads 0] getGroup]
+  if {$group eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set load_master [[$load getMaster] getName]
+    if {[$load getGroup] ne $group || $load_master in $clock_masters || [string match ICG* $load_master]} {
+      set group NULL
+      break
+    }
+    set box [$load getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$group eq "NULL"} continue
+  lassign [region_box $group] lx ly ux uy
+  set master [$buffer getMaster]
+  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  set x [expr {max($lx, min($x, $ux - [$master getWidth]))}]
+  set y [expr {max($ly, min($y, $uy - [$master getHeight]))}]
+  $group addInst $buffer
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr joined_buffers
+}
+detailed_placement
+puts "channel leaves: $joined_buffers leaf buffers joined their registers' regions"
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS
@@ -145,8 +216,10 @@ estimate_parasitics -placement
 # holds every register on a port path within 5% of the period of it. The
 # free-running tree reaches the ports at the east edge late, so a port
 # register clocked more than half that window after the mean is moved up one
-# level, onto the input net of the clock buffer that drives it. Registers
-# behind a clock gate stay where they are. One level only: a register moved
+# level, onto the input net of the clock buffer that drives it. A register
+# behind a leaf clock gate has its gate moved up instead: the LLR port's
+# user-bit registers, behind one gate on a leaf buffer of their own, came
+# 60 ps after the mean at the slow corner. One level only: a register moved
 # up twice sat on a trunk net, and its clock slew reached 98 ps at the
 # typical corner against 60.
 proc port_registers {} {
@@ -173,6 +246,7 @@ set port_window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 set port_clock_pins [port_registers]
 set clock_mean [mean_arrival $flop_pins]
 set port_moves {}
+set port_gates {}
 foreach pin $port_clock_pins {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival - $clock_mean <= $port_window / 2} continue
@@ -180,13 +254,27 @@ foreach pin $port_clock_pins {
   set net [$iterm getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
+  # A register behind a leaf clock gate keeps its gate: the gate moves up
+  # instead, once, and stays there (see below).
+  set kind register
+  set gate [$driver getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set kind gate
+    if {[$gate getName] in $port_gates} continue
+    lappend port_gates [$gate getName]
+    set iterm [$gate findITerm CLK]
+    set pin [sta::db_to_sta_pin $iterm]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+  }
   set buffer [$driver getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
   set upper [[$buffer findITerm A] getNet]
   if {[llength [$upper getBTerms]]} continue
   $iterm disconnect
   $iterm connect $upper
-  lappend port_moves [list $pin $iterm $net]
+  lappend port_moves [list $pin $iterm $net $kind]
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -196,18 +284,39 @@ estimate_parasitics -placement
 # corner, against 60. The estimate reads the other registers' clock pins at up
 # to about 120 ps, all of which meet the limit once extracted, so a moved
 # register above twice the tree's sink slew limit goes back to its leaf net.
+# The estimate missed three LLR port registers 59 to 86 um from their new
+# driver, whose slew then read 60.3 to 62.0 ps on the sign-off extraction,
+# while every moved register within 2 um read under 10 ps. A register further
+# than a leaf cluster's span from its new driver goes back too. A gate that
+# moved up stays: sign-off's clock slew limit holds the registers' clock
+# pins, not the gates', whose input slew the library's limit of 320 ps
+# holds (the bank gates, which this step leaves alone, read up to 170 ps at
+# the typical corner). Sent back by the slew guard, the LLR port's gate, 68 um
+# from its new driver, left its registers 58 ps after the mean at the slow
+# corner, over the window.
+set clock_move_distance 30    ;# um, about a leaf cluster's span
+
+proc clock_driver_distance {iterm net} {
+  set driver [[$net getFirstOutput] getInst]
+  set register_box [[$iterm getInst] getBBox]
+  set driver_box [$driver getBBox]
+  expr {([::tcl::mathfunc::abs [expr {[$register_box xMin] - [$driver_box xMin]}]] + \
+         [::tcl::mathfunc::abs [expr {[$register_box yMin] - [$driver_box yMin]}]]) / 1000.0}
+}
+
 set port_returns 0
 foreach move $port_moves {
-  lassign $move pin iterm net
-  if {[get_property $pin slew_max] <= 2 * $clock_max_sink_slew} continue
+  lassign $move pin iterm net kind
+  if {$kind eq "gate" || ([get_property $pin slew_max] <= 2 * $clock_max_sink_slew && \
+        [clock_driver_distance $iterm [$iterm getNet]] <= $clock_move_distance)} continue
   $iterm disconnect
   $iterm connect $net
   incr port_returns
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [format "port registers: %d of %d moved up, %d of them back for slew, window %.1f ps" \
-  [llength $port_moves] [llength $port_clock_pins] $port_returns $port_window]
+puts [format "port registers: %d of %d moved up, %d gates among them, %d back for slew or distance, window %.1f ps" \
+  [llength $port_moves] [llength $port_clock_pins] [llength $port_gates] $port_returns $port_window]
 
 # CLOCK BALANCE
 # cfg_clk has 160 registers and a short tree, core_clk 32,000 and a deep one.
