@@ -250,15 +250,22 @@ set port_gates {}
 foreach pin $port_clock_pins {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival - $clock_mean <= $port_window / 2} continue
-  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$register findITerm CLK]
   set net [$iterm getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   # A register behind a leaf clock gate keeps its gate: the gate moves up
-  # instead, once, and stays there (see below).
+  # instead, once, and stays there (see below). A gate that is itself on a
+  # port path is taken the same way.
   set kind register
-  set gate [$driver getInst]
-  if {[string match ICG* [[$gate getMaster] getName]]} {
+  set gate ""
+  if {[string match ICG* [[$register getMaster] getName]]} {
+    set gate $register
+  } elseif {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+  }
+  if {$gate ne ""} {
     set kind gate
     if {[$gate getName] in $port_gates} continue
     lappend port_gates [$gate getName]
