@@ -45,6 +45,23 @@ the changes answer. H0 is the first whole run's layout, rebuilt.
      - ``1f3e972``
      - one level, and back where the estimated clock slew would exceed twice
        the sink limit (``df6133a``); the layout of the third whole run
+   * - T8
+     - ``1f3e972``
+     - the outline fixed at the freeze (``9f3eb36``); clock buffers whose
+       loads all belong to one placement region join it and stand at their
+       loads' centre, the leaf buffers and the buffers above them
+   * - T9
+     - ``1f3e972``
+     - leaf buffers only; a moved port register more than 30 um from its new
+       driver goes back
+   * - T10
+     - ``1f3e972``
+     - a late port register behind a leaf clock gate has its gate moved up,
+       under the same slew guard
+   * - T11
+     - ``1f3e972``
+     - a gate that moved up stays (``5042905``); the layout of the fourth
+       whole run
 
 .. list-table:: Stages (flow's own timing at the slow corner, ps; hold at both corners)
    :header-rows: 1
@@ -112,6 +129,34 @@ the changes answer. H0 is the first whole run's layout, rebuilt.
      - +22.9 / +5.9
      - +25.7 / +8.0
      - 199,219
+   * - T8
+     - +40.0 / +21.2
+     - +16.5 / +10.0
+     - +15.0
+     - +34.0 / -3.1
+     - +31.4 / +3.5
+     - 199,241
+   * - T9
+     - +40.0 / +21.2
+     - +29.8 / +10.0
+     - +15.0
+     - +24.9 / +8.3
+     - +28.2 / +9.8
+     - 204,065
+   * - T10
+     - +40.0 / +21.2
+     - +29.8 / +10.0
+     - +15.0
+     - +10.6 / +4.7
+     - +9.7 / +3.6
+     - 202,505
+   * - T11
+     - +40.0 / +21.2
+     - T11_CTS
+     - T11_SHIFT
+     - T11_GR
+     - T11_RT
+     - T11_CELLS
 
 Every trial routed with no wiring fault.
 
@@ -324,3 +369,44 @@ leaf buffers stand outside them (the channel's fill was not measured). A next at
 inside the channels; it was not tried. The project's
 clock report gives ``core_clk`` 115.7 ps of skew at the slow corner and 72.1
 ps at the fast one, ``cfg_clk`` 2.4 and 4.0 ps, and 8,377 hold cells.
+
+Channel leaves (T8 to T11)
+--------------------------
+
+T8 to T11 were built on the outline fixed at the freeze, each from the
+placement of ``9f3eb36`` (the same in all four, setup +40.0 ps and hold +21.2
+ps at placement), and read in the same way as T5 to T7: the hand-off's
+parasitics script on the final DEF, then sessions of the layout tool with
+each corner's libraries on that extraction. Those sessions are a stand-in
+between layouts, not a sign-off check.
+
+Cause. In T7's database each bank channel's placement region (inclusive) held
+its own registers and no other cell, at about 15% fill, while the legalizer
+had put the leaf buffers of channel 0's gated branch outside it: the tree
+builder's buffers belong to no region, and the legalizer keeps the other
+cells out of a region.
+
+T8 made every clock buffer whose loads all lie in one region a member of it,
+at its loads' centre, the leaf buffers first and then the buffers above
+them. 285 buffers joined. The channel registers' clock slew fell under the
+limit, but three LLR port registers that the port step had moved 59 to 86 um
+from their new driver read 62.0, 62.0 and 60.3 ps at the typical corner, and
+a read register of channel 2 came 54.9 ps after the mean at the slow corner,
+over the 47.1 ps window: its branch's first buffer had moved to the centre of
+its leaves, 40 um from the gate, and the gate's own cell drove that wire.
+
+T9 moved the leaf buffers only (262 joined) and sent a moved port register
+back when it stood more than 30 um from its new driver (4 went back). The
+largest register clock slew was 41.8 ps at the typical corner, but the LLR
+port's user-bit registers came 59.8 ps after the mean at the slow corner
+(40.1 typical, 30.1 fast): they sit behind one leaf clock gate, which the
+port step left alone, and that gate hangs on a buffer of its own 68 um from
+the upper tree net.
+
+T10 moved such a gate up instead, under the slew guard. The guard sent the
+LLR port's gate back (its estimated clock slew at the slow corner exceeded
+120 ps), and the registers read 58.4 ps after the mean at the slow corner.
+
+T11 (``5042905``) keeps a gate where the step moved it: sign-off's slew
+limit holds the registers' clock pins, and a gate's input slew is held by the
+library's 320 ps.
