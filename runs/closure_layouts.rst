@@ -60,7 +60,8 @@ the changes answer. H0 is the first whole run's layout, rebuilt.
        under the same slew guard
    * - T11
      - ``1f3e972``
-     - a gate that moved up stays (``5042905``); the layout of the fourth
+     - a gate that moved up stays (``5042905``), and a gate that is itself on
+       a port path is taken as a gate (``618fce8``); the layout of the fourth
        whole run
 
 .. list-table:: Stages (flow's own timing at the slow corner, ps; hold at both corners)
@@ -152,11 +153,11 @@ the changes answer. H0 is the first whole run's layout, rebuilt.
      - 202,505
    * - T11
      - +40.0 / +21.2
-     - T11_CTS
-     - T11_SHIFT
-     - T11_GR
-     - T11_RT
-     - T11_CELLS
+     - +32.0 / +10.0
+     - +15.0
+     - +20.4 / +6.1
+     - +21.2 / +11.3
+     - 201,026
 
 Every trial routed with no wiring fault.
 
@@ -195,6 +196,14 @@ Every trial routed with no wiring fault.
      - 115.7 / 72.1
      - 2,465, 1,221, 4,691, 8,377
      - see the third whole run
+   * - T8 to T10
+     - not run
+     - not run
+     - not run
+   * - T11
+     - 96.0 / 58.1
+     - 2,561, 1,460, 5,361, 9,382
+     - see the fourth whole run
 
 T1
 --
@@ -407,6 +416,26 @@ T10 moved such a gate up instead, under the slew guard. The guard sent the
 LLR port's gate back (its estimated clock slew at the slow corner exceeded
 120 ps), and the registers read 58.4 ps after the mean at the slow corner.
 
-T11 (``5042905``) keeps a gate where the step moved it: sign-off's slew
-limit holds the registers' clock pins, and a gate's input slew is held by the
-library's 320 ps.
+T11 keeps a gate where the step moved it: sign-off's slew limit holds the
+registers' clock pins, and a gate's input slew is held by the library's
+320 ps. Built first on ``5042905``, it left the LLR port's gate where T10
+had: read on the tree's estimate (``4_cts.odb``, slow corner), the gate's own
+clock pin is on a port path too, 44.0 ps after the mean, so the step took it
+first as a register, and the distance guard then sent it back, undoing its
+later move as the user-bit registers' gate. That build was stopped after the
+tree. ``618fce8`` takes a gate on a port path as a gate; 38 moves, 3 of them
+gates, and the three LLR port registers of T8 went back
+(``4_cts.log``).
+
+Read on the sign-off extraction, T11's register clock pins slew at most
+42.1 ps at the typical corner (the LLR port's data registers), and the port
+registers lie between 30.0 ps before and 39.7 ps after the mean at the slow
+corner, 24.7 and 25.8 ps at the typical one, and 22.2 and 19.4 ps at the fast
+one (the reset synchronizers and clock gates aside), all within the 47.1 ps
+window. The clock gates' own clock pins read up to 170.6 ps at the typical
+corner (bank 7's gate), under the library's 320 ps. The project's clock
+report (``scripts/report_clocks.py`` on the final database, run beside the
+whole run) gives ``core_clk`` 96.0 ps of skew at the slow corner and 58.1 ps
+at the fast one (115.7 and 72.1 in T7), so the fast corner now meets the
+tree's 70 ps, and 9,382 hold cells (8,377 in T7). The fourth whole run was
+made on this layout (``runs/signoff_fourth.rst``).
