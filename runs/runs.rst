@@ -185,3 +185,51 @@ table.
      - passed (232 windows); verdict FAIL on the outline goals, clocks open
      - 199,219 cells, 49.8% before fill
      - ``signoff_third.rst``
+   * - trial T8: clock buffers of a region's registers join it, leaves and
+       the level above
+     - GDS, read on the sign-off extraction
+     - +31.4 (flow)
+     - 0
+     - +3.5 (flow)
+     - none
+     - not run
+     - 199,241 cells; three moved LLR port registers at 62.0 ps of clock
+       slew, a channel register 54.9 ps late
+     - ``closure_layouts.rst``
+   * - trial T9: leaf buffers only, distance guard on moved registers
+     - GDS, read on the sign-off extraction
+     - +28.2 (flow)
+     - 0
+     - +9.8 (flow)
+     - none
+     - not run
+     - 204,065 cells; LLR user-bit registers 59.8 ps late
+     - ``closure_layouts.rst``
+   * - trial T10: a late register's leaf gate moved up, slew guard
+     - GDS, read on the sign-off extraction
+     - +9.7 (flow)
+     - 0
+     - +3.6 (flow)
+     - none
+     - not run
+     - 202,505 cells; LLR user-bit registers 58.4 ps late
+     - ``closure_layouts.rst``
+   * - fourth whole sign-off run, ``d4a1d0d`` (trial T11, flow of
+       ``618fce8``)
+     - GDS, sign-off
+     - +32.3 (sign-off, SS)
+     - 0
+     - +8.5 (sign-off, FF)
+     - none
+     - passed (232 windows); verdict PASS
+     - 201,026 cells, die 393.444 x 282.96 um, 49.9%
+     - ``signoff_fourth.rst``
+   * - third hand-off views, on the fourth whole run's database
+     - views written and read back
+     - +29.83 (layout tool, SS)
+     - 0
+     - +8.58 (layout tool, FF)
+     - none
+     - not run
+     - 321 ports within 0.75 ps through the timing views
+     - ``handoff_third.rst``

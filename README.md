@@ -11,24 +11,28 @@ model in `model/`.
 
 ![routed block](doc/images/slrx_routed.png)
 
-The picture is the routed block of the third whole run with its signal wires
+The picture is the routed block of the fourth whole run with its signal wires
 (the banks in facing pairs at the corners, the survivor memory in the east
 band, the supply grid left out). `make picture` draws it again from the final
 database.
 
-**The block is not signed off.** The third whole sign-off run, `make signoff
-SIGNOFF_ARGS=--record` on commit `aed81fc` (`runs/signoff_third.rst`), passed
-25 checks, among them slack at every mode and corner, electrical, drc, lvs,
-routing, equivalence, bench, gate-level simulation, coverage, mutants, power
-and IR drop. It failed the outline goals, since the floorplan computed the die
-from the netlist's area and came out 0.38 um wider than the outline fixed at
-the RTL freeze (393.82 against 393.44 um); the floorplan now builds the frozen
-outline, which no whole run has yet checked. The clocks check is open on 52
-register clock pins of one bank channel that slew 65.2 ps at the typical
-corner against 60 (`signoff/pending`). Release 1.0 is not made. The run's
-last line:
+**The block is signed off.** The fourth whole sign-off run, `make signoff
+SIGNOFF_ARGS=--record` on commit `d4a1d0d` (`runs/signoff_fourth.rst`),
+passed all 27 checks that apply, among them slack at every mode and corner,
+clocks, electrical, drc, lvs, routing, equivalence, bench, gate-level
+simulation, coverage, mutants, power, IR drop and the outline goals. Its last
+line:
 
-    SIGNOFF FAIL slrx (not signed off): 25 passed; failed: goals; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS slrx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on the same database passed but for the clock
+report: `core_clk` skew is 96.0 ps at the slow corner against the clock
+tree's own target of 70 ps (`signoff/pending`, row `clock_skew`, with the
+four attempts made). The hand-off views (GDS, LEF abstract, netlists,
+timing views, parasitics and constraints of each corner) were written from
+the run's database and read back against it (`runs/handoff_third.rst`), and
+`doc/integration.rst` gives the SoC team what it needs. Release 1.0 rests on
+this run (`doc/release.rst`).
 
 ## RTL freeze
 
@@ -45,35 +49,35 @@ first whole run measured (`runs/signoff_first.rst`): a processing clock gate
 takes the sequencer's job side and the crossbar's unit-side stages off the
 free-running clock (`1f3e972`, the specification's RTL freeze section). A
 reviewer with no part in it found no failing case (`doc/design_review.rst`).
-The floorplan script went on computing the outline from the netlist's area, so the outline moved by 0.38 um with that change (die 393.82 um wide in the second and third whole runs); the floorplan now builds the outline fixed at the freeze (`runs/signoff_third.rst`).
+The floorplan script went on computing the outline from the netlist's area, so the outline moved by 0.38 um with that change (die 393.82 um wide in the second and third whole runs). The floorplan now builds the outline fixed at the freeze, and the fourth whole run passed the outline goals on it (`runs/signoff_fourth.rst`).
 
 ## Targets and results
 
-Sign-off figures come from the third whole run (`runs/signoff_third.rst`,
-commit `aed81fc`), whose layout is trial T7 of `runs/closure_layouts.rst`. The
-project's own checks ran on the same final netlist and database.
+Sign-off figures come from the fourth whole run (`runs/signoff_fourth.rst`,
+commit `d4a1d0d`), whose layout is trial T11 of `runs/closure_layouts.rst`.
+The project's own checks ran on the same final netlist and database.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +34.7 ps in `func` (TT +206.4, FF +267.4) | sign-off slack, third whole run |
-| hold | uncertainty 8 ps, slow and fast corners | +28.6 ps slow, +19.1 typical, +5.7 fast in `func` | sign-off slack, third whole run |
-| scan shift | 200 MHz, both corners | setup +1,948.4 ps slow, hold +28.6 slow and +5.7 fast in `shift` | sign-off slack, third whole run |
-| port budgets | 425 ps west, 375 ps east, 940 ps north | met in both modes (slack passed); every port meets one buffer and no slew is over its limit (electrical passed); port registers within the skew window at every corner | sign-off slack, electrical and clocks checks, third whole run |
-| subframe bound at `LANES` = 2 | at most 17,000 cycles (about 28,000 at 1, 13,000 at 3) | 14,336 cycles on the RTL and on the final netlist | bench `+test=workload`, sign-off bench and gate-level checks of the third whole run |
-| cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 151,285 after synthesis, 199,219 cells routed, 188,489 standard cells in the final netlist | sign-off size check of the third whole run, `scripts/check_cells.py` on its final netlist |
-| outline | 1.4:1 at 46% starting utilization, fixed at the RTL freeze: die 393.44 x 282.96 um | die 393.82 x 282.96 um, failed (the floorplan computed it from the netlist's area); the floorplan now builds 393.444 x 282.96 um (111,329.9 um2), seen at placement only | goals of the third whole run; `1_floorplan.log` of a placement run on the landed commit |
-| SLVT share | at most 28% of cells | 17.7% (33,383 of 188,489) | `scripts/check_cells.py` on the final netlist of the third whole run |
-| gated flops | at least 85% | 99.3% (32,611 of 32,842) | `scripts/check_cells.py` on the final netlist of the third whole run |
-| idle power | at most 15% of full load | 13.3% (4.061 of 30.629 mW, typical corner) | `scripts/idle_power.py` on the final netlist of the third whole run |
-| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 1.38% (9.66 mV), VSS 1.39% (9.75 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check, third whole run |
-| routing | signals on M1 to M7, M8 and M9 for the grid | no open, short or rule violation on 201,499 signal nets; none above M7 | sign-off routing check, third whole run |
-| DRC and LVS | clean, no rule beyond a stock block's | drc passed on 232 of 1,160 windows (no rule beyond those that stock blocks break); LVS passed | sign-off drc and lvs checks, third whole run |
-| scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist of the third whole run |
-| coverage | 90% of lines and branches | lines 94.7%, branches 93.4% | sign-off coverage check, third whole run |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off mutants check, third whole run |
-| clock slew at registers | 60 ps at the typical corner | 52 of 32,843 register clock pins over, worst 65.2 ps (bank channel 0), open in `signoff/pending` | sign-off clocks check, third whole run |
-| hold buffers | (no target) | 8,377: 2,465 on scan inputs, 1,221 at memory inputs, 4,691 functional (30,244 in the first run's layout) | `scripts/report_clocks.py` on the third whole run's database |
-| clock skew | the tree's own target, 70 ps | `core_clk` 115.7 ps slow, 72.1 ps fast, missed | `scripts/report_clocks.py` on the third whole run's database, `signoff/pending` |
+| core clock, slow corner | 941.176 ps, setup uncertainty 28 ps, 5% OCV | setup +32.3 ps in `func` (TT +180.8, FF +258.8) | sign-off slack, fourth whole run |
+| hold | uncertainty 8 ps, slow and fast corners | +22.0 ps slow, +17.3 typical, +8.5 fast in `func` | sign-off slack, fourth whole run |
+| scan shift | 200 MHz, both corners | setup +2,014.8 ps slow, hold +22.0 slow and +8.5 fast in `shift` | sign-off slack, fourth whole run |
+| port budgets | 425 ps west, 375 ps east, 940 ps north | met in both modes (slack passed); every port meets one buffer and no slew is over its limit (electrical passed); port registers within 41.0 ps of the mean against a window of 47.1 ps at every corner | sign-off slack, electrical and clocks checks, fourth whole run |
+| subframe bound at `LANES` = 2 | at most 17,000 cycles (about 28,000 at 1, 13,000 at 3) | 14,336 cycles on the RTL and on the final netlist | bench `+test=workload`, sign-off bench, gate-level and goals checks of the fourth whole run |
+| cells | about 52,000 (estimate), sign-off ceiling 156,000 after synthesis | 151,276 after synthesis, 201,026 cells routed, 190,296 standard cells in the final netlist | sign-off size check of the fourth whole run, `scripts/check_cells.py` on its final netlist |
+| outline | 1.4:1 at 46% starting utilization, fixed at the RTL freeze: die 393.44 x 282.96 um | die 393.444 x 282.96 um (111,328.9 um2), passed | goals of the fourth whole run |
+| SLVT share | at most 28% of cells | 19.2% (36,584 of 190,296) | `scripts/check_cells.py` on the final netlist of the fourth whole run |
+| gated flops | at least 85% | 99.3% (32,611 of 32,842) | `scripts/check_cells.py` on the final netlist of the fourth whole run |
+| idle power | at most 15% of full load | 13.5% (4.170 of 30.828 mW, typical corner) | `scripts/idle_power.py` on the final netlist of the fourth whole run |
+| static IR drop | at most 3% per rail, 4 mW a bank, 1 mW survivor memory | VDD 1.39% (9.7 mV), VSS 1.45% (10.1 mV), fed at 45 bumps a rail (estimate: the memories' power is that stated) | sign-off ir check, fourth whole run |
+| routing | signals on M1 to M7, M8 and M9 for the grid | no open, short or rule violation on 203,835 signal nets; none above M7 | sign-off routing check, fourth whole run |
+| DRC and LVS | clean, no rule beyond a stock block's | drc passed on 232 of 1,160 windows (no rule beyond those that stock blocks break); LVS passed | sign-off drc and lvs checks, fourth whole run |
+| scan | 8 balanced chains | 8 chains of 4,104 and 4,105 flops, one lockup latch, flush passed | `scripts/scan_flush.py` on the final netlist of the fourth whole run |
+| coverage | 90% of lines and branches | lines 94.7%, branches 93.4% | sign-off coverage check, fourth whole run |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off mutants check, fourth whole run |
+| clock slew at registers | 60 ps at the typical corner | at most 42.1 ps, none over | sign-off clocks check, fourth whole run |
+| hold buffers | (no target) | 9,382: 2,561 on scan inputs, 1,460 at memory inputs, 5,361 functional (30,244 in the first run's layout) | `scripts/report_clocks.py` on the fourth whole run's database |
+| clock skew | the tree's own target, 70 ps | `core_clk` 96.0 ps slow, missed, and 58.1 ps fast | `scripts/report_clocks.py` on the fourth whole run's database, `signoff/pending` |
 
 ## Running it
 
@@ -103,9 +107,9 @@ reaches the GDS in about 20 minutes on eight threads. The whole sign-off run
 is bound by memory: the sign-off command holds about 15 GB of layout and each
 of its timing sessions up to 4.6 GB, so it runs at five jobs (eight ran out of
 the machine's 48 GB beside other work). At five jobs the third whole run took 2 hours
-51 minutes more, most of it the timing sessions, their constraint audits,
-the 232 drc windows, the gate-level runs and the mutants; start it with
-nothing heavy beside it.
+51 minutes more and the fourth 3 hours 2 minutes, most of it the timing
+sessions, their constraint audits, the 232 drc windows, the gate-level runs
+and the mutants; start it with nothing heavy beside it.
 
 ## Repository
 
@@ -126,27 +130,15 @@ nothing heavy beside it.
 
 ## Open items
 
-* The third whole run failed the outline goals: the die came out 393.82 um
-  wide against 393.44 fixed at the freeze, since the floorplan computed it
-  from the netlist's area. The floorplan now builds the frozen outline (seen
-  at placement, with its checks passing); no whole run has been made on it,
-  so its layout, timing and clocks are not yet known.
-* The hand-off views were rebuilt and read back from the third whole run's
-  database (`runs/handoff_second.rst`), whose outline is the wider one.
-  Release 1.0 is not made: it waits for a whole run on the frozen outline.
-* Sign-off's clocks check is open on the clock slew at the typical corner:
-  52 of 32,843 register clock pins over 60 ps, worst 65.2 ps, all of them bank
-  channel 0's read registers (`signoff/pending`, row `slrx:clocks:slew/*`).
-  The leaf buffers of that channel's gated branch stand in the centre column,
-  50 to 70 um from their registers. Four ways of moving late port registers
-  up the tree were tried (`runs/closure_layouts.rst`, T4 to T7); keeping room
-  for the leaf buffers inside the channels is not yet tried. The block is
-  therefore not signed off.
-* `core_clk` skew is 115.7 ps at the slow corner and 72.1 ps at the fast one
-  (flops only) against the tree's own target of 70 ps (`signoff/pending`).
-  Three attempts missed it: repairing the built tree, the top-level gates at
-  the clock root, and lifting late gated branches one level. Timing is met
-  with it.
+* `core_clk` skew is 96.0 ps at the slow corner (58.1 ps at the fast one,
+  flops only) against the clock tree's own target of 70 ps
+  (`signoff/pending`, row `clock_skew`). Four attempts missed it at the slow
+  corner: repairing the built tree, the top-level gates at the clock root,
+  lifting late gated branches one level, and placing the bank channels'
+  leaf buffers inside their channels (115.7 to 96.0 ps). Timing, the port
+  window and the clock slew are met with it in every mode and corner.
+* Release 1.0 rests on a whole run made without the sign-off command's
+  `--release` option, which was not run (`doc/release.rst`).
 * The heaviest decode case (ten UEs) takes 29,266 cycles at the 1,200-cycle
   symbol spacing and 21,383 at the FFT's real spacing (model, `LANES` = 2).
   Both are over 17,000 but within the turbo decoder's 30 us (31,875 cycles),
@@ -161,12 +153,17 @@ nothing heavy beside it.
   the layout at 2 closes.
 * The sign-off mutants check passes at the bar, 26 of 30 and 18 of 20 in
   control logic; four mutants of the general draw and two of the control
-  draw survive the bench (`runs/signoff_third.rst` lists them). One of them,
-  the crossbar's pending flag held high, keeps the processing clock running
-  and changes no output; the project's gating check (`tests/unit/gating`)
-  catches it. The others have no better test yet.
+  draw survive the bench, the same in the third and fourth whole runs.
+  Four of them change no output in any run that was made, one only slows
+  the schedule by a few cycles, and the sixth (the crossbar's pending flag
+  held high) is caught by the project's gating check only
+  (`runs/mutants_fourth.rst`). No better test was added: a check of the
+  workload's exact cycle count would catch the schedule one, but it
+  conflicts with the gating check's copy with a late enable. The bench
+  checks no cycle timing, and no run resets or aborts the block during an
+  inverse DFT pass or a traceback read.
 * A bump plan twice as sparse in each direction drops 4.30% on VSS, over the
   3% limit (`runs/handoff_first.rst`, on the first hand-off's database,
   estimate); the SoC must keep the bump pitch of the integration notes. It was
-  not run again on the third whole run's database.
+  not run again on the third or fourth whole run's database.
 
