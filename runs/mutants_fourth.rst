@@ -90,7 +90,8 @@ What was not done
   passes.
 * No bench run resets or aborts the block while an inverse DFT pass or a
   traceback read is in progress.
-* The twelve runs took 25.8 s together in the mutants check's own build of
-  the continuous integration run (the simulator's times, on a loaded
-  machine), against the 40 s that the sign-off bench allows and the 16 s that
-  ``tb/README.rst`` gives from an earlier measurement.
+* The twelve runs took 17.4 s together in the fourth whole run's bench
+  check (its figure ``rtl_simulation_s``), and 25.8 s in the mutants check's
+  own build of a continuous integration run on a loaded machine (the
+  simulator's times), against the 40 s that the sign-off bench allows. A
+  test added later must fit in what is left.
