@@ -172,3 +172,12 @@ Against the third whole run
   the functional hold at the fast corner 2.8 ps more (+8.5 against +5.7),
   and the hold cells 1,005 more (9,382 against 8,377).
 * The idle ratio rose from 13.3% to 13.5%.
+
+Not run
+-------
+
+* The run's build folder was carried over from trial T11, not begun empty,
+  so it is not the run from a clean checkout with an empty build folder that
+  a release rests on.
+* ``--release`` (the sign-off command's release bars) was not passed.
+* The bump plan twice as sparse was not run on this database.

@@ -16,7 +16,7 @@ The picture is the routed block of the fourth whole run with its signal wires
 band, the supply grid left out). `make picture` draws it again from the final
 database.
 
-**The block is signed off.** The fourth whole sign-off run, `make signoff
+**The block passes sign-off.** The fourth whole sign-off run, `make signoff
 SIGNOFF_ARGS=--record` on commit `d4a1d0d` (`runs/signoff_fourth.rst`),
 passed all 27 checks that apply, among them slack at every mode and corner,
 clocks, electrical, drc, lvs, routing, equivalence, bench, gate-level
@@ -25,14 +25,17 @@ line:
 
     SIGNOFF PASS slrx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks on the same database passed but for the clock
+Of the project's own checks on the same database, all passed but the clock
 report: `core_clk` skew is 96.0 ps at the slow corner against the clock
 tree's own target of 70 ps (`signoff/pending`, row `clock_skew`, with the
 four attempts made). The hand-off views (GDS, LEF abstract, netlists,
 timing views, parasitics and constraints of each corner) were written from
 the run's database and read back against it (`runs/handoff_third.rst`), and
-`doc/integration.rst` gives the SoC team what it needs. Release 1.0 rests on
-this run (`doc/release.rst`).
+`doc/integration.rst` gives the SoC team what it needs. Release 1.0 is not
+made yet. The run's build folder was carried over from the trial layout
+that it signed off rather than begun empty, so the release waits for a run of
+`make signoff` and `make handoff` from a clean checkout with an empty build
+folder, whose figures the README must match.
 
 ## RTL freeze
 
@@ -137,8 +140,9 @@ and the mutants; start it with nothing heavy beside it.
   lifting late gated branches one level, and placing the bank channels'
   leaf buffers inside their channels (115.7 to 96.0 ps). Timing, the port
   window and the clock slew are met with it in every mode and corner.
-* Release 1.0 rests on a whole run made without the sign-off command's
-  `--release` option, which was not run (`doc/release.rst`).
+* Release 1.0 waits for a whole run from a clean checkout with `build/`
+  linked to an empty folder (about 3 hours 45 minutes with the flow and the
+  project's checks); the fourth whole run reused the trial's build folder.
 * The heaviest decode case (ten UEs) takes 29,266 cycles at the 1,200-cycle
   symbol spacing and 21,383 at the FFT's real spacing (model, `LANES` = 2).
   Both are over 17,000 but within the turbo decoder's 30 us (31,875 cycles),
