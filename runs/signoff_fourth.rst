@@ -173,6 +173,17 @@ Against the third whole run
   and the hold cells 1,005 more (9,382 against 8,377).
 * The idle ratio rose from 13.3% to 13.5%.
 
+Clean checkout
+--------------
+
+A clean clone of ``d4906c9`` (flow inputs as in ``d4a1d0d``) with ``build/``
+linked to an empty folder ran ``make gds`` at eight threads (05:21 to 05:41
+UTC, beside a CI run). Its placement, tree, routed and final DEF and its
+final netlist are the run's byte for byte (MD5 of ``3_place.def``,
+``4_cts.def``, ``5_route.def``, ``final.def`` and ``final.v``), and its GDS
+differs only in the dates of the library record and of the 218 structure
+records. The sign-off command was not run on that clone.
+
 Not run
 -------
 

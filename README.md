@@ -35,7 +35,9 @@ the run's database and read back against it (`runs/handoff_third.rst`), and
 made yet. The run's build folder was carried over from the trial layout
 that it signed off rather than begun empty, so the release waits for a run of
 `make signoff` and `make handoff` from a clean checkout with an empty build
-folder, whose figures the README must match.
+folder, whose figures the README must match. The flow alone, run so on a
+clean clone, rebuilt the run's final DEF and netlist byte for byte
+(`runs/signoff_fourth.rst`).
 
 ## RTL freeze
 
