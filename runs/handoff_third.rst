@@ -142,6 +142,18 @@ Bad inputs
 * The slow timing view read against the fast corner's flat slacks failed on
   587 figures; ``cfg_irq`` read 230.75 ps of hold against 27.97 flat.
 
+From a clean checkout
+---------------------
+
+``make handoff handoff-check handoff-check-bad LAYOUT_THREADS=4`` ran again
+in a clean clone of ``d4906c9`` whose ``build/`` began empty and held only
+that clone's own ``make gds`` (``runs/signoff_fourth.rst``, Clean checkout),
+from 05:42 to 05:58 UTC. Every view was built, and every check and both bad
+inputs passed. The LEF, both netlists, both timing views and the four
+constraint files are the same files byte for byte as those above, the two
+SPEF files differ only in their date line, and the slack and view reports of
+all six read-backs are the same.
+
 Not run
 -------
 
