@@ -36,7 +36,6 @@ printed (``build/signoff/slrx/`` of that checkout)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  size         2 of 2 items passed, 98 s
     PASS  design       14 of 14 items passed, 104 s
     N/A   antenna      the kit has no antenna rules
@@ -70,6 +69,9 @@ printed (``build/signoff/slrx/`` of that checkout)::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
 
     SIGNOFF PASS slrx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The line of the ``lock`` check (not applicable, since the checkout holds no
+locked copy to compare with) is left out above.
 
 ``signoff/pending`` held only the project's own row on the clock skew, which
 the sign-off command does not judge. ``runs/signoff.csv`` holds the 18

@@ -28,7 +28,6 @@ Results
 When this record was written, 2 hours 5 minutes into the second start, the
 command had printed these lines (``build/signoff/slrx/`` of that checkout)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 112 s
@@ -64,6 +63,9 @@ command had printed these lines (``build/signoff/slrx/`` of that checkout)::
             fail slew/shift/TT: 268.53 ps (at most 60), scan_lockup_7_0/CLK; 1 of 32843 pins over
     PASS  sdc          21 of 21 items passed, 8708 s
     PASS  rtl          7 of 7 items passed, 8730 s
+
+The line of the ``lock`` check (not applicable, since the checkout holds no
+locked copy to compare with) is left out above.
 
 When the work landed the drc check had read 123 of its 232 windows, and
 routing, mutants, goals and record had not reported. The stop ends the run,

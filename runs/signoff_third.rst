@@ -30,7 +30,6 @@ Results
 The command took 2 hours 51 minutes (20:49 to 23:40 UTC) at five jobs, and
 printed (``build/signoff/slrx/`` of that checkout)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 76 s
@@ -66,6 +65,9 @@ printed (``build/signoff/slrx/`` of that checkout)::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
 
     SIGNOFF FAIL slrx (not signed off): 25 passed; failed: goals; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The line of the ``lock`` check (not applicable, since the checkout holds no
+locked copy to compare with) is left out above.
 
 The failed and open items:
 
