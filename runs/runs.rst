@@ -2,7 +2,12 @@ Runs
 ====
 
 One line a run. Records of the runs that decided something are beside this
-table.
+table. The overflow column counts the gcell edges left short of tracks at
+the end of global routing. That is not the same as no edge over the
+router's adjusted capacity: the release layout, rebuilt on 2026-12-21,
+ends global routing with 603 edges over that capacity by 606 tracks, each
+with free tracks left (``build/flow/5_1_groute.log``, line ``GRT-9010``),
+and detailed routing then ends clean.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +238,35 @@ table.
      - not run
      - 321 ports within 0.75 ps through the timing views
      - ``handoff_third.rst``
+   * - fifth whole sign-off run, the release run: ``make signoff`` on a
+       clean clone of ``cdf5328`` with an empty build folder
+     - GDS, sign-off
+     - +32.3 (sign-off, SS)
+     - 0
+     - +8.5 (sign-off, FF)
+     - none
+     - passed (232 windows); verdict PASS, lock and record passed
+     - 201,026 cells, die 393.444 x 282.96 um, 49.9%; layout of the fourth
+       whole run byte for byte
+     - ``signoff_fifth.rst``
+   * - fourth hand-off views, on the release run's database
+     - views written and read back
+     - +29.83 (layout tool, SS)
+     - 0
+     - +8.58 (layout tool, FF)
+     - none
+     - not run
+     - the third hand-off views byte for byte but for dates
+     - ``handoff_fourth.rst``
+   * - the release run's layout rebuilt by ``make gds`` on a replaced
+       machine: the project's checks, their bad inputs, and the drop at a
+       bump plan twice as sparse (``--only ir``)
+     - GDS, project checks, IR drop
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - the committed picture pixel for pixel; sparse plan ``VDD`` 2.66%,
+       ``VSS`` 4.14% (over 3%)
+     - ``signoff_fifth.rst``
