@@ -32,6 +32,7 @@ module slrx_ingress
   localparam int SYMBOL_STRIDE = 2 * WORDS_PER_SYMBOL;
   localparam int DONE_DELAY = 3;                      // close to the edge after the antenna-1 grant
   localparam int SUM_W = 41;                          // 600 beats of at most 2^31 each
+  localparam int GROUP_W = 35;                        // 8 beats of at most 2^31 each
 
   // INPUT REGISTER
   logic        ready;                                 // drives s_axis_tready
@@ -68,13 +69,16 @@ module slrx_ingress
   logic               partial_add0;
   logic               partial_add1;
   logic               partial_clear;
+  logic               partial_first;                 // slot 0 of its group
+  logic               partial_last;                  // slot 7 of its group
   logic [15:0]        partial_high [2];              // high bytes squared, I and Q summed
   logic signed [17:0] partial_cross [2];             // high byte times low byte, summed
   logic [16:0]        partial_low [2];               // low bytes squared, summed
   logic               energy_add0;
   logic               energy_add1;
   logic               energy_clear;
-  logic [31:0]        energy [2];
+  logic               energy_last;
+  logic [GROUP_W-1:0] energy [2];                    // the group's beats so far
   logic [SUM_W-1:0]   sum0_ant0;
   logic [SUM_W-1:0]   sum0_ant1;
   logic [SUM_W-1:0]   sum1_ant0;
@@ -262,7 +266,7 @@ module slrx_ingress
   // Each 16-bit square is split into three 8-bit products of the high signed
   // byte and the low unsigned byte. The first stage adds the products of I
   // and Q of one antenna kind by kind, the second weights and adds the three
-  // sums into the antenna's energy.
+  // sums into the energy of the antenna's group, which starts afresh at slot 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial_add0 <= 1'b0;
@@ -271,6 +275,7 @@ module slrx_ingress
       energy_add0 <= 1'b0;
       energy_add1 <= 1'b0;
       energy_clear <= 1'b0;
+      energy_last <= 1'b0;
     end else begin
       partial_add0 <= beat_stored && beat_symbol == 4'd0;
       partial_add1 <= beat_stored && beat_symbol == 4'd1;
@@ -278,11 +283,14 @@ module slrx_ingress
       energy_add0 <= partial_add0;
       energy_add1 <= partial_add1;
       energy_clear <= partial_clear;
+      energy_last <= (partial_add0 || partial_add1) && partial_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_stored && beat_symbol < 4'd2) begin
+      partial_first <= beat_subcarrier[2:0] == 3'd0;
+      partial_last <= beat_subcarrier[2:0] == 3'd7;
       for (int a = 0; a < 2; a++) begin
         partial_high[a] <= 16'($signed(beat_data[32*a+8 +: 8]) * $signed(beat_data[32*a+8 +: 8]))
           + 16'($signed(beat_data[32*a+24 +: 8]) * $signed(beat_data[32*a+24 +: 8]));
@@ -297,28 +305,30 @@ module slrx_ingress
   always_ff @(posedge clk) begin
     if (partial_add0 || partial_add1) begin
       for (int a = 0; a < 2; a++) begin
-        energy[a] <= {partial_high[a], 16'd0} + {{5{partial_cross[a][17]}}, partial_cross[a], 9'd0}
-          + {15'd0, partial_low[a]};
+        energy[a] <= (partial_first ? '0 : energy[a]) + GROUP_W'({partial_high[a], 16'd0})
+          + {{(GROUP_W-27){partial_cross[a][17]}}, partial_cross[a], 9'd0} + GROUP_W'({15'd0, partial_low[a]});
       end
     end
   end
 
   // POWER SUMS
-  // A subframe start clears both sums in the cycle that its own beat adds in.
-  // The last beat of symbol 1 adds in at the edge that raises power_valid.
+  // A group's energy adds in with its last beat, when the group is written,
+  // so the beats of a group that an early tlast leaves open add nothing. A
+  // subframe start clears both sums. The last group of symbol 1 adds in at
+  // the edge that raises power_valid.
   // Every beat before the first start after a reset is dropped, so the sums
   // are cleared before their first use and need no reset.
   always_ff @(posedge clk) begin
     if (energy_clear || energy_add0) begin
-      sum0_ant0 <= (energy_clear ? '0 : sum0_ant0) + (energy_add0 ? SUM_W'(energy[0]) : '0);
-      sum0_ant1 <= (energy_clear ? '0 : sum0_ant1) + (energy_add0 ? SUM_W'(energy[1]) : '0);
+      sum0_ant0 <= (energy_clear ? '0 : sum0_ant0) + (energy_add0 && energy_last ? SUM_W'(energy[0]) : '0);
+      sum0_ant1 <= (energy_clear ? '0 : sum0_ant1) + (energy_add0 && energy_last ? SUM_W'(energy[1]) : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (energy_clear || energy_add1) begin
-      sum1_ant0 <= (energy_clear ? '0 : sum1_ant0) + (energy_add1 ? SUM_W'(energy[0]) : '0);
-      sum1_ant1 <= (energy_clear ? '0 : sum1_ant1) + (energy_add1 ? SUM_W'(energy[1]) : '0);
+      sum1_ant0 <= (energy_clear ? '0 : sum1_ant0) + (energy_add1 && energy_last ? SUM_W'(energy[0]) : '0);
+      sum1_ant1 <= (energy_clear ? '0 : sum1_ant1) + (energy_add1 && energy_last ? SUM_W'(energy[1]) : '0);
     end
   end
 

@@ -215,6 +215,11 @@ module slrx_seq
   logic        job_done;
   logic        start_pending;
   logic        decode_result;
+  logic        test_passed;        // a cyclic-shift test's result, once, with a pass
+  logic        decode_passed;      // a decode's result, once, with the SCI passing
+  logic        decode_failed;      // a decode's result, once, with the SCI failing
+  logic        chest_result_seen;
+  logic        viterbi_result_seen;
   logic        job_waiting;
   logic        units_busy;
 
@@ -296,9 +301,11 @@ module slrx_seq
   assign needed_symbol_done = any_symbol_done && (last_symbol >= needed_symbol);
 
   // RIV over the configured subchannels gives the PSSCH length in subchannels.
-  // The frequency field is ceil(log2(N (N + 1) / 2)) bits wide, so later fields move with N.
+  // The frequency field is ceil(log2(N (N + 1) / 2)) bits wide. With fewer
+  // subchannels it is narrower and the later fields move up by the difference,
+  // so a right shift puts them where a 6-bit field leaves them.
   assign riv_bits = (subchannels >= 4'd8) ? 3'd6 : (subchannels >= 4'd6) ? 3'd5 : (subchannels >= 4'd4) ? 3'd4 : (subchannels == 4'd3) ? 3'd3 : (subchannels == 4'd2) ? 3'd2 : 3'd0;
-  assign aligned_sci = decoded_sci << (3'd6 - riv_bits);
+  assign aligned_sci = decoded_sci >> (3'd6 - riv_bits);
   assign riv = decoded_sci[24:19] >> (3'd6 - riv_bits);
   assign riv_quotient = 4'(riv / subchannels);
   assign riv_remainder = 4'(riv % subchannels);
@@ -314,6 +321,14 @@ module slrx_seq
   // then holds result_valid high until the next start. The first cycle of a
   // decode is therefore never taken as a result.
   assign decode_result = state == DECODE_WAIT && viterbi_result_valid && !start_pending;
+
+  // The counters and events take each unit's result as the unit gives it, in
+  // any sequencer state, so that a result that comes at the edge of a subframe
+  // start is counted like the beat that the decoder still sends with it. A
+  // result held by a closed clock gate counts in its first cycle only.
+  assign test_passed = chest_result_valid && !chest_result_seen && chest_result_pass;
+  assign decode_passed = viterbi_result_valid && !viterbi_result_seen && viterbi_result_crc_ok;
+  assign decode_failed = viterbi_result_valid && !viterbi_result_seen && !viterbi_result_crc_ok;
 
   assign job_done = !start_pending && !chest_busy && !mrc_busy && !idft_busy && !viterbi_busy && !demap_busy
                     && !overlap_busy;
@@ -847,6 +862,8 @@ module slrx_seq
       event_toggle <= '0;
       framing_flag <= 1'b0;
       framing_toggled <= 1'b0;
+      chest_result_seen <= 1'b0;
+      viterbi_result_seen <= 1'b0;
       count_subframes <= '0;
       count_cfar_passes <= '0;
       count_sci_ok <= '0;
@@ -855,10 +872,12 @@ module slrx_seq
       count_framing_errors <= '0;
       count_pssch_overlaps <= '0;
     end else begin
+      chest_result_seen <= chest_result_valid;
+      viterbi_result_seen <= viterbi_result_valid;
       if (state == FINISH) begin
         event_toggle[0] <= !event_toggle[0];
       end
-      if (decode_result && viterbi_result_crc_ok) begin
+      if (decode_passed) begin
         event_toggle[1] <= !event_toggle[1];
       end
       if (subframe_start && in_process) begin
@@ -874,13 +893,13 @@ module slrx_seq
       if (subframe_start && count_subframes != 16'hFFFF) begin
         count_subframes <= count_subframes + 16'd1;
       end
-      if (state == TEST_WAIT && chest_result_valid && chest_result_pass && count_cfar_passes != 16'hFFFF) begin
+      if (test_passed && count_cfar_passes != 16'hFFFF) begin
         count_cfar_passes <= count_cfar_passes + 16'd1;
       end
-      if (decode_result && viterbi_result_crc_ok && count_sci_ok != 16'hFFFF) begin
+      if (decode_passed && count_sci_ok != 16'hFFFF) begin
         count_sci_ok <= count_sci_ok + 16'd1;
       end
-      if (decode_result && !viterbi_result_crc_ok && count_sci_failed != 16'hFFFF) begin
+      if (decode_failed && count_sci_failed != 16'hFFFF) begin
         count_sci_failed <= count_sci_failed + 16'd1;
       end
       if (subframe_start && in_process && count_aborts != 16'hFFFF) begin

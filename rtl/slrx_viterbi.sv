@@ -45,6 +45,7 @@ module slrx_viterbi
   localparam int ROTATIONS = 18;            // 18 x 20 pairs bring the sums back to their start
   localparam int STREAM_LENGTH = 48;
   localparam int SEARCH_STEPS = 6;
+  localparam int BLOCK_BITS = 48;           // SCI and CRC, the bits that a decode must determine
 
   typedef enum logic [2:0] {
     IDLE,
@@ -212,10 +213,45 @@ module slrx_viterbi
     end
   end
 
+  // INFORMATION
+  // The first pass reads each of the 144 sums once. Fewer non-zero sums than
+  // the block has bits leave the decode undetermined: the metrics tie among
+  // two or more words and the compares pick one, the all-zero word when every
+  // sum is zero. Such a decode fails whatever its CRC gives. The count is
+  // cleared at the start of every decode and read only at its end, so it has
+  // no reset.
+  logic        soft_valid;
+  logic        soft_keep;
+  logic [23:0] soft_bits;
+  logic [23:0] soft_magnitude;
+  logic [7:0]  nonzero_sums;
+  logic [1:0]  nonzero_step;
+  logic        informative;
+
+  always_comb begin
+    nonzero_step = '0;
+    for (int i = 0; i < 3; i++) begin
+      nonzero_step = nonzero_step + 2'(soft_bits[8*i +: 8] != 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_decode) begin
+      nonzero_sums <= '0;
+    end else if (soft_valid && !soft_keep) begin
+      nonzero_sums <= nonzero_sums + 8'(nonzero_step);
+    end
+  end
+
+  assign informative = nonzero_sums >= 8'(BLOCK_BITS);
+
   // CONTROL
   logic        trace_complete;
   logic [47:0] decoded_bits;
   logic        decoded_crc_ok;
+  logic        decoded_ok;
+
+  assign decoded_ok = decoded_crc_ok && informative;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,8 +348,8 @@ module slrx_viterbi
         TRELLIS: begin
           if (trace_complete) begin
             result_valid <= 1'b1;
-            result_crc_ok <= decoded_crc_ok;
-            if (decoded_crc_ok) begin
+            result_crc_ok <= decoded_ok;
+            if (decoded_ok) begin
               m_axis_tvalid <= 1'b1;
               phase <= SEND;
             end else begin
@@ -399,11 +435,6 @@ module slrx_viterbi
   );
 
   // RATE-RECOVERY SUMS
-  logic        soft_valid;
-  logic        soft_keep;
-  logic [23:0] soft_bits;
-  logic [23:0] soft_magnitude;
-
   slrx_viterbi_sums u_sums (
     .clk            (clk),
     .rst_n          (rst_n),

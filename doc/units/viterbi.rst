@@ -6,7 +6,8 @@ ACCUMULATE takes the 24 IDFT outputs of one data symbol of one candidate,
 makes QPSK LLRs, descrambles them and adds them into the candidate's 144
 rate-recovery sums in the buffer. DECODE reads the sums of one candidate, runs
 a 64-state tail-biting Viterbi decoder with wrap-around passes, checks the
-CRC-16 and sends the SCI on the SCI stream when the CRC passes. The survivor
+CRC-16 and the soft input, and sends the SCI on the SCI stream when both
+pass. The survivor
 decisions go to the 256x64 memory inside the unit, behind
 ``slrx_sram_256x64``.
 
@@ -46,12 +47,13 @@ decisions go to the 256x64 memory inside the unit, behind
    * - ``result_crc_ok``, ``result_sci``, ``result_n_id``
      - out
      - 1, 32, 16
-     - CRC check, SCI with its first bit in bit 31, and the 16 decoded CRC
-       bits with the first in bit 15, held until the next DECODE ends
+     - decode passed (CRC and soft input), SCI with its first bit in bit 31,
+       and the 16 decoded CRC bits with the first in bit 15, held until the
+       next DECODE ends
    * - ``m_axis_tdata``, ``_tvalid``, ``_tready``, ``_tlast``
      - out, out, in, out
      - 64, 1, 1, 1
-     - SCI stream, one beat for every DECODE whose CRC passes
+     - SCI stream, one beat for every DECODE that passes
    * - ``mem_*``
      - both
      - port bundle
@@ -188,7 +190,16 @@ The CRC of TS 36.212 clause 5.1.1 (``gCRC16(D) = D^16 + D^12 + D^5 + 1``,
 register starting at zero, no mask) is computed over ``a_0`` to ``a_31`` and
 compared with ``p_0`` to ``p_15``. ``result_sci`` holds ``a_0`` in bit 31,
 ``result_n_id`` holds ``p_0`` in bit 15, which is the ``N_ID`` of the PSSCH.
-When the CRC passes, one beat goes out.
+
+A decode needs at least 48 non-zero sums among the 144, as many as the block
+has bits, and the first pass counts them. With fewer, two or more blocks tie
+on every path metric and the compares choose one. When every sum is zero,
+as for a PSCCH below the level that the LLR shift keeps or for noise, every
+compare keeps the even predecessor and the all-zero block comes out, whose
+CRC is zero and passes. A decode with fewer than 48 non-zero sums therefore
+fails whatever its CRC gives, while a transmitted all-zero SCI with enough
+soft input passes. When the CRC passes and at least 48 sums are non-zero, one
+beat goes out.
 
 .. list-table:: SCI beat
    :header-rows: 1

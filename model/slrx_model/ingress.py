@@ -64,6 +64,7 @@ class Ingress:
         self.subcarrier = 0
         self.pack = [[0] * SAMPLES_PER_WORD for _ in range(2)]
         self.powers = [[0, 0], [0, 0]]
+        self.group_energy = [0, 0]
 
     def beat(self, data, last, user):
         number = self.beats
@@ -93,9 +94,15 @@ class Ingress:
             slot = subcarrier % SAMPLES_PER_WORD
             for antenna in range(2):
                 self.pack[antenna][slot] = samples[antenna]
-                if symbol < 2:
-                    self.powers[symbol][antenna] += energy(samples[antenna])
+                if slot == 0:
+                    self.group_energy[antenna] = 0
+                self.group_energy[antenna] += energy(samples[antenna])
             if slot == SAMPLES_PER_WORD - 1:
+                # A group's energy adds in when the group is written, so the
+                # beats of a group that an early tlast drops add nothing.
+                for antenna in range(2):
+                    if symbol < 2:
+                        self.powers[symbol][antenna] += self.group_energy[antenna]
                 for antenna in range(2):
                     word = 0
                     for index, field in enumerate(self.pack[antenna]):

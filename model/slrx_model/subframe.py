@@ -86,7 +86,7 @@ class SubframeResult:
     passes: list = field(default_factory=list)
     best_shift: dict = field(default_factory=dict)
     strength: dict = field(default_factory=dict)     # candidate: E(n*) of its cyclic-shift test
-    decoded: dict = field(default_factory=dict)      # candidate: (crc_ok, sci, n_id)
+    decoded: dict = field(default_factory=dict)      # candidate: (passed, sci, n_id)
     sci_beats: list = field(default_factory=list)
     packets: list = field(default_factory=list)
     gains: tuple = (16384, 16384)
@@ -165,7 +165,7 @@ class Block:
         gains = self.receive(beats)
         result = run_subframe(self.memory, gains, self.shadow, self.subframe_number)
         self.count(ADDRESS_CFAR_PASSES, len(result.passes))
-        ok = sum(1 for crc_ok, _, _ in result.decoded.values() if crc_ok)
+        ok = sum(1 for passed, _, _ in result.decoded.values() if passed)
         self.count(ADDRESS_SCI_OK, ok)
         self.count(ADDRESS_SCI_FAILED, len(result.decoded) - ok)
         self.count(ADDRESS_PSSCH_OVERLAPS, len(result.overlaps))
@@ -208,9 +208,9 @@ def run_subframe(memory, gains, registers, subframe_number):
     # plane that holds the rate-recovery sums.
     allocations = {}
     for candidate in result.passes:
-        crc_ok, sci, n_id = viterbi.decode(memory, candidate)
-        result.decoded[candidate] = (crc_ok, sci, n_id)
-        if crc_ok:
+        passed, sci, n_id = viterbi.decode(memory, candidate)
+        result.decoded[candidate] = (passed, sci, n_id)
+        if passed:
             result.sci_beats.append(viterbi.sci_beat(sci, n_id, candidate))
             allocation = viterbi.pssch_allocation(sci, candidate, registers.subchannel_size,
                                                   registers.subchannels, registers.first_prb)

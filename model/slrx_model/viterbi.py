@@ -11,6 +11,7 @@ PSCCH_SAMPLES = 24
 PSCCH_COLUMNS = 10                    # the gap column 9 is punctured
 SUM_COUNT = 144                       # three streams of 48 soft bits
 STREAM_LENGTH = 48
+BLOCK_BITS = 48                       # SCI and CRC: fewer non-zero sums leave the decode undetermined
 SUM_BITS = 8
 
 STATES = 64
@@ -179,18 +180,26 @@ def decode_sums(sums):
 
     sci = _bits_to_int(decoded[:32])
     n_id = _bits_to_int(decoded[32:])
+    # With fewer non-zero sums than the block has bits, two or more words tie
+    # on every metric and the compares pick one, the all-zero word when every
+    # sum is zero; such a decode fails whatever its CRC gives.
+    nonzero = sum(1 for value in sums if value != 0)
+    crc_ok = crc16(decoded[:32]) == n_id
     return {
         "rows": rows,
         "bits": decoded,
         "sci": sci,
         "n_id": n_id,
-        "crc_ok": crc16(decoded[:32]) == n_id,
+        "crc_ok": crc_ok,
+        "nonzero_sums": nonzero,
+        "passed": crc_ok and nonzero >= BLOCK_BITS,
     }
 
 
 def decode(memory, candidate):
+    """(passed, sci, n_id): the SCI passes when its CRC holds and at least 48 sums are non-zero."""
     result = decode_sums(read_sums(memory, candidate))
-    return result["crc_ok"], result["sci"], result["n_id"]
+    return result["passed"], result["sci"], result["n_id"]
 
 
 def sci_beat(sci, n_id, candidate):

@@ -432,9 +432,9 @@ def write_description(path, case, results, sci_beats, llr_beats, notes):
         for symbol, count in step.cut.items():
             lines.append(f"  symbol {symbol} cut after {count} beats by an early tlast, a framing error")
         lines.append(f"  CFAR passes {result.passes or 'none'}")
-        for candidate, (crc_ok, sci, n_id) in result.decoded.items():
-            state = "passes" if crc_ok else "fails"
-            lines.append(f"  candidate {candidate}: SCI 0x{sci:08x}, N_ID 0x{n_id:04x}, CRC {state}")
+        for candidate, (passed, sci, n_id) in result.decoded.items():
+            state = "passes" if passed else "fails"
+            lines.append(f"  candidate {candidate}: SCI 0x{sci:08x}, N_ID 0x{n_id:04x}, decode {state}")
         for packet in result.packets:
             first, length, modulation = result.pssch[packet.candidate]
             lines.append(f"  PSSCH of candidate {packet.candidate}: subcarriers {first} to "

@@ -169,6 +169,28 @@ def test_noise_alone_fails_the_crc():
     assert failures == 5
 
 
+def test_sums_without_information_fail():
+    # Every sum zero decodes as the all-zero block, whose CRC passes.
+    zero = viterbi.decode_sums([0] * viterbi.SUM_COUNT)
+    assert zero["crc_ok"] and zero["sci"] == 0 and not zero["passed"]
+
+    # 47 sums that agree with the all-zero word still leave it undetermined.
+    sums = [0] * viterbi.SUM_COUNT
+    for index in range(0, 3 * 47, 3):
+        sums[index] = 20
+    few = viterbi.decode_sums(sums)
+    assert few["nonzero_sums"] == 47 and few["crc_ok"] and not few["passed"]
+
+
+def test_all_zero_sci_with_soft_input_passes():
+    random = np.random.default_rng(5)
+    memory = [0] * 2048
+    columns, crc = received_columns(0, random, 0)
+    receive(memory, 2, columns)
+    passed, decoded, n_id = viterbi.decode(memory, 2)
+    assert passed and decoded == 0 and n_id == crc == 0
+
+
 # SCI FORMAT 1
 
 def test_fields_match_the_transmitter():

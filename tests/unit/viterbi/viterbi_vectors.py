@@ -9,7 +9,7 @@ Commands, one a line, numbers in hex:
   N job                 a reserved job value, which must end at once
   S address word        expected buffer word after the last job
   R row decisions       expected survivor row of the last DECODE
-  C crc_ok sci n_id     expected result of the last DECODE
+  C passed sci n_id     expected result of the last DECODE
   E                     end
 """
 
@@ -105,7 +105,7 @@ def main():
         lines.append(f"D {candidate:x} {abort_decodes.get(candidate, 0):x}")
         for row, decisions in enumerate(result["rows"]):
             lines.append(f"R {row:x} {decisions:016x}")
-        lines.append(f"C {int(result['crc_ok']):x} {result['sci']:08x} {result['n_id']:04x}")
+        lines.append(f"C {int(result['passed']):x} {result['sci']:08x} {result['n_id']:04x}")
     lines.append("E")
     pathlib.Path(arguments.output).write_text("\n".join(lines) + "\n")
 
