@@ -21,9 +21,11 @@ foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
 }
 
 # MODE
-# Shift holds scan_en high, which selects every scan flop's SI pin and opens
-# every clock gate through its test pin.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, an input under the tester budget like the others, so
+# that this mode times the scan_en tree: from the pin to every scan flop's SE
+# pin and every clock gate's test pin, where the tester turns shift into
+# capture and back between two shift edges. With scan_en free both inputs of
+# every scan flop's multiplexer are timed at the shift period.
 
 # Shift holds scan_mode high, which takes both resets straight from their pins
 # past the synchronizers, so the tester controls them.

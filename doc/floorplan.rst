@@ -276,14 +276,18 @@ five steps, each on the estimated wires of the built tree:
 The scan chains are then ordered by leaf clock net (see Scan).
 
 The functional constraints hold ``scan_mode`` and ``scan_en`` low. In shift
-mode both clocks run at 5 ns with both held high, every clock gate is open
-through its test pin, and the resets go straight from their pins to the logic.
-Since both modes hold ``scan_en`` constant, the timer gives its buffer tree no
-slew, yet sign-off holds that tree to the library's slew limit. The flow
-therefore repairs that tree three times: after the clock tree with the pin
-free, on global routes with the repair's option for ports under case analysis,
-and on the routed and extracted design with the pin free, where the changes
-are routed again incrementally.
+mode both clocks run at 5 ns, ``scan_mode`` is held high, so that the resets
+go straight from their pins to the logic, and ``scan_en`` is an input under
+the tester budget of 2 ns like the other ports. The shift mode thus times the
+``scan_en`` tree to every SE pin and every clock gate's test pin, where the
+tester turns shift into capture and back between two shift edges. Since the
+functional constraints, under which the flow repairs, hold ``scan_en``
+constant, the timer gives its buffer tree no slew there, yet sign-off holds
+that tree to the library's slew limit. The flow therefore repairs that tree
+three times: after the clock tree with the pin free, on global routes with the
+repair's option for ports under case analysis, and on the routed and
+extracted design with the pin free, where the changes are routed again
+incrementally.
 
 Scan
 ----

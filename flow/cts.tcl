@@ -357,9 +357,10 @@ estimate_parasitics -placement
 repair_design
 
 # SCAN ENABLE TREE
-# Both modes hold scan_en constant, so repair leaves its net alone, yet
-# sign-off holds its slew to the library's limit. It is repaired once with
-# the pin free, for slew and load only.
+# The functional constraints hold scan_en constant, so repair leaves its net
+# alone, yet sign-off holds its slew to the library's limit and the shift
+# mode times it. It is repaired once with the pin free, for slew and load
+# only.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -41,8 +41,9 @@ repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hol
 check_placement
 
 # SCAN ENABLE TREE ON EXTRACTED WIRES
-# Both modes hold scan_en constant, so the timer gives its nets no slew and no
-# repair above sees them, yet sign-off holds them to the library's limit.
+# The functional constraints hold scan_en constant, so the timer gives its
+# nets no slew and no repair above sees them, yet sign-off holds them to the
+# library's limit.
 # With the pin free, the extracted tree broke the 0.32 ns limit by up to 14%
 # where the repairs on estimated wires had met it. It is repaired here with
 # the pin free, for slew and load only, and routed again incrementally.

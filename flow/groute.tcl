@@ -12,8 +12,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# scan_en is under case analysis in both modes, yet sign-off holds its slew to
-# the library's limit on extracted wires. Its tree is repaired again here, on
+# scan_en is under case analysis in the functional constraints, yet sign-off
+# holds its slew to the library's limit on extracted wires. Its tree is repaired again here, on
 # routed lengths and with a margin for extraction.
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin 10
