@@ -17,9 +17,10 @@ reads, is unchanged, so a clean checkout of the release builds the same RTL,
 netlist and layout as that run. The run's layout is, byte for
 byte, that of the fourth whole run (``runs/signoff_fourth.rst``).
 
-The run was made without ``--release``. The release bars allow no open
-item, and the project's own row ``clock_skew`` stands in
-``signoff/pending`` (see Open at the release).
+The sign-off command passed every check. The block is not signed off while
+the project's own row ``clock_skew`` stands in ``signoff/pending`` (see Open
+at the release), because the clock report of the same run failed on it. The
+run was made without ``--release``, whose bars allow no open item.
 
 What the release contains
 -------------------------

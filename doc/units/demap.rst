@@ -192,8 +192,12 @@ none.
      - 4,445
 
 The first beat leaves about 125 cycles after the start, once the scrambling
-ring is full and the first columns have arrived. 16QAM and 64QAM then run at
-one beat a cycle. A 16QAM unit is ten beats for nine reads, so its reads only
+ring is full and the first columns have arrived. With ``tready`` held high,
+every 64QAM packet has one idle cycle before its third beat and every 16QAM
+packet two idle cycles before its second beat, at 3 to 48 PRBs. After that
+the packet runs at one beat a cycle. The unit is the same at every
+``LANES``, and so are the gaps. The table's counts include them, and the
+subframe bound is met with them. A 16QAM unit is ten beats for nine reads, so its reads only
 just keep up, and each word is read four times over a job (twice for QPSK).
 QPSK runs at ten beats in about 11.3 cycles.
 

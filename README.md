@@ -16,8 +16,10 @@ The picture is the routed block of the release run with its signal wires
 band, the supply grid left out). `make picture` draws it again from the final
 database.
 
-**The block passes sign-off, and release 1.0 is made, with one row of the
-project's own open in `signoff/pending` and the open items listed below.** Release 1.0 is the commit on main whose
+**The sign-off command passed every check, but the block is not signed off
+while the project's row `clock_skew` stands in `signoff/pending` (`core_clk`
+skew 96.0 ps against 70 ps). Release 1.0 is made with that row and the open
+items listed below.** Release 1.0 is the commit on main whose
 message begins "Release 1.0", tagged `release-1.0` (`doc/release.rst`). It rests on the fifth whole sign-off run,
 the release run (`runs/signoff_fifth.rst`): `make signoff` on a clean clone
 of main at `cdf5328` with `build/` linked to an empty folder, on
