@@ -76,7 +76,7 @@ Ports
      - 8
      - core
      - bit 0 first beat, bit 1 abort, bits 5 to 2 candidate, bits 7 to 6
-       modulation
+       modulation, the last two on every beat of a packet
    * - ``m_axis_sci_tdata``
      - out
      - 64
@@ -127,8 +127,10 @@ FFT stream
   An early ``tlast`` closes the symbol, so the words not written keep their
   old contents. Beats beyond 600 and symbols beyond 13 are dropped.
 * Beats before the first ``tuser`` after a reset are dropped.
-* A ``tuser`` beat while the previous subframe is still in process aborts it
-  (see the specification (``specification.rst``)).
+* A ``tuser`` beat while the previous subframe is still in process
+  (``STATUS`` bit 1 high) aborts it (see the specification
+  (``specification.rst``)). When a subframe stops being in process is given
+  under Requests that meet.
 * Consecutive symbols must start at least 1,200 core cycles apart.
 
 LLR stream
@@ -151,12 +153,17 @@ LLR stream
 * ``tvalid`` stays high until ``tready``, and data and sideband hold while
   waiting.
 * An aborted packet ends with one extra beat of zero data with ``tlast`` and
-  ``tuser[1]`` set.
+  ``tuser[1]`` set, which keeps the candidate and modulation of the packet
+  it closes.
 
 SCI stream
 ----------
 
-* One beat for every candidate whose SCI passes its CRC, in candidate order.
+* One beat for every candidate whose decode passes, in candidate order. A
+  decode passes when its CRC holds and at least 48 of its 144 rate-recovery
+  sums are non-zero. With fewer, the metrics tie among two or more words (the
+  all-zero word when every sum is zero) and the decode is undetermined. A
+  decode that fails either test sends no beat and starts no PSSCH work.
   Every SCI of a subframe is decoded before its first PSSCH starts, so each
   beat comes before the LLR packet of its PSSCH, also when the packets follow
   another order.
@@ -198,7 +205,9 @@ register returns the value written, not the value in use.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 subframe done, bit 1 SCI found, bit 2 abort, bit 3 framing error
+     - bit 0 subframe done, set when a subframe that was not aborted ends,
+       whether or not it had work; bit 1 SCI found, set with every SCI beat
+       sent; bit 2 abort; bit 3 framing error
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -230,7 +239,8 @@ register returns the value written, not the value in use.
      - ``SUBFRAME``
      - RW, shadowed
      - 0
-     - bits 3 to 0 subframe number of the first subframe after the commit
+     - bits 3 to 0 subframe number of the first subframe after the commit,
+       0 to 9; 10 to 15 must not be written
    * - 0x040
      - ``SUBFRAMES``
      - RO
@@ -245,12 +255,12 @@ register returns the value written, not the value in use.
      - ``SCI_OK``
      - RO
      - 0
-     - SCIs that passed the CRC
+     - decodes that passed, one for every SCI beat sent
    * - 0x04C
      - ``SCI_FAILED``
      - RO
      - 0
-     - SCIs that failed the CRC
+     - decodes that failed the CRC or had fewer than 48 non-zero sums
    * - 0x050
      - ``ABORTS``
      - RO
@@ -269,11 +279,15 @@ register returns the value written, not the value in use.
        the subframe
 
 * Counters are 16 bits, stop at 0xFFFF and clear on a core reset.
+* ``CFAR_PASSES``, ``SCI_OK`` and ``SCI_FAILED`` count each result as its
+  unit gives it, also one that comes at the edge of a subframe start. An SCI
+  beat that goes out at an abort counts in ``SCI_OK`` and sets
+  ``IRQ_STATUS`` bit 1.
 * ``PSSCH_OVERLAPS`` counts a PSSCH when the sequencer reaches it in the order
   of strengths, so a subframe that is aborted counts only those reached
   before the abort.
-* The subframe number in use increments modulo 10 at every subframe start and
-  is loaded from ``SUBFRAME`` by a commit.
+* The subframe number in use counts 0 to 9 at every subframe start, 0 after
+  9, and is loaded from ``SUBFRAME`` by a commit.
 * ``cfg_irq`` is a register of ``cfg_clk`` and follows ``IRQ_STATUS`` one
   cycle later.
 
@@ -301,10 +315,10 @@ Requests that meet
      - the read returns the value before the write
    * - a write of 1 to an ``IRQ_STATUS`` bit in the cycle that its event
      - the bit stays set
-   * - a commit completed before the cycle in which a subframe's first beat is
-       accepted
+   * - a commit whose write takes effect (``BVALID`` rises) at an edge
+       before the one at which a subframe's first beat is taken
      - the shadows load at that subframe start
-   * - a commit completed in that cycle or later
+   * - a commit whose write takes effect at that edge or later
      - the shadows load at the next subframe start, and ``STATUS`` bit 0
        stays set until then
    * - two commits before one subframe start
@@ -313,6 +327,20 @@ Requests that meet
      - ingress is granted, the unit asks again in the next cycle
    * - two processing units asking for one bank in one cycle
      - the lower crossbar port number is granted
+   * - the end of a subframe against the next subframe's first beat
+     - the subframe is in process until the edge 14 cycles after its last
+       LLR beat is first presented, held off or not (an overlap beat
+       included). With decodes but no LLR packet it is in process until the
+       edge ``26 - c`` cycles after its last decode ends (its SCI beat
+       taken, or its result if it fails), ``c`` being that decode's
+       candidate. ``STATUS`` bit 1 falls at that edge,
+       and ``IRQ_STATUS`` bit 0 is set at the next ``cfg_clk`` edge. A first
+       beat taken at that edge or later is no abort, and a beat still held
+       goes out before the new subframe's.
+   * - an aborting first beat against the old subframe's streams
+     - after the edge at which the beat is taken, a beat of the old subframe
+       can still be presented for the first time at the next two edges on the
+       LLR stream, and at the next edge on the SCI stream
    * - a new subframe while the LLR stream is held off
      - the open packet is closed with the abort beat once ``tready`` returns,
        and the new subframe's outputs follow it
@@ -334,7 +362,10 @@ Resets
        subframe number
      - FFT ``tready``, LLR and SCI ``tvalid``
    * - ``cfg_rst_n``
-     - every register of the register file, ``cfg_irq``
+     - every register of the register file, ``cfg_irq``, but a pending
+       commit, which stays pending, so ``COMMIT`` and ``STATUS`` bit 0 read 1
+       and the next subframe start loads the reset values (``CANDIDATES`` =
+       0 among them)
      - all AXI4-Lite ready and valid outputs
 
 A reset must last at least 16 cycles of its clock. Each ready and valid in the
@@ -349,3 +380,8 @@ table is a register, so it follows the synchronized reset one cycle late.
   offered from the first cycle after the synchronized release is taken in
   the second, one cycle later than a ready taken straight from the
   synchronizer would allow.
+* A core reset withdraws a pending commit. A read whose data loads in the
+  first ``cfg_clk`` cycle after the core reset is asserted may still show it
+  pending in ``COMMIT`` and ``STATUS`` bit 0.
+* Events that occur while the register file is held in reset set no
+  ``IRQ_STATUS`` bit, and the counters still count them.

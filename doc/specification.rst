@@ -291,8 +291,14 @@ ingress has been granted its last word.
 #. After symbol 8 and after symbol 11, each passing candidate gets the
    estimates of the new DMRS symbol, then its symbols 6 and 7, or 9 and 10.
 #. After symbol 12, symbol 12 of each passing candidate is processed, then the
-   SCI of each passing candidate is decoded in candidate order. A passing CRC
-   sends the SCI beat. Every decode finishes before any PSSCH starts, so the
+   SCI of each passing candidate is decoded in candidate order. A decode
+   passes when its CRC holds and at least 48 of its 144 rate-recovery sums
+   are non-zero (32 SCI bits and 16 CRC bits). With fewer non-zero sums the
+   path metrics tie among two or more words, the all-zero word when every
+   sum is zero, and the decode is undetermined. A decode that passes sends
+   the SCI beat and counts in ``SCI_OK``. One that fails either test sends
+   no beat, counts in ``SCI_FAILED`` and starts no PSSCH work. Every decode
+   finishes before any PSSCH starts, so the
    SCI beats go out in candidate order and each one before its own LLR
    packet.
 #. Then the PSSCHs of the SCIs that passed are processed one at a time, in
@@ -565,6 +571,10 @@ Abort, resets and limitations
   LLR packet is closed by one more beat with ``tlast`` and the abort flag of
   ``tuser`` set and zero data, the ``ABORT`` status bit and its interrupt are
   set, and the new subframe is processed normally.
+* The units stop at the second edge after the one at which the aborting
+  beat is taken. Until then a beat of the old subframe can still be presented for
+  the first time, at either of the next two edges on the LLR stream and at
+  the next edge on the SCI stream. Such an SCI beat counts in ``SCI_OK``.
 * A core reset alone (``core_rst_n``) clears every core-domain register,
   including the shadow registers, the counters and a subframe in process. The
   FFT, LLR and SCI ports accept and present nothing until the reset has been
@@ -572,7 +582,10 @@ Abort, resets and limitations
   next subframe start after a commit loads the shadows again.
 * A configuration reset alone (``cfg_rst_n``) returns every register to its
   reset value and holds the AXI4-Lite channels idle. The core keeps its shadow
-  registers and goes on with the subframe in process.
+  registers and goes on with the subframe in process. A commit pending at
+  the reset stays pending, so ``COMMIT`` and ``STATUS`` bit 0 read 1 after
+  it, and the next subframe start loads the reset values, among them
+  ``CANDIDATES`` = 0.
 * Each reset must be held for at least 16 cycles of its own clock, so that
   every unit clock gate and the processing clock gate open and every register
   behind them sees the reset.

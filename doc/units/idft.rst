@@ -84,6 +84,13 @@ Arithmetic
   ``sin 72 - sin 144`` = 11904 and ``sin 72 + sin 144`` = 50425. Radix 6 is
   the prime-factor form of 2 by 3 and needs no inner twiddle. Radix 5 uses
   four constant products and ``(cos 72 + cos 144)/2 = -1/4`` as a shift.
+* The radix-5 butterfly, times ``2^15``, with ``t1 = x1 + x4``,
+  ``t2 = x2 + x3``, ``t3 = x1 - x4`` and ``t4 = x2 - x3``:
+
+  * ``X0 = 32768 (x0 + t1 + t2)``,
+  * ``c = 32768 x0 - 8192 (t1 + t2)`` and ``b = 18318 (t1 - t2)``,
+  * ``X1, X4 = c + b +- j (19261 (t3 + t4) + 11904 t3)``,
+  * ``X2, X3 = c - b +- j (19261 (t3 + t4) - 50425 t4)``.
 * Each butterfly output is rounded half up once, by the stage shift plus 15
   bits where constants were used, and saturated to 16 bits.
 

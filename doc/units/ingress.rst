@@ -115,8 +115,9 @@ symbol, and the next beat is subcarrier 0 of the next symbol.
    * - more than 600 beats in a symbol
      - at beat 601 (subcarrier 600)
      - the first 600. Later beats are dropped until ``tlast``.
-   * - a symbol after symbol 12
-     - at its first beat
+   * - a symbol after symbol 12, also one that is longer than 600 beats or
+       ends with an early ``tlast``
+     - at its first beat, and no other
      - none
 
 A ``tlast`` at subcarrier 599 or later closes the symbol normally, and only
@@ -129,14 +130,21 @@ Powers
 ~~~~~~
 
 ``P0`` and ``P1`` of antenna ``a`` sum ``I^2 + Q^2`` over the stored beats of
-symbol 0 and symbol 1 (subcarriers below 600). A ``tuser`` beat clears all
-four sums, which then hold from ``power_valid`` to the next ``tuser``. The
-largest sum is ``600 x 2^31``, below ``2^41``, so the sums are 41-bit
-registers, widened with zeros to the 48-bit ports. A value ``x = 256 h + l``
-with a signed high byte ``h`` and an unsigned low byte ``l`` has the square
-``65536 h^2 + 512 h l + l^2``. The first register stage holds, for each
-antenna, the sums over I and Q of the three kinds of 8-bit product, and the
-second weights and adds them into the antenna's ``I^2 + Q^2``. The sums are
+symbol 0 and symbol 1 (subcarriers below 600). A group's energy adds in when
+the group is written, so the beats of a group that an early ``tlast`` drops
+add nothing. After an early ``tlast`` in symbol 0 or 1 the two sums thus
+cover different subcarriers, and the gain compares unequal parts of the two
+symbols. A ``tuser`` beat clears all four sums, which then hold from
+``power_valid`` to the next ``tuser``. The largest sum is ``600 x 2^31``,
+below ``2^41``, so the sums are 41-bit registers, widened with zeros to the
+48-bit ports.
+
+A value ``x = 256 h + l`` with a signed high byte ``h`` and an unsigned low
+byte ``l`` has the square ``65536 h^2 + 512 h l + l^2``. The first register
+stage holds, for each antenna, the sums over I and Q of the three kinds of
+8-bit product. The second weights and adds them into the energy of the
+antenna's group, which starts afresh at slot 0, and the third adds the
+group's energy into ``P0`` or ``P1`` once its last beat is in. The sums are
 cleared by the first ``tuser`` beat before any use, so they have no reset.
 
 The write word is packed in place. Slots 1 to 7 of antenna 0 go straight into

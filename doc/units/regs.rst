@@ -117,12 +117,12 @@ least three ``cfg_clk`` cycles apart.
    load_shadows    = subframe_start && commit_pending;
    commit_done_toggle = commit_seen ^ commit_pending;
 
-Here ``subframe_start`` is the ingress pulse, high in the cycle after the
-first beat was taken (cycle ``A``). In that cycle ``commit_pending`` holds the
-commits whose write took effect at the edge that began cycle ``A`` or earlier.
-A commit that takes effect at a later edge sets it again in the same cycle
-that the load clears it, so ``STATUS`` bit 0 stays set until the next start,
-and two commits before one start give one load. ``commit_seen`` and
+Here ``subframe_start`` is the ingress pulse, high in the cycle that follows
+the edge at which the first beat is taken. In that cycle ``commit_pending``
+holds the commits whose write took effect at an edge before that one. A
+commit whose write takes effect at that edge or later sets it again in the
+same cycle that the load clears it, so ``STATUS`` bit 0 stays set until the
+next start, and two commits before one start give one load. ``commit_seen`` and
 ``commit_pending`` reset to zero with the core.
 
 * A core reset withdraws a pending commit. While ``core_rst_n`` is low
@@ -130,7 +130,8 @@ and two commits before one start give one load. ``commit_seen`` and
   zero, so no flip is left over at the release.
 * A configuration reset leaves ``commit_toggle`` alone, because the core would
   count a change as a commit. A commit pending at that reset stays pending,
-  and the next subframe start loads the reset values.
+  so ``COMMIT`` and ``STATUS`` bit 0 read 1 after the reset, and the next
+  subframe start loads the reset values, among them ``CANDIDATES`` = 0.
 
 The unit testbench runs this core side and a commit at every distance from a
 subframe start, with and without an earlier commit pending.
