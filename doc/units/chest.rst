@@ -132,11 +132,43 @@ The sequencer keeps ``E(n*)`` of every candidate as its PSCCH strength and
 processes the PSSCHs strongest first (see Subframe schedule). The register
 that selects the test cell already holds it, so the output costs no register.
 
-We measured the ratio ``E(n*) / OS`` at rank 5 on received subframes of the
-transmitter and channel models at -18 dBFS (30 subframes). A PSCCH at 3 dB
-SNR gave 23 or more. Noise alone and the 24-subcarrier chunks of a PSSCH gave
-at most 4.8, and above 4 for 0.7% of the candidates. We therefore suggest
-rank 5 with ``cfar_scale`` = 0x80 (8.0).
+We measured the ratio ``E(n*) / OS`` at rank 5 with the model
+(``python3 model/cfar_chunks.py``, ``runs/cfar_chunks.rst``) on subframes of
+the transmitter and channel models. There were 1,000 random scenes at each SNR
+from 4 to 38 dB in steps of 2 dB. Each scene holds one to four UEs on
+disjoint subchannels of a pool of ten 5-PRB subchannels, at random lengths,
+cyclic shifts, MCS and powers within 3 dB, through the channel model's
+default fading at -15 dBFS.
+
+.. list-table:: ``E(n*) / OS`` at rank 5, 4 to 38 dB SNR
+   :header-rows: 1
+
+   * - candidate
+     - count
+     - above 4
+     - extreme ratio
+     - passes at rank 5 and scale 8.0
+   * - PSCCH
+     - 43,736
+     - all
+     - smallest 14.8, at 4 dB
+     - all
+   * - 24-subcarrier chunk of a PSSCH
+     - 60,158
+     - 10.1%, from 5.7% at 4 dB to 12.0% at 34 dB
+     - largest 35.3
+     - 0.69%, from 0.09% at 4 dB to 1.1% at 34 dB
+   * - noise alone
+     - 76,106
+     - 0.7 to 1.1% at each SNR
+     - largest 10.1
+     - 1, a false-alarm rate of about 1.3 x 10^-5
+
+We suggest rank 5 with ``cfar_scale`` = 0x80 (8.0). A chunk of a PSSCH can
+still pass at this setting, and then its PSCCH estimates are written over two
+PRBs of that PSSCH's DMRS (see Abort, resets and limitations). With one UE on candidate 0 sending a 48-PRB PSSCH at 14 dB SNR,
+341 of 10,000 scenes (3.4%) had a chunk that passed, 56 of them more than
+one, and the largest chunk ratio was 29.1.
 
 Test on the lanes
 ~~~~~~~~~~~~~~~~~
