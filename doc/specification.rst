@@ -88,7 +88,7 @@ A buffer word is 256 bits and holds 8 samples, sample ``s`` in bits
   that streams through consecutive words spreads its accesses over all eight.
 * The PSCCH sums and the PSCCH scratch words share the working plane. The
   sequencer decodes the SCI of every candidate that passed CFAR before the
-  first PSSCH uses the working plane, and keeps each result (CRC outcome,
+  first PSSCH uses the working plane, and keeps each result (decode outcome,
   ``N_ID``, PSSCH subcarriers and modulation) in its own registers, so no word
   is used for two things at once. In ``slrx_seq`` only the end of the decode
   loop (``DECODE_NEXT`` with all ten candidates passed) leads to the PSSCH
