@@ -228,8 +228,10 @@ module slrx_tb;
   int irq_rises = 0;
   int irq_falls = 0;
   int bvalid_rise_edge = 0;
+  int sci_rise_edge = 0;
   logic irq_before = 1'b0;
   logic bvalid_before = 1'b0;
+  logic sci_before = 1'b0;
 
   always @(negedge core_clk) begin
     if (cfg_irq === 1'b1 && irq_before !== 1'b1) begin
@@ -243,8 +245,12 @@ module slrx_tb;
     if (bvalid === 1'b1 && bvalid_before !== 1'b1) begin
       bvalid_rise_edge = edge_count;
     end
+    if (sci_tvalid === 1'b1 && sci_before !== 1'b1) begin
+      sci_rise_edge = edge_count;
+    end
     irq_before = cfg_irq;
     bvalid_before = bvalid;
+    sci_before = sci_tvalid;
   end
 
   // ERRORS AND WATCHDOG
@@ -1210,6 +1216,94 @@ module slrx_tb;
     check_and_clear_interrupts(IRQ_DONE | IRQ_SCI, IRQ_ALL);
   endtask
 
+  // SCI BEAT AT AN ABORT
+  // The biased_start subframe has one SCI and no packet. Played from idle, it
+  // dates the rise of the SCI valid from its last beat of symbol 12, edge T.
+  // Three more copies are then each cut by the next one's first beat, taken
+  // at T - 2, T - 1 and T. At T - 2 no beat may go out. At T - 1 a beat may go
+  // out at T, and then SCI_OK and the SCI-found bit must count it. At T the
+  // beat, the count and the bit are all required. The fifth subframe is exact.
+  task automatic test_sci_at_abort();
+    logic [31:0] subframes;
+    logic [31:0] aborts;
+    logic [31:0] decoded;
+    logic [31:0] data;
+    logic [31:0] status;
+    int          delay;
+    int          symbol_end;
+    int          target;
+    int          sci_received;
+    int          came;
+
+    load_case("biased_start");
+    reg_write(IRQ_ENABLE, IRQ_ALL);
+    reg_read(SUBFRAMES, subframes);
+    reg_read(ABORTS, aborts);
+    reg_read(SCI_OK, decoded);
+    configure(0);
+
+    // one subframe from idle dates T
+    expect_case_outputs(30);
+    send_case_subframe(SUBFRAME_GAP);
+    symbol_end = u_fft.last_taken_edge;
+    wait_outputs(30000, "SCI before the cuts");
+    delay = sci_rise_edge - symbol_end;
+    $display("SCI valid rises %0d cycles after the last beat of symbol 12", delay);
+    wait_core(SYMBOL_GAP);
+    reg_check(SCI_OK, decoded + 1);
+    reg_read(SCI_OK, decoded);
+    reg_write(IRQ_STATUS, IRQ_ALL);
+
+    // copies cut by the next first beat at T - 2, T - 1 and T
+    send_case_subframe(SUBFRAME_GAP);
+    for (int offset = -2; offset <= 0; offset++) begin
+      symbol_end = u_fft.last_taken_edge;
+      target = symbol_end + delay + offset;
+      expect_case_outputs(33 + offset);
+      u_sci.abort_tag = 33 + offset;
+      sci_received = u_sci.received;
+      wait_until_edge(target - 1);
+      send_case_symbol(0, 0, 1'b1);
+      if (u_fft.first_taken_edge != target) begin
+        fail($sformatf("first beat taken at edge %0d, planned for %0d", u_fft.first_taken_edge, target));
+      end
+      void'(u_sci.end_abort());
+      came = u_sci.received - sci_received;
+      reg_read(SCI_OK, data);
+      reg_read(IRQ_STATUS, status);
+      $display("first beat at T%0d: %0d SCI beats, SCI_OK + %0d, IRQ_STATUS %h", offset, came,
+               data - decoded, status);
+      if (came > 0 && sci_rise_edge != symbol_end + delay) begin
+        fail($sformatf("SCI valid rose at edge %0d, T is %0d", sci_rise_edge, symbol_end + delay));
+      end
+      if (offset == -2 && came != 0) begin
+        fail("an SCI beat went out for a start taken two cycles before its valid");
+      end
+      if (offset == 0 && came != 1) begin
+        fail("no SCI beat for a start taken in the cycle of its valid");
+      end
+      if (data - decoded != came || status[1] !== (came != 0)) begin
+        fail($sformatf("first beat at T%0d: %0d SCI beats, but SCI_OK + %0d and IRQ_STATUS %h",
+                       offset, came, data - decoded, status));
+      end
+      decoded = data;
+      reg_write(IRQ_STATUS, IRQ_ALL);
+      if (offset < 0) begin
+        send_case_subframe(SYMBOL_GAP, 1, 12);
+      end
+    end
+
+    // the fifth subframe, started by the last cut, is exact
+    expect_case_outputs(34);
+    send_case_subframe(SYMBOL_GAP, 1, 12);
+    wait_outputs(30000, "subframe after the cuts at an SCI");
+    wait_core(SYMBOL_GAP);
+    reg_check(SUBFRAMES, subframes + 5);
+    reg_check(ABORTS, aborts + 3);
+    reg_check(SCI_OK, decoded + 1);
+    check_and_clear_interrupts(IRQ_DONE | IRQ_SCI, IRQ_ALL);
+  endtask
+
   // COMMIT
   // A configuration is written in two parts around a subframe start, loads
   // only at the start after its commit, two commits give one load, and a
@@ -1575,12 +1669,12 @@ module slrx_tb;
     $display("test %s, core_clk period %0.6f ns", test, period_ns);
 
     case (test)
-      "heaviest": watchdog_edges = 400000;
-      "overrun": watchdog_edges = 340000;
-      "core_reset", "commit", "zeros_over_ones": watchdog_edges = 160000;
+      "heaviest", "overrun": watchdog_edges = 420000;
+      "zeros_over_ones": watchdog_edges = 240000;
+      "core_reset", "commit", "large_and_small": watchdog_edges = 160000;
       "backpressure": watchdog_edges = 150000;
-      "two_ues": watchdog_edges = 110000;
-      "large_and_small", "abort_busy": watchdog_edges = 100000;
+      "two_ues", "false_alarm": watchdog_edges = 110000;
+      "abort_busy", "sci_at_abort": watchdog_edges = 100000;
       default: watchdog_edges = 80000;
     endcase
 
@@ -1612,9 +1706,11 @@ module slrx_tb;
       "overrun": begin
         test_overrun();
         test_aborts_in_flight();
+        test_sci_at_abort();
         test_aborts_with_units_busy();
       end
       "abort_busy": test_aborts_with_units_busy();
+      "sci_at_abort": test_sci_at_abort();
       "heaviest": begin
         load_case("heaviest");
         play_case();
@@ -1624,11 +1720,18 @@ module slrx_tb;
       "false_alarm": begin
         load_case(test);
         play_case();
+        play_after_core_reset("silent_pscch");
       end
       "zeros_over_ones": begin
         load_case(test);
         play_case();
         play_after_core_reset("stale_words");
+        play_after_core_reset("short_symbol0");
+      end
+      "large_and_small": begin
+        load_case(test);
+        play_case();
+        play_after_core_reset("few_subchannels");
       end
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();

@@ -21,6 +21,7 @@ SUBFRAME_GAP = 1800                  # the unsent gap symbol and the idle half o
 GAP_STEP = 5000                      # coarse, so that small changes of unit timing leave the files alone
 NO_FIGURE = 0xFFFF
 STALE_CUT = 80                       # beats of the cut symbol, ten whole words
+SHORT_SYMBOL0 = 3                    # beats of a symbol 0 that completes no group
 
 POOL = tx.Pool(first_prb=0, subchannel_size=5, subchannels=10)
 SETTINGS = subframe.Registers(first_prb=0, subchannel_size=5, subchannels=10, candidates=0x3FF,
@@ -31,6 +32,13 @@ SETTINGS = subframe.Registers(first_prb=0, subchannel_size=5, subchannels=10, ca
 # SIGNALS
 
 @dataclass
+class Clean:
+    amplitude: float                  # LSB per unit-energy symbol, the same on both antennas
+    noise_lsb: float = 0.0            # standard deviation of I and of Q on every subcarrier
+    seed: int = 0
+
+
+@dataclass
 class Signal:
     name: str
     subframe_number: int
@@ -38,6 +46,8 @@ class Signal:
     fading: channel.Channel = None
     all_ones: bool = False
     description: str = ""
+    pool: tx.Pool = None              # POOL unless given
+    clean: Clean = None               # no fading and no AGC, in place of fading
 
 
 SIGNALS = [
@@ -140,15 +150,57 @@ SIGNALS += [
                        "inside word 10"),
 ] + [low_snr_signal(seed) for seed in LOW_SNR_SEEDS]
 
+# Pools of fewer than 8 subchannels, and PSCCHs that leave every rate-recovery sum at zero
+FIVE_SUBCHANNELS = tx.Pool(first_prb=0, subchannel_size=10, subchannels=5)
+THREE_SUBCHANNELS = tx.Pool(first_prb=0, subchannel_size=15, subchannels=3)
+
+SIGNALS += [
+    Signal("five_subchannels", 6,
+           [tx.Ue(subchannel=0, length=2, mcs=21, cyclic_shift=2, priority=0, reservation=2,
+                  time_gap=12, seed=81)],
+           channel.Channel(snr_db=30, seed=35), pool=FIVE_SUBCHANNELS,
+           description="five subchannels of 10 PRBs, one UE in subchannels 0 and 1 with I_MCS 21, "
+                       "18-PRB 64QAM PSSCH"),
+    Signal("three_subchannels", 1,
+           [tx.Ue(subchannel=1, length=2, mcs=14, cyclic_shift=1, priority=3, reservation=1,
+                  time_gap=5, retransmission_start=1, seed=82)],
+           channel.Channel(snr_db=30, seed=36), pool=THREE_SUBCHANNELS,
+           description="three subchannels of 15 PRBs, one UE in subchannels 1 and 2 with I_MCS 14, "
+                       "27-PRB 16QAM PSSCH"),
+    Signal("faint_pscch", 4,
+           [tx.Ue(subchannel=4, length=1, mcs=10, priority=4, reservation=15, retransmission_start=6,
+                  time_gap=4, seed=83)],
+           clean=Clean(amplitude=500),
+           description="one UE in subchannel 4 at 500 LSB per unit-energy symbol, no fading or noise"),
+    Signal("noise_floor", 2,
+           [tx.Ue(subchannel=0, length=3, mcs=12, cyclic_shift=3, priority=1, reservation=3,
+                  time_gap=2, seed=84)],
+           clean=Clean(amplitude=3000, noise_lsb=30, seed=37),
+           description="one UE in subchannel 0 at 3,000 LSB per unit-energy symbol, noise of 30 LSB "
+                       "on every subcarrier"),
+]
+
 LENGTHS = ["lengths_12_18", "lengths_20_20", "lengths_27_18", "lengths_32_12", "lengths_40_3"]
 
 
 def received_beats(signal):
     if signal.all_ones:
         return [(1 << 64) - 1] * (channel.RECEIVED_SYMBOLS * tx.SUBCARRIERS)
-    grid, _ = tx.transmit(signal.ues, POOL, signal.subframe_number)
+    grid, _ = tx.transmit(signal.ues, signal.pool or POOL, signal.subframe_number)
+    if signal.clean:
+        return clean_beats(grid, signal.clean)
     received, _ = channel.receive(grid, signal.fading)
     return channel.fft_beats(*channel.quantize(received, signal.fading))
+
+
+def clean_beats(grid, clean):
+    random = np.random.default_rng(clean.seed)
+    shape = (2, channel.RECEIVED_SYMBOLS, tx.SUBCARRIERS)
+    received = clean.amplitude * np.broadcast_to(grid[:channel.RECEIVED_SYMBOLS], shape) \
+        + clean.noise_lsb * (random.standard_normal(shape) + 1j * random.standard_normal(shape))
+    real = np.clip(np.floor(received.real + 0.5), -32768, 32767).astype(np.int64)
+    imag = np.clip(np.floor(received.imag + 0.5), -32768, 32767).astype(np.int64)
+    return channel.fft_beats(real, imag)
 
 
 # CASES
@@ -175,6 +227,8 @@ def settings(signal_name, **changes):
     signal = next(s for s in SIGNALS if s.name == signal_name)
     values = dict(vars(SETTINGS))
     values["subframe_number"] = signal.subframe_number
+    if signal.pool:
+        values.update(vars(signal.pool))
     values.update(changes)
     writes = subframe.Registers(**values).words()
     writes[subframe.ADDRESS_COMMIT] = 1
@@ -251,37 +305,65 @@ def cases(false_alarm_scale):
              f"beside it, which the second subframe's PSCCHs and PSSCHs then read.",
              [Step("odd_start", settings("odd_start")),
               Step("two_ues", settings("two_ues"), cut={3: STALE_CUT})]),
+        Case("few_subchannels",
+             "Pools of five subchannels of 10 PRBs and of three of 15 PRBs. The frequency resource "
+             "field of SCI format 1 is 4 and 3 bits wide, so the later fields move up and I_MCS lies "
+             "in bits 16 to 12 and 17 to 13. Fields moved down instead would give I_MCS 16 and 0, "
+             "16QAM and QPSK.",
+             [Step("five_subchannels", settings("five_subchannels", candidates=0x1F)),
+              Step("three_subchannels", settings("three_subchannels", candidates=0x7))]),
+        Case("silent_pscch",
+             "PSCCHs whose soft bits all narrow to zero. A PSCCH 36 dB below full scale passes CFAR, "
+             "but the PSCCH LLR shift leaves every rate-recovery sum at zero. Then, with CFAR rank 1 "
+             "and scale 1.0, empty candidates pass on noise alone. Such a decode returns the "
+             "all-zero block, whose CRC holds, and must fail.",
+             [Step("faint_pscch", settings("faint_pscch", cfar_rank=5, mrc_shift=12, llr_shift=4)),
+              Step("noise_floor", settings("noise_floor", cfar_rank=1, cfar_scale=0x10, mrc_shift=12))]),
+        Case("short_symbol0",
+             f"A complete subframe, then the same subframe with symbol 0 cut after {SHORT_SYMBOL0} "
+             f"beats by an early tlast. No group of symbol 0 is written, so P0 is zero and both "
+             f"symbol-0 gains are 1.0, and symbol 0 keeps the words of the first subframe.",
+             [Step("odd_start", settings("odd_start")),
+              Step("odd_start", settings("odd_start"), cut={0: SHORT_SYMBOL0})]),
     ]
 
 
 # MODEL RUNS
 
+class FramedBlock(subframe.Block):
+    """The model's block fed beat by beat with the tlast that the bench sends, so that a cut
+    symbol writes only its complete groups and the words after it keep the buffer's contents."""
+
+    def receive(self, beats):
+        for index, (data, last) in enumerate(beats):
+            self.ingress.beat(data, last, index == 0)
+        for address, word in self.ingress.writes:
+            self.memory[address] = word
+        self.ingress.writes.clear()
+        p0_ant0, p0_ant1, p1_ant0, p1_ant1 = self.ingress.power_reports[-1]
+        return ingress.symbol0_gain(p0_ant0, p1_ant0), ingress.symbol0_gain(p0_ant1, p1_ant1)
+
+
+def framed_beats(beats, cut):
+    framed = []
+    for symbol in range(channel.RECEIVED_SYMBOLS):
+        count = cut.get(symbol, SYMBOL_BEATS)
+        first = symbol * SYMBOL_BEATS
+        framed += [(beats[first + n], n == count - 1) for n in range(count)]
+    return framed
+
+
 def run_case(case, samples):
-    block = subframe.Block()
+    block = FramedBlock()
     results = []
     for index, step in enumerate(case.steps):
         for address, value in step.writes.items():
             block.write(address, value)
         aborting = case.overrun and index > 0
-        beats = with_stale_words(samples[step.signal], step.cut, block.memory)
+        beats = framed_beats(samples[step.signal], step.cut)
         results.append(block.subframe(beats, aborting=aborting))
         block.count(subframe.ADDRESS_FRAMING_ERRORS, len(step.cut))
     return block, results
-
-
-def with_stale_words(beats, cut, memory):
-    """The beats of a subframe whose cut symbols end early with tlast. The words after the cut
-    keep what the buffer holds, so the model receives those contents again in their place."""
-    beats = list(beats)
-    for symbol, count in cut.items():
-        assert count % subframe.SAMPLES_PER_WORD == 0 and symbol > 1 and symbol not in (2, 5, 8, 11)
-        for subcarrier in range(count, SYMBOL_BEATS):
-            fields = []
-            for antenna in range(2):
-                word = memory[ingress.word_address(symbol, antenna, subcarrier)]
-                fields.append((word >> (32 * (subcarrier % subframe.SAMPLES_PER_WORD))) & 0xFFFFFFFF)
-            beats[symbol * SYMBOL_BEATS + subcarrier] = ingress.beat_data(*fields)
-    return beats
 
 
 def processing_cycles(result, lanes=1, first_beat=False):
