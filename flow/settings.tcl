@@ -61,7 +61,7 @@ set route_setup_margin 10              ;# ps, on global routes
 set route_hold_margin 8                ;# ps, at both corners
 set routed_setup_margin 0              ;# ps, on extracted wires
 set routed_hold_margin 3
-set routed_slew_margin 5               ;# percent of each slew limit, on extracted wires
+set routed_slew_margin 10              ;# percent of each slew limit, on extracted wires
 
 # DECAP AND FILL
 # A gap takes cells of the Vt of its neighbours, so both flavours are listed.
