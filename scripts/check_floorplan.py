@@ -385,13 +385,16 @@ def check_chains(checks, design, chains, settings):
 
     def reaches(net, target):
         # buffers and inverters that repair put on a scan net, and the inversions they add
+        # The whole buffer tree of the net is searched, since a flop output that
+        # also feeds functional logic can reach the next SI pin only after many
+        # of the repair's buffers.
         frontier = [(net, 0)]
         seen = set()
         while frontier:
             current, inversions = frontier.pop()
             if current == target:
                 return inversions
-            if current in seen or len(seen) > 64:
+            if current in seen:
                 continue
             seen.add(current)
             for component, pin in loads.get(current, []):
