@@ -270,3 +270,43 @@ and detailed routing then ends clean.
      - the committed picture pixel for pixel; sparse plan ``VDD`` 2.66%,
        ``VSS`` 4.14% (over 3%)
      - ``signoff_fifth.rst``
+   * - repaired block (``ab192a9``), first layout, slew margin 5% on
+       extracted wires; the sign-off command's timing checks
+     - GDS, sign-off timing checks
+     - +35.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - none
+     - not run; electrical failed on one pin (0.3203 ns against 0.32)
+     - 200,575 cells
+     - ``signoff_sixth.rst``
+   * - repaired block, slew margin 10% (``66ee3d8``); slack and electrical
+     - GDS, sign-off timing checks
+     - +35.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - none
+     - not run; electrical passed
+     - 200,598 cells
+     - ``signoff_sixth.rst``
+   * - sixth whole sign-off run, release 1.1's: ``make signoff
+       SIGNOFF_ARGS=--record`` on a clean clone of ``66ee3d8`` with an empty
+       build folder
+     - GDS, sign-off
+     - +35.5 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - none
+     - passed (232 windows); verdict PASS, lock passed, record written
+     - 200,598 cells, die 393.444 x 282.96 um, 49.8%; the second layout
+       above byte for byte
+     - ``signoff_sixth.rst``
+   * - fifth hand-off views, on the sixth whole run's database
+     - views written and read back
+     - +35.41 (layout tool, SS)
+     - 0
+     - +9.61 (layout tool, FF)
+     - none
+     - not run
+     - every port but the resets within 0.95 ps through the timing views
+     - ``handoff_fifth.rst``
