@@ -1,26 +1,48 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``slrx`` is the commit on main whose message begins
-"Release 1.0", tagged ``release-1.0``. It
-rests on the fifth whole sign-off run (``runs/signoff_fifth.rst``): a clean
-clone of main at ``cdf5328``, with ``build/`` linked to an empty folder, ran
-``make signoff`` as the README gives it, from 06:22 to 09:44 UTC on
-2026-12-21. The sign-off command's last line was::
+Release 1.1 of ``slrx`` is the commit on main whose message begins
+"Release 1.1", tagged ``release-1.1``. It rests on the sixth whole sign-off
+run (``runs/signoff_sixth.rst``): a clean clone of main at ``66ee3d8``, with
+``build/`` linked to an empty folder, ran ``make signoff
+SIGNOFF_ARGS=--record`` from 23:11 UTC on 2026-12-21 to 01:20 UTC on
+2026-12-22. The sign-off command's last line was::
 
-    SIGNOFF PASS slrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS slrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The commits after ``cdf5328`` up to the release change only documents and
-run records (``README.md``, ``doc/``, ``runs/``). The flow reads none of
-them, and ``runs/signoff.csv``, the one file there that the sign-off command
-reads, is unchanged, so a clean checkout of the release builds the same RTL,
-netlist and layout as that run. The run's layout is, byte for
-byte, that of the fourth whole run (``runs/signoff_fourth.rst``).
+The commits after ``66ee3d8`` up to the release change the floorplan
+check's chain trace (``scripts/check_floorplan.py``), documents, run
+records, ``runs/signoff.csv`` as that run wrote it, and the text of the
+project's row in ``signoff/pending``. The flow reads none of them, so a
+clean checkout of the release builds the same RTL, netlist and layout as
+that run.
 
-The sign-off command passed every check. The block is not signed off while
-the project's own row ``clock_skew`` stands in ``signoff/pending`` (see Open
-at the release), because the clock report of the same run failed on it. The
-run was made without ``--release``, whose bars allow no open item.
+The sign-off command passed every check that applies. The block is not
+signed off while the project's own row ``clock_skew`` stands in
+``signoff/pending`` (see Open at the release), because the clock report of
+the same run failed on it. The run was made without ``--release``, whose
+bars allow no open item.
+
+Release 1.0 (tag ``release-1.0``) stays as it was made.
+
+Changes from release 1.0
+------------------------
+
+* SCI format 1 with fewer than 8 subchannels: the fields after the
+  frequency field are taken where they lie, so I_MCS and the modulation are
+  right at every pool size.
+* A decode passes only when its CRC holds and at least 48 of the 144
+  rate-recovery sums are non-zero. A PSCCH with too little soft input, or an
+  empty candidate, no longer yields the all-zero SCI and a packet.
+* ``CFAR_PASSES``, ``SCI_OK``, ``SCI_FAILED`` and ``IRQ_STATUS`` bit 1 count
+  each unit result, also one that comes at the edge of a subframe start, so
+  an SCI beat sent at an abort is counted.
+* The symbol-0 and symbol-1 powers sum the groups that are written, so beats
+  dropped by an early ``tlast`` no longer change the gain.
+* The shift mode times ``scan_en`` as an input under the tester budget.
+* The repair on the routed database holds slews 10% under their limits.
+* The bench has four new cases for these repairs, and the documents state
+  the block's behaviour at the ports more fully.
 
 What the release contains
 -------------------------
@@ -81,37 +103,40 @@ describes them.
 What was run
 ------------
 
-* The release run (``runs/signoff_fifth.rst``): ``make signoff`` on a
-  clean clone of ``cdf5328`` with an empty build folder. The flow (17
-  minutes) rebuilt the fourth whole run's netlist and layout byte for byte;
-  the sign-off command ran every check at five jobs in 2 hours 47 minutes,
-  29 passed and five had nothing to judge; the ``lock`` check compared the
-  limits with their locked copy and the ``record`` check all 20 recorded
-  figures with ``runs/signoff.csv``. The project's checks then ran on the
-  same final netlist and database: scan flush, four-state reset check,
-  floorplan and chains, Vt and gating and idle power passed, and the clock
-  report failed on the ``core_clk`` skew alone, so ``make signoff`` ended
-  with status 2.
+* Release 1.1's run (``runs/signoff_sixth.rst``): ``make signoff
+  SIGNOFF_ARGS=--record`` on a clean clone of ``66ee3d8`` with an empty
+  build folder. The flow took 7 minutes; the sign-off command ran every
+  check at five jobs in 1 hour 45 minutes, 28 passed and six had nothing to
+  judge (``record`` wrote the figures rather than compare them). The
+  project's checks then ran on the same final netlist and database: scan
+  flush, four-state reset check, Vt and gating and idle power passed; the
+  floorplan check failed on the search bound of its chain trace, and passed
+  on the same database once the bound was removed; the clock report failed
+  on the ``core_clk`` skew, so ``make signoff`` ended with status 2.
+* ``make signoff-scripts-bad LAYOUT_THREADS=4`` in the same checkout after
+  the run, with the floorplan check of ``1734ccb``: the scan flush with
+  chain 3 broken, the clock report with a bank clocked late and the idle
+  power with the full-load activity in the idle window each failed as
+  meant, and the make ended with status 0.
 * ``make handoff handoff-check handoff-check-bad LAYOUT_THREADS=4`` in the
-  same checkout while the command ran (``runs/handoff_fourth.rst``): every
-  view built, each read back in a fresh session of the timer, both bad
-  inputs caught; the views are those of ``runs/handoff_third.rst`` byte for
-  byte but for dates.
-* After the machine was replaced, ``make gds`` in the same checkout with a
-  new, empty build folder (``runs/signoff_fifth.rst``, Bump plan twice as
-  sparse): the routed picture came out as the committed one pixel for pixel.
-  On that database ``make signoff-scripts`` gave the release run's figures
-  again, ``make signoff-scripts-bad`` saw each project check fail on its bad
-  input, and the bump plan twice as sparse ran in one ``signoff run --only
-  ir`` with its own feed points: ``VDD`` 2.66%, ``VSS`` 4.14%, over the 3%
-  limit.
-* CI: ``.ci/run`` on a clean clone of ``afbe627``, which differs from the
-  release commit only in ``README.md`` and ``doc/``, with an empty ``HOME``,
-  from 11:12 UTC on 2026-12-21: all 7 steps passed in 1,257 s (model tests,
+  same checkout while the command ran (``runs/handoff_fifth.rst``): every
+  view built, each read back in a fresh session of the timer, the bad
+  inputs caught.
+* The bump plan twice as sparse, in one ``signoff run --only ir`` with its
+  own feed points in the same checkout after the run: ``VDD`` 2.12%,
+  ``VSS`` 4.32%, over the 3% limit.
+* Before the run, on the same layout in another clone, the sign-off
+  command's timing checks (``--only`` with their own ``--out``); on the
+  layout before the slew margin was raised they failed electrical on one
+  pin (0.3203 ns against 0.32).
+* The bench's four new cases, each failing on release 1.0's RTL and passing
+  on the repaired RTL (``runs/signoff_sixth.rst``).
+* CI: ``.ci/run`` on a clean clone of ``66ee3d8`` with an empty ``HOME``,
+  from 23:22 UTC on 2026-12-21: all 7 steps passed in 995 s (model tests,
   unit benches, the four-state reset check and its bad input, the flow
   through global placement, and the sign-off command's design, bench,
-  coverage and mutants checks; its ``lock`` check had no locked copy beside
-  that clone and judged nothing).
+  coverage and mutants checks). On a clean clone of ``1734ccb``, from 01:21
+  UTC on 2026-12-22, all 7 passed again in 1,173 s.
 
 What was not run
 ----------------
@@ -120,33 +145,39 @@ What was not run
   open item, and the project's row ``clock_skew`` is open.
 * No [[fault]] is listed, so the sign-off command planted no project fault;
   the project's checks were seen to fail on their bad inputs by ``make
-  signoff-scripts-bad`` on the rebuilt layout, not inside the release run.
-* The equivalence of the RTL and the final netlist rests for 1,862 of its
-  100,796 compare points on 20,000 random cycles rather than a proof (the
+  signoff-scripts-bad`` and by CI's flow step (the floorplan check), not
+  inside the run.
+* The equivalence of the RTL and the final netlist rests for 1,914 of its
+  100,976 compare points on 20,000 random cycles rather than a proof (the
   note of the sign-off command's ``rtl`` check, which passed).
 * The views were read in one timer only, and LVS of ``slrx_supplies.v`` was
   not run.
 * Timing through the memories and all power and drop figures rest on the
   memories' typical-only views and stated power: they are estimates.
+* Two figures of the interface, the end of a subframe with decodes but no
+  LLR packet (``26 - c`` cycles after the last decode) and the single edge
+  on the SCI stream after an aborting first beat, were derived from the RTL
+  and not simulated; the end of a subframe with no decode at all has no
+  cycle figure.
 
 Open at the release
 -------------------
 
-* ``core_clk`` skew is 96.0 ps at the slow corner (58.1 ps at the fast one,
-  flops only) against the clock tree's own target of 70 ps
-  (``signoff/pending``, row ``clock_skew``; four attempts in
-  ``runs/closure_layouts.rst``). Timing, the port window and the register
-  clock slew are met in every mode and corner.
+* ``core_clk`` skew is 97.1 ps at the slow corner and 73.0 ps at the fast
+  one (flops only) against the clock tree's own target of 70 ps
+  (``signoff/pending``, row ``clock_skew``; four attempts on release 1.0's
+  layout in ``runs/closure_layouts.rst``). Timing, the port window and the
+  register clock slew are met in every mode and corner.
 * Six mutants survive the bench, within the bars (26 of 30, 18 of 20);
   ``runs/mutants_fourth.rst`` gives what each changes and why no test was
-  added. The bench checks no cycle timing, and no run resets or aborts the
-  block during an inverse DFT pass or a traceback read.
-* A bump plan twice as sparse in each direction drops 4.14% (29.0 mV) on
-  ``VSS``, over the 3% limit, and 2.66% on ``VDD`` (estimates); the SoC must
+  added. The bench checks little cycle timing, and no run resets or aborts
+  the block during an inverse DFT pass or a traceback read.
+* A bump plan twice as sparse in each direction drops 4.32% (30.2 mV) on
+  ``VSS``, over the 3% limit, and 2.12% on ``VDD`` (estimates); the SoC must
   keep the sign-off bump pitch (``doc/integration.rst``, Power).
 * The heaviest decode case (ten UEs) takes 29,266 cycles at the 1,200-cycle
   symbol spacing, over the 17,000 of the bound but within the turbo
   decoder's 31,875; it is not part of the bound.
-* The block has 151,276 cells after synthesis at ``LANES`` = 2, about three
+* The block has 149,326 cells after synthesis at ``LANES`` = 2, about three
   times the planned 52,000 (an estimate), within the sign-off ceiling of
   156,000.

@@ -763,3 +763,45 @@ enable, and we have not attributed them further. On the layout of the
 changed RTL, with the top-level gates beside the clock root, the idle ratio
 is 13.5% (4.244 of 31.395 mW, typical corner, ``runs/closure_layouts.rst``,
 trial T3).
+
+RTL repairs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the RTL once more (``8aea462``), in the sequencer, the
+SCI decoder and the ingress, and the model with it:
+
+* The fields of SCI format 1 after the frequency field are aligned with a
+  right shift by the difference between 6 bits and that field's width.
+* A decode passes when its CRC holds and at least 48 of its 144
+  rate-recovery sums are non-zero (the SCI decoder note).
+* ``CFAR_PASSES``, ``SCI_OK``, ``SCI_FAILED`` and the SCI-found event take
+  each unit's result as the unit gives it, once, in any sequencer state.
+* The symbol-0 and symbol-1 powers add a group's energy when the group is
+  written.
+
+The ports, the registers, the outline and every output of a subframe that
+none of these cases touches are unchanged. We ran the following on the
+repaired RTL, within the sixth whole sign-off run (``runs/signoff_sixth.rst``)
+unless another run is named.
+
+.. list-table:: Checks of the repaired RTL
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench (16 items) and gate-level simulation (24 items)
+     - passed, ``FIGURE subframe_cycles`` 14,336 as before
+   * - unit benches, including the gating check of every bench run, and the
+       four-state reset check
+     - passed (CI on ``66ee3d8``)
+   * - coverage of all bench runs
+     - 94.8% of lines and 93.8% of branches (at least 90% each)
+   * - mutants
+     - 26 of 30 caught in the general draw (at least 26) and 18 of 20 in the
+       control draw (at least 14), the same six survivors as before
+   * - synthesis
+     - 149,335 cells in the synthesis report (149,326 in the sign-off size
+       check), 32,857 registers, area 46,954.2 um2
+   * - equivalence of the final netlist and the RTL
+     - passed, with 1,914 of 100,976 compare points on 20,000 random cycles
+       rather than the proof
