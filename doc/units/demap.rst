@@ -193,8 +193,8 @@ none.
 
 The first beat leaves about 125 cycles after the start, once the scrambling
 ring is full and the first columns have arrived. With ``tready`` held high,
-every 64QAM packet has one idle cycle before its third beat and every 16QAM
-packet two idle cycles before its second beat, at 3 to 48 PRBs. After that
+every 64QAM packet has one idle cycle before its fourth beat and every 16QAM
+packet two idle cycles before its third beat, at 3 to 48 PRBs. After that
 the packet runs at one beat a cycle. The unit is the same at every
 ``LANES``, and so are the gaps. The table's counts include them, and the
 subframe bound is met with them. A 16QAM unit is ten beats for nine reads, so its reads only
